@@ -305,6 +305,9 @@ def check_scan(block):
     first_stages = []
     for chain in range(SCAN_CHAINS):
         mux = driver(pad_of(block, f"out_data[{chain}]").findITerm("c2p").getNet())
+        # the DDR cell's OR pad driver sits between the test mux and the pad
+        if mux is not None and mux.getMaster().getName().startswith("sg13g2_or2"):
+            mux = driver(mux.findITerm("A").getNet())
         if mux is None or mux.getMaster().getName() != "sg13g2_mux2_1" \
                 or source(mux.findITerm("S").getNet()).getName() != test_mode.getName():
             continue

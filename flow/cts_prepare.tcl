@@ -18,3 +18,11 @@ foreach pin [get_pins -of_objects [get_cells -hierarchical -filter "is_memory"] 
   $iterm disconnect
 }
 utl::info FLW 960 "[llength $::sram_clock_pins] SRAM clock pins taken off their clock nets."
+
+# Forwarded clock pad path
+# out_clk reaches its pad through the DDR cell's test mux, the stretch mux
+# and the pad driver. The tree builder would buffer those nets as a clock
+# tree of their own and delay out_clk against the data pads, so the arc
+# into them is disabled while the tree is built (flow/cts_finish.tcl
+# enables it again).
+set_disable_timing -from A0 -to X [get_cells u_core/u_link_tx/clock_out/test_mux]

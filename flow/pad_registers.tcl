@@ -8,7 +8,7 @@ set dbu [$block getDbUnitsPerMicron]
 set core_east [[$block getCoreArea] xMax]
 set edge_offset [expr { round(15 * $dbu) }]
 
-# Cells between a pad input and the DDR output mux, and the mux's own group
+# Cells between a pad input and the DDR cell, and the DDR cell's own group
 proc register_cells { pad } {
   set cells {}
   set net [[$pad findITerm c2p] getNet]
@@ -23,8 +23,7 @@ proc register_cells { pad } {
       break
     }
     set name [$driver getName]
-    if { [string match */output_mux $name] } {
-      set prefix [string range $name 0 end-[string length output_mux]]
+    if { [regexp {^(.*/)(pad_driver|output_mux)$} $name -> prefix] } {
       foreach inst [[ord::get_db_block] getInsts] {
         if { [string first $prefix [$inst getName]] == 0 } {
           lappend cells $inst

@@ -1,5 +1,7 @@
 // DDR output register pair at an output pad
-module evr_ddr_out (
+module evr_ddr_out #(
+  parameter bit STRETCH_HIGH = 1'b0
+) (
   input  logic clk,
   input  logic d_high,
   input  logic d_low,
@@ -15,6 +17,8 @@ module evr_ddr_out (
   logic high_q;
   logic low_q;
   logic link_q;
+  logic pad_q;
+  logic stretch;
 
   // Kit cells are instantiated directly, because synthesis would remove the
   // flops of out_clk, whose inputs are constant. Every output then keeps the
@@ -59,7 +63,40 @@ module evr_ddr_out (
     .A0 (link_q),
     .A1 (scan_data),
     .S  (test_mode),
-    .X  (q)
+    .X  (pad_q)
+  );
+
+  // Pad driver
+  // The output pad rises about 0.3 ns slower than it falls at the slow
+  // corner, so a data rise and an out_clk fall at the same edge come apart
+  // at the pins. The forwarded clock therefore ends its high phase one mux
+  // delay late. A mux rather than a delay cell is used because the flow
+  // removes buffer cells before placement. Data outputs take the same OR
+  // cell with a constant input, so every pad sees the same driver and the
+  // rising edges stay matched.
+  if (STRETCH_HIGH) begin : gen_stretch
+    logic select_low;
+
+    sg13g2_tielo stretch_tie (
+      .L_LO (select_low)
+    );
+
+    sg13g2_mux2_1 stretch_mux (
+      .A0 (pad_q),
+      .A1 (pad_q),
+      .S  (select_low),
+      .X  (stretch)
+    );
+  end else begin : gen_plain
+    sg13g2_tielo stretch_tie (
+      .L_LO (stretch)
+    );
+  end
+
+  sg13g2_or2_2 pad_driver (
+    .A (pad_q),
+    .B (stretch),
+    .X (q)
   );
 
 endmodule

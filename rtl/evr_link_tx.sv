@@ -70,7 +70,9 @@ module evr_link_tx (
   end
 
   // Output registers at the pads
-  evr_ddr_out clock_out (
+  evr_ddr_out #(
+    .STRETCH_HIGH (1'b1)
+  ) clock_out (
     .clk    (clk),
     .d_high (1'b1),
     .d_low  (1'b0),

@@ -161,6 +161,13 @@ proc output_port { net } {
         return $port
       }
     }
+    # the DDR cell's OR pad driver, whose other input is tied low
+    if { [string match sg13g2_or2* [master_of $inst]] && [string match */pad_driver [plain_name $inst]] } {
+      set port [output_port [[$inst findITerm X] getNet]]
+      if { $port != "" } {
+        return $port
+      }
+    }
   }
   return ""
 }
