@@ -177,12 +177,12 @@ for { set chain 0 } { $chain < $chain_count } { incr chain } {
       lassign [$previous getLocation] x y
       set latch [new_cell sg13g2_dllrq_1 $name $x $y]
       set tie [new_cell sg13g2_tiehi ${name}_tie $x $y]
-      set tie_net [odb::dbNet_create $block ${name}_tie]
+      set tie_net [odb::dbNet_create $block ${name}_tie_net]
       [$tie findITerm L_HI] connect $tie_net
       [$latch findITerm RESET_B] connect $tie_net
       [$latch findITerm GATE_N] connect [[$previous findITerm CLK] getNet]
       [$latch findITerm D] connect $scan_net
-      set scan_net [odb::dbNet_create $block $name]
+      set scan_net [odb::dbNet_create $block ${name}_q]
       [$latch findITerm Q] connect $scan_net
       incr latch_count
     }
@@ -234,7 +234,7 @@ proc buffer_tree { net master fanout } {
     foreach group [location_groups $loads $fanout] {
       set name "[$net getName]_tree_$buffers"
       set buffer [new_cell $master $name {*}[group_centre $group]]
-      set branch [odb::dbNet_create $block $name]
+      set branch [odb::dbNet_create $block ${name}_net]
       [$buffer findITerm X] connect $branch
       foreach entry $group {
         set iterm [lindex $entry 2]

@@ -41,7 +41,7 @@ foreach inst [$block getInsts] {
   foreach group [lrange $groups 1 end] {
     set name "[$inst getName]_split_$new_ties"
     set tie [odb::dbInst_create $block $master $name]
-    set tie_net [odb::dbNet_create $block $name]
+    set tie_net [odb::dbNet_create $block ${name}_net]
     $tie setLocation {*}[group_centre $group]
     $tie setPlacementStatus PLACED
     [$tie findITerm [$port getName]] connect $tie_net
