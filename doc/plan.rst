@@ -404,7 +404,9 @@ selected by the clock. ``out_clk`` is ``out_refclk`` sent through the same
 structure with inputs 1 and 0. The scan-out select, a second
 ``sg13g2_mux2_1`` driven by ``test_mode``, sits behind the DDR mux of all
 eighteen outputs, so ``out_clk``, ``out_valid`` and ``out_data`` pass the same
-two cells and the select costs nothing of the skew budget. In test mode
+two cells and the select costs nothing of the skew budget. An OR cell then
+drives each pad. For ``out_clk`` it holds the high phase one mux delay
+longer, for the reason given in the section DDR output. In test mode
 ``out_clk`` and ``out_valid`` are 0.
 
 Ring and register file
@@ -663,6 +665,42 @@ same ports. Clock gates (``evr_clock_gate`` over ``sg13g2_slgcp_1``) take
      - ``busy``, ``error``
      - driven from flops, read without a clock
 
+Clock trees
+-----------
+
+Each domain gets its own tree from its pad. Insertion delay is the latest
+arrival of the rising clock edge at the domain's registers and SRAM clock
+pins, with the 5% derate, and skew is the spread of those arrivals. The
+targets below hold at the slow and the fast corner on the routed design, and
+``make clock-targets`` checks them together with the outline and the final
+utilization (standard cells other than fill, with the macros, over the
+core). The final utilization may rise from the starting 52% by what the
+trees, the hold repair and the scan logic add, up to 60%.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - ``core_clk``
+     - other clocks
+   * - insertion delay
+     - 4.0 ns at most
+     - 2.5 ns at most
+   * - skew
+     - 0.5 ns at most
+     - 0.4 ns at most
+   * - core outline, height over width
+     - 1.7 to 1.9
+     -
+   * - final utilization
+     - 60% at most
+     -
+
+Skew beyond about 0.5 ns in ``core_clk`` turns into hold repair between
+neighbouring scan flops and on short paths between gated branches, and the
+delay cells then also slow the setup paths that share those nets.
+
 
 Floorplan
 =========
@@ -885,6 +923,18 @@ TopMetal1 and TopMetal2 mesh fed from the 6 VDD and 6 VSS core pads. Static IR
 drop must stay within 3% per rail with the pads as the only sources. The chip
 is one level, so the whole 3% belongs to it.
 
+The core ring (10 um on TopMetal1 and TopMetal2, VDD outside) joins each
+supply pad by straps of 10 um (``flow/pad_straps.tcl``). The pads' own supply
+buses stop 2 um short of their inner edge, so the grid generator's pad
+connection finds only a few of them. VDD leaves its pad on TopMetal2 over the
+pad's VSS bus, and on the north and south sides VSS leaves on TopMetal1 under
+the VDD ring. On the east and west sides VSS rises to TopMetal2 inside its pad
+and drops to its TopMetal1 ring. A strap that would pass within 3 um of the
+other net's straps is left out, which leaves one or two straps on some pads
+(26 straps and 530 TopVia2 cuts in all). DC current density on every supply
+segment is checked against the technology's limits from the sign-off drop
+analysis (``make current-density``).
+
 
 Timing budgets
 ==============
@@ -977,7 +1027,28 @@ most between a late data rise and an early clock fall.
      - 0.32
 
 The fast corner spreads less (1.86 x 1.05 - 1.46 x 0.95 = 0.56 ns). Each DDR
-cell therefore sits at its pad on a balanced ``out_refclk`` branch. The pad
+cell therefore sits at its pad on a balanced ``out_refclk`` branch.
+
+The first clock tree showed the budget one-sided. The derate also applies
+to the 2.4 ns from the ``out_refclk`` pad to the DDR selects, where a clock
+is the data and the shared cells earn no reconvergence credit, and the
+pads' late rise and early fall count on both the data and the clock. The
+late data rise against the early ``out_clk`` fall then missed setup by
+0.16 ns, while the late ``out_clk`` rise against the early data fall held
+0.21 ns, and the other two pairings had more than 0.5 ns each. We therefore
+end the high phase of ``out_clk`` one mux delay late. Its pad is driven by
+an OR of the DDR output and a copy of it through a ``sg13g2_mux2_1`` whose
+two data inputs both take the output, so the rising edge passes at once and
+the falling edge follows about 0.2 ns later at the slow corner. A mux is
+used rather than a delay cell because the flow removes buffer cells ahead of
+placement, and the tree builder is kept off these nets, since it would
+otherwise buffer them as a clock tree of their own. The data and valid
+pads take the same OR cell with its second input tied low, so every pad
+has the same driver and the rising edges stay matched. Only the pairings
+on the falling ``out_clk`` edge move: setup there gains the delay, and
+hold there, which had the most margin, loses it. After the clock tree of
+run cts-3 the outputs hold setup by 0.015 ns and hold by 0.204 ns at the
+slow corner, and by 0.191 and 0.513 ns at the fast one. The pad
 pins' own limits (2.6 pF, 2.5 ns) lie below the board's 10 pF although the
 pads' tables reach it, so the sign-off configuration lists each output pad pin
 with that reason.

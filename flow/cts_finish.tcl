@@ -3,6 +3,8 @@
 set block [ord::get_db_block]
 set max_fanout 8
 
+unset_disable_timing -from A0 -to X [get_cells u_core/u_link_tx/clock_out/test_mux]
+
 proc location { iterm } {
   lassign [$iterm getAvgXY] found x y
   if { !$found } {
@@ -82,6 +84,64 @@ proc leaf_nets { root } {
   }
   return $leaves
 }
+
+# Clock nets over the fanout limit
+# The tree builder leaves the root of some gated subtrees driving more
+# than eight buffers. Their loads are split here into groups of at most
+# eight by location, each behind a new buffer at the group's centre.
+proc split_groups { loads } {
+  if { [llength $loads] <= $::max_fanout } {
+    return [list $loads]
+  }
+  set xs [lmap entry $loads { lindex $entry 0 }]
+  set ys [lmap entry $loads { lindex $entry 1 }]
+  set width [expr { [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] }]
+  set height [expr { [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] }]
+  set sorted [lsort -integer -index [expr { $width >= $height ? 0 : 1 }] $loads]
+  set half [expr { [llength $sorted] / 2 }]
+  return [concat [split_groups [lrange $sorted 0 [expr { $half - 1 }]]] \
+    [split_groups [lrange $sorted $half end]]]
+}
+
+set ::max_fanout $max_fanout
+set split_master [[ord::get_db] findMaster sg13g2_buf_16]
+set split_count 0
+foreach net [$block getNets] {
+  if { [$net getSigType] ne "CLOCK" || [load_count $net] <= $max_fanout } {
+    continue
+  }
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if { [$iterm isInputSignal] } {
+      lappend loads [concat [location $iterm] [list $iterm]]
+    }
+  }
+  set groups [split_groups $loads]
+  if { [llength $groups] > $max_fanout } {
+    utl::error FLW 964 "[$net getName] drives [llength $loads] loads, more than one level of split buffers can take."
+  }
+  foreach group $groups {
+    set name "[$net getName]_split_$split_count"
+    set buffer [odb::dbInst_create $block $split_master $name]
+    set branch [odb::dbNet_create $block ${name}_net]
+    $branch setSigType CLOCK
+    set xs [lmap entry $group { lindex $entry 0 }]
+    set ys [lmap entry $group { lindex $entry 1 }]
+    $buffer setLocation [expr { round(([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0) }] \
+      [expr { round(([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2.0) }]
+    $buffer setPlacementStatus PLACED
+    foreach entry $group {
+      set iterm [lindex $entry 2]
+      $iterm disconnect
+      $iterm connect $branch
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $branch
+    incr split_count
+  }
+  utl::info FLW 965 "[$net getName]: [llength $loads] loads split over [llength $groups] buffers."
+}
+global_connect
 
 # SRAM clock pins on the register tree
 # Each SRAM clock pin joins the leaf net of the registers that its port
