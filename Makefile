@@ -32,7 +32,10 @@ $(STAMPS)/%.sum: $(BUILD)/objects/vars.sh FORCE
 	@mkdir -p $(STAMPS)
 	@python3 flow/stamp.py $* --vars $< $(TOOLS) $(if $(PREVIOUS_$*),--previous $(STAMPS)/$(PREVIOUS_$*).done) \
 	  --files $(FILES_$*) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$*: inputs changed"; fi
+	@if cmp -s $@.new $@; then rm $@.new; else \
+	  echo "$*: inputs changed"; \
+	  if [ -f $@ ]; then diff $@ $@.new | grep '^[<>]' | grep -v '^. [0-9a-f]*$$' | cut -c1-160 | head -6; fi; \
+	  mv $@.new $@; fi
 
 PREVIOUS_floorplan = synth
 PREVIOUS_place = floorplan
@@ -42,6 +45,7 @@ PREVIOUS_finish = route
 FILES_synth = flow/cell_count.tcl
 FILES_place = flow/pad_registers.tcl flow/ties.tcl flow/scan_stitch.tcl flow/report_place.tcl
 FILES_cts = flow/constraints/evr_chip_func.sdc
+FILES_finish = flow/seal_fill.py
 $(STAMPS)/floorplan.sum: $(STAMPS)/synth.done
 $(STAMPS)/place.sum: $(STAMPS)/floorplan.done
 $(STAMPS)/cts.sum: $(STAMPS)/place.done
@@ -77,8 +81,14 @@ $(STAMPS)/route.done: $(STAMPS)/route.sum
 	$(ORFS) do-route
 	cp $< $@
 
+# Final reports and the GDS, with the seal ring and fill added to the
+# flow's merged layout
 $(STAMPS)/finish.done: $(STAMPS)/finish.sum
 	$(ORFS) do-finish do-gds
+	rm -f $(BUILD)/6_final.gds
+	klayout -n sg13g2 -zz -r flow/seal_fill.py -rd input=$(BUILD)/6_1_merged.gds \
+	  -rd output=$(BUILD)/6_final.gds > $(BUILD)/logs/6_seal_fill.log 2>&1 \
+	  || { tail -20 $(BUILD)/logs/6_seal_fill.log; exit 1; }
 	cp $< $@
 
 # Floorplan and scan targets on the placed design
@@ -111,6 +121,87 @@ report-clocks: $(STAMPS)/cts.done
 	  grep ERROR $(BUILD)/logs/4_clocks_$$corner.log; \
 	  [ $$status -eq 0 ] || exit 1; \
 	done
+
+# Hand-off views, one openroad session per corner
+# Every view is checked at the end, so all that are missing are listed at once.
+HANDOFF = $(BUILD)/handoff
+HANDOFF_DATABASE = $(BUILD)/6_final.odb
+HANDOFF_CORNERS = slow typ fast
+HANDOFF_VIEWS = evr_chip.gds evr_chip.lef evr_chip.v evr_chip_pg.v evr_chip_func.sdc evr_chip_shift.sdc \
+  $(foreach corner,$(HANDOFF_CORNERS),evr_chip_$(corner).spef evr_chip_$(corner).lib)
+.PHONY: handoff
+handoff: $(STAMPS)/finish.done
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF) $(BUILD)/logs
+	@for corner in $(HANDOFF_CORNERS); do \
+	  DATABASE=$(HANDOFF_DATABASE) CORNER=$$corner HANDOFF_DIR=$(HANDOFF) \
+	    openroad -exit -no_splash -threads $(NUM_CORES) flow/handoff.tcl > $(BUILD)/logs/handoff_$$corner.log \
+	    || { echo "handoff: $$corner failed, see $(BUILD)/logs/handoff_$$corner.log"; exit 1; }; \
+	  grep -e "^handoff" -e "unannotated drivers" $(BUILD)/logs/handoff_$$corner.log; \
+	done
+	if [ -f $(BUILD)/6_final.gds ]; then cp $(BUILD)/6_final.gds $(HANDOFF)/evr_chip.gds; fi
+	cp flow/constraints/evr_chip_func.sdc flow/constraints/evr_chip_shift.sdc $(HANDOFF)
+	@missing=0; \
+	for view in $(HANDOFF_VIEWS); do \
+	  [ -s $(HANDOFF)/$$view ] || { echo "handoff: $$view is missing or empty"; missing=1; }; \
+	done; \
+	exit $$missing
+
+# Whole sign-off
+# The sign-off command in both modes at every corner on the finished
+# database, then the project's own checks on the same database. Every part
+# runs whatever the others give, and the target fails if any of them fails.
+SIGNOFF_FULL = $(SIGNOFF_OUT)/full
+SLOW_SPEF = $(SIGNOFF_FULL)/parasitics/slow_1p08V_125C.spef
+FAST_SPEF = $(SIGNOFF_FULL)/parasitics/fast_1p32V_m40C.spef
+OWN_CHECKS = fourstate scan-shift-final pads lookup-slack clock-targets current-density
+.PHONY: signoff own-checks $(OWN_CHECKS)
+signoff: $(STAMPS)/finish.done
+	@status=0; \
+	signoff run signoff/evr_chip.toml --out $(SIGNOFF_FULL) -j $(NUM_CORES) || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status
+
+own-checks:
+	@failed=""; \
+	for check in $(OWN_CHECKS); do \
+	  echo "== $$check"; \
+	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; \
+	echo "own checks: $(words $(OWN_CHECKS)) passed"
+
+scan-shift-final:
+	python3 tests/scan/run.py --database $(BUILD)/6_final.odb
+
+# Slack of each bank's lookup paths on the routed design, slow corner
+lookup-slack:
+	DATABASE=$(BUILD)/6_final.odb SDC=$(BUILD)/6_final.sdc SPEF=$(SLOW_SPEF) \
+	  REPORT=$(BUILD)/reports/6_lookup_slack.rpt \
+	  openroad -exit -no_splash -threads $(NUM_CORES) flow/report_groups.tcl > $(BUILD)/logs/6_lookup_slack.log
+	cat $(BUILD)/reports/6_lookup_slack.rpt
+
+# Utilization, outline and clock arrival against the specification's targets
+# Section Clock structure of the specification gives these figures.
+CLOCK_TARGETS = UTILIZATION_MAX=60 ASPECT_MIN=1.7 ASPECT_MAX=1.9 \
+  CORE_INSERTION_MAX=4.0 CORE_SKEW_MAX=0.5 OTHER_INSERTION_MAX=2.5 OTHER_SKEW_MAX=0.4
+clock-targets:
+	@status=0; \
+	for corner in slow fast; do \
+	  spef=$(SLOW_SPEF); [ $$corner = fast ] && spef=$(FAST_SPEF); \
+	  $(CLOCK_TARGETS) DATABASE=$(BUILD)/6_final.odb SPEF=$$spef CORNER=$$corner \
+	    REPORT=$(BUILD)/reports/6_clock_targets_$$corner.rpt \
+	    openroad -exit -no_splash -threads $(NUM_CORES) tests/physical/clock_targets.tcl \
+	    > $(BUILD)/logs/6_clock_targets_$$corner.log 2>&1 || status=1; \
+	  cat $(BUILD)/reports/6_clock_targets_$$corner.rpt; \
+	  grep ERROR $(BUILD)/logs/6_clock_targets_$$corner.log; \
+	done; \
+	exit $$status
+
+# DC current density of every supply segment from the sign-off drop analysis
+current-density:
+	openroad -python -exit -no_splash -no_init tests/physical/current_density.py \
+	  --database $(BUILD)/6_final.odb $(SIGNOFF_FULL)/ir
 
 # Four-state reset simulation in Icarus
 .PHONY: fourstate

@@ -1,5 +1,7 @@
 # Worst setup slack by functional group and by bank, slow corner alone
-# Usage: openroad -exit report_groups.tcl with DATABASE, SDC and REPORT in the environment.
+# Usage: openroad -exit report_groups.tcl with DATABASE, SDC, REPORT and
+# optionally SPEF in the environment. A bank path that is missing or
+# negative fails the script.
 # The platform's standard-cell Liberty, which the flow and sign-off read
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 read_liberty $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
@@ -10,6 +12,9 @@ read_db $::env(DATABASE)
 read_sdc $::env(SDC)
 source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
 set parasitics [file rootname $::env(DATABASE)].spef
+if { [info exists ::env(SPEF)] && $::env(SPEF) ne "" } {
+  set parasitics $::env(SPEF)
+}
 if { [file exists $parasitics] } {
   read_spef $parasitics
 } else {
@@ -19,15 +24,23 @@ if { [file exists $parasitics] } {
 set report [open $::env(REPORT) w]
 puts $report [format "%-34s %10s  %s" group "slack ns" "worst endpoint"]
 
+set ::bank_faults 0
 proc worst { report label args } {
   set paths [find_timing_paths -path_delay max {*}$args -group_path_count 1]
   if { [llength $paths] == 0 } {
     puts $report [format "%-34s %10s  %s" $label "no path" ""]
+    if { [string match bank* $label] } {
+      incr ::bank_faults
+    }
     return
   }
   set path [lindex $paths 0]
   set pin [get_full_name [get_property $path endpoint]]
-  puts $report [format "%-34s %10.3f  %s" $label [get_property $path slack] $pin]
+  set slack [get_property $path slack]
+  puts $report [format "%-34s %10.3f  %s" $label $slack $pin]
+  if { [string match bank* $label] && $slack < 0 } {
+    incr ::bank_faults
+  }
 }
 
 # Lookup paths of each bank
@@ -53,4 +66,8 @@ worst $report "register file and ring" -to [get_cells {u_core/u_regs/* u_core/u_
 worst $report "receivers" -to [get_cells u_core/u_rx*/*]
 worst $report "input ports" -from [all_inputs]
 worst $report "output ports" -to [all_outputs]
+puts $report "parasitics: [expr { [file exists $parasitics] ? [file tail $parasitics] : {placement estimate} }]"
 close $report
+if { $::bank_faults > 0 } {
+  utl::error FLW 950 "$::bank_faults bank lookup paths are missing or miss setup."
+}
