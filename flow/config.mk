@@ -91,5 +91,17 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 export SKIP_INCREMENTAL_REPAIR = 1
+
+# The bank channels' signals leave only through the two ends of each
+# channel, where the global router kept overflow after 30 rounds and did not
+# converge in 60 more (route-1). Detailed routing starts from what 20 rounds
+# leave, since the derated capacity is well under the real track count.
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_prepare.tcl
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 20 -congestion_report_iter_step 5 -allow_congestion -verbose
+
+# Antennas are repaired after detailed routing only. The global-route
+# repair reroutes without allowing the few edges of overflow that are left,
+# and then has no routes to estimate parasitics from (EST-0005, route-4).
+export MAX_REPAIR_ANTENNAS_ITER_GRT =
 export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/route_prepare.tcl
