@@ -203,6 +203,13 @@ current-density:
 	openroad -python -exit -no_splash -no_init tests/physical/current_density.py \
 	  --database $(BUILD)/6_final.odb $(SIGNOFF_FULL)/ir
 
+# Picture of the routed design for the records, reduced to 64 colours
+.PHONY: picture
+picture: $(STAMPS)/finish.done
+	QT_QPA_PLATFORM=offscreen DATABASE=$(BUILD)/6_final.odb PICTURE=$(BUILD)/evr_chip_routed.png \
+	  openroad -exit -no_splash -threads $(NUM_CORES) flow/report_picture.tcl > $(BUILD)/logs/6_picture.log
+	convert $(BUILD)/evr_chip_routed.png -resize 500x -colors 64 PNG8:runs/evr_chip_routed.png
+
 # Four-state reset simulation in Icarus
 .PHONY: fourstate
 fourstate:

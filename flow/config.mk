@@ -103,5 +103,8 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 20 -congestion_report_iter_ste
 # repair reroutes without allowing the few edges of overflow that are left,
 # and then has no routes to estimate parasitics from (EST-0005, route-4).
 export MAX_REPAIR_ANTENNAS_ITER_GRT =
+
+# Filler cells go in after detailed routing and its antenna repair, which
+# needs free sites beside the gates for its diodes (route-5 stopped on
+# DPL-0036 with the rows already filled).
 export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
-export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/route_prepare.tcl
