@@ -52,6 +52,12 @@ reason = "The 10 pF board load is above the output pad's own capacitance and tra
 hold = { scan_en = 0, test_mode = 0 }
 reason = "The flow adds the scan chains and drives the core's scan outputs, which reach out_data only with test_mode high, so netlists are compared in functional use."
 
+# scan lockup latches
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "Lockup latches between scan-chain segments on different clock branches, open while their segment's clock is low, so that shift holds across the branches' skew."
+
 # resets
 [[crossing]]
 scheme = "reset"
@@ -116,8 +122,8 @@ reason = "Ring command and core response toggles, one toggle per command."
 
 [[crossing]]
 scheme = "qualified"
-from = ["*u_ring*command_op*", "*u_ring*command_address*", "*u_ring*command_data*", "*u_regs*response_status*", "*u_regs*response_data*"]
-reason = "Command and response fields, held stable from before their toggle until it is acknowledged."
+from = ["*u_ring*shift*", "*u_ring*command_write*", "*u_regs*response_status*", "*u_regs*gain_wdata*"]
+reason = "Command fields in the ring's shift register and write flag, and the response fields in the register file, held stable from before their toggle until it is acknowledged."
 
 # output buffer
 [[crossing]]

@@ -716,7 +716,7 @@ def workload_event(run, module, roles, home=True):
     return [tuple(hit) for hit in hits]
 
 
-@bench_run("workload", seed=1)
+@bench_run("workload", seed=1, ring_period=100000)
 def workload_run(run):
     words_per_link = 500
     time = run.power_on()
