@@ -154,7 +154,7 @@ handoff: $(STAMPS)/finish.done
 SIGNOFF_FULL = $(SIGNOFF_OUT)/full
 SLOW_SPEF = $(SIGNOFF_FULL)/parasitics/slow_1p08V_125C.spef
 FAST_SPEF = $(SIGNOFF_FULL)/parasitics/fast_1p32V_m40C.spef
-OWN_CHECKS = fourstate scan-shift-final pads lookup-slack clock-targets current-density
+OWN_CHECKS = fourstate scan-shift-final pads lookup-slack clock-targets current-density signal-layers
 .PHONY: signoff own-checks $(OWN_CHECKS)
 signoff: $(STAMPS)/finish.done
 	@status=0; \
@@ -197,6 +197,16 @@ clock-targets:
 	  grep ERROR $(BUILD)/logs/6_clock_targets_$$corner.log; \
 	done; \
 	exit $$status
+
+# No routed signal wire above Metal5
+# Stands in for the sign-off routing check's top layer, which counts the
+# kit's bond pads on TopMetal2 as routing of the pad nets.
+signal-layers:
+	@awk '/^NETS /{nets = 1} /^END NETS/{nets = 0} nets' $(BUILD)/6_final.def > $(BUILD)/reports/6_signal_routes.def
+	@[ -s $(BUILD)/reports/6_signal_routes.def ] || { echo "FAIL signal layers: no NETS section in 6_final.def"; exit 1; }
+	@if grep -q "TopMetal" $(BUILD)/reports/6_signal_routes.def; then \
+	  echo "FAIL signal layers: routed signal wires on TopMetal1 or TopMetal2"; exit 1; fi
+	@echo "PASS signal layers: $$(grep -c '^ *- ' $(BUILD)/reports/6_signal_routes.def) signal nets, none routed above Metal5"
 
 # DC current density of every supply segment from the sign-off drop analysis
 current-density:

@@ -71,7 +71,9 @@ planned has not been run yet.
      - ``sg13g2_IOPadOut30mA`` on every output, and each output pad pin
        listed in the sign-off configuration with the reason that the board
        load lies within the pad's tables.
-     - sign-off electrical check at every corner (planned)
+     - sign-off electrical check at every corner: the output pad pins are
+       held to their tables in signoff-1, whose electrical misses are on
+       core pins (signoff/pending)
    * - R7
      - The pads spend 0.63 ns of the 1.2 ns DDR window at the slow corner,
        and a forwarded clock on a tree of its own leaves about 0.16 ns for
@@ -79,9 +81,14 @@ planned has not been run yet.
      - serious
      - ``out_clk`` leaves through the same DDR register pair as the data,
        with inputs 1 and 0, and each pair sits at its pad on a balanced
-       ``out_refclk`` branch, within 0.25 + 0.63 + skew <= 1.2 ns.
+       ``out_refclk`` branch, within 0.25 + 0.63 + skew <= 1.2 ns. After
+       the first tree the derate on the shared ``out_refclk`` path made the
+       budget one-sided, so every pad is driven by an OR cell and
+       ``out_clk`` holds its high phase one mux delay longer (specification,
+       section DDR output).
      - sign-off timing of ``out_data`` and ``out_valid`` against
-       ``out_clk``, both edges, slow and fast (planned)
+       ``out_clk``, both edges, slow and fast: met in signoff-1
+       (+0.050 ns setup and +0.189 ns hold at the slow corner)
    * - R8
      - The banks' supply pins are about 200 Metal4 bars across the whole
        width, so Metal5 power at one end leaves nearly all of them unfed, and
@@ -89,8 +96,9 @@ planned has not been run yet.
      - serious
      - Metal5 straps across every bank with vias to every bar,
        ``VDDARRAY!`` on VDD, and an over-bank track budget that counts them.
-     - sign-off power grid and IR drop (planned), and the over-bank Metal5
-       budget of the design specification
+     - sign-off grid and IR drop: every macro supply pin reaches the grid
+       and the drop is 0.23% (signoff-1, signoff-power-1), and the over-bank
+       Metal5 budget of the design specification
    * - R9
      - With both buffer macros rotated into the east band, about 440 vertical
        tracks remain beside them for at least 434 wires, before halos, cells
@@ -138,7 +146,7 @@ planned has not been run yet.
      - minor
      - One toggle per event through a synchronizer into counters in the core.
      - ``+test=errors`` (framing errors), ``+test=holdoff`` (FIFO overflow),
-       sign-off clock-domain crossing check (planned)
+       sign-off clock-domain crossing check: passes (signoff-logic-1)
    * - R15
      - A long hold-off stalls module 0 with 3 of 7 hits gathered, and the
        timeout closes the window early, splitting the event.
@@ -152,7 +160,10 @@ planned has not been run yet.
      - minor
      - Write data, mask and register-file address launched from a
        falling-edge register.
-     - sign-off hold at every corner (planned)
+     - hold of every macro data and mask pin at least +4.04 ns at the fast
+       corner on the routed design (signoff-1 parasitics). Bank 1's address
+       and enable pins, launched on the rising edge, miss hold there by up
+       to 0.16 ns (signoff/pending)
    * - L1
      - Link 3 sends one hit below threshold and then stays quiet. The
        candidate is never claimed or aged, module 3 never goes idle, and its

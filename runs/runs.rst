@@ -92,8 +92,90 @@ give the cause and the fix of each step.
      - 50,458
      - 1.020
 
-Run cts-1 is timed with propagated clocks, each corner in a session of its
-own, and its cell count is of standard cells.
+   * - place-8
+     - 4c1ffa6 with a delay-cell stretch on ``out_clk``
+     - placement
+     - -0.208
+     - -1.679
+     - +0.083
+     - 59
+     - not run
+     - 
+     - 
+   * - cts-2
+     - place-8
+     - clock tree
+     - -0.109
+     - -0.131
+     - -0.001
+     - not run
+     - not run
+     - 51,088
+     - 
+   * - place-9
+     - 85efc9b to 838c819 (mux stretch, pad straps)
+     - placement
+     - -0.552
+     - -1.960
+     - +0.029
+     - 10
+     - not run
+     - 
+     - 
+   * - cts-3
+     - place-9
+     - clock tree
+     - +0.001
+     - 0
+     - +0.030
+     - not run
+     - not run
+     - 50,576
+     - 
+   * - route-1 to route-4
+     - cts-3, global-route settings
+     - global route
+     - 
+     - 
+     - 
+     - 3 to 1,505
+     - stopped
+     - 
+     - 
+   * - route-5
+     - 25ee31a
+     - detailed route, stopped at antenna repair
+     - 
+     - 
+     - 
+     - 3
+     - 0 (router)
+     - 
+     - 
+   * - route-6
+     - 40b1218
+     - routed, GDS with seal ring and fill
+     - 
+     - 
+     - 
+     - 3
+     - 0 (router)
+     - 
+     - 
+   * - signoff-1
+     - route-6, whole sign-off run, both modes, three corners
+     - sign-off
+     - -3.709
+     - -778.4
+     - -0.994
+     - 
+     - see runs/route.rst
+     - 
+     - 1.022
+
+Runs cts-1 to cts-3 are timed with propagated clocks, each corner in a
+session of its own, and their cell counts are of standard cells. The
+records of the runs from place-8 on are in the page on routing.
 
 The cell counts of the placement runs include 5,299 buffers (1,234 of them in
 the scan-enable tree), about 990 tie cells and 36 lockup latches. The cell

@@ -1,0 +1,237 @@
+Routing the full chip
+=====================
+
+These runs took the placed chip through the clock tree, routing and the
+GDS. Slack is at the slow corner and hold at the fast one, each corner in a
+session of its own. The table of runs has one row for each.
+
+The stretch of ``out_clk``
+--------------------------
+
+Place-8 carried the first form of the DDR fix, a ``sg13g2_dlygate4sd2_1``
+that holds the high phase of ``out_clk`` a little longer. It did not reach
+the placed design. The timing-driven global placement removes every buffer
+cell before it starts, and the delay cell is a buffer to the resizer. The
+tree builder then treated the nets between the test mux and the pad as a
+clock tree of their own and put two ``sg13g2_buf_16`` on them::
+
+    clkbuf_0_u_core/u_link_tx/clock_out/pad_q        sg13g2_buf_16
+    clkbuf_1_0__f_u_core/u_link_tx/clock_out/pad_q   sg13g2_buf_16
+
+That delayed both edges of ``out_clk`` by 0.27 ns against the data pads, so
+cts-2 passed setup by 0.242 ns but hold by only 0.016 ns at the slow corner.
+Place-9 uses a ``sg13g2_mux2_1`` with both data inputs on the output as the
+delay, which no buffer removal touches, and the clock-tree stage disables the
+arc from the test mux into the pad nets while the tree is built.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``out_clk`` slack ns
+     - cts-1 (no stretch)
+     - cts-2
+     - cts-3
+   * - setup, slow
+     - -0.158
+     - +0.242
+     - +0.015
+   * - hold, slow
+     - +0.206
+     - +0.016
+     - +0.204
+   * - setup, fast
+     -
+     - +0.289
+     - +0.191
+   * - hold, fast
+     -
+     - +0.402
+     - +0.513
+
+The eighteen DDR selects spread by 0.090 ns at the slow corner in cts-3.
+
+Clock nets over the fanout limit
+--------------------------------
+
+Three root nets of gated subtrees drove 16 to 32 buffers after the tree
+builder. The clock-tree stage now splits such nets by location behind new
+``sg13g2_buf_16`` cells, eight loads each::
+
+    [INFO FLW-0965] clknet_0_u_core\/u_module0\/u_cluster\/copy_clk: 32 loads split over 4 buffers.
+
+Clock skew
+----------
+
+``core_clk`` skew is 1.16 ns at the slow corner in cts-3 (2.52 to 3.68 ns)
+and 0.85 ns at the fast one, against the target of 0.5 ns. Of the 6,832
+rising-edge registers, the 4,383 behind clock gates arrive with a median of
+2.87 ns and the others with 2.72 ns, and 381 registers arrive after 3.2 ns.
+Those are behind eleven gates (the correction units' return and field gates,
+the module units' processing and divide gates) and on 68 ungated leaves. The
+tree builder's own balancing added no delay cell::
+
+    [INFO CTS-0033] Balancing latency for clock core_clk
+    [INFO CTS-0036]  inserted 0 delay buffers
+
+The skew costs 1,247 hold delay cells. Some of them sit on setup paths as
+well. In cts-2 five ``sg13g2_dlygate4sd3_1`` (0.6 to 0.86 ns each at the slow
+corner) lay on one path of the divider in module unit 2, between the
+operand gate's registers and the divide gate's, whose clocks differ by
+0.8 ns. The skew is open.
+
+Global routing
+--------------
+
+The global-route estimate of place-9 left 10 overflow. After the tree and
+hold repair the same settings left 1,505 (grt-1, ten rounds, without pin
+access), mostly at the bank channel ends, beside the output buffers and at
+the east pads, so the clock tree, its 756 dummy loads and the delay cells
+account for the rise. The global router also never settled:
+
+- route-1: thirty rounds, then the router dropped the tree's double-spacing
+  rule net by net and started thirty more, twice. Stopped after 35 minutes.
+- route-2: ten rounds with congestion allowed ran into the same loop.
+  Stopped after 20 minutes.
+- route-3: with the spacing rule taken off every clock net, ten rounds left
+  1,440 overflow, and the flow's second global route after power recovery,
+  which does not allow congestion, stopped the stage (``GRT-0116``).
+- grt-2: the routing stage's derating lowered from 0.65, 0.35 and 0.15 on
+  Metal2, Metal3 and Metal4-5 to 0.5, 0.2 and 0.1 left 67 overflow after ten
+  rounds.
+- route-4: with those values and twenty rounds, 3 edges of overflow remained
+  on Metal5. The global-route antenna repair then rerouted without allowing
+  them and left no routes to estimate parasitics from (``EST-0005``).
+
+Route-5 takes the routing-stage derating, twenty rounds, every global route
+of the stage with congestion allowed, and antenna repair after detailed
+routing only (``flow/grt_prepare.tcl``, ``flow/config.mk``). Placement keeps
+the more conservative derating. Its global route took 14 minutes, 3 of them
+in pin access::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    Metal5         1273437         92625            7.27%             1 /  0 /  3
+    Total          3905146        663662           16.99%             1 /  0 /  3
+
+Detailed routing
+----------------
+
+Route-5 placed the filler cells before detailed routing. The router
+converged in five rounds and 33 minutes on 8 threads::
+
+    [INFO DRT-0199]   Number of violations = 22359.
+    [INFO DRT-0199]   Number of violations = 7707.
+    [INFO DRT-0199]   Number of violations = 6688.
+    [INFO DRT-0199]   Number of violations = 138.
+    [INFO DRT-0199]   Number of violations = 3.
+    [INFO DRT-0199]   Number of violations = 0.
+
+The antenna repair that follows found no free site for its diodes in the
+filled rows and stopped the stage before the database was written::
+
+    [ERROR DPL-0036] Detailed placement failed.
+
+Route-6 runs the detailed routing again from the same global route, with
+the fill left until after the antenna repair.
+
+Route-6 took 76 minutes on 8 threads. Each round of antenna repair is
+followed by a full detailed route, which starts again from thousands of
+violations::
+
+    routing                          0   22,360   7,750   6,665   132    7   0
+    1,050 diodes, routing again      0   17,481   2,120   1,825   308   15   0
+    72 diodes, routing again         0    2,849     203      99     0
+    2 diodes, routing again          0      163       4       2     0
+    [INFO ANT-0002] Found 0 net violations.
+
+The routed design has 4.73 m of signal wire and 411,602 vias on Metal2 to
+Metal5, 1,124 antenna diodes, and 150,588 filler cells placed after the
+repair. Placing the diodes during global routing would save two of the
+four detailed routes, once the global route ends without overflow.
+
+Seal ring and fill
+------------------
+
+``make finish`` streams the routed database with ORFS and then adds the
+kit's seal ring and a tiled fill of every layer (``flow/seal_fill.py``,
+3 minutes)::
+
+    seal_fill:   14.8 s  seal ring 2236.0 x 3496.0 um inside a 25.0 um edge box
+    seal_fill:   19.3 s  Activ and GatPoly: 14507 tiles, 2.4% of the die in Activ, 1.3% in GatPoly
+    seal_fill:   84.1 s  Metal2: 24.7% of the die added
+    seal_fill:  172.3 s  Metal5: 29.2% of the die added
+    seal_fill:  178.2 s  wrote build/evr_chip/6_final.gds
+
+The GDS of signoff-1 was written by an earlier state of that script, which
+was revised afterwards. The committed script has not yet written a GDS that
+went through a whole sign-off run.
+
+Whole sign-off run
+------------------
+
+Signoff-1 is ``signoff run signoff/evr_chip.toml`` on the route-6 database
+and its GDS, in both modes at the slow, typical and fast corners, with 12
+jobs. The design passes lock, design, size, bench, coverage, mutants, rtl,
+equivalence (with ``scan_en`` and ``test_mode`` at 0), gate-level simulation
+of all twelve runs on both netlists, placement, macros, grid, antennas,
+parasitics, corners, constraints, exceptions, sdc and LVS (25 of 25 items,
+44 minutes). It fails on these::
+
+    FAIL  structure    5 of 6 items passed, 82 s
+            fail latch: 36 latches not listed under [[allow]] what = "latch": scan_lockup_0_0, ...
+    FAIL  electrical   4 of 19 items passed, 270 s
+            fail slew/func/slow_1p08V_125C: 481 pins over; worst u_core/u_xbar/bank6/_307_/A1 7.804 ns (at most 2.507)
+            fail capacitance/func/slow_1p08V_125C: 110 pins over; worst u_core/u_module3/request_depth[3]$_DFF_P_/Q 1119 fF (at most 300)
+    FAIL  crossings    17 of 19 items passed, 287 s
+            fail unlisted/func: 79 crossings with no [[crossing]] entry: u_core.u_regs.gain_wdata[9] (core_clk) to u_core.u_ring.shift[9] (ring_clk), ...
+    FAIL  slack        25 of 42 items passed, 288 s
+            fail setup/func/slow_1p08V_125C: -3.7094 ns (at least 0), u_core/u_xbar/gain_bank_q[0]$_DFFE_PN0P_/Q to u_core/u_xbar/gain_rdata[1]$_DFFE_PN0P_/D; 914 of 18359 endpoints miss, by 778.4 ns in all
+            fail hold/func/fast_1p32V_m40C: -0.99354 ns (at least 0), u_core/u_module3/u_depth/dirty$_DFF_PN1_/Q to u_core/u_module3/u_depth/remainder[12]$_DFF_P_/D; 695 of 18220 endpoints miss
+    FAIL  clocks       17 of 22 items passed, 425 s
+            fail slew/func/typ_1p20V_25C: 2212.7 ps (at most 150), u_core/u_module3/u_depth/quotient[1]$_SDFF_PN1_/CLK; 150 of 8494 pins over
+            fail port_skew/shift/slow_1p08V_125C/core_clk: 3.1469 ns (at most 1.2), u_core/u_outbuf/read_enable_fall$_DFF_NN0_/CLK
+    FAIL  power        8 of 9 items passed, 566 s
+            fail period/ring_clk: the workload test=workload runs ring_clk at 20 ns, and the mode func signs it off at 100 ns
+    FAIL  routing      5 of 6 items passed, 895 s
+            fail top_layer: 55 nets above Metal5: busy on TopMetal2 at 1140.000 105.000 um, ...
+
+The timing and electrical misses have one cause. The placement-stage repair
+sized drivers for estimated wires, and the routing stage of route-5 and
+route-6 skipped the flow's repair on global-route parasitics. On routed
+wires a ``sg13g2_buf_1`` of the placement repair drives up to 484 fF (3.0 ns
+slew), and the bank request paths, which cross the bank column, miss by 1.2
+to 3.7 ns. The reset of ``u_core_reset_sync`` reaches the banks' read
+registers through a chain of ten ``sg13g2_buf_1`` with fanout 8. The hold
+misses come on top of the clock skew, which grew from 1.16 ns after the tree
+to 1.98 ns routed at the slow corner (insertion 2.95 to 4.93 ns). The next
+step is a post-route repair stage on the extracted database (repair of slew
+and capacitance, then setup and hold, legalisation and incremental detailed
+routing), and a tree whose gated branches are balanced.
+
+The structure and crossing misses were entries missing from the sign-off
+configuration: the scan lockup latches now have an ``[[allow]]`` entry, and
+the ring handshake's qualified crossing names the registers that the
+netlist has (the shift register, the write flag, the response status and
+the write data). ``signoff run --only structure,crossings`` then passes both
+(signoff-logic-1). The power check needs the workload's clocks at their
+signed-off rates at most, and the workload loaded its gains over the ring
+at 20 ns. It now runs the ring at 100 ns with the same bench figures, and
+``--only power,ir`` passes both (signoff-power-1)::
+
+    figures: power_mw=56.292
+    PASS  ir           2 of 2 items passed, 399 s
+            note: static, with ideal supplies: VSS over its 6 pin shapes on TopMetal2, at pads; VDD over its 6 pin shapes on TopMetal2, at pads
+
+The static drop is 0.23% (2.7 mV) on the worse rail, fed at the six pads of
+each rail through the straps of ``flow/pad_straps.tcl``. Of the 56.3 mW,
+26.6 mW is clock power and 12.2 mW the pads. ``make current-density`` on that
+run's drop analysis passes 844,195 segments and vias, the worst at 35% of its
+limit on a Metal1 rail::
+
+    0.353  VSS Metal1 wire (986.455, 2123.865) to (986.620, 2124.360), 0.0918 mA over 0.260 um, limit 0.2600 mA
+    PASS current density: 844195 items within their limits
+
+The routing check counts the pad nets as above Metal5, because each net's
+port is the kit's bond pad on TopMetal2. The DEF's signal routes use Metal1
+to Metal5 only (``make signal-layers``), which stands in for that item. The
+scan shift simulation passes on the routed database (16 chains, 1,116 shift
+cycles) and the package checks pass except the bond-wire length (4.71 mm).

@@ -9,67 +9,77 @@ streams in timestamp order and sends 64-bit records to the acquisition FPGA on
 a 16-bit DDR link. It is built flat as `evr_chip` in IHP SG13G2 with a 117.5 MHz
 core clock, ten SRAM macros and a 75-pad ring.
 
-![placed evr_chip](runs/evr_chip_placed.png)
+![routed evr_chip](runs/evr_chip_routed.png)
 
-The design is **not signed off**. It has been placed on its designed floorplan
-and given a first clock tree; routing, GDS and the whole sign-off run are still
-to come.
-Figures below come from the runs named in the last column: the placement of
-commit e37c195 (place-7), its clock tree with the stage of commit d40bf4f
-(cts-1) and the bench on the RTL of 094f2af, unchanged since.
+The design is **not signed off**. It has been taken through the whole flow
+once: placement on its designed floorplan, clock trees, detailed routing with
+antenna repair, the seal ring and fill, a GDS, and a whole sign-off run in both
+modes at every corner (run signoff-1). That run fails, chiefly on timing and
+electrical limits after routing, and every miss is listed in `signoff/pending`.
+The RTL is frozen at commit 85efc9b. Figures below come from the runs named
+in the last column, all on the design of commit 40b1218 unless the run names
+another, with the bench on the RTL of 85efc9b.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, slow corner | 117.5 MHz (8.51 ns), 0.25 ns setup uncertainty, 5% derate | +0.206 ns after placement with ideal clocks; +0.171 ns after the clock tree and repair, placement parasitics | place-7, cts-1 |
-| hold at the fast corner | 50 ps uncertainty | +0.014 ns after the clock tree and repair, placement parasitics | cts-1 |
-| standard cells | about 32,000 placed | 45,713 placed (39,419 logic cells at synthesis): missed, see open items | place-7, synth |
+| core clock, slow corner | 117.5 MHz (8.51 ns), 0.25 ns setup uncertainty, 5% derate | +0.001 ns after the clock tree (placement parasitics); **-3.71 ns** routed and extracted, 914 of 18,359 endpoints | cts-3, signoff-1 |
+| hold | 50 ps uncertainty, fast corner | +0.030 ns after the tree; **-0.99 ns** routed (fast), -1.27 ns (slow) | cts-3, signoff-1 |
+| standard cells | about 32,000 placed | 45,713 at placement, 50,576 after the tree (39,419 logic cells at synthesis): missed, see open items | place-9, cts-3 |
 | window depth | 8 to 16 after trial synthesis | 8 | synth-1 |
-| core outline | 1.8 times as tall as wide, 52% starting utilization | 1,574.9 x 2,835.0 um, 52.0% | place-7 |
-| die | core, pad ring, seal ring and fill | 2,286 x 3,546 um | place-7 |
-| pads | 75: west 28, east 24, north 14, south 9 | 75, sides, order and supplies as the package (`make pads`, `doc/pads.rst`); longest bond wire 4.71 mm | place-7 |
-| scan | full scan, 16 chains | 16 chains, 8,458 flops and 36 lockup latches, all shift as traced (`make scan-shift`) | place-7 |
+| core outline | 1.8 times as tall as wide, 52% starting utilization | 1,575.4 x 2,835.0 um; 52.0% at placement, 56.5% routed | place-9, signoff-1 |
+| die | core, pad ring, seal ring and fill | 2,286 x 3,546 um with the seal ring and fill (goal on the die area: met) | signoff-1 |
+| pads | 75: west 28, east 24, north 14, south 9 | 75, sides, order and supplies as the package (`make pads`, `doc/pads.rst`); longest bond wire 4.71 mm | route-6 |
+| scan | full scan, 16 chains | 16 chains, all shift as traced on the routed database (`make scan-shift-final`) | route-6 |
 | farthest-bank lookup | at most 6 core cycles | 5 (`FIGURE lookup_cycles`) | bench `+test=latency` |
 | window close to buffer write | at most 40 core cycles | 27 (`FIGURE window_to_buffer_cycles`) | bench `+test=latency` |
 | sustained hits | at least 49.5 per us, none lost | 49.99 per us, 0 lost | bench `+test=workload` |
 | module intake | one hit every 4 core cycles (at most 4.05) | 4.000 | bench `+test=intake` |
 | output records | 25 M records/s (at least 24.9 per us) | 25.00 per us | bench `+test=saturate` |
-| input timing at the pads | valid 3.0 ns before to 2.0 ns after the forwarded edge | constrained; fe clocks +0.63 ns or more after placement | place-7 |
-| DDR output | within 1.2 ns of the forwarded edges into 10 pF | -0.158 ns setup, +0.206 ns hold at the slow corner after the tree; selects spread 0.087 ns | cts-1 |
-| routing | signals Metal2 to Metal5 | global-route estimate 11 overflow | place-7 |
-| static IR drop | within 3% per rail | not run | |
-| DRC and LVS | clean | not run | |
+| bank lookup slack (floorplan deliverable) | request, read and return paths of each bank | request **-1.23 to -3.66 ns**, read -0.28 to +1.08 ns, return -0.06 to +2.80 ns (slow, routed) | signoff-1 parasitics, `make lookup-slack` |
+| DDR output | within 1.2 ns of the forwarded edges into 10 pF | routed: +0.050 ns setup, +0.189 ns hold at the slow corner, +0.263 and +0.518 ns at the fast one; selects spread 0.090 ns after the tree | signoff-1, cts-3 |
+| clock trees | `core_clk` skew 0.5 ns, insertion 4.0 ns; others 0.4 and 2.5 ns | `core_clk` **1.98 ns** skew, **4.93 ns** insertion (slow); other clocks within 0.28 and 2.13 ns | signoff-1 parasitics, `make clock-targets` |
+| routing | signals Metal2 to Metal5 | no router violation, no open or short, no antenna violation | route-6, signoff-1 |
+| static IR drop | within 3% per rail, pads as the only sources | 0.23% (2.7 mV) at 56.3 mW | signoff-power-1 |
+| DC current density | within the kit's limits | 844,195 segments and vias within their limits, the worst at 35% (a Metal1 rail) | signoff-power-1, `make current-density` |
+| DRC and LVS | clean | see `runs/route.rst` | signoff-1 |
 
 ## Closed and open
 
 Closed: the specification, interface and review table (`doc/`); the reference
-model (`model/`); the RTL (`rtl/`), whose twelve bench runs pass with 26 of 30
-and 19 of 20 mutants caught and 100% line and 99.2% branch coverage; the
-four-state reset check; constraints for the `func` and `shift` modes; the
-floorplan, pad ring, power grid structure, 16 scan chains with their shift
-simulation, the pad list and bond diagram, and placement.
+model (`model/`); the RTL (`rtl/`), frozen at 85efc9b, whose twelve bench runs
+pass with 26 of 30 and 19 of 20 mutants caught and 100% line and 99.2% branch
+coverage (in CI); the four-state reset check; constraints for the `func` and
+`shift` modes; the floorplan, pad ring, supply straps to every core supply pad,
+16 scan chains with their shift simulation, the pad list and bond diagram;
+placement, clock trees, detailed routing with antenna repair, seal ring, fill
+and GDS; and a whole sign-off run (signoff-1), whose passing checks include
+equivalence, gate-level simulation, placement, grid, antennas, parasitics,
+constraints and exceptions, and, with the workload fixed afterwards, power
+and IR drop.
 
-Open, each with its reason in the records under `runs/` and in
-`signoff/pending`:
+Open, each with its figure in `signoff/pending` and its cause in
+`runs/route.rst`:
 
+- Timing and electrical limits after routing. The routing stage skips the
+  flow's repair on global-route parasitics, so drivers sized for placement
+  estimates now see routed wires: 481 pins over the slew limit (up to 7.8 ns),
+  110 over the capacitance limit, and setup misses of up to 3.71 ns at the slow
+  corner, most on the bank request paths and the reset and register-file
+  distribution. A post-route repair on the extracted database (an ECO stage)
+  is the next step.
+- `core_clk` skew is 1.98 ns routed (1.16 ns after the tree), against 0.5 ns. It
+  costs 1,247 hold delay cells, and the hold misses after routing.
+- 36 scan lockup latches and 79 crossings of the ring handshake were not
+  listed in the sign-off configuration of signoff-1. Both entries are now
+  written and were not yet run whole.
+- The routing check counts the 55 pad nets as above Metal5 because their bond
+  pads are on TopMetal2 (a `tool:` row).
 - The cell count is 43% over the planned 32,000 at the smallest accepted
-  window depth (module units, exact multiplies and the register file's
-  counters; see `runs/synth_depth12.rst`).
-- Detailed routing, fill, GDS and the whole sign-off run in both modes have
-  not been run, so extracted timing, IR drop, DRC and LVS are unmeasured.
-- After the first clock tree (cts-1, placement parasitics) the DDR outputs
-  miss setup by 0.158 ns at the slow corner: the pads' rise against their
-  fall and the derate on the shared `out_refclk` path use the window, and the
-  budget of the design review's DDR finding needs reworking. `core_clk` skew
-  is 1.44 ns, and three clock root nets drive more than eight loads.
-- The global-route estimate still overflows by 11 at the bank channel mouths,
-  down from 723 with Metal3 derated by 0.35 in place of 0.5.
-- The core supply ring is strapped to the west and east pads only.
-- Shift-mode hold is not repaired by the flow, which reads the functional
-  constraints.
-- 1,987 cells added by the scan stitching share their names with nets, so a
-  netlist written from the database needs renaming before hand-off.
+  window depth (see `runs/synth_depth12.rst`).
 - The longest bond wire, 4.71 mm, is over the 4.5 mm assumed for a 10 x 10 mm
   QFN-80 leadframe, because 28 west pads face 20 leads.
+- The SRAMs' abstracts carry no antenna data, so nets into the macros are not
+  protected by diodes beyond what the router's own check asks for.
 
 ## Tools
 
@@ -85,19 +95,26 @@ as signed off.
     make ci
 
 This is what `.ci/run` calls. It runs the model's tests, the four-state reset
-check, `signoff run signoff/evr_chip.toml --only lock,design,bench,mutants,coverage`,
-the flow through placement, the floorplan and scan check
-(`flow/check_floorplan.py`) and `signoff run --early` on the placed database.
-It took 20 minutes on a clean clone of e37c195 with an empty HOME.
+check, `signoff run signoff/evr_chip.toml --only lock,design,bench,mutants,coverage`
+(coverage included), the flow through placement, the floorplan and scan
+check (`flow/check_floorplan.py`) and `signoff run --early` on the placed
+database. It took 18 minutes on a clean clone of 25ee31a with an empty HOME.
 
 ## Building
 
-`make synth`, `make floorplan`, `make place` and `make cts` build
-`build/evr_chip/` from the committed files, each stage rerunning only when the
-content of its inputs changes. `make route` and `make finish` exist but have
-not yet given a recorded result. `make report-clocks` reports each clock
-domain after the tree and fails on a DDR select spread over 0.16 ns. `make fourstate`, `make scan-shift`, `make pads` and
-`make report-groups` run the project's own checks and reports.
+`make synth`, `make floorplan`, `make place`, `make cts`, `make route` and
+`make finish` build `build/evr_chip/` from the committed files, each stage
+rerunning only when the content of its inputs changes; `make finish` ends
+with the GDS, seal ring and fill (`flow/seal_fill.py`). `make signoff` runs
+the sign-off command on the finished design and then the project's own
+checks (`make own-checks`): the four-state reset check, the scan shift
+through every chain on the routed database, the pads against the package,
+the slack of each bank's lookup paths, the clock-tree and outline targets
+and the DC current density of every supply segment. It runs outside CI and
+fails if any part fails. `make handoff` writes the netlists, LEF, SPEF and a
+Liberty model per corner with the GDS and the constraints, `make picture`
+the routed layout picture, and `make report-clocks` the clock report after
+the tree.
 
 ## Layout of the repository
 
@@ -107,7 +124,7 @@ domain after the tree and fails on a DDR select spread over 0.16 ns. `make fours
 | `rtl/` | SystemVerilog, one module per file, top `evr_chip` |
 | `model/` | Python reference model |
 | `tb/` | chip testbench, vector generator and generated vectors |
-| `tests/` | model tests and cases, four-state reset check |
+| `tests/` | model tests and cases, four-state reset check, scan shift, package, clock-target and current-density checks |
 | `flow/` | constraints, flow configuration and Tcl steps, floorplan check |
 | `signoff/` | sign-off configuration, the specification's locked limits, pending items |
 | `runs/` | table of runs, run records, layout picture |
