@@ -235,3 +235,15 @@ port is the kit's bond pad on TopMetal2. The DEF's signal routes use Metal1
 to Metal5 only (``make signal-layers``), which stands in for that item. The
 scan shift simulation passes on the routed database (16 chains, 1,116 shift
 cycles) and the package checks pass except the bond-wire length (4.71 mm).
+
+DRC and LVS took most of the run. LVS passed all 25 items in 44 minutes,
+with the macros, pads and bond pads as black boxes. The DRC decks ran in
+tiles: the main deck (12.5 minutes), the front-end, well and density decks
+and five of the six tiles of the extra rules gave no marker other than
+density, and the sixth extra-rule tile was still running after 50 minutes
+when these records were written. The density deck (35 minutes) gave three
+markers on the fill of the earlier seal-and-fill script::
+
+    Activ      Density % = 34.94%  [Min = 35.00%,  Max = 55.00%]
+    GatPoly    Density % = 14.95%  [Min = 15.00%]
+    M1Fil.h    Local Density Window Violation (1200, 2400) - (2000, 3200) um

@@ -41,7 +41,7 @@ another, with the bench on the RTL of 85efc9b.
 | routing | signals Metal2 to Metal5 | no router violation, no open or short, no antenna violation | route-6, signoff-1 |
 | static IR drop | within 3% per rail, pads as the only sources | 0.23% (2.7 mV) at 56.3 mW | signoff-power-1 |
 | DC current density | within the kit's limits | 844,195 segments and vias within their limits, the worst at 35% (a Metal1 rail) | signoff-power-1, `make current-density` |
-| DRC and LVS | clean | see `runs/route.rst` | signoff-1 |
+| DRC and LVS | clean | LVS clean (25 of 25 items); DRC main, front-end, well and five of six extra-rule tiles without a marker; density misses Activ 34.94% and GatPoly 14.95% (minimum 35% and 15%) and one Metal1 window; the sixth extra-rule tile had not finished when these records were written | signoff-1 |
 
 ## Closed and open
 
@@ -69,9 +69,12 @@ Open, each with its figure in `signoff/pending` and its cause in
   is the next step.
 - `core_clk` skew is 1.98 ns routed (1.16 ns after the tree), against 0.5 ns. It
   costs 1,247 hold delay cells, and the hold misses after routing.
-- 36 scan lockup latches and 79 crossings of the ring handshake were not
-  listed in the sign-off configuration of signoff-1. Both entries are now
-  written and were not yet run whole.
+- signoff-1 also failed structure (36 scan lockup latches not listed),
+  crossings (79 ring-handshake crossings under names the configuration did
+  not match) and power (the workload ran the ring clock at 20 ns). The
+  configuration and the workload are mended, and `--only structure,crossings`
+  (signoff-logic-1) and `--only power,ir` (signoff-power-1) pass, but no whole
+  run has been made since.
 - The routing check counts the 55 pad nets as above Metal5 because their bond
   pads are on TopMetal2 (a `tool:` row).
 - The cell count is 43% over the planned 32,000 at the smallest accepted
