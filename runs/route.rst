@@ -236,14 +236,24 @@ to Metal5 only (``make signal-layers``), which stands in for that item. The
 scan shift simulation passes on the routed database (16 chains, 1,116 shift
 cycles) and the package checks pass except the bond-wire length (4.71 mm).
 
-DRC and LVS took most of the run. LVS passed all 25 items in 44 minutes,
-with the macros, pads and bond pads as black boxes. The DRC decks ran in
-tiles: the main deck (12.5 minutes), the front-end, well and density decks
-and five of the six tiles of the extra rules gave no marker other than
-density, and the sixth extra-rule tile was still running after 50 minutes
-when these records were written. The density deck (35 minutes) gave three
-markers on the fill of the earlier seal-and-fill script::
+DRC and LVS took most of the run (73 minutes in all). LVS passed all 25
+items in 44 minutes, with the macros, pads and bond pads as black boxes. DRC
+ran the main, front-end, well, density and extra-rule decks in tiles for 73
+minutes and broke 11 rules::
 
-    Activ      Density % = 34.94%  [Min = 35.00%,  Max = 55.00%]
-    GatPoly    Density % = 14.95%  [Min = 15.00%]
-    M1Fil.h    Local Density Window Violation (1200, 2400) - (2000, 3200) um
+    fail rule/AFil.g: 1 of '5.6. AFil.g: Min. global Activ density [%]: 35.00.'
+    fail rule/GFil.g: 1 of '5.9. GFil.g: Min. global GatPoly density [%]: 15.00.'
+    fail rule/M1Fil.h: 1 of '5.18. M1Fil.h: Min. Metal1 and Metal1:filler coverage ratio for any 800.0 x 800.0 µm2 chip area [%]: 25.00' at (1600.00, 2800.00)
+    fail rule/TM1.b: 1 of '5.22. TM1.b: Min. TopMetal1 space or notch: 1.64 μm.' at (973.10, 345.32)
+    fail rule/TM2.b: 4 of '5.25. TM2.b: Min. TopMetal2 space or notch: 2.0 μm.' at (325.10, 1722.16), ...
+    fail rule/TV2.a: 86 of '5.24. TV2.a : Min. and max. TopVia2 width: 0.9 µm' at (1978.95, 3008.85), ...
+    fail rule/TV2.b: 171 of '5.24. TV2.b : Min. TopVia2 space: 1.06 µm' at (1942.51, 3011.81), ...
+    fail rule/metal1_filler_Offgrid: 218 ... (metal3, metal4 and metal5 likewise)
+
+Activ reached 34.94% and GatPoly 14.95% against 35% and 15%. The TopVia2 and
+TopMetal2 markers lie at the east and west VSS pads, where the grid
+generator's pad connection had already placed a strap and cuts that the
+project's straps now overlap. ``flow/pad_straps.tcl`` must keep clear of the
+grid's own pad straps, and the fill needs a little more Activ and GatPoly
+and the 5 nm grid. ``--record`` wrote the run's figures to
+``runs/signoff.csv``.

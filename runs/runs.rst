@@ -169,7 +169,7 @@ give the cause and the fix of each step.
      - -778.4
      - -0.994
      - 
-     - see runs/route.rst
+     - 11 rules
      - 
      - 1.022
 

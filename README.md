@@ -14,8 +14,10 @@ core clock, ten SRAM macros and a 75-pad ring.
 The design is **not signed off**. It has been taken through the whole flow
 once: placement on its designed floorplan, clock trees, detailed routing with
 antenna repair, the seal ring and fill, a GDS, and a whole sign-off run in both
-modes at every corner (run signoff-1). That run fails, chiefly on timing and
-electrical limits after routing, and every miss is listed in `signoff/pending`.
+modes at every corner (run signoff-1, 73 minutes). That run fails, chiefly on
+timing and electrical limits after routing and on DRC at the pad straps and
+in the fill; 20 checks pass, LVS among them, and every miss is listed in
+`signoff/pending`.
 The RTL is frozen at commit 85efc9b. Figures below come from the runs named
 in the last column, all on the design of commit 40b1218 unless the run names
 another, with the bench on the RTL of 85efc9b.
@@ -41,7 +43,7 @@ another, with the bench on the RTL of 85efc9b.
 | routing | signals Metal2 to Metal5 | no router violation, no open or short, no antenna violation | route-6, signoff-1 |
 | static IR drop | within 3% per rail, pads as the only sources | 0.23% (2.7 mV) at 56.3 mW | signoff-power-1 |
 | DC current density | within the kit's limits | 844,195 segments and vias within their limits, the worst at 35% (a Metal1 rail) | signoff-power-1, `make current-density` |
-| DRC and LVS | clean | LVS clean (25 of 25 items); DRC main, front-end, well and five of six extra-rule tiles without a marker; density misses Activ 34.94% and GatPoly 14.95% (minimum 35% and 15%) and one Metal1 window; the sixth extra-rule tile had not finished when these records were written | signoff-1 |
+| DRC and LVS | clean | LVS clean (25 of 25 items). DRC fails 11 rules: Activ and GatPoly density 0.06 and 0.05 points short, one Metal1 density window and fill off the 5 nm grid (the fill), and 262 TopVia2 and 5 top-metal spacing markers where the pad straps meet the grid generator's own straps | signoff-1 |
 
 ## Closed and open
 
@@ -75,6 +77,11 @@ Open, each with its figure in `signoff/pending` and its cause in
   configuration and the workload are mended, and `--only structure,crossings`
   (signoff-logic-1) and `--only power,ir` (signoff-power-1) pass, but no whole
   run has been made since.
+- DRC: the pad straps of `flow/pad_straps.tcl` overlap the grid generator's
+  own straps and cuts at the east and west VSS pads (262 TopVia2 markers, 5
+  top-metal spacing markers), and the fill of signoff-1 left Activ and GatPoly
+  just under their density minimums, one Metal1 window thin and some fill off
+  grid.
 - The routing check counts the 55 pad nets as above Metal5 because their bond
   pads are on TopMetal2 (a `tool:` row).
 - The cell count is 43% over the planned 32,000 at the smallest accepted
