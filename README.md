@@ -121,7 +121,9 @@ checks (`make own-checks`): the four-state reset check, the scan shift
 through every chain on the routed database, the pads against the package,
 the slack of each bank's lookup paths, the clock-tree and outline targets
 and the DC current density of every supply segment. It runs outside CI and
-fails if any part fails. `make handoff` writes the netlists, LEF, SPEF and a
+fails if any part fails. Its parts were run one by one on the route-6
+database (signoff-1 and the own checks named in the table above); the
+target has not yet been run end to end. `make handoff` writes the netlists, LEF, SPEF and a
 Liberty model per corner with the GDS and the constraints, `make picture`
 the routed layout picture, and `make report-clocks` the clock report after
 the tree.
