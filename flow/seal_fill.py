@@ -32,7 +32,8 @@ output_path = option("output")
 die_option = option("die")
 threads = int(option("threads") or 4)
 if input_path is None or output_path is None:
-    fail("usage: klayout -n sg13g2 -zz -r seal_fill.py -rd input=IN.gds -rd output=OUT.gds [-rd die=X1,Y1,X2,Y2] [-rd threads=N]")
+    fail("usage: klayout -n sg13g2 -zz -r seal_fill.py -rd input=IN.gds -rd output=OUT.gds "
+         "[-rd die=X1,Y1,X2,Y2] [-rd threads=N]")
 if not os.path.isfile(input_path):
     fail(f"input {input_path} not found")
 if os.path.abspath(input_path) == os.path.abspath(output_path):
@@ -83,15 +84,19 @@ PAD_FRONT_END_SPACE = 12.0
 SMALL_CELL_SIZE = 30.0
 DENSE_SHAPES = 20000
 
-# One Activ square and one GatPoly stripe side by side. The kit's LVS deck
+# Activ squares of 5 um, and GatPoly stripes of 2.7 um in the gaps between
+# them, on a 10 x 5.8 um grid, cut back to the free area but kept no
+# narrower than 1 um (AFil.a1) and 0.7 um (GFil.b). The kit's LVS deck
 # merges both filler layers into Activ and GatPoly, so an overlap would be
 # extracted as a transistor. They keep the 1.1 um of GFil.d apart, and rows
-# keep the 0.8 um of GFil.c.
-ACTIV_SIZE = 3.4
-GATPOLY_WIDTH = 1.8
+# keep the 0.8 um of GFil.c. Grids are (width, height, pitch x, pitch y,
+# offset x) in um.
+ACTIV_FILL = (5.0, 5.0, 10.0, 5.8, 0.0)
+GATPOLY_FILL = (2.7, 5.0, 10.0, 5.8, 6.15)
+ACTIV_WIDTH = 1.0
+GATPOLY_WIDTH = 0.7
 FRONT_END_GAP = 1.1
-FRONT_END_PITCH = (7.4, 4.8)
-FRONT_END_HEIGHT = 4.0
+FRONT_END_ROW_GAP = 0.8
 
 # Metal1 to Metal5 get whole squares of 2.8 um on a 4 um grid (49% where
 # nothing else is drawn, below the 60% global maximum of Mn.k). Between the
@@ -101,16 +106,19 @@ FRONT_END_HEIGHT = 4.0
 # the routes of the core stayed below the 25% window minimum of MFil.h.
 # TopMetal1 and TopMetal2 get whole 7 um squares 3.5 um from drawn metal,
 # where TM1Fil.c and TM2Fil.c ask for 3 um.
-METALS = [("Metal1", METAL1), ("Metal2", METAL2), ("Metal3", METAL3), ("Metal4", METAL4), ("Metal5", METAL5)]
-METAL_SQUARE = (2.8, 4.0)
-METAL_PIECE = (2.5, 3.0)
+METALS = [("Metal1", METAL1), ("Metal2", METAL2), ("Metal3", METAL3),
+          ("Metal4", METAL4), ("Metal5", METAL5)]
+METAL_SQUARE = (2.8, 2.8, 4.0, 4.0, 0.0)
+METAL_PIECE = (2.5, 2.5, 3.0, 3.0, 0.0)
 METAL_WIDTH = 1.0
+METAL_GAP = 0.5
 METAL_SPACE = 0.5
 TOPMETALS = [("TopMetal1", TOPMETAL1), ("TopMetal2", TOPMETAL2)]
 TOPMETAL_SIZE = 7.0
 TOPMETAL_PITCH = 10.0
 TOPMETAL_SPACE = 3.5
-TRANS_SPACE = {METAL1: 1.0, METAL2: 1.0, METAL3: 1.0, METAL4: 1.0, METAL5: 1.0, TOPMETAL1: 4.9, TOPMETAL2: 4.9}
+TRANS_SPACE = {METAL1: 1.0, METAL2: 1.0, METAL3: 1.0, METAL4: 1.0, METAL5: 1.0,
+               TOPMETAL1: 4.9, TOPMETAL2: 4.9}
 
 # Design
 layout = pya.Layout()
@@ -160,12 +168,11 @@ log(f"die {die.to_dtype(dbu)}")
 
 # Placed cells
 # A cell's outline blocks fill on every layer whose shapes are not read
-# one by one: Activ and GatPoly in all cells, Metal1 in the small cells
-# (stdcells and vias), all layers of the bond pads, and each layer on which
-# a large cell holds more than DENSE_SHAPES shapes. The SRAMs are such
-# cells. Flattening them takes minutes per layer, and little fill fits
-# there. The pad cells and pad fillers are flattened, so their free Metal1,
-# Metal2 and TopMetal2 areas get fill.
+# one by one: Activ and GatPoly in all cells, all layers of the bond pads,
+# and each layer on which a large cell holds more than DENSE_SHAPES shapes.
+# The SRAMs are such cells. Flattening them takes minutes per layer, and
+# little fill fits there. Stdcells, pad cells and pad fillers are
+# flattened, so Metal1 fill also goes between the rails of the row fillers.
 outlines = {}
 for instance in top.each_inst():
     outlines.setdefault(instance.cell_index, pya.Region()).insert(instance.bbox())
@@ -178,7 +185,8 @@ for cell_index in outlines:
     for index in layer_indexes(DFPAD) + layer_indexes(PASSIV):
         if not cell.bbox(index).empty():
             pad_cells.add(cell_index)
-log(f"{len(outlines)} placed cells, {len(outlines) - len(small_cells)} of them large, {len(pad_cells)} bond pads")
+log(f"{len(outlines)} placed cells, {len(outlines) - len(small_cells)} of them large, "
+    f"{len(pad_cells)} bond pads")
 
 
 def dense(cell_index, number):
@@ -195,8 +203,6 @@ def dense(cell_index, number):
 
 def blocking_cells(number):
     blocking = set(pad_cells)
-    if number == METAL1:
-        blocking |= small_cells
     for cell_index in outlines:
         if cell_index not in small_cells and dense(cell_index, number):
             blocking.add(cell_index)
@@ -256,13 +262,15 @@ seal_length = die.width() * dbu - 2 * edge_box
 seal_width = die.height() * dbu - 2 * edge_box
 if layout.cell("sealring") is not None:
     fail("input already has a cell named sealring")
-variant = layout.add_pcell_variant(library, declaration.id(), {"l": f"{seal_length:.3f}u", "w": f"{seal_width:.3f}u"})
+variant = layout.add_pcell_variant(library, declaration.id(),
+                                   {"l": f"{seal_length:.3f}u", "w": f"{seal_width:.3f}u"})
 seal_index = layout.convert_cell_to_static(variant)
 layout.delete_cell(variant)
 seal_cell = layout.cell(seal_index)
 seal_place = pya.Trans(die.left, die.bottom)
-if seal_cell.bbox().transformed(seal_place) != die:
-    fail(f"seal ring extent {seal_cell.bbox().transformed(seal_place).to_dtype(dbu)} differs from the die")
+seal_extent = seal_cell.bbox().transformed(seal_place)
+if seal_extent != die:
+    fail(f"seal ring extent {seal_extent.to_dtype(dbu)} differs from the die")
 seal_ring = pya.Region(seal_cell.begin_shapes_rec(layout.layer(EDGESEAL, DRAWING))).transformed(seal_place)
 fill_area = seal_ring.holes().sized(-um(SEAL_MARGIN))
 if fill_area.count() != 1:
@@ -272,17 +280,20 @@ log(f"seal ring {seal_length:.1f} x {seal_width:.1f} um inside a {edge_box:.1f} 
 # The design must stay inside the fill area, clear of the seal ring
 # Bounding boxes cover the straight sides, and the shapes near the four
 # chamfered corners are checked one by one.
-design_layers = [index for index in layout.layer_indexes() if index not in layer_indexes(PRBOUNDARY, [BOUNDARY])]
+die_layers = layer_indexes(PRBOUNDARY, [BOUNDARY])
+design_layers = [index for index in layout.layer_indexes() if index not in die_layers]
 design_box = pya.Box()
 for index in design_layers:
     design_box = design_box + top.bbox(index)
 limits = fill_area.bbox()
 if not limits.contains(design_box.p1) or not limits.contains(design_box.p2):
-    fail(f"design extent {design_box.to_dtype(dbu)} comes within {SEAL_MARGIN} um of the seal ring or leaves the die")
+    fail(f"design extent {design_box.to_dtype(dbu)} comes within {SEAL_MARGIN} um of the seal ring "
+         "or leaves the die")
 for corner in (pya.Region(limits) - fill_area).each():
     near = pya.Region(pya.RecursiveShapeIterator(layout, top, design_layers, corner.bbox(), True))
     if not near.interacting(pya.Region(corner)).is_empty():
-        fail(f"design shapes near {corner.bbox().to_dtype(dbu)} come within {SEAL_MARGIN} um of the seal ring corner")
+        fail(f"design shapes near {corner.bbox().to_dtype(dbu)} come within {SEAL_MARGIN} um "
+             "of the seal ring corner")
 
 
 # Fill placement
@@ -315,7 +326,8 @@ def processor_for(keepouts, slant, pitch_x, pitch_y, edge_x, edge_y, reach):
     processor.tile_origin((edge_x - columns * um(pitch_x)) * dbu, (edge_y - rows * um(pitch_y)) * dbu)
     processor.tiles(die.width() // (columns * um(pitch_x)) + 2, die.height() // (rows * um(pitch_y)) + 2)
     processor.tile_border(reach, reach)
-    blocked = f"var frame = _tile.sized(reach); var outside = frame - area; var blocked = {' + '.join(terms)}; "
+    blocked = ("var frame = _tile.sized(reach); var outside = frame - area; "
+               f"var blocked = {' + '.join(terms)}; ")
     return processor, blocked
 
 
@@ -329,7 +341,8 @@ def insert_runs(container, tile_index, corners, step_x, step_y):
         for position in range(1, len(xs) + 1):
             if position == len(xs) or xs[position] != xs[position - 1] + step_x:
                 columns = position - first
-                container.insert(pya.CellInstArray(tile_index, pya.Trans(xs[first], y), pya.Vector(step_x, 0), pya.Vector(0, step_y), columns, 1))
+                container.insert(pya.CellInstArray(tile_index, pya.Trans(xs[first], y),
+                                                   pya.Vector(step_x, 0), pya.Vector(0, step_y), columns, 1))
                 first = position
 
 
@@ -343,8 +356,9 @@ def place_tiles(container, tile_index, keepouts, width, height, pitch_x, pitch_y
     step_y = um(pitch_y)
     slant = math.ceil(math.hypot(half_width, half_height)) - min(half_width, half_height) + 1
     border = max(space for region, space in keepouts)
-    processor, blocked = processor_for(keepouts, slant, pitch_x, pitch_y,
-                                       die.left + half_width + step_x // 2, die.bottom + half_height + step_y // 2,
+    edge_x = die.left + half_width + step_x // 2
+    edge_y = die.bottom + half_height + step_y // 2
+    processor, blocked = processor_for(keepouts, slant, pitch_x, pitch_y, edge_x, edge_y,
                                        max(width, height) + border + 1.0)
     rows = pya.Region()
     for row in range((die.height() - 2 * half_height) // step_y + 1):
@@ -371,58 +385,69 @@ def place_tiles(container, tile_index, keepouts, width, height, pitch_x, pitch_y
 
 
 # Grid fill
-# Whole squares of the coarse grid go where nothing is near. The squares of
-# the fine grid are cut back to what is left, and pieces narrower than the
+# Whole boxes of the coarse grid go where nothing is near. The boxes of the
+# fine grid are cut back to what is left, and pieces narrower than the
 # minimum width are dropped by an opening. Cut edges follow slanted and
 # off-grid shapes, so the pieces are snapped to the manufacturing grid.
 # Pieces left with a narrow neck, or facing another piece across a pinch
 # in the free area, are dropped too.
-def place_grid(container, tile_index, layer, keepouts, square, piece, minimum):
-    grids = [(um(size), um(pitch)) for size, pitch in (square, piece)]
-    period = math.lcm(*[step for side, step in grids])
+def place_grid(container, tile_index, layer, keepouts, coarse, fine, minimum, gap):
+    grids = [tuple(um(value) for value in grid) for grid in (coarse, fine)]
 
-    def clearance(position):
-        return min(-1 if position % step < side else min(position % step - side, step - position % step)
-                   for side, step in grids)
+    def edge(axis):
+        spans = [(grid[axis], grid[2 + axis], grid[4] if axis == 0 else 0) for grid in grids]
+        period = math.lcm(*[step for side, step, offset in spans])
 
-    edge = max(range(0, period, 5), key=clearance)
+        def clearance(position):
+            phases = [((position - offset) % step, side, step) for side, step, offset in spans]
+            return min(-1 if phase < side else min(phase - side, step - phase)
+                       for phase, side, step in phases)
+
+        return period, max(range(0, period, um(GRID)), key=clearance)
+
+    period_x, edge_x = edge(0)
+    period_y, edge_y = edge(1)
     border = max(space for region, space in keepouts)
-    processor, blocked = processor_for(keepouts, 0, period * dbu, period * dbu, die.left + edge, die.bottom + edge,
-                                       max(square[0], piece[0]) + border + 1.0)
+    reach = max(max(grid[0], grid[1]) for grid in (coarse, fine)) + border + 1.0
+    processor, blocked = processor_for(keepouts, 0, period_x * dbu, period_y * dbu,
+                                       die.left + edge_x, die.bottom + edge_y, reach)
 
     # The processor reads its input regions only when it runs, so they are
     # kept in a list until then.
     bands = []
-    for name, (side, step) in zip(("square", "piece"), grids):
+    for name, (width, height, step_x, step_y, offset) in zip(("coarse", "fine"), grids):
         columns = pya.Region()
-        for column in range(die.width() // step + 1):
-            columns.insert(pya.Box(die.left + column * step, die.bottom, die.left + column * step + side, die.top))
+        for column in range((die.width() - offset) // step_x + 1):
+            left = die.left + offset + column * step_x
+            columns.insert(pya.Box(left, die.bottom, left + width, die.top))
         rows = pya.Region()
-        for row in range(die.height() // step + 1):
-            rows.insert(pya.Box(die.left, die.bottom + row * step, die.right, die.bottom + row * step + side))
+        for row in range(die.height() // step_y + 1):
+            bottom = die.bottom + row * step_y
+            rows.insert(pya.Box(die.left, bottom, die.right, bottom + height))
         processor.input(f"{name}_columns", columns)
         processor.input(f"{name}_rows", rows)
         bands += [columns, rows]
     processor.var("minimum", um(minimum))
     processor.var("half_minimum", um(minimum) // 2 + um(GRID))
     processor.var("grid", um(GRID))
-    processor.var("gap", grids[1][1] - grids[1][0])
+    processor.var("gap", um(gap))
     whole = pya.Region()
     pieces = pya.Region()
     processor.output("whole", whole)
     processor.output("pieces", pieces)
-    processor.queue(blocked + "var squares = (square_columns & square_rows).not_interacting(blocked); "
-                    "var taken = blocked + squares.sized(gap); "
-                    "var cut = (piece_columns & piece_rows).interacting(taken) - taken; "
+    processor.queue(blocked + "var boxes = (coarse_columns & coarse_rows).not_interacting(blocked); "
+                    "var taken = blocked + boxes.sized(gap); "
+                    "var cut = (fine_columns & fine_rows).interacting(taken) - taken; "
                     "var opened = (cut.sized(-half_minimum).sized(half_minimum) & cut).snapped(grid, grid); "
-                    "var faults = opened.width_check(minimum).polygons(1) + opened.space_check(gap).polygons(1); "
-                    "_output(whole, squares); "
+                    "var faults = opened.width_check(minimum).polygons(1) "
+                    "+ opened.space_check(gap).polygons(1); "
+                    "_output(whole, boxes); "
                     "_output(pieces, opened.not_interacting(faults))")
     processor.execute("fill")
 
-    insert_runs(container, tile_index, [box.bbox().p1 for box in whole.each()], grids[0][1], grids[0][1])
+    insert_runs(container, tile_index, [box.bbox().p1 for box in whole.each()], grids[0][2], grids[0][3])
     container.shapes(layer).insert(pieces)
-    return whole.count() * square[0] ** 2 + pieces.area() * dbu * dbu
+    return whole + pieces, whole.count() * coarse[0] * coarse[1] + pieces.area() * dbu * dbu
 
 
 def new_cell(name):
@@ -432,6 +457,7 @@ def new_cell(name):
 
 
 fill_cells = []
+tile_cells = []
 
 # Activ and GatPoly
 front_end_shapes = pya.Region()
@@ -445,15 +471,24 @@ front_end_keepouts = [
     (outline_region(pad_cells), PAD_FRONT_END_SPACE),
     (top_shapes(ACTIV, [NOFILL]) + top_shapes(GATPOLY, [NOFILL]), 0.0),
 ]
-tile = new_cell(f"{top.name}_fill_activ_tile")
-tile.shapes(layout.layer(ACTIV, FILLER)).insert(pya.Box(0, 0, um(ACTIV_SIZE), um(FRONT_END_HEIGHT)))
-gatpoly_left = um(ACTIV_SIZE + FRONT_END_GAP)
-tile.shapes(layout.layer(GATPOLY, FILLER)).insert(pya.Box(gatpoly_left, 0, gatpoly_left + um(GATPOLY_WIDTH), um(FRONT_END_HEIGHT)))
-container = new_cell(f"{top.name}_fill_activ")
-count = place_tiles(container, tile.cell_index(), front_end_keepouts, ACTIV_SIZE + FRONT_END_GAP + GATPOLY_WIDTH, FRONT_END_HEIGHT, *FRONT_END_PITCH)
-fill_cells.append(container)
-log(f"Activ and GatPoly: {count} tiles, {100.0 * count * ACTIV_SIZE * FRONT_END_HEIGHT / (die.area() * dbu * dbu):.1f}% "
-    f"of the die in Activ, {100.0 * count * GATPOLY_WIDTH * FRONT_END_HEIGHT / (die.area() * dbu * dbu):.1f}% in GatPoly")
+activ_cell = new_cell(f"{top.name}_fill_activ")
+activ_tile = new_cell(f"{top.name}_fill_activ_tile")
+tile_cells.append(activ_tile)
+activ_tile.shapes(layout.layer(ACTIV, FILLER)).insert(pya.Box(0, 0, um(ACTIV_FILL[0]), um(ACTIV_FILL[1])))
+activ_fill, activ_added = place_grid(activ_cell, activ_tile.cell_index(), layout.layer(ACTIV, FILLER),
+                                     front_end_keepouts, ACTIV_FILL, ACTIV_FILL,
+                                     ACTIV_WIDTH, FRONT_END_ROW_GAP)
+gatpoly_cell = new_cell(f"{top.name}_fill_gatpoly")
+gatpoly_tile = new_cell(f"{top.name}_fill_gatpoly_tile")
+tile_cells.append(gatpoly_tile)
+gatpoly_box = pya.Box(0, 0, um(GATPOLY_FILL[0]), um(GATPOLY_FILL[1]))
+gatpoly_tile.shapes(layout.layer(GATPOLY, FILLER)).insert(gatpoly_box)
+gatpoly_added = place_grid(gatpoly_cell, gatpoly_tile.cell_index(), layout.layer(GATPOLY, FILLER),
+                           front_end_keepouts + [(activ_fill, FRONT_END_GAP)],
+                           GATPOLY_FILL, GATPOLY_FILL, GATPOLY_WIDTH, FRONT_END_ROW_GAP)[1]
+fill_cells += [activ_cell, gatpoly_cell]
+log(f"Activ: {100.0 * activ_added / (die.area() * dbu * dbu):.1f}% of the die added")
+log(f"GatPoly: {100.0 * gatpoly_added / (die.area() * dbu * dbu):.1f}% of the die added")
 
 
 # Metals
@@ -462,7 +497,8 @@ def metal_keepouts(number, space):
     return [
         (flat_shapes([number], [DRAWING, PIN, FILLER], blocking), space),
         (outline_region(blocking), space),
-        (flat_shapes([number], [NOFILL, SLIT], blocking) + flat_shapes([NOMETFILLER], [DRAWING], blocking), 0.0),
+        (flat_shapes([number], [NOFILL, SLIT], blocking) + flat_shapes([NOMETFILLER], [DRAWING], blocking),
+         0.0),
         (flat_shapes([TRANS], [DRAWING], blocking), TRANS_SPACE[number]),
     ]
 
@@ -470,15 +506,18 @@ def metal_keepouts(number, space):
 for name, number in METALS:
     container = new_cell(f"{top.name}_fill_{name.lower()}")
     tile = new_cell(f"{top.name}_fill_{name.lower()}_tile")
-    tile.shapes(layout.layer(number, FILLER)).insert(pya.Box(0, 0, um(METAL_SQUARE[0]), um(METAL_SQUARE[0])))
-    added = place_grid(container, tile.cell_index(), layout.layer(number, FILLER), metal_keepouts(number, METAL_SPACE),
-                       METAL_SQUARE, METAL_PIECE, METAL_WIDTH)
+    tile_cells.append(tile)
+    tile.shapes(layout.layer(number, FILLER)).insert(pya.Box(0, 0, um(METAL_SQUARE[0]), um(METAL_SQUARE[1])))
+    added = place_grid(container, tile.cell_index(), layout.layer(number, FILLER),
+                       metal_keepouts(number, METAL_SPACE), METAL_SQUARE, METAL_PIECE,
+                       METAL_WIDTH, METAL_GAP)[1]
     fill_cells.append(container)
     log(f"{name}: {100.0 * added / (die.area() * dbu * dbu):.1f}% of the die added")
 
 for name, number in TOPMETALS:
     container = new_cell(f"{top.name}_fill_{name.lower()}")
     tile = new_cell(f"{top.name}_fill_{name.lower()}_tile")
+    tile_cells.append(tile)
     tile.shapes(layout.layer(number, FILLER)).insert(pya.Box(0, 0, um(TOPMETAL_SIZE), um(TOPMETAL_SIZE)))
     count = place_tiles(container, tile.cell_index(), metal_keepouts(number, TOPMETAL_SPACE),
                         TOPMETAL_SIZE, TOPMETAL_SIZE, TOPMETAL_PITCH, TOPMETAL_PITCH)
@@ -491,6 +530,9 @@ for name, number in TOPMETALS:
 top.insert(pya.CellInstArray(seal_index, seal_place))
 for container in fill_cells:
     top.insert(pya.CellInstArray(container.cell_index(), pya.Trans()))
+for tile in tile_cells:
+    if tile.parent_cells() == 0:
+        layout.delete_cell(tile.cell_index())
 options = pya.SaveLayoutOptions()
 options.write_context_info = False
 partial_path = output_path + ".partial"

@@ -161,9 +161,12 @@ kit's seal ring and a tiled fill of every layer (``flow/seal_fill.py``,
     seal_fill:  172.3 s  Metal5: 29.2% of the die added
     seal_fill:  178.2 s  wrote build/evr_chip/6_final.gds
 
-The GDS of signoff-1 was written by an earlier state of that script, which
-was revised afterwards. The committed script has not yet written a GDS that
-went through a whole sign-off run.
+The GDS of signoff-1 was written by an earlier state of that script. The
+revised script adds more Activ, GatPoly and Metal1 fill (0.5 um from drawn
+metal, fill shapes on the 5 nm grid). On the route-6 layout the kit's
+density deck, run alone, then passed every rule (Activ 36.90%, GatPoly
+15.83%, Metal1 46.67%, Metal5 57.18%). No whole sign-off run has read its
+GDS yet, so the fill rows of signoff-1 stay in the pending list.
 
 Whole sign-off run
 ------------------
