@@ -155,6 +155,7 @@ proc tree_delay { pin } {
 # evr_reset_sync instance for the reset pins of registers outside it, since
 # its other outputs are scan connections.
 set roots {}
+set scan_enable_roots {}
 foreach port_name {scan_en rst_n} {
   set port [$block findBTerm $port_name]
   if { $port eq "NULL" || [$port getNet] eq "NULL" } {
@@ -166,6 +167,9 @@ foreach port_name {scan_en rst_n} {
       set net [[$pad findITerm p2c] getNet]
       if { $net ne "NULL" } {
         dict set roots [$net getName] $net
+        if { $port_name eq "scan_en" } {
+          dict set scan_enable_roots [$net getName] 1
+        }
       }
     }
   }
@@ -218,6 +222,39 @@ set ::upper_master [[ord::get_db] findMaster sg13g2_buf_16]
 set ::repeater_master $::upper_master
 set ::repeater_distance [expr { round(800 * [$block getDbUnitsPerMicron]) }]
 
+# Registers on a falling clock edge
+# In shift mode their scan enable has half the period, and its tree would
+# share the delay cells that shift-mode hold repair puts ahead of the
+# rising-edge registers (a 0.75 ns delay cell at the root cost the output
+# buffer's falling-edge registers their shift setup in eco-2). Their scan
+# enables therefore get a tree of their own from the root.
+set ::falling_registers {}
+foreach clock [all_clocks] {
+  foreach cell [all_registers -cells -fall_clock $clock] {
+    dict set ::falling_registers [sta::sta_to_db_inst $cell] 1
+  }
+}
+
+# One tree from the root to loads, with its own head buffer at the driver
+proc build_tree { root driver base loads } {
+  set entries [lmap iterm $loads { concat [pin_location $iterm] [list $iterm] }]
+  set levels 0
+  while { $::tree_fanout ** ($levels + 1) < [llength $entries] } {
+    incr levels
+  }
+  set previous_count [dict size $::signal_tree_buffers]
+  set ::level_counts {}
+  for { set level 1 } { $level <= $levels } { incr level } {
+    dict set ::level_counts $level 0
+  }
+  set top_name ${base}_tree_[incr levels]_0
+  set head [new_buffer $::upper_master $top_name {*}[pin_location $driver]]
+  [$head findITerm A] connect $root
+  lassign [$head getLocation] x y
+  subtree $base $entries [[$head findITerm X] getNet] $x $y [expr { $levels - 1 }] $top_name
+  return [list $levels [expr { [dict size $::signal_tree_buffers] - $previous_count }] $top_name]
+}
+
 set ::signal_tree_buffers {}
 set summaries {}
 dict for {name root} $roots {
@@ -241,33 +278,40 @@ dict for {name root} $roots {
     odb::dbNet_destroy $net
   }
 
-  set entries [lmap iterm $loads { concat [pin_location $iterm] [list $iterm] }]
-  set levels 0
-  while { $::tree_fanout ** ($levels + 1) < [llength $entries] } {
-    incr levels
+  # Scan enables of falling-edge registers, on the scan_en root only
+  set groups [dict create $base $loads]
+  if { [dict exists $scan_enable_roots $name] } {
+    set falling {}
+    set rising {}
+    foreach iterm $loads {
+      if { [dict exists $::falling_registers [$iterm getInst]] } {
+        lappend falling $iterm
+      } else {
+        lappend rising $iterm
+      }
+    }
+    if { [llength $falling] > 0 } {
+      set groups [dict create $base $rising ${base}_fall $falling]
+    }
   }
-  set previous_count [dict size $::signal_tree_buffers]
-  set ::level_counts {}
-  for { set level 1 } { $level <= $levels } { incr level } {
-    dict set ::level_counts $level 0
-  }
-  set top_name ${base}_tree_[incr levels]_0
-  set head [new_buffer $::upper_master $top_name {*}[pin_location $driver]]
-  [$head findITerm A] connect $root
-  lassign [$head getLocation] x y
   $root setSigType SIGNAL
-  subtree $base $entries [[$head findITerm X] getNet] $x $y [expr { $levels - 1 }] $top_name
-  set count [expr { [dict size $::signal_tree_buffers] - $previous_count }]
-  set driver_pin "[[$driver getInst] getName]/[[$driver getMTerm] getName]"
-  lappend summaries [list $name $driver_pin [llength $loads] [llength $buffers] $levels $count]
+  dict for {tree_base tree_loads} $groups {
+    if { [llength $tree_loads] == 0 } {
+      continue
+    }
+    lassign [build_tree $root $driver $tree_base $tree_loads] levels count head
+    lappend summaries [list $tree_base $head [llength $tree_loads] [llength $buffers] $levels $count]
+    set buffers {}
+  }
 }
 global_connect
 
 # Summary
 estimate_parasitics -placement
 foreach summary $summaries {
-  lassign $summary name driver loads removed levels count
-  lassign [tree_delay [get_pins $driver]] rise fall
+  lassign $summary name head loads removed levels count
+  lassign [tree_delay [get_pins $head/X]] rise fall
   utl::info FLW 984 [format "%s: %d loads, %d buffers removed, %d levels of %d buffers,\
-    worst delay %.3f ns rising and %.3f ns falling at the slow corner." $name $loads $removed $levels $count $rise $fall]
+    worst delay below %s %.3f ns rising and %.3f ns falling at the slow corner." $name $loads $removed $levels $count \
+    $head $rise $fall]
 }
