@@ -242,6 +242,7 @@ proc read_extracted_parasitics { database } {
 set eco_input [expr { [env_var_exists_and_non_empty ECO_INPUT] ?
   $::env(ECO_INPUT) : "$::env(RESULTS_DIR)/5_3_fillcell.odb" }]
 set eco_rounds [expr { [env_var_exists_and_non_empty ECO_ROUNDS] ? $::env(ECO_ROUNDS) : 2 }]
+set antenna_rounds [expr { [env_var_exists_and_non_empty ECO_ANTENNA_ROUNDS] ? $::env(ECO_ANTENNA_ROUNDS) : 3 }]
 step load {
   source_env_var_if_exists PLATFORM_TCL
   source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -262,11 +263,82 @@ step "remove fillers" {
 # nets that a round routes again
 source $flow_dir/clock_layers.tcl
 
-# Slew and capacitance keep a margin, because every net that the repair
-# touches is judged on global-route estimates until it is routed again.
+# Estimates of the nets that a round touches
+# Every net that the repair touches is judged on its incremental global
+# route until it is routed again, with the platform's layer RC, which is
+# nominal at every corner and was fitted on small blocks. The extraction
+# that sign-off reads scales capacitance by 1.12 at the slow corner, and on
+# this design it reads long nets above their estimates besides: for the 80
+# longest nets that the first repair of eco-2 made, nominal extracted wire
+# capacitance summed to 1.14 times the estimates (1.27 at slow), and
+# net14354, estimated at 0.22 pF of wire, was routed over 1,963 um and
+# extracted at 0.44 pF at slow. A buf_1 sized on the estimate drove it, with
+# 1.9 ns of delay on the worst setup path. For repair of design rules and
+# setup, the layer RC of Metal2 to Metal5 is therefore scaled (capacitance
+# and resistance, ECO_ESTIMATE_SCALE); nets that keep their wires keep
+# their extracted parasitics.
+set estimate_scale [expr { [env_var_exists_and_non_empty ECO_ESTIMATE_SCALE] ?
+  $::env(ECO_ESTIMATE_SCALE) : {1.3 1.1} }]
+proc scale_layer_rc { cap_scale res_scale } {
+  set channel [open $::env(PLATFORM_DIR)/setRC.tcl]
+  set scaled 0
+  while { [gets $channel line] >= 0 } {
+    if { [regexp {^set_layer_rc -layer (Metal[2-5]) -resistance (\S+) -capacitance (\S+)$} $line - layer res cap] } {
+      set_layer_rc -layer $layer -resistance [expr { $res * $res_scale }] -capacitance [expr { $cap * $cap_scale }]
+      incr scaled
+    }
+  }
+  close $channel
+  if { $scaled != 4 } {
+    utl::error FLW 974 "Expected the layer RC of Metal2 to Metal5 in setRC.tcl, found $scaled."
+  }
+  puts "eco: layer RC of Metal2 to Metal5 at $cap_scale times (capacitance) and $res_scale times (resistance)"
+}
+
+# Hold repair runs on the platform's layer RC, since wires estimated long
+# would hide hold misses.
+proc estimates_for { purpose } {
+  if { $purpose eq "hold" } {
+    scale_layer_rc 1 1
+  } else {
+    scale_layer_rc {*}$::estimate_scale
+  }
+}
+
+# Shift-mode hold of scan_en
+# In eco-2 the shift-mode hold slack at the slow corner read +0.043 ns on
+# estimates and -0.201 ns once routed, on scan_en to the scan enables of
+# bank 7's return lanes (functional hold moved by 0.027 ns). scan_en's hold
+# is therefore repaired 0.25 ns beyond its budget: its earliest tester
+# change is taken 0.25 ns earlier during shift-mode hold repair only. The
+# margin is not given to every shift hold path, since it would put delay
+# cells on thousands of scan connections.
+set scan_enable_hold_margin 0.25
+proc repair_shift_hold { } {
+  set channel [open $::constraints(shift)]
+  set text [read $channel]
+  close $channel
+  if { ![regexp -line {^set_input_delay -clock core_clk -min (\S+) \$tester_inputs$} $text - earliest] } {
+    utl::error FLW 975 "The shift constraints give the tester inputs no earliest change in the form expected."
+  }
+  estimates_for hold
+  set_input_delay -clock core_clk -min [expr { $earliest - $::scan_enable_hold_margin }] [get_ports scan_en]
+  repair_timing_helper -hold -hold_margin $::shift_hold_margin
+  set_input_delay -clock core_clk -min $earliest [get_ports scan_en]
+}
+
+# Slew and capacitance keep a margin as well.
 set design_args {-slew_margin 20 -cap_margin 20 -verbose}
 append_env_var design_args MATCH_CELL_FOOTPRINT -match_cell_footprint 0
-set hold_margin 0.03
+
+# Hold margins
+# In eco-2, functional hold at the fast corner read +0.030 ns on the
+# round's estimates, +0.003 ns on the stage's own extraction after the
+# reroute and -0.020 ns at sign-off, so the functional margin covers that
+# 0.05 ns. Shift mode keeps 0.03 ns, since a wider margin there reaches the
+# scan connections of every register.
+set hold_margin 0.07
+set shift_hold_margin 0.03
 
 # One round of repair in both modes
 proc repair_modes { round } {
@@ -274,6 +346,7 @@ proc repair_modes { round } {
   record "routed $round"
 
   step "repair design $round" {
+    estimates_for setup
     log_cmd repair_design {*}$::design_args
     repair_clock_nets
   }
@@ -285,6 +358,7 @@ proc repair_modes { round } {
   record "setup $round"
 
   step "repair hold $round" {
+    estimates_for hold
     repair_timing_helper -hold -hold_margin $::hold_margin
   }
   record "hold $round"
@@ -304,10 +378,11 @@ proc repair_modes { round } {
   # design rules.
   step "repair shift $round" {
     unset_case_analysis [get_ports test_mode]
+    estimates_for setup
     log_cmd repair_design {*}$::design_args
     use_mode shift
     repair_timing_helper -setup -max_iterations 50
-    repair_timing_helper -hold -hold_margin $::hold_margin
+    repair_shift_hold
   }
   record "shift repaired $round"
   report_checks -path_delay min -format end -group_path_count 5
@@ -320,6 +395,7 @@ proc repair_modes { round } {
   record "func after shift $round"
 
   step "repair func again $round" {
+    estimates_for setup
     repair_timing_helper -setup
     log_cmd repair_design {*}$::design_args
   }
@@ -327,7 +403,7 @@ proc repair_modes { round } {
 
   use_mode shift
   step "repair shift again $round" {
-    repair_timing_helper -hold -hold_margin $::hold_margin
+    repair_shift_hold
   }
   record "shift final $round"
   report_checks -path_delay min -format end -group_path_count 5
@@ -459,10 +535,11 @@ proc reroute { before last database } {
 
   # Rerouted long nets can break the antenna rules again. Diodes and
   # another detailed route follow, three times at most.
+  # ECO_ANTENNA_ROUNDS = 0 leaves them out, for trials judged on timing.
   if { $last } {
     step antennas {
       set rounds 0
-      while { [check_antennas] && $rounds < 3 } {
+      while { $rounds < $::antenna_rounds && [check_antennas] } {
         set diodes_before [diode_names]
         repair_antennas
         new_diodes $diodes_before
