@@ -11,9 +11,8 @@ ROOT = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__)
 SCRIPT = "tests/package/pads.py"
 
 # Package
-# The specification gives only the lead count, so the body, pitch and lead
-# length are assumed. The die sits at the centre and wires land on the inner
-# lead ends.
+# The specification gives only the lead count, so the body, pitch, lead
+# length and paddle are assumed. Wires land on the inner lead ends.
 BODY_UM = 10000.0
 LEAD_PITCH_UM = 400.0
 LEAD_LENGTH_UM = 400.0
@@ -28,6 +27,18 @@ LEAD_TIP_UM = BODY_UM / 2 - LEAD_LENGTH_UM
 # The lower end of the 4.5 to 5 mm that is usual for gold wire in a leadframe
 # package, since longer wires sweep in the mould.
 WIRE_LIMIT_UM = 4500.0
+
+# Die placement
+# The die may sit off the body's centre where that shortens the longest wire.
+# It must lie wholly on the paddle and keep every edge DIE_TO_LEAD_UM from the
+# lead tips, which keeps each wire longer than that. A best place that gains
+# less than OFFSET_GAIN_UM is not taken, since the assumed lead tips are far
+# less certain than that.
+PADDLE_UM = 6000.0
+DIE_TO_LEAD_UM = 1000.0
+OFFSET_GAIN_UM = 100.0
+COARSE_STEP_UM = 100.0
+FINE_STEPS_UM = (50.0, 20.0, 10.0)
 
 # Pads by side
 LINKS = [[f"fe{n}_clk", f"fe{n}_frame"] + [f"fe{n}_data[{bit}]" for bit in range(4)]
@@ -127,16 +138,26 @@ def find_pads(block):
             if aligned and touching:
                 pad["bonds"].append(bond)
 
-    # Package coordinates in um, origin at the package centre
+    # Coordinates in um from the die centre
     for pad in pads:
         box = (pad["bonds"][0] if pad["bonds"] else pad["inst"]).getBBox()
         bond_x, bond_y = centre(box)
         pad["x_um"] = bond_x / units
         pad["y_um"] = bond_y / units
-        pad["point"] = ((bond_x - die_x) / units, (bond_y - die_y) / units)
-        pad["box"] = ((box.xMin() - die_x) / units, (box.yMin() - die_y) / units,
-                      (box.xMax() - die_x) / units, (box.yMax() - die_y) / units)
+        pad["die_point"] = ((bond_x - die_x) / units, (bond_y - die_y) / units)
+        pad["die_box"] = ((box.xMin() - die_x) / units, (box.yMin() - die_y) / units,
+                          (box.xMax() - die_x) / units, (box.yMax() - die_y) / units)
+    place_die(pads, (0.0, 0.0))
     return pads, bonds
+
+
+def place_die(pads, offset):
+    # Package coordinates in um, origin at the package centre
+    dx, dy = offset
+    for pad in pads:
+        pad["point"] = (pad["die_point"][0] + dx, pad["die_point"][1] + dy)
+        box = pad["die_box"]
+        pad["box"] = (box[0] + dx, box[1] + dy, box[2] + dx, box[3] + dy)
 
 
 def lead_point(number):
@@ -182,6 +203,38 @@ def clearance(wire, box):
     return min(point_to_segment(corner, *wire) for corner in corners)
 
 
+def passes_over(wire, box):
+    # Clip the wire to the box one axis at a time
+    low, high = 0.0, 1.0
+    for axis in (0, 1):
+        start = wire[0][axis]
+        step = wire[1][axis] - start
+        if step == 0:
+            if not box[axis] <= start <= box[axis + 2]:
+                return False
+            continue
+        near, far = sorted(((box[axis] - start) / step, (box[axis + 2] - start) / step))
+        low = max(low, near)
+        high = min(high, far)
+        if low > high:
+            return False
+    return True
+
+
+def wire_clear(pad, lead, pads):
+    wire = (pad["point"], lead_point(lead))
+    low_x, high_x = sorted((wire[0][0], wire[1][0]))
+    low_y, high_y = sorted((wire[0][1], wire[1][1]))
+    for other in pads:
+        box = other["box"]
+        if other is pad or box[2] < low_x or box[0] > high_x or box[3] < low_y \
+                or box[1] > high_y:
+            continue
+        if passes_over(wire, box):
+            return False
+    return True
+
+
 def wire_clearance(pad, lead, pads):
     wire = (pad["point"], lead_point(lead))
     low_x = min(wire[0][0], wire[1][0])
@@ -199,10 +252,10 @@ def wire_clearance(pad, lead, pads):
 
 
 def ring_order(pads):
-    # Anticlockwise from the direction of lead 1
+    # Anticlockwise round the die centre from the direction of lead 1
     start = math.atan2(lead_point(1)[1], lead_point(1)[0]) - 1e-6
-    return sorted(pads, key=lambda pad: (math.atan2(pad["point"][1], pad["point"][0]) - start)
-                  % (2 * math.pi))
+    return sorted(pads, key=lambda pad: (math.atan2(pad["die_point"][1], pad["die_point"][0])
+                                         - start) % (2 * math.pi))
 
 
 def match(order, allowed, cost):
@@ -246,42 +299,157 @@ def match(order, allowed, cost):
     return best
 
 
-def assign_leads(pads):
+def bottleneck(order, usable, length, cap):
+    # Least longest wire of an order-keeping assignment that uses only usable
+    # pairs and no wire over cap, over every lead for the first pad, or None
+    spare = LEADS - len(order)
+    best = None
+    for first in range(LEADS):
+        limit = cap if best is None else best
+        worst = {}
+        for index in range(len(order)):
+            reached = {}
+            running = math.inf if index else 0.0
+            for offset in range(index, index + spare + 1) if index else (0,):
+                if index:
+                    running = min(running, worst.get(offset - 1, math.inf))
+                    if running == math.inf:
+                        continue
+                lead = (first + offset) % LEADS + 1
+                value = max(running, length[index][lead])
+                if value <= limit and usable(index, lead):
+                    reached[offset] = value
+            if not reached:
+                break
+            worst = reached
+        else:
+            best = min(worst.values())
+    return best
+
+
+def lead_plan(order, pads, cap=math.inf):
     # The pads keep their anticlockwise order on the leads, so no two wires
     # cross, and no wire passes over another bond pad where that can be met.
     # Then the longest wire is made as short as it can be, and the sum of the
-    # squared lengths least.
-    order = ring_order(pads)
-    if not order or len(order) > LEADS:
-        return order, list(range(1, LEADS + 1)) if not order else []
+    # squared lengths least. Returns None when no plan that keeps the wires off
+    # the bond pads stays within cap.
     leads = range(LEADS + 1)
     length = [[math.hypot(lead_point(lead)[0] - pad["point"][0],
                           lead_point(lead)[1] - pad["point"][1]) if lead else 0.0
                for lead in leads] for pad in order]
-    clear = [[wire_clearance(pad, lead, pads) > 0 if lead else False for lead in leads]
-             for pad in order]
-    if match(order, clear, length) is None:
-        clear = [[True for lead in leads] for pad in order]
-    limits = sorted({value for row in length for value in row[1:]})
-    low, high = 0, len(limits) - 1
-    while low < high:
-        middle = (low + high) // 2
-        allowed = [[clear[index][lead] and length[index][lead] <= limits[middle]
-                    for lead in leads] for index in range(len(order))]
-        if match(order, allowed, length) is None:
-            low = middle + 1
-        else:
-            high = middle
-    allowed = [[clear[index][lead] and length[index][lead] <= limits[low] for lead in leads]
-               for index in range(len(order))]
+    checked = {}
+
+    # Clearance is tested only for the pairs that the search reaches, since
+    # testing every pair is most of the run time
+    def usable(index, lead):
+        if over_pads:
+            return True
+        if (index, lead) not in checked:
+            checked[index, lead] = wire_clear(order[index], lead, pads)
+        return checked[index, lead]
+
+    over_pads = False
+    longest = bottleneck(order, usable, length, cap)
+    if longest is None:
+        if cap < math.inf:
+            return None
+        over_pads = True
+        longest = bottleneck(order, usable, length, cap)
+    allowed = [[bool(lead) and length[index][lead] <= longest and usable(index, lead)
+                for lead in leads] for index in range(len(order))]
     squares = [[value ** 2 for value in row] for row in length]
-    assigned = match(order, allowed, squares)[1]
-    for index, (pad, lead) in enumerate(zip(order, assigned)):
+    total, assigned = match(order, allowed, squares)
+    return {"over_pads": over_pads, "longest": longest, "squares": total, "leads": assigned}
+
+
+def rank(plan):
+    return (plan["over_pads"], plan["longest"], plan["squares"])
+
+
+def assign_leads(order, pads, plan):
+    if plan is None:
+        return list(range(1, LEADS + 1)) if not order else []
+    for pad, lead in zip(order, plan["leads"]):
         pad["lead"] = lead
-        pad["length_um"] = length[index][lead]
+        pad["length_um"] = math.hypot(lead_point(lead)[0] - pad["point"][0],
+                                      lead_point(lead)[1] - pad["point"][1])
         pad["clearance_um"] = wire_clearance(pad, lead, pads)
-    spare_leads = sorted(set(range(1, LEADS + 1)) - set(assigned))
-    return order, spare_leads
+    return sorted(set(range(1, LEADS + 1)) - set(plan["leads"]))
+
+
+def offset_reach(block):
+    # Largest move of the die centre from the package centre, in x and in y,
+    # that keeps the die on the paddle and clear of the lead tips
+    units = block.getDbUnitsPerMicron()
+    die = block.getDieArea()
+    room = min(PADDLE_UM / 2, LEAD_TIP_UM - DIE_TO_LEAD_UM)
+    return (room - (die.xMax() - die.xMin()) / units / 2,
+            room - (die.yMax() - die.yMin()) / units / 2)
+
+
+def search_offset(order, pads, reach):
+    # A coarse grid over the whole reach, then a pattern search at finer steps
+    # from its best point. Each plan is only worked out as far as it can beat
+    # the best so far.
+    best = None
+
+    def attempt(offset):
+        nonlocal best
+        if abs(offset[0]) > reach[0] or abs(offset[1]) > reach[1]:
+            return False
+        place_die(pads, offset)
+        cap = math.inf if best is None or best[1]["over_pads"] else best[1]["longest"]
+        plan = lead_plan(order, pads, cap)
+        if plan is None or (best is not None and rank(plan) >= rank(best[1])):
+            return False
+        best = (offset, plan)
+        return True
+
+    attempt((0.0, 0.0))
+    columns = int(reach[0] // COARSE_STEP_UM)
+    rows = int(reach[1] // COARSE_STEP_UM)
+    for column in range(-columns, columns + 1):
+        for row in range(-rows, rows + 1):
+            if column or row:
+                attempt((column * COARSE_STEP_UM, row * COARSE_STEP_UM))
+
+    for step in FINE_STEPS_UM:
+        moved = True
+        while moved:
+            x, y = best[0]
+            moved = False
+            for dx in (-step, 0.0, step):
+                for dy in (-step, 0.0, step):
+                    if (dx or dy) and attempt((x + dx, y + dy)):
+                        moved = True
+    place_die(pads, (0.0, 0.0))
+    return best
+
+
+def choose_offset(block, order, pads):
+    placement = {"reach": offset_reach(block), "offset": (0.0, 0.0), "best": None,
+                 "plan": None}
+    if not order or len(order) > LEADS:
+        return placement
+    centred = lead_plan(order, pads)
+    placement["centred"] = centred["longest"]
+    if min(placement["reach"]) >= 0:
+        offset, plan = search_offset(order, pads, placement["reach"])
+        place_die(pads, offset)
+        nearest = min(wire_clearance(pad, lead, pads) for pad, lead in zip(order, plan["leads"]))
+        placement["best"] = {"offset": offset, "longest": plan["longest"], "nearest": nearest}
+        if plan["over_pads"] < centred["over_pads"] \
+                or centred["longest"] - plan["longest"] >= OFFSET_GAIN_UM:
+            placement["offset"] = offset
+    place_die(pads, placement["offset"])
+    placement["plan"] = lead_plan(order, pads)
+    return placement
+
+
+def describe_offset(offset):
+    parts = [f"{abs(value):.0f} um {name[value > 0]}"
+             for value, name in zip(offset, (("west", "east"), ("south", "north"))) if value]
+    return " and ".join(parts) + " of the body's centre" if parts else "at the body's centre"
 
 
 def side_pads(pads):
@@ -297,7 +465,7 @@ def side_pads(pads):
     return sides
 
 
-def corner_wire(block, pads):
+def corner_wire(block, pads, offset):
     # From the west pad site next to the die's north-west corner to lead 1
     west = [pad for pad in pads if pad["side"] == "west" and pad["bonds"]]
     if not west:
@@ -307,8 +475,8 @@ def corner_wire(block, pads):
     cell = west[0]["inst"].getBBox()
     along = (cell.xMax() - die.xMin()) + (cell.yMax() - cell.yMin()) / 2
     across = centre(west[0]["bonds"][0].getBBox())[0] - die.xMin()
-    x = (-(die.xMax() - die.xMin()) / 2 + across) / units
-    y = ((die.yMax() - die.yMin()) / 2 - along) / units
+    x = (-(die.xMax() - die.xMin()) / 2 + across) / units + offset[0]
+    y = ((die.yMax() - die.yMin()) / 2 - along) / units + offset[1]
     return math.hypot(lead_point(1)[0] - x, lead_point(1)[1] - y)
 
 
@@ -317,7 +485,7 @@ def contiguous(order, names):
     return len(indices) == len(names) and indices[-1] - indices[0] == len(names) - 1
 
 
-def check(block, pads, bonds, sides, order, spare_leads):
+def check(block, pads, bonds, sides, order, spare_leads, placement):
     signals = [pad for pad in pads if pad["signal"]]
     supplies = {net: sum(pad["net"] == net for pad in pads) for net in SUPPLY_NETS}
     report(len(pads) == 75 and len(bonds) == 75
@@ -387,16 +555,33 @@ def check(block, pads, bonds, sides, order, spare_leads):
               f"({nearest['net']})" if nearest else "")
            + f", not connected: {' '.join(str(lead) for lead in spare_leads)}")
 
+    reach = placement["reach"]
+    offset = placement["offset"]
+    best = placement["best"]
+    bounds = (f"paddle {PADDLE_UM / 1000:.1f} mm, {DIE_TO_LEAD_UM / 1000:.1f} mm to the lead "
+              f"tips")
+    if min(reach) < 0:
+        detail = f"the die does not fit within the bounds ({bounds})"
+    else:
+        detail = (f"die centre at ({offset[0]:+.0f}, {offset[1]:+.0f}) um, allowed up to "
+                  f"{reach[0]:.0f} x {reach[1]:.0f} um off the centre ({bounds})")
+    if best:
+        detail += (f", best found ({best['offset'][0]:+.0f}, {best['offset'][1]:+.0f}) um "
+                   f"with longest wire {best['longest'] / 1000:.2f} mm against "
+                   f"{placement['centred'] / 1000:.2f} mm centred")
+    report(min(reach) >= 0 and abs(offset[0]) <= reach[0] and abs(offset[1]) <= reach[1]
+           and bool(order), "die placement", detail)
+
     lengths = [pad["length_um"] for pad in wired]
     longest = max(wired, key=lambda pad: pad["length_um"]) if wired else None
     report(bool(lengths) and max(lengths) <= WIRE_LIMIT_UM, "bond wire length",
            f"{min(lengths) / 1000:.2f} to {max(lengths) / 1000:.2f} mm, longest "
            f"{longest['net']} to lead {longest['lead']}, limit {WIRE_LIMIT_UM / 1000:.2f} mm "
-           f"(corner pad site to lead 1 {corner_wire(block, pads) / 1000:.2f} mm)"
+           f"(corner pad site to lead 1 {corner_wire(block, pads, offset) / 1000:.2f} mm)"
            if lengths else "no wires")
 
 
-def write_pad_list(path, header, block, sides, spare_leads):
+def write_pad_list(path, header, block, sides, spare_leads, placement):
     rows = [("Side", "Position", "Pad instance", "Cell", "Net", "Direction",
              "X (um)", "Y (um)", "Lead")]
     for side in LEAD_SIDES:
@@ -445,17 +630,56 @@ def write_pad_list(path, header, block, sides, spare_leads):
             results.append(f"{over} wires pass over another bond pad, since no order of "
                            f"leads avoids it.")
 
+    # Where the die sits, and why
+    reach = placement["reach"]
+    offset = placement["offset"]
+    best = placement["best"]
+    if min(reach) < 0:
+        place = ("The die does not fit on the paddle with that distance to the leads, so it is "
+                 "shown at the body's centre.")
+    elif best is None:
+        place = ""
+    else:
+        place = (f"The die's place is chosen together with the leads. Offsets from the body's "
+                 f"centre were tried on a {COARSE_STEP_UM:.0f} um grid over the whole range and "
+                 f"the best was refined in steps down to {FINE_STEPS_UM[-1]:.0f} um, each with "
+                 f"its own lead plan under the rules above, and ranked in the same way. ")
+        gain = placement["centred"] - best["longest"]
+        if offset != (0.0, 0.0):
+            place += (f"The die is placed {describe_offset(offset)}, where the longest wire "
+                      f"is {best['longest'] / 1000:.2f} mm against "
+                      f"{placement['centred'] / 1000:.2f} mm with the die centred.")
+        elif best["offset"] == (0.0, 0.0) or gain <= 0:
+            place += "No place does better than the centre, so the die is placed there."
+        else:
+            place += (f"The best place found is {describe_offset(best['offset'])}, where the "
+                      f"longest wire would be {best['longest'] / 1000:.2f} mm and the nearest "
+                      f"wire would clear another bond pad by {best['nearest']:.2f} um. That is "
+                      f"only {gain / 1000:.2f} mm shorter than with the die centred, less than "
+                      f"the {OFFSET_GAIN_UM / 1000:.1f} mm that we require before moving the "
+                      f"die, because the assumed lead tips are far less certain than that. The "
+                      f"die is therefore placed at the centre.")
+
     longest_wire = max((pad["length_um"] for pad in wired), default=0)
     paragraphs = [
         f"The {(die.xMax() - die.xMin()) / units / 1000:.3f} x "
         f"{(die.yMax() - die.yMin()) / units / 1000:.3f} mm die has {len(pads)} pads, bonded "
         f"to an {LEADS}-lead QFN. We assume a {BODY_UM / 1000:.0f} x {BODY_UM / 1000:.0f} mm "
         f"body with {LEADS_PER_SIDE} leads a side at {LEAD_PITCH_UM / 1000:.1f} mm pitch, each "
-        f"{LEAD_LENGTH_UM / 1000:.1f} mm long, with the die at its centre and each wire bonded "
-        f"at the inner end of its lead. A bond wire may be at most "
-        f"{WIRE_LIMIT_UM / 1000:.1f} mm long, the lower end of the 4.5 to 5 mm that is usual "
-        f"for gold wire in a leadframe package. For comparison, a wire from the west pad site "
-        f"next to the die corner to lead 1 is {corner_wire(block, pads) / 1000:.2f} mm long.",
+        f"{LEAD_LENGTH_UM / 1000:.1f} mm long, and each wire bonded at the inner end of its "
+        f"lead. The die sits on a square paddle, assumed {PADDLE_UM / 1000:.1f} mm on a side "
+        f"and centred in the body. The paddle comes with a leadframe that is not yet chosen, "
+        f"so we took a size well between the die's longer side and the "
+        f"{2 * LEAD_TIP_UM / 1000:.1f} mm square inside the lead tips, which lets the die move "
+        f"without coming near the leads. The die must lie wholly on the paddle, and each edge "
+        f"must stay at least {DIE_TO_LEAD_UM / 1000:.1f} mm from the lead tips so that no wire "
+        f"is shorter than that, because we have no rule for short wires. Its centre may "
+        f"therefore move up to {max(reach[0], 0) / 1000:.2f} mm east or west and "
+        f"{max(reach[1], 0) / 1000:.2f} mm north or south of the body's centre. A bond wire "
+        f"may be at most {WIRE_LIMIT_UM / 1000:.1f} mm long, the lower end of the 4.5 to 5 mm "
+        f"that is usual for gold wire in a leadframe package. For comparison, a wire from the "
+        f"west pad site next to the die corner to lead 1 is "
+        f"{corner_wire(block, pads, offset) / 1000:.2f} mm long.",
 
         "Leads are counted anticlockwise seen from the top, with lead 1 at the north end of "
         "the west side. The lead numbers are a suggestion for the package drawing. They keep "
@@ -464,15 +688,17 @@ def write_pad_list(path, header, block, sides, spare_leads):
         "as short as it can be, and then the sum of the squared wire lengths is kept least. "
         f"{plural} {spare} {'are' if len(spare_leads) > 1 else 'is'} not connected.",
 
+        place,
+
         " ".join(results),
 
         f"The {WIRE_LIMIT_UM / 1000:.1f} mm limit is an assumption of the package plan, like "
-        "the body size, lead pitch and lead length above, and no package drawing or assembly "
-        "rule stands behind it. The specification names only an 80-lead QFN, so we took the "
-        "lower end of the range usually allowed for gold wire in a moulded leadframe package, "
-        "where longer wires sweep in the mould. The assembler's limit for the chosen "
+        "the body size, lead pitch, lead length and paddle above, and no package drawing or "
+        "assembly rule stands behind it. The specification names only an 80-lead QFN, so we "
+        "took the lower end of the range usually allowed for gold wire in a moulded leadframe "
+        "package, where longer wires sweep in the mould. The assembler's limit for the chosen "
         "leadframe, wire and mould compound replaces it, and that leadframe's inner lead ends "
-        "replace the assumed ones, which moves every wire length above. A limit of "
+        "and paddle replace the assumed ones, which moves every wire length above. A limit of "
         f"{longest_wire / 1000:.2f} mm or more would accept the wires as they are, and leads that "
         "reach closer to the die would shorten them.",
 
@@ -489,7 +715,7 @@ def write_pad_list(path, header, block, sides, spare_leads):
         output.write("\n".join(text))
 
 
-def write_bond_diagram(path, header, block, sides, spare_leads):
+def write_bond_diagram(path, header, block, sides, spare_leads, offset):
     # 10 um a unit, package centre in the middle, north up
     scale = 0.1
     margin = 60.0
@@ -509,8 +735,10 @@ def write_bond_diagram(path, header, block, sides, spare_leads):
                 f'height="{(box[3] - box[1]) * scale:.1f}"')
 
     def package_box(rect):
-        return ((rect.xMin() - die_x) / units, (rect.yMin() - die_y) / units,
-                (rect.xMax() - die_x) / units, (rect.yMax() - die_y) / units)
+        x = (rect.xMin() - die_x) / units + offset[0]
+        y = (rect.yMin() - die_y) / units + offset[1]
+        return (x, y, x + (rect.xMax() - rect.xMin()) / units,
+                y + (rect.yMax() - rect.yMin()) / units)
 
     lines = [
         f"<!-- {header} -->",
@@ -618,14 +846,17 @@ def main():
     block = db.getChip().getBlock()
 
     pads, bonds = find_pads(block)
-    order, spare_leads = assign_leads(pads)
+    order = ring_order(pads)
+    placement = choose_offset(block, order, pads)
+    spare_leads = assign_leads(order, pads, placement["plan"])
     sides = side_pads(pads)
     header = (f"Generated by {SCRIPT} from the {block.getName()} database "
               f"{os.path.basename(path)}. Do not edit.")
-    write_pad_list(os.path.join(documents, "pads.rst"), header, block, sides, spare_leads)
+    write_pad_list(os.path.join(documents, "pads.rst"), header, block, sides, spare_leads,
+                   placement)
     write_bond_diagram(os.path.join(documents, "bond_diagram.svg"), header, block, sides,
-                       spare_leads)
-    check(block, pads, bonds, sides, order, spare_leads)
+                       spare_leads, placement["offset"])
+    check(block, pads, bonds, sides, order, spare_leads, placement)
     print(f"{failures} package checks failed" if failures else "pads match the package")
     sys.exit(1 if failures else 0)
 
