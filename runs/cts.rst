@@ -261,3 +261,52 @@ land 0.2 to 0.5 ns after the ungated median, because the taps' delay model
 one correction pass does not close the gap. Every clock buffer is still
 ``sg13g2_buf_16``; no leaf was sized to its load. The test input of
 ``u_rx3``'s three FIFO slot gates found no earlier net and stays as built.
+
+Run cts-6: a scan-enable tree of its own for the falling-edge registers
+=======================================================================
+
+In signoff-eco-2 the shift setup miss (-0.38 ns, 121 endpoints) ran from
+``scan_en`` into the output buffer's falling-edge registers, and the path
+carried a ``sg13g2_dlygate4sd3_1`` of 0.75 ns right after the pad, which
+shift-mode hold repair had put ahead of the whole tree for the scan enables
+of rising-edge registers::
+
+    20.000   v scan_en (in)
+    21.281   v pad_scan_en/u_cell/p2c (sg13g2_IOPadIn)
+    22.035   v hold13832/X (sg13g2_dlygate4sd3_1)
+    22.212   v scan_en_in_tree_5_0/X (sg13g2_buf_16)
+    ...
+    24.107   v u_core/u_outbuf/write_data_fall[20]$_DFF_NN0_/SCE
+    23.725     data required time
+    -0.382     slack (VIOLATED)
+
+A falling-edge register takes its scan enable at half the shift period and
+has hold to spare, so ``flow/signal_trees.tcl`` now gives the scan enables
+of registers on a falling clock edge a second head buffer on the pad's net
+and a tree of their own. Hold cells for the rest of the tree then go below
+the other head. cts-6 is the tree stage of closure run 3 (a clean clone,
+see the page on routing)::
+
+    [INFO FLW-0984] scan_en_in: 8498 loads, 1234 buffers removed, 5 levels of 1338 buffers, worst delay below scan_en_in_tree_5_0 1.911 ns rising and 1.910 ns falling at the slow corner.
+    [INFO FLW-0984] scan_en_in_fall: 136 loads, 0 buffers removed, 3 levels of 37 buffers, worst delay below scan_en_in_fall_tree_3_0 1.305 ns rising and 1.313 ns falling at the slow corner.
+    [INFO FLW-0966] shift before repair: setup WNS -0.103 ns TNS -1.3 ns, hold WNS -1.423 ns
+    [INFO RSZ-0032] Inserted 215 hold buffers.
+    [INFO FLW-0966] shift after repair: setup WNS -0.061 ns TNS -1.3 ns, hold WNS 0.030 ns
+
+.. list-table::
+   :header-rows: 1
+
+   * - shift mode, tree stage, slow corner, placement parasitics
+     - cts-4
+     - cts-6
+   * - setup before shift repair
+     - -0.375 ns, TNS -9.9 ns
+     - -0.103 ns, TNS -1.3 ns
+   * - setup after shift repair
+     - -0.128 ns, TNS -7.3 ns
+     - -0.061 ns, TNS -1.3 ns
+   * - functional setup and hold ahead of the third session's repair
+     - +0.017 / +0.028 ns
+     - +0.017 / +0.026 ns
+
+The routed result of this tree is in closure run 3.

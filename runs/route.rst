@@ -979,4 +979,122 @@ the report a relative path, which KLayout took from the GDS's folder::
     antenna-strict: cannot read the report: [Errno 2] No such file or directory: 'build/evr_chip/antenna_strict/antenna.lyrdb'
 
 The target failed, as it must without a report. It now passes absolute
-paths; that has not been run. The reading of the eco-2 GDS is open.
+paths.
+
+Stricter antenna reading of the eco-2 GDS again (strict-3)
+----------------------------------------------------------
+
+``make antenna-strict`` of 741e1bf, run on the eco-2 GDS of closure run 2
+(one thread, 75 minutes beside the trials of closure run 3), saved its
+report and flagged 12 gate areas in 54 items, at ratios of 200.1 to 201.6
+against the limit of 200::
+
+    antenna-strict: Ant.b_Metal2       (846.38,639.625;846.38,640.045;846.51,640.045;846.51,639.625)  sum_m1_m2 201.0
+    antenna-strict: Ant.b_TopMetal2    (1670.48,1086.06;1670.48,1086.48;1670.61,1086.48;1670.61,1086.06)  sum_m1_m4 201.6
+    FAIL antenna-strict: 54 items on 12 gate areas
+
+eco-1 had two gates at 200.9 (strict-1). The excess is under 1% of the
+limit, inside the margin that the sign-off command's closing notes for this kit let stand, but the
+target fails on any flagged gate, and the ``macro_antennas`` row stays.
+
+Why the ECO's fixes shrink once routed
+--------------------------------------
+
+Of eco-2's 140 failing endpoints, 105 start at ``u_core/u_regs/link_reset``
+(68 of them end in the merge unit). The worst path crosses the die twice on
+weak drivers, and one of them is a buffer that the ECO's own design-rule
+repair made::
+
+    4.395 ^ u_core/place11491/X (sg13g2_buf_2)       300.8 fF, 0.95 ns slew
+    6.851 ^ fanout14354/X (sg13g2_buf_1)              454.9 fF, 2.88 ns slew, 1.92 ns
+    7.966 ^ u_core/u_merge/place11488/X (sg13g2_buf_1)
+    10.203 ^ u_core/u_merge/_1883_/Y (sg13g2_nor2_2)   228.1 fF, 1.33 ns
+
+A probe ran the round's design-rule repair again on route-8 (3 threads) and
+listed the 80 longest nets that it made, with the parasitics the resizer
+used for them. Their wire capacitance came from the incremental global
+route and the platform's layer RC, which is nominal at every corner. In the
+slow-corner extraction of signoff-eco-2 the same nets carry 1.14 times as
+much nominal capacitance in sum, and sign-off scales capacitance by 1.12
+at that corner, so 1.27 times in all; single nets range from 0.2 to 2.2
+times. ``net14354`` (1,429 um between its pins) was estimated at 0.22 pF of
+wire and extracted at 0.44 pF, over 1,963 um of routed wire. A buffer sized
+to the estimate, and paths judged fast on it, were what the reroute gave
+back as the worst setup.
+
+The ECO now estimates the nets that design-rule and setup repair touch with
+Metal2 to Metal5 at 1.3 times the platform's capacitance and 1.1 times its
+resistance (``ECO_ESTIMATE_SCALE``), and hold repair with the platform's
+own values, so that neither repair reads its own nets optimistically. A
+probe confirmed that ``set_layer_rc`` leaves the nets annotated from the
+extraction as they are (worst slack and ``net14354``'s 0.4548 pF unchanged
+after the layer RC was doubled). The functional hold margin is 0.07 ns,
+since eco-2 read +0.030 ns on its estimates, +0.003 ns on its own
+extraction and -0.020 ns at sign-off. In shift mode the hold of
+``scan_en`` is repaired 0.25 ns beyond its budget, because eco-2 went from
++0.043 ns on estimates to -0.201 ns routed at the slow corner there, on
+bank 7's return lanes.
+
+A design-rule limit of 600 um on wire length (``-max_wire_length``) was
+tried as well and dropped within the round's repair: it found 1,244 long
+wires, inserted 1,855 buffers and left setup at -1.98 ns on estimates
+against -1.65 ns without it, and the resizer warned that wires under
+1,471 um only add delay::
+
+    [WARNING RSZ-0065] max wire length less than 1471u increases wire delays.
+    [INFO RSZ-0038] Inserted 1855 buffers in 1296 nets.
+    eco: design rules 1       func  slow setup   -1.979    -34.617  hold   -0.453    -23.144
+
+ECO trials on route-8 (eco-t3 to eco-t5)
+----------------------------------------
+
+Three trials ran the ECO of the working tree on route-8 (the input of eco-2)
+with one round, 3 threads each and no antenna rounds
+(``ECO_ANTENNA_ROUNDS=0``), beside the route stage of closure run 3. They
+are judged on the stage's own extraction of the rerouted result, which read
+the same as sign-off within 0.03 ns on eco-2.
+
+- eco-t3, estimates scaled by 1.3 and 1.1 and ``-max_wire_length 600``: stopped
+  in its design-rule repair (above).
+- eco-t4, estimates scaled by 1.3 and 1.1, hold as in eco-2.
+- eco-t5, the committed stage (8005289) with one round: scaled estimates for
+  design rules and setup, the platform's values for hold, functional hold
+  margin 0.07 ns, ``scan_en`` shift hold 0.25 ns beyond its budget.
+
+.. list-table::
+   :header-rows: 1
+
+   * - routed and extracted
+     - eco-2 (12 threads)
+     - eco-t4
+     - eco-t5
+   * - setup, slow
+     - -1.667 ns, TNS -117.7 ns
+     - -1.237 ns, TNS -8.1 ns
+     - -1.322 ns, TNS -9.5 ns
+   * - hold, fast (functional)
+     - +0.003 ns
+     - -0.042 ns
+     - +0.010 ns
+   * - shift setup / hold, slow
+     - -0.382 / -0.201 ns
+     - -0.436 / -0.366 ns
+     - -0.436 / +0.042 ns
+   * - slew / capacitance pins
+     - 15 / 12
+     - 2 / 3
+     - 2 / 5
+   * - nets rerouted
+     - 2,445
+     - 2,606
+     - 3,275
+
+The scaled estimates took the total negative slack down by a factor of
+twelve and the electrical misses from 27 pins to 7, and the ``scan_en``
+margin turned the shift hold at bank 7's return lanes from -0.37 to +0.04
+ns. The estimates still read the worst path about 1.2 ns short: in eco-t4
+it ran from ``u_correct1/slots_ready[1]`` through the merge unit and back
+into ``u_correct1`` (-1.24 ns), on cells placement left small for nets of
+97 to 244 fF (an ``sg13g2_or3_1`` with 1.5 ns of slew). The shift setup of
+these trials is that of route-8's tree, without the separate scan-enable
+tree of cts-6. The detailed route of eco-t5 took 76 minutes on 3 threads.

@@ -343,6 +343,46 @@ give the cause and the fix of each step.
      - 
      - 56,256 placed
      - 
+   * - strict-3
+     - eco-2 GDS, make antenna-strict of 741e1bf
+     - stricter antenna reading
+     - 
+     - 
+     - 
+     - 
+     - 12 gate areas at ratios of 200.1 to 201.6
+     - 
+     - 
+   * - cts-6
+     - closure run 3 (clean clone), place identical to place-10
+     - clock tree, scan enables of falling-edge registers on a tree of their own
+     - +0.017
+     - 0
+     - +0.030
+     - 
+     - 
+     - 
+     - 
+   * - eco-t3
+     - route-8, estimates scaled, wires cut at 600 um
+     - post-route repair trial, stopped in its repair
+     - -1.979 (estimates)
+     - -34.6
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - eco-t4, eco-t5
+     - route-8, one round, 3 threads, results apart
+     - post-route repair trials, scaled estimates (eco-t5: the committed stage)
+     - -1.237, -1.322
+     - -8.1, -9.5
+     - -0.042, +0.010
+     - 
+     - 
+     - 
+     - 
 
 Runs cts-1 to cts-3 are timed with propagated clocks, each corner in a
 session of its own, and their cell counts are of standard cells. The
