@@ -17,14 +17,14 @@ Package and pads
 ================
 
 The die measures 2,286 x 3,546 um with its seal ring and fill (route-6,
-eco-2). It
+eco-3). It
 has 75 pads, 55 for signals and 20 for supplies, for an 80-lead QFN. The pad
 list in Pads and bonding gives every pad's cell, net and bond-pad centre with
 a suggested lead, and its bond diagram shows the wires. The suggested leads
 keep the pads' order around the die, so no two wires cross, and leave leads
 24, 36, 37, 38 and 61 unconnected. They can change with the leadframe that is
 finally chosen. On the leadframe assumed there, the wires are 2.93 to 4.71 mm
-long (route-6, eco-2), and the longest is over the bound that the package plan
+long (route-6, eco-3), and the longest is over the bound that the package plan
 allows. Pads and bonding says what that bound rests on.
 
 .. list-table:: Signal pads
@@ -417,15 +417,15 @@ its own select produces. Sign-off found these margins on the routed design:
    :header-rows: 1
    :widths: 40 30 30
 
-   * - corner (signoff-eco-2)
+   * - corner (signoff-3)
      - setup slack, late transitions
      - hold slack, early transitions
    * - slow
-     - +0.037 ns
-     - +0.188 ns
+     - +0.034 ns
+     - +0.182 ns
    * - fast
-     - +0.259 ns
-     - +0.517 ns
+     - +0.255 ns
+     - +0.518 ns
 
 At the pads a beat is therefore stable from 1.2 ns after its edge to 1.2 ns
 before the next, 7.6 ns of every 10 ns half period. The FPGA should capture in
@@ -497,7 +497,7 @@ flops, with a lockup latch at every change of clock domain, 36 latches in all.
 A chain's shift latency is slightly below its length, because a falling-edge
 flop behind a rising-edge one takes the same bit in the same cycle. The
 figures below were printed by ``make scan-shift-final`` on the route-6
-database, and the eco-2 database gave the same. The longest latency sets the shift, 528 cycles or 21.1 us to fill
+database, and the eco-2 and eco-3 databases gave the same. The longest latency sets the shift, 528 cycles or 21.1 us to fill
 every chain.
 
 .. list-table::
@@ -545,10 +545,9 @@ The tester works to these constraints of the shift mode:
      - valid from 20 ns after the edge until the next edge
 
 The shift simulation of the routed database passes on every chain
-(route-6, eco-2), but it runs without cell delays, and signoff-eco-2 misses
-setup from ``scan_en`` into the output buffer's falling-edge registers and
-hold from ``scan_en`` at bank 7's return lanes in the shift mode
-(``signoff/pending``). The project has no pattern generation, so capture has
+(route-6, eco-2, eco-3), but it runs without cell delays. In the shift mode
+signoff-3 meets setup and recovery and misses hold by 0.058 ns on one path
+from ``ring_din`` (``signoff/pending``). The project has no pattern generation, so capture has
 not been exercised beyond that simulation.
 
 
@@ -666,20 +665,19 @@ the figures in these notes come from the runs named beside them. For
 integration the following are open:
 
 * Timing after routing. On the latest database with sign-off figures
-  (eco-2, signoff-eco-2) the core misses setup by 1.67 ns at the slow corner
-  and hold by 0.020 ns at the fast corner in the functional mode, so the
-  core is not yet shown to run at its clock. The output link meets its
-  constraints at every corner.
-* Shift-mode timing: with the tester window of 2 to 20 ns, ``scan_en``
-  reaches the output buffer's falling-edge registers with no time left
-  (setup misses by 0.38 ns in signoff-eco-2), ``scan_en`` misses hold by
-  0.20 ns at bank 7's return lanes, and the clock tree's spread exceeds the
-  1.2 ns port skew of the shift mode (1.43 ns).
-* DRC and LVS are clean on the GDS of route-7 (signoff-layout-7) and have
-  not run on the GDS of eco-1 or eco-2.
+  (eco-3, signoff-3) the functional mode misses setup by 0.64 ns at the slow
+  corner, on the inputs of the link ``fe2``, whose shift-mode hold repair
+  cost them their functional window, and by up to 0.12 ns on eight core
+  paths, so the core is not yet shown to run at its clock. Functional hold
+  is met at every corner, and the output link meets its constraints at
+  every corner.
+* Shift-mode timing: setup and recovery are met with the tester window of
+  2 to 20 ns; hold misses by 0.058 ns from ``ring_din``, and the clock
+  tree's spread exceeds the 1.2 ns port skew of the shift mode (1.45 ns).
 * The longest bond wire against the assumed leadframe (see Package and pads).
 * The SRAM abstracts carry no antenna data. Diodes stand at the SRAM pins,
-  and the kit's antenna deck read strictly flags two gates at a ratio of
-  200.9 against 200 on the GDS of eco-1 (strict-1).
-* ``make handoff`` has not been run on a released database, so none of the
-  views above has been checked by a reader other than the flow.
+  and the kit's antenna deck read strictly flags six gates at a ratio of
+  201.5 against 200 on the GDS of eco-3 (strict-4).
+* The views of ``make handoff`` come from eco-3 (handoff-2), which is not a
+  released database, and none of them has been checked by a reader other
+  than the flow.

@@ -974,23 +974,27 @@ Routed layout and lookup slack
 ------------------------------
 
 .. image:: ../runs/evr_chip_routed.png
-   :alt: routed evr_chip, eco-2
+   :alt: routed evr_chip, eco-3
 
-The routed core of eco-2, from ``make picture``: the bank column in the
+The routed core of eco-3, from ``make picture``: the bank column in the
 middle, the output buffers in the south-east corner, the module units and
 receivers in the west band, the correction units and the merge in the east
 band.
 
-Each bank's lookup paths as routed on eco-2, in ns, from ``make
-lookup-slack`` on the extracted parasitics of signoff-eco-2: setup at the
-slow corner and hold at the fast corner, each corner in a session of its
-own. Request is C0 to C1 (lane registers to the macro's address and
-enables), read is C1 to C2 (macro to its read register) and return is C2 to
-C3 (read register to the correction units' return registers). Bank 7's
-request and bank 1's read miss setup by 0.09 and 0.14 ns, and the requests
-of banks 1, 5 and 6 miss hold by up to 0.04 ns (on eco-1 the requests of
-banks 2 to 7 missed setup by up to 1.38 ns). These figures come from the
-latest database with sign-off parasitics, not from a release run.
+Each bank's lookup paths as routed on eco-3, in ns, from ``make
+lookup-slack`` on the extracted parasitics of signoff-3 (closure run 3):
+setup at the slow corner and hold at the fast corner, each corner in a
+session of its own. Request is C0 to C1 (lane registers to the macro's
+address and enables), read is C1 to C2 (macro to its read register) and
+return is C2 to C3 (read register to the correction units' return
+registers). Bank 1's read path misses setup by 0.06 ns at the slow corner,
+because bank 1's SRAM clock arrives late against its read registers (1.47
+ns after them on eco-2), and bank 6's request misses hold by 0.03 ns at an
+address pin of its SRAM. The sign-off command's hold check of the same
+database passes at the fast corner (worst +0.034 ns); this report reads the
+flow's own constraints of the final database, and the difference has not
+been traced. On eco-2, bank 7's request and bank 1's read missed setup and
+three requests missed hold. Closure run 3 is not a release run.
 
 .. list-table::
    :header-rows: 1
@@ -1003,61 +1007,61 @@ latest database with sign-off parasitics, not from a release run.
      - read hold
      - return hold
    * - 0
-     - +1.19
-     - +0.40
-     - +0.97
-     - +0.03
-     - +1.94
-     - +0.20
-   * - 1
-     - +0.63
-     - -0.14
-     - +0.93
-     - -0.00
-     - +2.11
-     - +0.18
-   * - 2
-     - +0.35
+     - +1.09
      - +0.32
-     - +2.58
+     - +1.11
+     - +0.12
+     - +2.03
+     - +0.13
+   * - 1
+     - +0.74
+     - -0.06
+     - +0.98
+     - +0.09
+     - +2.06
+     - +0.11
+   * - 2
+     - +0.23
      - +0.34
-     - +1.59
-     - +0.08
-   * - 3
-     - +0.16
-     - +1.03
-     - +1.65
+     - +2.93
      - +0.36
-     - +2.11
-     - +0.17
-   * - 4
-     - +0.73
-     - +0.66
-     - +0.70
-     - +0.41
-     - +2.23
-     - +0.21
-   * - 5
-     - +1.18
-     - +0.67
-     - +0.27
-     - -0.04
-     - +2.23
-     - +0.33
-   * - 6
-     - +0.41
+     - +1.63
+     - +0.10
+   * - 3
+     - +0.03
      - +1.00
-     - +2.27
+     - +1.78
+     - +0.40
+     - +2.10
+     - +0.09
+   * - 4
+     - +0.52
+     - +0.57
+     - +1.34
+     - +0.39
+     - +2.21
+     - +0.12
+   * - 5
+     - +0.64
+     - +0.57
+     - +1.51
+     - +0.10
+     - +2.21
+     - +0.16
+   * - 6
+     - +0.20
+     - +0.99
+     - +1.98
      - -0.03
-     - +2.16
-     - +0.22
+     - +2.11
+     - +0.14
    * - 7
-     - -0.09
-     - +1.03
-     - +1.73
-     - +0.44
-     - +2.16
-     - +0.33
+     - +0.28
+     - +1.01
+     - +1.63
+     - +0.34
+     - +2.11
+     - +0.30
 
 Timing budgets
 ==============

@@ -383,6 +383,56 @@ give the cause and the fix of each step.
      - 
      - 
      - 
+   * - route-9
+     - cts-6, closure run 3
+     - routed, setup repaired at global route
+     - -2.941
+     - -161.6
+     - -0.337
+     - 0
+     - 0 (router)
+     - 
+     - 
+   * - eco-3
+     - route-9, 8005289, two ECO rounds, 12 threads
+     - post-route repair and reroute
+     - -0.642
+     - -2.7
+     - +0.046
+     - 
+     - 0 (router)
+     - 
+     - 
+   * - signoff-3
+     - eco-3, every check of the sign-off command
+     - sign-off of closure run 3
+     - -0.642
+     - -2.7
+     - +0.034 (shift: -0.058)
+     - 
+     - 0 (DRC and LVS pass)
+     - 57,109 placed
+     - 
+   * - strict-4
+     - eco-3 GDS, make antenna-strict
+     - stricter antenna reading
+     - 
+     - 
+     - 
+     - 
+     - 6 gate areas at a ratio of 201.5
+     - 
+     - 
+   * - handoff-2
+     - eco-3, make handoff
+     - hand-off views
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
 
 Runs cts-1 to cts-3 are timed with propagated clocks, each corner in a
 session of its own, and their cell counts are of standard cells. The
