@@ -122,10 +122,8 @@ This is what `.ci/run` calls. It runs the model's tests, the four-state reset
 check, `signoff run signoff/evr_chip.toml --only lock,design,bench,mutants,coverage`
 (coverage included), the flow through placement, the floorplan and scan
 check (`flow/check_floorplan.py`) and `signoff run --early` on the placed
-database. It took 21 minutes on a clean clone of 8fba541 with an empty HOME.
-The commits after it change the stages after placement, the pad generator,
-the paths of `make antenna-strict`, records and documents, none of which CI
-runs.
+database. It passed in about 21 minutes on a clean clone of 6afeb95 with an
+empty HOME.
 
 ## Building
 
