@@ -46,7 +46,7 @@ PREVIOUS_eco = route
 PREVIOUS_finish = eco
 FILES_synth = flow/cell_count.tcl
 FILES_place = flow/pad_registers.tcl flow/ties.tcl flow/scan_stitch.tcl flow/report_place.tcl
-FILES_cts = flow/constraints/evr_chip_func.sdc flow/constraints/evr_chip_shift.sdc flow/clock_taps.tcl flow/signal_trees.tcl flow/mode_repair.tcl
+FILES_cts = flow/constraints/evr_chip_func.sdc flow/constraints/evr_chip_shift.sdc flow/clock_trunk.tcl flow/clock_taps.tcl flow/signal_trees.tcl flow/mode_repair.tcl
 FILES_route = flow/macro_antennas.tcl flow/clock_layers.tcl
 FILES_eco = flow/eco.tcl flow/eco_extract.tcl flow/clock_detours.py flow/clock_layers.tcl flow/constraints/evr_chip_func.sdc flow/constraints/evr_chip_shift.sdc
 FILES_finish = flow/seal_fill.py
@@ -170,13 +170,16 @@ handoff: $(STAMPS)/finish.done
 # database, then the project's own checks on the same database. Every part
 # runs whatever the others give, and the target fails if any of them fails.
 SIGNOFF_FULL = $(SIGNOFF_OUT)/full
+# SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv, as a
+# recorded closure or release run does
+SIGNOFF_FLAGS =
 SLOW_SPEF = $(SIGNOFF_FULL)/parasitics/slow_1p08V_125C.spef
 FAST_SPEF = $(SIGNOFF_FULL)/parasitics/fast_1p32V_m40C.spef
 OWN_CHECKS = fourstate scan-shift-final pads lookup-slack clock-targets current-density signal-layers
 .PHONY: signoff own-checks $(OWN_CHECKS) antenna-strict
 signoff: $(STAMPS)/finish.done
 	@status=0; \
-	signoff run signoff/evr_chip.toml --out $(SIGNOFF_FULL) -j $(NUM_CORES) || status=1; \
+	signoff run signoff/evr_chip.toml --out $(SIGNOFF_FULL) -j $(NUM_CORES) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
 

@@ -17,6 +17,9 @@ set ::taps_per_net 4
 set ::tap_share_window 0.15
 set ::tap_share_loads 4
 set ::tap_share_distance 200000
+# A tap reaches at most this far (um, round the column): cts-t1 tapped a
+# gate in a channel from the trunk's root 2 mm away
+set ::tap_max_length 600.0
 set tap_tolerance 0.2
 set tap_rounds 1
 
@@ -82,6 +85,13 @@ proc tap_candidates { root } {
     if { [$net getSigType] ne "CLOCK" || ($net ne $root && ![buffered_from $net $root]) } {
       continue
     }
+    # The core_clk trunk's spines and root stay free of taps: their load
+    # moves every region below them, and with taps there the tree stage
+    # gave 1.13 ns of skew and 1,045 hold cells against 0.96 ns and 721
+    # without (cts-t5 and cts-t4, flow/clock_trunk.tcl)
+    if { [regexp {^clock_trunk_(root|west|east)} [$net getName]] } {
+      continue
+    }
     set driver [$net getFirstOutput]
     if { $driver eq "NULL" } {
       continue
@@ -92,9 +102,11 @@ proc tap_candidates { root } {
   return $candidates
 }
 
-# Wire delay of a tap, rough Elmore figure at the slow corner
+# Wire delay of a tap, rough Elmore figure at the slow corner, over the
+# routed length that goes round the bank column (flow/clock_trunk.tcl)
 proc wire_delay { x y pin_x pin_y } {
-  set length [expr { (abs($x - $pin_x) + abs($y - $pin_y)) / 1.0e6 }]
+  set length [expr { [routed_length [expr { $x / 1000.0 }] [expr { $y / 1000.0 }] \
+    [expr { $pin_x / 1000.0 }] [expr { $pin_y / 1000.0 }]] / 1000.0 }]
   return [expr { 0.05 * $length + 0.2 * $length * $length }]
 }
 
@@ -110,7 +122,8 @@ proc retap { iterm request share } {
     foreach tap $::taps {
       lassign $tap arrival x y net
       if { [load_count $net] >= $::tap_share_loads
-           || abs($x - $pin_x) + abs($y - $pin_y) > $::tap_share_distance } {
+           || 1000.0 * [routed_length [expr { $x / 1000.0 }] [expr { $y / 1000.0 }] \
+                [expr { $pin_x / 1000.0 }] [expr { $pin_y / 1000.0 }]] > $::tap_share_distance } {
         continue
       }
       set reach [expr { $arrival + [wire_delay $x $y $pin_x $pin_y] }]
@@ -138,7 +151,9 @@ proc retap { iterm request share } {
   }
   foreach candidate $::candidates {
     lassign $candidate arrival x y net
-    if { [load_count $net] >= $::max_fanout || [dict get $::tap_count $net] >= $::taps_per_net } {
+    if { [load_count $net] >= $::max_fanout || [dict get $::tap_count $net] >= $::taps_per_net
+         || [routed_length [expr { $x / 1000.0 }] [expr { $y / 1000.0 }] \
+              [expr { $pin_x / 1000.0 }] [expr { $pin_y / 1000.0 }]] > $::tap_max_length } {
       continue
     }
     set reach [expr { $arrival + $::tap_delay_fixed + [wire_delay $x $y $pin_x $pin_y] }]

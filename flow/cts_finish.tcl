@@ -230,7 +230,12 @@ source [file join [file dirname [info script]] signal_trees.tcl]
 estimate_parasitics -placement
 
 # Gated and test subtrees on taps of their own
+# The regions of the core_clk trunk to one median (flow/clock_trunk.tcl),
+# then the gated subtrees and the clock muxes' test inputs to that median
+balance_clock_regions
 source [file join [file dirname [info script]] clock_taps.tcl]
+# The taps load the regions' nets, so the regions are balanced once more
+balance_clock_regions
 
 # DDR outputs left out of repair
 # The DDR outputs are timed against out_clk, whose latency mixes the slow

@@ -26,3 +26,7 @@ utl::info FLW 960 "[llength $::sram_clock_pins] SRAM clock pins taken off their 
 # into them is disabled while the tree is built (flow/cts_finish.tcl
 # enables it again).
 set_disable_timing -from A0 -to X [get_cells u_core/u_link_tx/clock_out/test_mux]
+
+# Trunk of core_clk in the bands beside the bank column, and the list of
+# nets for the tree builder
+source [file join [file dirname [info script]] clock_trunk.tcl]
