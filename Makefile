@@ -170,16 +170,17 @@ handoff: $(STAMPS)/finish.done
 # database, then the project's own checks on the same database. Every part
 # runs whatever the others give, and the target fails if any of them fails.
 SIGNOFF_FULL = $(SIGNOFF_OUT)/full
-# SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv, as a
-# recorded closure or release run does
-SIGNOFF_FLAGS =
 SLOW_SPEF = $(SIGNOFF_FULL)/parasitics/slow_1p08V_125C.spef
 FAST_SPEF = $(SIGNOFF_FULL)/parasitics/fast_1p32V_m40C.spef
 OWN_CHECKS = fourstate scan-shift-final pads lookup-slack clock-targets current-density signal-layers
-.PHONY: signoff own-checks $(OWN_CHECKS) antenna-strict
-signoff: $(STAMPS)/finish.done
+# make signoff-record runs the same and writes the run's figures to
+# runs/signoff.csv (signoff run --record), as a recorded closure or release
+# run does. A target rather than a variable, since every variable on make's
+# command line enters the stage stamps.
+.PHONY: signoff signoff-record own-checks $(OWN_CHECKS) antenna-strict
+signoff signoff-record: $(STAMPS)/finish.done
 	@status=0; \
-	signoff run signoff/evr_chip.toml --out $(SIGNOFF_FULL) -j $(NUM_CORES) $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/evr_chip.toml --out $(SIGNOFF_FULL) -j $(NUM_CORES) $(if $(filter signoff-record,$@),--record) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
 
