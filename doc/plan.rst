@@ -705,30 +705,57 @@ Tree design
 -----------
 
 ``core_clk`` enters from its pad in the middle of the north side, about
-1,160 um from the west edge of the die. The pad drives one buffer that
-placement's repair put about 600 um into the core, and that buffer drives
-the roots of two H-trees: one for the ungated registers, and one for the
-clock gates, the SRAMs and the clock muxes' test inputs. The tree builder
-puts a buffer every 200 um and at most eight sinks on a leaf, and takes the
-ten SRAMs of the bank column as blockages, so that no tree buffer lands on
-a macro. Every clock buffer is an ``sg13g2_buf_16``, and an ungated
-register is 13 or 14 buffers from the pad.
+1,160 um from the west edge of the die, right above the bank column. No
+clock wire can cross a bank upright: the SRAMs block Metal1 to Metal4, and
+Metal5 runs horizontally. The tree is therefore built in two parts
+(``flow/clock_trunk.tcl``), before the tree builder runs:
 
-The placer puts each clock gate among the registers it feeds, since the
-gate's output net pulls it there. Below a gate the builder makes a subtree
-of its own, which arrives one gate and one subtree later (1.0 to 1.3 ns at
-the slow corner) if the gate hangs on a leaf. Each gate's clock pin is
-therefore moved to a tap buffer on an earlier net of the gate tree, chosen
-so that the median of its registers lands on the median of the ungated
-registers (``flow/clock_taps.tcl``). The test input of each domain's clock
-mux is tapped the same way, so that in ``shift`` each domain's registers
-land near the core's. Each SRAM's clock pin hangs on the register leaf of
-the registers that read it.
+- **Regions.** Every sink of the pad's net (registers, clock gates, the
+  test inputs of the domains' clock muxes) belongs to one of 22 regions:
+  each of the four bank channels in a west and an east half; the west band
+  in four slices and the east band in five, cut at equal sink counts so
+  that the builder gives each the same depth; the north strip; and the
+  south in four parts (west of the column, the middle, the output buffers'
+  channel, the strip above the output buffers). Each region has a tap
+  buffer at its edge on the band side; a channel's taps stand in its two
+  mouths, so that its nets stay inside it.
+- **Trunk.** A root buffer under the pad drives two spines, upright in the
+  west and east bands 110 um from the column, through four repeaters each
+  (one every 450 um or less). On each spine the taps hang on a binary tree
+  of depth four, every node halfway between its two children, so that
+  every tap is the same number of buffers from the pad. The spines' nets
+  run upright on Metal4, and a channel tap's net enters its channel on
+  Metal5 through the mouth.
+- **Subtrees.** The tree builder builds each tap's net, and every other
+  clock net, from the list it is given (``clock_tree_synthesis
+  -clk_nets``): at most eight sinks a leaf, a buffer every 200 um. A gated
+  or domain clock net whose sinks lie in two zones of the column or more is
+  first split into one net per zone, with a buffer at the zone's mouth.
+- **Clock gates.** A gate whose registers' median lies in another zone of
+  the column, or over 150 um away, is moved to that median before the tree
+  is built. Below a gate the builder makes a subtree of its own, which
+  arrives one gate and one subtree after the gate's input. Each gate's
+  clock pin, and the test input of each domain's clock mux, is then moved
+  to a tap buffer on an earlier net of its region (never on the spines,
+  and at most 600 um away, measured round the column), chosen so that the
+  median of its registers lands on the median of the ungated registers
+  (``flow/clock_taps.tcl``).
+- **Balance.** The builder's subtrees differ in depth with their regions'
+  size and extent, so once the tree is built each region whose ungated
+  registers' median is earlier than the latest region's gets a chain of
+  ``sg13g2_buf_4`` ahead of its tap, about 0.13 ns a stage at the slow
+  corner. This is done before the gates are tapped and once more after,
+  since the taps load the regions' nets.
+- **Buffers and layers.** The trunk, the taps and the builder's buffers are
+  ``sg13g2_buf_16``; the balancing chains are ``sg13g2_buf_4``. Clock nets
+  are routed on Metal4 and Metal5, which have a quarter of the resistance
+  per micron of Metal2, and stay out of the derated lower layers. Routed at
+  the slow corner, the Metal4 and Metal5 tree arrived 0.3 to 0.7 ns earlier
+  than the same tree on every layer, and with less spread.
 
-Clock nets are routed on Metal4 and Metal5, which have a quarter of the
-resistance per micron of Metal2, and stay out of the derated lower layers.
-Routed at the slow corner, the Metal4 and Metal5 tree arrived 0.3 to 0.7 ns
-earlier than the same tree on every layer, and with less spread.
+Each SRAM's clock pin hangs on the register leaf of the registers that read
+it. The tree stage's trials and figures are in the record of the clock tree
+runs (cts-t1 to cts-t6).
 
 ``scan_en`` and the outputs of the reset synchronizers are built as planned
 fanout-8 trees by recursive bisection, with repeaters every 800 um

@@ -310,3 +310,140 @@ see the page on routing)::
      - +0.017 / +0.026 ns
 
 The routed result of this tree is in closure run 3.
+
+Runs cts-t1 to cts-t6: a trunk for core_clk in the bands
+=========================================================
+
+The routed tree of closure run 3 (route-9) went round the bank column: the
+tree builder puts upper-level buffers at the centroids of their sinks, which
+fall in the channels and back gaps inside the column, and a net from a
+buffer in one channel to sinks in another cannot cross a bank (the SRAMs
+block Metal1 to Metal4, and Metal5 runs horizontally). Its global route
+detoured 79 of 2,992 clock nets by 41.7 mm beyond their pins' half
+perimeters. ``flow/clock_trunk.tcl`` now gives ``core_clk`` a trunk of its
+own ahead of the tree builder:
+
+- every sink of the pad's net goes to one of 22 regions: each of the four
+  channels in a west and an east half, the west band in four slices and the
+  east band in five, each of equal sink count, the north strip, and the
+  south in three parts (west, middle, the output buffers' channel) plus the
+  strip above the output buffers;
+- each region gets an ``sg13g2_buf_16`` tap at its edge on the band side (a
+  channel's tap at its mouth), and the tree builder builds each tap's net
+  (``clock_tree_synthesis -clk_nets``), with every other clock net listed;
+- the taps hang on two binary trees of depth four on upright spines 110 um
+  into the west and east bands, each node halfway between its children;
+  a root buffer under the pad feeds both spine heads through four repeaters
+  each;
+- once the tree is built, each region whose registers' median is earlier
+  than the latest region's gets a chain of ``sg13g2_buf_4`` ahead of its tap
+  (first at a guessed 0.07 ns a stage, then corrected with the measured
+  stage delay, 0.13 ns), before the gated subtrees are tapped
+  (``flow/clock_taps.tcl``) and once more after;
+- each clock gate whose registers' median lies in another zone of the
+  column, or over 150 um away, moves there before the tree (99 of 175);
+- a tap for a gated subtree reaches at most 600 um, measured round the
+  column, and never from the trunk's spines;
+- a gated or domain clock net with sinks in two zones of the column or more
+  is split into one net per zone, each with a buffer at the zone's mouth
+  (four nets).
+
+The tree stage ran on the place-10 database in a probe build, each trial
+with the stage's three sessions on 8 threads (4 for cts-t6), about 12
+minutes. The figures are the tree stage's own, placement parasitics, from
+``make report-clocks``; the detours come from a global route of the stage's
+database without repair (20 rounds, the route stage's layer adjustments and
+clock layers), measured as guide length beyond the pins' half perimeter.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - change
+     - core_clk arrival ns, slow
+     - skew ns, slow / fast
+     - hold cells
+     - clock nets detoured, mm
+   * - cts-6
+     - stock builder, taps (closure run 3)
+     - 2.644 to 3.687
+     - 1.043 / 0.842
+     - 1,796
+     - 79, 41.7 (route-9)
+   * - cts-t1
+     - trunk and regions of equal height, no balancing
+     - 1.875 to 3.345
+     - 1.470 / 0.695
+     - 1,283
+     - 66, 31.0
+   * - cts-t2
+     - regions of equal sink count, south split, balancing once
+     - 2.842 to 4.125
+     - 1.283 / 0.699
+     - 1,335
+     - 67, 31.2
+   * - cts-t3
+     - gates moved, balancing again after the taps
+     - not kept
+     - not kept
+     - not kept
+     - not run
+   * - cts-t4
+     - chain removal fixed, taps kept off the spines, tester inputs from 5 ns
+     - 2.831 to 3.790
+     - 0.959 / 0.601
+     - 721
+     - 57, 23.5
+   * - cts-t5
+     - taps allowed on the spines, zone split
+     - 2.727 to 3.857
+     - 1.131 / 0.790
+     - 1,045
+     - 52, 21.2
+   * - cts-t6
+     - as cts-t5, spines 110 um into the bands (not 40)
+     - 2.789 to 3.780
+     - 0.992 / 0.653
+     - 1,059
+     - 50, 21.3
+
+What each trial showed:
+
+- cts-t1: the region medians spread from 2.20 ns (a slice of 24 sinks) to
+  3.06 ns (the south middle with the output buffers' channel, 281 sinks),
+  since the builder's subtree depth follows each region's size. A tap of a
+  gated subtree was fed from the trunk's root 2 mm away.
+- cts-t2: after balancing, the medians lay within 0.12 ns (2.88 to 3.00);
+  the taps of the gated subtrees then loaded the trunk and the delay chains,
+  and legalization moved the stacked chain buffers, which spread the
+  medians to 2.95 to 3.48 ns. The first chain was sized at 0.07 ns a stage
+  and gave 0.13, so the second round took 59 buffers out again.
+- cts-t3: the second balancing took chain buffers out whose nets fed taps
+  of gated subtrees, and those gates lost their clock: 3,667 registers were
+  left untimed, so the trial was discarded. Chain removal now moves every
+  load of the removed net up.
+- cts-t4: region medians within 3.15 to 3.32 ns after the second
+  balancing; the gated subtrees land from 2.83 to 3.79 ns and make the
+  skew. Hold cells fell to 721, most of the drop from the shift mode's
+  later tester inputs (see below).
+- cts-t5: taps on the spines reach earlier nets, but their load moves every
+  region below them, and skew rose to 1.13 ns with 1,045 hold cells. The
+  flow keeps taps off the spines.
+- cts-t6: at 40 um from the column the east spine's net went round by
+  670 um in the global route of cts-t4, since the channels' signals take
+  the upright Metal4 along the column's edge; at 110 um it no longer
+  appears among the detours.
+
+The stage of closure run 4 (cts-7) takes the spines of cts-t6, the zone
+split of cts-t5 and the tap rules of cts-t4. The remaining detours are
+leaf nets of the tree builder's own subtrees whose buffers it places
+between sinks on both sides of a bank or of an output buffer (the
+``u_correct0`` slot gates, ``output_clock``).
+
+The shift mode's tester inputs now change from 5 ns after the rising
+``core_clk`` edge instead of 2 ns. The shift clock reaches the registers up
+to 4.3 ns after the edge at the slow corner (closure run 3), so the inputs
+that changed at 2 ns needed hold delay cells, and on ``fe2_frame`` and
+``fe2_data`` those cells cost the functional window against ``fe2_clk``
+(signoff-3: -0.642 ns). Shift hold before the shift repair went from
+-1.66 ns (cts-t2) to between -0.02 and -0.50 ns (cts-t3 to cts-t6).
