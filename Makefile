@@ -222,7 +222,7 @@ lookup-slack:
 	@status=0; \
 	for corner in slow fast; do \
 	  spef=$(SLOW_SPEF); if [ $$corner = fast ]; then spef=$(FAST_SPEF); fi; \
-	  CORNER=$$corner DATABASE=$(BUILD)/6_final.odb SDC=$(BUILD)/6_final.sdc SPEF=$$spef \
+	  CORNER=$$corner DATABASE=$(BUILD)/6_final.odb SDC=flow/constraints/evr_chip_func.sdc SPEF=$$spef \
 	    REPORT=$(BUILD)/reports/6_lookup_slack_$$corner.rpt \
 	    openroad -exit -no_splash -threads $(NUM_CORES) flow/report_groups.tcl \
 	    > $(BUILD)/logs/6_lookup_slack_$$corner.log 2>&1 || status=1; \

@@ -22,6 +22,8 @@ read_liberty $kit/sg13g2_io/lib/sg13g2_io_$pad_view.lib
 read_liberty $kit/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_$memory_view.lib
 read_liberty $kit/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_$memory_view.lib
 read_db $::env(DATABASE)
+# The functional constraints as sign-off reads them, with the tree built
+set ::clock_tree_built 1
 read_sdc $::env(SDC)
 source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
 set parasitics [file rootname $::env(DATABASE)].spef
