@@ -447,3 +447,52 @@ that changed at 2 ns needed hold delay cells, and on ``fe2_frame`` and
 ``fe2_data`` those cells cost the functional window against ``fe2_clk``
 (signoff-3: -0.642 ns). Shift hold before the shift repair went from
 -1.66 ns (cts-t2) to between -0.02 and -0.50 ns (cts-t3 to cts-t6).
+
+Run cts-7: the tree stage of closure run 4
+------------------------------------------
+
+Closure run 4 (a clone of 605f723, synthesis, floorplan and placement taken
+byte-identical from closure run 3, ``make signoff-record`` on 12 threads)
+built the tree with the settings above::
+
+    [INFO FLW-0948] Clock trunk: 99 clock gates moved to their registers.
+    [INFO FLW-0949] Clock trunk: 4 zone nets split off the other clock nets.
+    [INFO FLW-0946] Clock regions, round 1: medians 2.250 to 3.284 ns against 3.284 ns, 229 delay buffers added at 0.070 ns a stage.
+    [INFO FLW-0946] Clock regions, round 2: medians 3.284 to 4.185 ns against 3.284 ns, -104 delay buffers added at 0.128 ns a stage.
+    [INFO FLW-0974] 179 subtree inputs moved to 181 clock taps.
+    [INFO FLW-0946] Clock regions, round 1: medians 3.284 to 3.798 ns against 3.284 ns, -33 delay buffers added at 0.128 ns a stage.
+    [INFO FLW-0946] Clock regions, round 2: medians 3.202 to 3.338 ns against 3.284 ns, 1 delay buffers added at 0.142 ns a stage.
+    [INFO FLW-0966] shift before repair: setup WNS -0.025 ns TNS -0.0 ns, hold WNS -0.435 ns
+    [INFO FLW-0966] shift after repair: setup WNS 0.035 ns TNS 0.0 ns, hold WNS 0.030 ns
+    [INFO FLW-0966] func after repair: setup WNS 0.080 ns TNS 0.0 ns, hold WNS 0.030 ns
+
+.. list-table::
+   :header-rows: 1
+
+   * - tree stage, placement parasitics
+     - cts-6
+     - cts-7
+   * - ``core_clk`` registers, arrival ns (slow)
+     - 2.644 to 3.687
+     - 3.060 to 3.865
+   * - ``core_clk`` skew ns (slow / fast)
+     - 1.043 / 0.842
+     - 0.805 / 0.490
+   * - SRAM clock pins, arrival ns (slow)
+     - 
+     - 3.245 to 3.381
+   * - hold delay cells
+     - 1,796
+     - 990
+   * - ``fe<n>_clk`` setup WNS ns (slow)
+     - 
+     - +2.155 to +2.374
+   * - region medians after balancing ns (slow)
+     - 
+     - 3.202 to 3.338
+
+The skew that is left comes from the gated subtrees, which the taps place
+to within about 0.2 ns of the ungated median, with outliers up to 0.5 ns
+late where no early net lies within 600 um. Insertion grew by 0.18 ns,
+since every region is balanced to the latest one. The routed figures are in
+the page on routing.
