@@ -479,16 +479,16 @@ built the tree with the settings above::
      - 1.043 / 0.842
      - 0.805 / 0.490
    * - SRAM clock pins, arrival ns (slow)
-     - 
+     - 2.856 to 3.593
      - 3.245 to 3.381
    * - hold delay cells
      - 1,796
      - 990
    * - ``fe<n>_clk`` setup WNS ns (slow)
-     - 
+     - +0.179 to +1.969
      - +2.155 to +2.374
    * - region medians after balancing ns (slow)
-     - 
+     - no regions
      - 3.202 to 3.338
 
 The skew that is left comes from the gated subtrees, which the taps place
