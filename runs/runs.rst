@@ -413,6 +413,16 @@ give the cause and the fix of each step.
      - 0 (DRC and LVS pass)
      - 57,109 placed
      - 
+   * - signoff-3r
+     - eco-3, every check of the sign-off command with --record, at b3510db, 4 threads
+     - sign-off: SIGNOFF OPEN, runs/signoff.csv written
+     - -0.642
+     - -2.7
+     - +0.034 (shift: -0.058)
+     - 
+     - 0 (DRC and LVS pass)
+     - 57,109 placed
+     - 
    * - strict-4
      - eco-3 GDS, make antenna-strict
      - stricter antenna reading
