@@ -496,3 +496,38 @@ to within about 0.2 ns of the ungated median, with outliers up to 0.5 ns
 late where no early net lies within 600 um. Insertion grew by 0.18 ns,
 since every region is balanced to the latest one. The routed figures are in
 the page on routing.
+
+Run cts-t7: clock gates placed by routed length (dropped)
+---------------------------------------------------------
+
+In the global route of closure run 4 (route-10) the longest clock detours
+left were the leaf nets of ``u_correct0``'s slot gates: each gate's
+registers lie partly in the east band and partly below bank 7, the median
+of their coordinates fell in the channel under bank 6, and the gate was
+moved there. cts-t7 (the place-10 database, 3 threads) chose instead,
+among that median and the places of up to 16 of the gate's registers, the
+one with the least sum of routed lengths round the column, and moved a gate
+only when that saved over 150 um a register on average (27 gates moved
+against 99):
+
+.. list-table::
+   :header-rows: 1
+
+   * - tree stage
+     - cts-7
+     - cts-t7
+   * - ``core_clk`` skew ns (slow / fast)
+     - 0.805 / 0.490
+     - 0.923 / 0.541
+   * - ``core_clk`` registers, arrival ns (slow)
+     - 3.060 to 3.865
+     - 2.948 to 3.870
+   * - hold delay cells
+     - 990
+     - 1,002
+   * - clock nets detoured in a global route, mm
+     - 51, 22.0 (route-10)
+     - 54, 24.0
+
+The slot gates' leaf nets still went round the bank (their registers are
+not all in one zone), and skew grew, so the flow keeps the rule of cts-7.
