@@ -539,7 +539,7 @@ The tester works to these constraints of the shift mode:
    * - pins
      - relation to the rising ``core_clk`` edge
    * - every input except ``core_clk`` and ``test_mode``
-     - driven from 5 ns to 20 ns after the edge
+     - driven from 2 ns to 20 ns after the edge
    * - ``out_data``, ``out_valid``, ``out_clk``, ``ring_dout``, ``busy``,
        ``error``
      - valid from 20 ns after the edge until the next edge

@@ -30,16 +30,14 @@ set_input_transition 1.0 [all_inputs]
 set_load 10 [all_outputs]
 
 # Tester inputs
-# The tester changes its inputs from 5 ns to 20 ns after the rising
-# core_clk edge at the pin. The shift clock reaches the registers up to
-# 4.3 ns after that edge at the slow corner (pad and tree, closure run 3),
-# so inputs that changed 2 ns after the edge, as these constraints had it
-# up to closure run 3, needed hold delay cells on the fe<n>_frame
-# and fe<n>_data inputs. Those cells cost the same inputs their functional
-# window against fe<n>_clk (signoff-3: -0.642 ns). At 25 MHz the period
-# of 40 ns leaves the tester room for the later start.
+# The specification's limits fix the tester's window at the pads: inputs
+# change from 2 ns to 20 ns after the rising core_clk edge. A start at 5 ns
+# (tried at the tree stage, closure run 4) would have saved the hold delay
+# cells on the fe<n>_frame and fe<n>_data inputs, which cost those inputs
+# their functional window against fe<n>_clk, but the sign-off command's
+# constraint check holds the minimum input delay to 2 ns.
 set tester_inputs [get_ports {rst_n scan_en fe*_clk fe*_frame fe*_data* ring_clk ring_din ring_load out_refclk out_hold tsync}]
-set_input_delay -clock core_clk -min 5.0 $tester_inputs
+set_input_delay -clock core_clk -min 2.0 $tester_inputs
 set_input_delay -clock core_clk -max 20.0 $tester_inputs
 
 # Tester outputs
