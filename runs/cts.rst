@@ -389,7 +389,7 @@ clock layers), measured as guide length beyond the pins' half perimeter.
      - not kept
      - not run
    * - cts-t4
-     - chain removal fixed, taps kept off the spines, tester inputs from 5 ns
+     - chain removal fixed, taps kept off the spines (tester inputs from 5 ns, see below)
      - 2.831 to 3.790
      - 0.959 / 0.601
      - 721
@@ -424,8 +424,8 @@ What each trial showed:
   load of the removed net up.
 - cts-t4: region medians within 3.15 to 3.32 ns after the second
   balancing; the gated subtrees land from 2.83 to 3.79 ns and make the
-  skew. Hold cells fell to 721, most of the drop from the shift mode's
-  later tester inputs (see below).
+  skew. Hold cells fell to 721, much of the drop from the shift mode's
+  later tester inputs, since reverted (see below).
 - cts-t5: taps on the spines reach earlier nets, but their load moves every
   region below them, and skew rose to 1.13 ns with 1,045 hold cells. The
   flow keeps taps off the spines.
@@ -440,13 +440,21 @@ leaf nets of the tree builder's own subtrees whose buffers it places
 between sinks on both sides of a bank or of an output buffer (the
 ``u_correct0`` slot gates, ``output_clock``).
 
-The shift mode's tester inputs now change from 5 ns after the rising
-``core_clk`` edge instead of 2 ns. The shift clock reaches the registers up
-to 4.3 ns after the edge at the slow corner (closure run 3), so the inputs
-that changed at 2 ns needed hold delay cells, and on ``fe2_frame`` and
-``fe2_data`` those cells cost the functional window against ``fe2_clk``
-(signoff-3: -0.642 ns). Shift hold before the shift repair went from
--1.66 ns (cts-t2) to between -0.02 and -0.50 ns (cts-t3 to cts-t6).
+From cts-t3 on, and in cts-7, the shift mode's tester inputs changed from
+5 ns after the rising ``core_clk`` edge instead of 2 ns. The shift clock
+reaches the registers up to 4.3 ns after the edge at the slow corner
+(closure run 3), so the inputs that change at 2 ns need hold delay cells,
+and on ``fe2_frame`` and ``fe2_data`` those cells cost the functional
+window against ``fe2_clk`` (signoff-3: -0.642 ns). Shift hold before the
+shift repair went from -1.66 ns (cts-t2) to between -0.02 and -0.50 ns
+(cts-t3 to cts-t6), and much of the drop in hold cells from cts-t4 on comes
+from it. The sign-off command's constraint check, run early on the placed
+database, then failed the shift mode: the specification's limits fix the
+tester window at 2 to 20 ns (``input_delay/shift: fe0_clk, fe0_data[0] ...
+[5, 20] ns as written``, ``min at most 2``). The constraints are back at
+2 ns (30029ac). Closure run 4 took that commit before its ECO stage, so
+its tree and routing carry the hold cells of the 5 ns window, and the ECO
+and the sign-off run time and repair the 2 ns window.
 
 Run cts-7: the tree stage of closure run 4
 ------------------------------------------
