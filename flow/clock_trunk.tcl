@@ -573,13 +573,18 @@ proc trunk_delay_chain { tap count } {
     if { ![string match clock_trunk_delay_* [$driver getName]] } {
       break
     }
-    # Every load of the chain net (taps of gated subtrees too) moves up
+    # Every load of the chain net (taps of gated subtrees too) moves up,
+    # unless the net above would then drive more than the Liberty's fanout
+    # limit of 8 (closure run 4 left two chain nets at 14 and 12 loads)
     set above [[$driver findITerm A] getNet]
     set loads {}
     foreach iterm [$net getITerms] {
       if { [$iterm getInst] ne $driver } {
         lappend loads $iterm
       }
+    }
+    if { [llength [$above getITerms]] - 2 + [llength $loads] > 8 } {
+      break
     }
     foreach iterm [concat $loads [$driver getITerms]] {
       $iterm disconnect
