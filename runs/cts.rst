@@ -539,3 +539,41 @@ against 99):
 
 The slot gates' leaf nets still went round the bank (their registers are
 not all in one zone), and skew grew, so the flow keeps the rule of cts-7.
+
+Run cts-t8: the tree stage as committed after closure run 4
+-----------------------------------------------------------
+
+Sign-off of closure run 4 failed the fanout limit on four clock nets of the
+balancing chains (``clock_trunk_delay_78`` with 14 loads, ``_193`` with 12,
+``_201`` with 10 and ``_160`` with 9): the second balancing took chain
+buffers out and moved their loads, taps of gated subtrees among them, onto
+the net above. A chain buffer now stays where the net above would drive
+more than eight loads (9811d5c). cts-t8 ran the stage as committed, with
+that change and the shift window back at 2 ns (the place-10 database, 2
+threads):
+
+.. list-table::
+   :header-rows: 1
+
+   * - tree stage, placement parasitics
+     - cts-7
+     - cts-t8
+   * - clock nets over eight loads
+     - 4 (14, 12, 10, 9)
+     - 0
+   * - ``core_clk`` registers, arrival ns (slow)
+     - 3.060 to 3.865
+     - 3.178 to 4.000
+   * - ``core_clk`` skew ns (slow / fast)
+     - 0.805 / 0.490
+     - 0.822 / 0.497
+   * - hold delay cells
+     - 990 (shift window from 5 ns)
+     - 1,120
+   * - ``fe<n>_clk`` setup WNS ns (slow)
+     - +2.155 to +2.374
+     - +0.078 to +0.367
+
+The shift hold repair at the 2 ns window (-2.44 ns before it) again puts
+delay cells on the ``fe<n>`` inputs, which leaves their functional setup
++0.08 ns at the tree stage.
