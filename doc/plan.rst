@@ -1001,27 +1001,28 @@ Routed layout and lookup slack
 ------------------------------
 
 .. image:: ../runs/evr_chip_routed.png
-   :alt: routed evr_chip, eco-3
+   :alt: routed evr_chip, eco-4
 
-The routed core of eco-3, from ``make picture``: the bank column in the
-middle, the output buffers in the south-east corner, the module units and
-receivers in the west band, the correction units and the merge in the east
-band.
+The routed core of eco-4 (closure run 4), from the picture script of ``make
+picture``: the bank column in the middle, the output buffers in the
+south-east corner, the module units and receivers in the west band, the
+correction units and the merge in the east band.
 
-Each bank's lookup paths as routed on eco-3, in ns, from ``make
-lookup-slack`` on the extracted parasitics of signoff-3 (closure run 3):
+Each bank's lookup paths as routed on eco-4, in ns, from ``make
+lookup-slack`` on the extracted parasitics of signoff-4 (closure run 4):
 setup at the slow corner and hold at the fast corner, each corner in a
-session of its own. Request is C0 to C1 (lane registers to the macro's
-address and enables), read is C1 to C2 (macro to its read register) and
-return is C2 to C3 (read register to the correction units' return
-registers). Bank 1's read path misses setup by 0.06 ns at the slow corner,
-because bank 1's SRAM clock arrives late against its read registers (1.47
-ns after them on eco-2), and bank 6's request misses hold by 0.03 ns at an
-address pin of its SRAM. The sign-off command's hold check of the same
-database passes at the fast corner (worst +0.034 ns); this report reads the
-flow's own constraints of the final database, and the difference has not
-been traced. On eco-2, bank 7's request and bank 1's read missed setup and
-three requests missed hold. Closure run 3 is not a release run.
+session of its own, with the functional constraints that sign-off reads.
+Request is C0 to C1 (lane registers to the macro's address and enables),
+read is C1 to C2 (macro to its read register) and return is C2 to C3 (read
+register to the correction units' return registers). Bank 7's request
+misses setup by 0.08 ns at the slow corner (at ``A_ADDR[2]``); every other
+path meets, hold included. With the trunk, each SRAM's clock pin arrives
+within 0.07 ns of its read registers at the tree stage (cts-7), and bank
+1's read path, which missed by 0.06 ns on eco-3 with its SRAM clock late,
+has +0.73 ns. On eco-3 this report read bank 6's request hold at -0.03 ns
+where the sign-off hold check read +0.097 ns; the same report on eco-3
+with the functional constraints read the same -0.03 ns, and the difference
+has not been traced. Closure run 4 is not a release run.
 
 .. list-table::
    :header-rows: 1
@@ -1034,61 +1035,61 @@ three requests missed hold. Closure run 3 is not a release run.
      - read hold
      - return hold
    * - 0
-     - +1.09
-     - +0.32
-     - +1.11
-     - +0.12
-     - +2.03
-     - +0.13
-   * - 1
-     - +0.74
-     - -0.06
-     - +0.98
-     - +0.09
-     - +2.06
-     - +0.11
-   * - 2
-     - +0.23
-     - +0.34
-     - +2.93
+     - +1.27
+     - +0.68
+     - +1.33
+     - +0.17
+     - +2.16
      - +0.36
-     - +1.63
-     - +0.10
-   * - 3
-     - +0.03
-     - +1.00
-     - +1.78
-     - +0.40
-     - +2.10
-     - +0.09
-   * - 4
-     - +0.52
-     - +0.57
-     - +1.34
-     - +0.39
-     - +2.21
-     - +0.12
-   * - 5
-     - +0.64
-     - +0.57
-     - +1.51
-     - +0.10
-     - +2.21
-     - +0.16
-   * - 6
-     - +0.20
-     - +0.99
-     - +1.98
-     - -0.03
-     - +2.11
-     - +0.14
-   * - 7
-     - +0.28
-     - +1.01
-     - +1.63
+   * - 1
+     - +1.38
+     - +0.73
+     - +1.08
+     - +0.13
+     - +2.16
      - +0.34
-     - +2.11
-     - +0.30
+   * - 2
+     - +0.92
+     - +0.13
+     - +2.57
+     - +0.27
+     - +2.08
+     - +0.20
+   * - 3
+     - +0.68
+     - +0.83
+     - +1.88
+     - +0.21
+     - +2.08
+     - +0.27
+   * - 4
+     - +0.64
+     - +0.92
+     - +0.79
+     - +0.46
+     - +2.08
+     - +0.42
+   * - 5
+     - +1.26
+     - +0.94
+     - +1.04
+     - +0.12
+     - +2.09
+     - +0.45
+   * - 6
+     - +0.03
+     - +0.81
+     - +1.78
+     - +0.11
+     - +2.16
+     - +0.31
+   * - 7
+     - -0.08
+     - +0.82
+     - +1.47
+     - +0.43
+     - +2.15
+     - +0.36
 
 Timing budgets
 ==============

@@ -443,6 +443,66 @@ give the cause and the fix of each step.
      - 
      - 
      - 
+   * - cts-t1 to cts-t8
+     - place-10, the core_clk trunk and its variants (page on the clock tree)
+     - tree stage trials
+     - see the page on the clock tree
+     - 
+     - 
+     - 
+     - not run
+     - 
+     - 
+   * - cts-7
+     - place-10, 605f723, closure run 4
+     - tree
+     - +0.080
+     - 0
+     - +0.053 (slow, tree stage)
+     - 
+     - not run
+     - 50,734 instances
+     - 
+   * - route-10
+     - cts-7, closure run 4
+     - route
+     - 
+     - 
+     - 
+     - 0
+     - 0, five antenna rounds
+     - 
+     - 
+   * - eco-4
+     - route-10, 30029ac, two ECO rounds, 12 threads
+     - post-route repair
+     - -0.371
+     - -1.2
+     - +0.018 (slow: -0.022)
+     - 
+     - 
+     - 
+     - 
+   * - signoff-4
+     - eco-4, every check of the sign-off command with --record
+     - sign-off of closure run 4: SIGNOFF FAIL (electrical fanout)
+     - -0.371
+     - -1.2
+     - +0.000 fast, -0.022 slow (shift: -0.022)
+     - 
+     - 0 (DRC and LVS pass)
+     - 55,389 placed
+     - 
+   * - strict-5
+     - eco-4 GDS, make antenna-strict
+     - stricter antenna reading
+     - 
+     - 
+     - 
+     - 
+     - 4 gate areas, ratios 226.7 and 200.6
+     - 
+     - 
 
 Runs cts-1 to cts-3 are timed with propagated clocks, each corner in a
 session of its own, and their cell counts are of standard cells. The

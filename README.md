@@ -15,46 +15,50 @@ The design is **not signed off**, and release 1.0 has not been made. The
 RTL is frozen at commit 85efc9b. The figures in the table below come from
 the runs named in its last column.
 
-The latest layout is eco-3, from closure run 3 (`runs/route.rst`): a clean
-clone with an empty `build/` ran `make signoff` on 12 threads, from
-synthesis through the sign-off command to the own checks, with the flow
-files of 8005289 in every stage (the clone took a398204 and 8005289
-before the stages that read them, and synthesis and placement came out
-byte-identical to synth-2 and place-10). Its tree stage is cts-6, its
-routing route-9, its post-route repair eco-3 (the stage's two rounds), and
-its sign-off run signoff-3, which ran every check of the sign-off command,
-DRC and LVS included, followed by the own checks. The clone was brought
-to 5b2836e (records and the pad generator) before the sign-off run; the
-commits after it change records, documents and `signoff/pending` only.
-Earlier runs: place-10 to eco-2 from the files of fc0b856 to be1fe6d, and
-runs before them from the design of 40b1218 (same RTL). Every miss is
-listed in `signoff/pending`.
+The latest layout is eco-4, from closure run 4 (`runs/route.rst`): a
+clone of 605f723 ran `make signoff-record` on 12 threads, with synthesis,
+floorplan and placement copied from closure run 3 (their stage stamps
+match). Its tree stage is cts-7, the first with the `core_clk` trunk in the
+bands beside the bank column (`flow/clock_trunk.tcl`, `runs/cts.rst`); its
+routing is route-10, its post-route repair eco-4, and its sign-off run
+signoff-4, which ran every check of the sign-off command with `--record`,
+DRC and LVS included, followed by the own checks. The tree stage and
+routing of this run timed the shift mode with the tester's inputs changing
+from 5 ns after the clock edge, which the specification's limits do not
+allow; the clone took 30029ac, which puts the window back at 2 ns, before
+the ECO stage, so eco-4 and signoff-4 time and repair the 2 ns window. The
+flow files committed since (the fanout guard of the balancing chains,
+9811d5c) have been run at the tree stage only (cts-t8). Verdict of
+signoff-4: **SIGNOFF FAIL** — 25 checks pass, among them DRC (4,142 s, no violation) and LVS (25 of 25); slack and clocks are open on their pending rows, and electrical fails on four clock nets over the fanout limit, which the balancing of the new tree made and which had no pending row when the run started (the row is in `signoff/pending` now, with the flow's fix of 9811d5c). Earlier runs: eco-3 and signoff-3
+from closure run 3 (8005289), signoff-3r (the sign-off command on eco-3
+again, with `--record`: SIGNOFF OPEN). Every miss is listed in
+`signoff/pending`.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, slow corner | 117.5 MHz (8.51 ns), 0.25 ns setup uncertainty, 5% derate | +0.017 ns after the tree (placement parasitics); **-0.642 ns** routed and extracted, 17 of 18,363 endpoints, TNS -2.66 ns, worst on the `fe2_frame` input, whose shift-mode hold cells cost its functional window; the core's own worst path -0.123 ns (eco-2: -1.67 ns, 140 endpoints, TNS -117.7 ns) | cts-6, signoff-3 |
-| hold | 50 ps uncertainty, fast corner | +0.030 ns after the tree; **met** routed at every corner in the functional mode (fast +0.034 ns); in shift **-0.058 ns** (slow, one endpoint, `ring_din`) | cts-6, signoff-3 |
-| shift mode | 40 ns scan clock, tester window 2 to 20 ns | setup and recovery met (worst +0.186 ns, recovery into the output buffer's falling-edge registers); eco-2 missed setup by 0.38 ns | signoff-3 |
-| standard cells | about 32,000 placed in the statement of work, an estimate; the plan is corrected to about 40,000 logic cells at synthesis and 46,000 placed before the tree, since the least accepted window depth gives that many (`runs/synth_depth12.rst`) | 39,430 logic cells at synthesis, 45,655 standard cells placed (taps, pads and fill not counted), 57,109 routed | synth-2, place-10, signoff-3 |
+| core clock, slow corner | 117.5 MHz (8.51 ns), 0.25 ns setup uncertainty, 5% derate | +0.048 ns after the tree (cts-t8, placement parasitics); **-0.371 ns** routed and extracted, 8 of 18,359 endpoints, TNS -1.224 ns, all on the `fe<n>` link inputs, whose shift-mode hold cells cost their functional window (signoff-3: -0.642 ns, 17 endpoints, TNS -2.66 ns) | cts-t8, signoff-4 |
+| hold | 50 ps uncertainty, fast corner | +0.030 ns after the tree; routed: fast corner met (+0.018 ns in the ECO's extraction), **-0.022 ns** at the slow corner (3 endpoints, `u_module0` cluster to `largest_amplitude`), -0.009 ns at typical; shift hold -0.022 ns at slow (5 endpoints) | cts-t8, signoff-4 |
+| shift mode | 40 ns scan clock, tester window 2 to 20 ns | setup **-0.159 ns** at the fast corner and -0.099 ns at typical (61 and 34 endpoints, `scan_en` into the output buffer's falling-edge registers; met at slow, +0.041 ns); signoff-3 met setup and recovery (+0.186 ns) | signoff-4 |
+| standard cells | about 32,000 placed in the statement of work, an estimate; the plan is corrected to about 40,000 logic cells at synthesis and 46,000 placed before the tree, since the least accepted window depth gives that many (`runs/synth_depth12.rst`) | 39,430 logic cells at synthesis, 45,655 standard cells placed (taps, pads and fill not counted), 55,389 routed | synth-2, place-10, signoff-4 |
 | window depth | 8 to 16 after trial synthesis | 8 | synth-1 |
-| core outline | 1.8 times as tall as wide, 52% starting utilization | 1,575.4 x 2,835.0 um; 52.0% at placement, 58.7% routed | place-10, signoff-3 |
-| die | core, pad ring, seal ring and fill | 2,286 x 3,546 um with the seal ring and fill | signoff-3 |
-| pads | 75: west 28, east 24, north 14, south 9 | 75, sides, order and supplies as the package (`make pads`, `doc/pads.rst`); longest bond wire **4.71 mm** against an assumed 4.5 mm, with the die centred in the cavity | eco-3 |
-| scan | full scan, 16 chains | 16 chains, all shift as traced on the routed database (`make scan-shift-final`) | eco-3 |
-| farthest-bank lookup | at most 6 core cycles | 5 (`FIGURE lookup_cycles`) on the RTL and on the synthesized and final netlists | signoff-3 bench and gate-level simulation |
-| window close to buffer write | at most 40 core cycles | 27 (`FIGURE window_to_buffer_cycles`) on the RTL and on the synthesized and final netlists | signoff-3 bench and gate-level simulation |
-| sustained hits | at least 49.5 per us, none lost | 49.99 per us, 0 lost | signoff-3 bench `+test=workload` |
-| module intake | one hit every 4 core cycles (at most 4.05) | 4.000 | signoff-3 bench `+test=intake` |
-| output records | 25 M records/s (at least 24.9 per us) | 25.00 per us | signoff-3 bench `+test=saturate` |
-| bank lookup slack (floorplan deliverable) | request, read and return paths of each bank | setup at slow: request +0.03 to +1.09 ns, read **-0.06** to +1.01 ns (bank 1 misses), return +0.98 to +2.93 ns; hold at fast: request **-0.03** to +0.40 ns (bank 6 misses in this report, +0.097 ns in the sign-off hold check), read and return met; table in the specification's floorplan section | signoff-3 parasitics, `make lookup-slack` |
-| DDR output | within 1.2 ns of the forwarded edges into 10 pF | every beat meets setup and hold, setup +0.034 ns at the slow corner and +0.255 ns at the fast one, hold +0.182 and +0.518 ns | signoff-3 |
-| clock trees | `core_clk` skew 0.5 ns, insertion 4.0 ns; others 0.4 and 2.5 ns | `core_clk` **1.385 ns** skew, **4.338 ns** insertion at slow (0.907 and 2.268 ns at fast; eco-2: 1.46 and 4.31 ns at slow); other clocks within 0.31 and 2.35 ns | signoff-3 parasitics, `make clock-targets` |
-| clock slew and shift port skew | 150 ps at typical; 1.2 ns in shift | **127** clock pins over (worst 698 ps); shift port skew **1.448 ns** at slow, 1.276 ns at typical | signoff-3 |
-| electrical | Liberty's slew, capacitance and fanout limits | **4** pins over slew at the slow corner (bank 2's read and memory enables at 0.624 ns against 0.595), **4** over capacitance (worst 334.7 fF against 300 on a hold buffer), one at typical, fanout met (eco-2: 15 and 12) | signoff-3 |
-| routing | signals Metal1 to Metal5 | no router violation, open or short, no antenna violation; no signal wire above Metal5 (`make signal-layers`) | eco-3, signoff-3 |
-| static IR drop | within 3% per rail, pads as the only sources | 0.30% (3.5 mV) at 62.4 mW | signoff-3 |
-| DC current density | within the kit's limits | 904,371 segments and vias within their limits, the worst at 32% (a VSS Metal1 wire) | signoff-3, `make current-density` |
-| DRC and LVS | clean | **clean** on the GDS of eco-3 (DRC 5,081 s with no violation, LVS 25 of 25) | signoff-3 |
+| core outline | 1.8 times as tall as wide, 52% starting utilization | 1,575.4 x 2,835.0 um; 52.0% at placement, 58.0% routed | place-10, signoff-4 |
+| die | core, pad ring, seal ring and fill | 2,286 x 3,546 um with the seal ring and fill | signoff-4 |
+| pads | 75: west 28, east 24, north 14, south 9 | 75, sides, order and supplies as the package (`make pads`, `doc/pads.rst`); longest bond wire **4.71 mm** against an assumed 4.5 mm, with the die centred in the cavity | eco-4 |
+| scan | full scan, 16 chains | 16 chains, all shift as traced on the routed database (`make scan-shift-final`) | eco-4 |
+| farthest-bank lookup | at most 6 core cycles | 5 (`FIGURE lookup_cycles`) on the RTL and on the synthesized and final netlists | signoff-4 bench and gate-level simulation |
+| window close to buffer write | at most 40 core cycles | 27 (`FIGURE window_to_buffer_cycles`) on the RTL and on the synthesized and final netlists | signoff-4 bench and gate-level simulation |
+| sustained hits | at least 49.5 per us, none lost | 49.99 per us, 0 lost | signoff-4 bench `+test=workload` |
+| module intake | one hit every 4 core cycles (at most 4.05) | 4.000 | signoff-4 bench `+test=intake` |
+| output records | 25 M records/s (at least 24.9 per us) | 25.00 per us | signoff-4 bench `+test=saturate` |
+| bank lookup slack (floorplan deliverable) | request, read and return paths of each bank | setup at slow: request **-0.081** (bank 7) to +1.381 ns, read +0.131 to +0.937 ns, return +0.794 to +2.573 ns; hold at fast: request +0.114 to +0.458 ns, read +2.077 to +2.159 ns, return +0.197 to +0.447 ns; table in the specification's floorplan section | signoff-4 parasitics, `make lookup-slack` |
+| DDR output | within 1.2 ns of the forwarded edges into 10 pF | every beat meets setup and hold, setup +0.038 ns at the slow corner and +0.259 ns at the fast one, hold +0.179 ns at slow and +0.393 ns at typical | signoff-4 |
+| clock trees | `core_clk` skew 0.5 ns, insertion 4.0 ns; others 0.4 and 2.5 ns | `core_clk` **1.176 ns** skew and 3.996 ns insertion at slow (met), **0.506 ns** skew and 1.743 ns insertion at fast (signoff-3: 1.385 and 4.338 ns at slow); other clocks within 0.31 and 2.42 ns | signoff-4 parasitics, `make clock-targets` |
+| clock slew and shift port skew | 150 ps at typical; 1.2 ns in shift | **126** clock pins over (worst 419 ps; signoff-3: 127, worst 698 ps); shift port skew **1.394 ns** at slow (signoff-3: 1.448 ns) | signoff-4 |
+| electrical | Liberty's slew, capacitance and fanout limits | **2** pins over slew at the slow corner (bank 5's read and memory enables, 0.6225 ns against 0.5952), **5** over capacitance (worst 319.1 fF against 300 on a hold buffer), **4 clock nets over the fanout limit of 8** (balancing chains, 14, 12, 10 and 9 loads; guarded in the flow since 9811d5c, cts-t8: none) | signoff-4 |
+| routing | signals Metal1 to Metal5 | no router violation, open or short, no antenna violation; no signal wire above Metal5 (`make signal-layers`) | eco-4, signoff-4 |
+| static IR drop | within 3% per rail, pads as the only sources | 0.21% (2.6 mV) at 59.5 mW, of which 29.7 mW in the clock tree | signoff-4 |
+| DC current density | within the kit's limits | 890,919 segments and vias within their limits, the worst at 27% (a VDD Metal1 wire) | signoff-4, `make current-density` |
+| DRC and LVS | clean | **clean** on the GDS of eco-4 (DRC 4,142 s with no violation, LVS 25 of 25) | signoff-4 |
 
 ## Closed and open
 
@@ -67,43 +71,54 @@ the four-state reset check; constraints for the `func` and `shift` modes;
 the floorplan, pad ring, pad straps that own every supply pad's connection,
 16 scan chains with their shift simulation, the pad list and bond diagram
 with the basis of the bond-wire limit and the die's place in the cavity;
-the clock tree with taps for gated and test subtrees, planned `scan_en` and
-reset trees (the scan enables of falling-edge registers on a tree of their
-own), shift-mode repair after the tree, routing with repair at global
-route and diodes at the SRAM pins, a post-route repair stage in two rounds
-(`flow/eco.tcl`) that estimates the nets it touches with scaled layer RC,
-seal ring, fill and GDS; the shift mode's setup, recovery and pulse width,
-and functional hold. A whole `make signoff` from a clean clone ran to its
-end (closure run 3, signoff-3): the sign-off command passes 25 checks, among them DRC and LVS, equivalence, the RTL check, bench, mutants, coverage, gate-level simulation (24 of 24), routing, antennas, power, IR drop, constraints and goals; slack, clocks and electrical stay open on their pending rows, and the record check fails because `runs/signoff.csv` still holds signoff-1's figures (only a run with `--record` rewrites it), so the verdict is SIGNOFF FAIL.
+the `core_clk` tree with its trunk in the bands beside the bank column,
+regions balanced by delay chains and taps for gated and test subtrees
+(`flow/clock_trunk.tcl`, `flow/clock_taps.tcl`), planned `scan_en` and
+reset trees, shift-mode repair after the tree, routing with repair at
+global route and diodes at the SRAM pins, a post-route repair stage in two
+rounds (`flow/eco.tcl`), seal ring, fill and GDS; `core_clk`'s insertion
+delay (3.996 ns at slow against 4.0), the DDR output, bank 1's read path,
+and bank 6's request hold. A whole `make signoff-record` ran to its end
+on closure run 4 (signoff-4, `runs/signoff.csv` written): the sign-off
+command passes 25 checks, among them DRC and LVS, equivalence, the RTL
+check, bench, mutants, coverage, gate-level simulation (24 of 24), routing,
+antennas, power, IR drop, constraints and goals.
 
 Open, each with its figure in `signoff/pending` and its cause in
-`runs/route.rst`:
+`runs/route.rst` and `runs/cts.rst`:
 
-- Setup: -0.642 ns at the slow corner on eco-3, 17 endpoints. Nine are the
-  `fe2` link inputs: the shift mode's hold repair puts delay cells on
-  `fe2_frame` and `fe2_data`, which their functional window against
-  `fe2_clk` cannot take, and the functional repair after it cannot remove
-  them. The other eight are core paths of -0.12 ns at most, among them bank
-  1's read path, whose SRAM clock arrives late. Shift-mode hold misses by
-  0.058 ns on `ring_din`.
-- The `core_clk` tree: skew 1.385 ns and insertion 4.338 ns at the slow
-  corner against 0.5 and 4.0 ns, 127 clock pins over 150 ps of slew, and
-  the shift port skew of 1.448 ns against 1.2. The tree builder puts
-  upper-level buffers in the channels inside the bank column, whose nets
-  cannot cross a bank (the SRAMs block Metal1 to Metal4, and Metal5 runs
-  across), so global routing takes them around the column (78 nets, 40 mm
-  of detour on route-9). Clock layers, more routing capacity and rerouting
-  in the ECO have not removed that; a trunk in the bands that feeds each
-  channel from the side is the next attempt. Every clock buffer is still
-  `sg13g2_buf_16`.
-- Bank lookup: bank 1's read path and bank 6's request (hold, in `make
-  lookup-slack` only).
-- 4 pins over the slew limit and 4 drivers over the capacitance limit.
-- The stricter antenna reading flags six gates at a ratio of 201.5 against 200 on the eco-3 GDS (strict-4; eco-2: 12 gates up to 201.6, strict-3).
+- Verdict of signoff-4: SIGNOFF FAIL, since electrical fails on four clock
+  nets of the new tree's balancing chains over the fanout limit of 8. The
+  flow keeps those chain buffers since 9811d5c (cts-t8: no clock net over
+  8 loads at the tree stage), which no routed run has read yet.
+- Setup: -0.371 ns at the slow corner on eco-4, 8 endpoints, all behind
+  the `fe<n>` link inputs: the specification fixes the shift tester's
+  window at 2 to 20 ns, the shift clock reaches the receivers 3 to 4 ns
+  after its edge, and the hold delay cells that the inputs then need cost
+  their functional window against `fe<n>_clk`. A design answer (an
+  earlier test clock for the receivers within the port-skew limit) is not
+  built. In shift, setup misses by 0.159 ns at fast from `scan_en` into
+  the output buffer's falling-edge registers, after an ECO that repaired
+  the 2 ns window on a tree built for 5 ns.
+- Hold: -0.022 ns at the slow corner (3 endpoints) and -0.009 ns at
+  typical in the functional mode, -0.022 ns in shift; the ECO repairs hold
+  at the fast corner only.
+- The `core_clk` tree: skew 1.176 ns at slow and 0.506 ns at fast against
+  0.5 ns, 126 clock pins over 150 ps of slew (worst 419 ps), shift port
+  skew 1.394 ns against 1.2. The regions land within 0.14 ns of each
+  other at the tree stage; the gated subtrees land up to 0.5 ns off them,
+  and 53 clock nets (21.8 mm) still go round a bank, leaf nets of the tree
+  builder's subtrees below gates whose registers lie on both sides of one.
+- Bank lookup: bank 7's request misses setup by 0.081 ns (`make
+  lookup-slack`).
+- 2 pins over the slew limit and 5 drivers over the capacitance limit.
+- The stricter antenna reading flags four gate areas on the eco-4 GDS, two
+  at a ratio of 226.7 and two at 200.6 against 200 (strict-5; eco-3: six
+  at 201.5).
 - The longest bond wire, 4.71 mm, is over the 4.5 mm assumed for the
   leadframe.
-- Release 1.0: no release run and no tag. The hand-off views were written
-  from eco-3 (handoff-2), which is not a released database.
+- Release 1.0: no release run and no tag. The hand-off views were last
+  written from eco-3 (handoff-2), which is not a released database.
 
 ## Tools
 
@@ -149,7 +164,8 @@ and outline targets, the DC current density of every supply segment, and
 that signal wires use Metal1 to Metal5 only (`make signal-layers`). The
 locked limits leave that last check to the project, since every bond pad
 of the kit carries its net's port on TopMetal2. It runs outside CI and
-fails if any part fails. `make antenna-strict` reads the final GDS with a
+fails if any part fails. `make signoff-record` runs the same and
+writes the run's figures to `runs/signoff.csv` (`signoff run --record`). `make antenna-strict` reads the final GDS with a
 stricter copy of the kit's antenna deck, made at run time, which judges
 the diodes at the SRAM edges (about an hour on one thread; not among the own
 checks).
