@@ -17,14 +17,14 @@ Package and pads
 ================
 
 The die measures 2,286 x 3,546 um with its seal ring and fill (route-6,
-eco-3). It
+eco-3, eco-4). It
 has 75 pads, 55 for signals and 20 for supplies, for an 80-lead QFN. The pad
 list in Pads and bonding gives every pad's cell, net and bond-pad centre with
 a suggested lead, and its bond diagram shows the wires. The suggested leads
 keep the pads' order around the die, so no two wires cross, and leave leads
 24, 36, 37, 38 and 61 unconnected. They can change with the leadframe that is
 finally chosen. On the leadframe assumed there, the wires are 2.93 to 4.71 mm
-long (route-6, eco-3), and the longest is over the bound that the package plan
+long (route-6, eco-3, eco-4), and the longest is over the bound that the package plan
 allows. Pads and bonding says what that bound rests on.
 
 .. list-table:: Signal pads
@@ -417,15 +417,18 @@ its own select produces. Sign-off found these margins on the routed design:
    :header-rows: 1
    :widths: 40 30 30
 
-   * - corner (signoff-3)
+   * - corner (signoff-4)
      - setup slack, late transitions
      - hold slack, early transitions
    * - slow
-     - +0.034 ns
-     - +0.182 ns
+     - +0.038 ns
+     - +0.179 ns
+   * - typical
+     - +0.152 ns
+     - +0.393 ns
    * - fast
-     - +0.255 ns
-     - +0.518 ns
+     - +0.259 ns
+     - met
 
 At the pads a beat is therefore stable from 1.2 ns after its edge to 1.2 ns
 before the next, 7.6 ns of every 10 ns half period. The FPGA should capture in
@@ -545,9 +548,11 @@ The tester works to these constraints of the shift mode:
      - valid from 20 ns after the edge until the next edge
 
 The shift simulation of the routed database passes on every chain
-(route-6, eco-2, eco-3), but it runs without cell delays. In the shift mode
-signoff-3 meets setup and recovery and misses hold by 0.058 ns on one path
-from ``ring_din`` (``signoff/pending``). The project has no pattern generation, so capture has
+(route-6, eco-2, eco-3, eco-4), but it runs without cell delays. In the
+shift mode signoff-4 misses setup by 0.159 ns at the fast corner from
+``scan_en`` into the output buffer's falling-edge registers and hold by
+0.022 ns at the slow corner (``signoff/pending``); signoff-3 met setup and
+recovery and missed hold by 0.058 ns from ``ring_din``. The project has no pattern generation, so capture has
 not been exercised beyond that simulation.
 
 
@@ -665,19 +670,21 @@ the figures in these notes come from the runs named beside them. For
 integration the following are open:
 
 * Timing after routing. On the latest database with sign-off figures
-  (eco-3, signoff-3) the functional mode misses setup by 0.64 ns at the slow
-  corner, on the inputs of the link ``fe2``, whose shift-mode hold repair
-  cost them their functional window, and by up to 0.12 ns on eight core
-  paths, so the core is not yet shown to run at its clock. Functional hold
-  is met at every corner, and the output link meets its constraints at
-  every corner.
-* Shift-mode timing: setup and recovery are met with the tester window of
-  2 to 20 ns; hold misses by 0.058 ns from ``ring_din``, and the clock
-  tree's spread exceeds the 1.2 ns port skew of the shift mode (1.45 ns).
+  (eco-4, signoff-4) the functional mode misses setup by 0.37 ns at the slow
+  corner on the inputs of the links, whose shift-mode hold delay cells
+  (the tester window of 2 to 20 ns) cost them their functional window, so
+  the input window of the table above is not yet shown to hold at the slow
+  corner; functional hold misses by 0.022 ns at the slow corner on three
+  paths, and the output link meets its constraints at every corner.
+* Shift-mode timing: setup misses by 0.159 ns at the fast corner from
+  ``scan_en``, hold by 0.022 ns at the slow corner, and the clock tree's
+  spread exceeds the 1.2 ns port skew of the shift mode (1.39 ns).
+* The ``core_clk`` tree's skew is 1.18 ns at the slow corner against 0.5 ns,
+  and four of its clock nets exceed the fanout limit of 8 on eco-4.
 * The longest bond wire against the assumed leadframe (see Package and pads).
 * The SRAM abstracts carry no antenna data. Diodes stand at the SRAM pins,
-  and the kit's antenna deck read strictly flags six gates at a ratio of
-  201.5 against 200 on the GDS of eco-3 (strict-4).
+  and the kit's antenna deck read strictly flags four gates on the GDS of
+  eco-4, two at a ratio of 226.7 and two at 200.6 against 200 (strict-5).
 * The views of ``make handoff`` come from eco-3 (handoff-2), which is not a
   released database, and none of them has been checked by a reader other
   than the flow.
