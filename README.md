@@ -29,7 +29,7 @@ allow; the clone took 30029ac, which puts the window back at 2 ns, before
 the ECO stage, so eco-4 and signoff-4 time and repair the 2 ns window. The
 flow files committed since (the fanout guard of the balancing chains,
 9811d5c) have been run at the tree stage only (cts-t8). Verdict of
-signoff-4: **SIGNOFF FAIL** — 25 checks pass, among them DRC (4,142 s, no violation) and LVS (25 of 25); slack and clocks are open on their pending rows, and electrical fails on four clock nets over the fanout limit, which the balancing of the new tree made and which had no pending row when the run started (the row is in `signoff/pending` now, with the flow's fix of 9811d5c). Earlier runs: eco-3 and signoff-3
+signoff-4: **SIGNOFF FAIL**. 25 checks pass, among them DRC (4,142 s, no violation) and LVS (25 of 25); slack and clocks are open on their pending rows, and electrical fails on four clock nets over the fanout limit, which the balancing of the new tree made and which had no pending row when the run started (the row is in `signoff/pending` now, with the flow's fix of 9811d5c). Earlier runs: eco-3 and signoff-3
 from closure run 3 (8005289), signoff-3r (the sign-off command on eco-3
 again, with `--record`: SIGNOFF OPEN). Every miss is listed in
 `signoff/pending`.
