@@ -137,8 +137,9 @@ This is what `.ci/run` calls. It runs the model's tests, the four-state reset
 check, `signoff run signoff/evr_chip.toml --only lock,design,bench,mutants,coverage`
 (coverage included), the flow through placement, the floorplan and scan
 check (`flow/check_floorplan.py`) and `signoff run --early` on the placed
-database. It passed in about 21 minutes on a clean clone of 6afeb95 with an
-empty HOME.
+database. It passed in about 19 minutes on a clean clone of 14e6d5d with an
+empty HOME; the commits after it change records, documents and
+`signoff/pending` only.
 
 ## Building
 
