@@ -322,7 +322,11 @@ proc read_extracted_parasitics { database } {
   set ::env(ECO_EXTRACT_PREFIX) $::env(OBJECTS_DIR)/eco
   log_cmd exec $::env(OPENROAD_EXE) -exit -no_init -no_splash -threads $::env(NUM_CORES) \
     $::flow_dir/eco_extract.tcl >@ stdout 2>@ stderr
+  read_round_parasitics
+}
 
+# The round's SPEF files, read into the session
+proc read_round_parasitics { } {
   set renamed {}
   foreach object [concat [[ord::get_db_block] getInsts] [[ord::get_db_block] getNets]] {
     set name [$object getName]
@@ -363,6 +367,35 @@ set block [ord::get_db_block]
 step "remove fillers" {
   remove_fillers
 }
+
+# Parasitics after a change made on the database itself
+# The clock steps below create cells and nets and move pins through the
+# database, whose new nets the estimator then holds in no consistent state:
+# the first repair_design after them stopped with EST-0104 in the first
+# trial of closure run 7. As in the route stage's balance
+# (flow/clock_balance.tcl), a placement estimate goes ahead of the
+# global-route estimate; the round's extraction is then read again for
+# every net that it holds.
+proc refresh_parasitics { } {
+  log_cmd estimate_parasitics -placement
+  log_cmd estimate_parasitics -global_routing
+  read_round_parasitics
+}
+
+# Falling-edge registers against the shift-mode port skew: the sign-off
+# bound is 3% of the 40 ns shift period, and the margin covers the change
+# between the round's extraction and the routed result.
+source $flow_dir/fall_clock.tcl
+set port_skew_limit 1.2
+set port_skew_margin 0.15
+
+# core_clk's leaf nets: the window is the specification's 0.5 ns less a
+# margin for the reroute, and a delay stage is taken as adding the given
+# delay until the next extraction measures it.
+source $flow_dir/leaf_balance.tcl
+set leaf_spread 0.42
+set leaf_step 0.13
+set leaf_changes 300
 
 # Clock layers as in the route stage (flow/grt_prepare.tcl), for the clock
 # nets that a round routes again
@@ -455,6 +488,15 @@ proc repair_modes { round } {
   use_mode func
   record "routed $round"
 
+  # core_clk's leaf nets into one window (flow/leaf_balance.tcl), on this
+  # round's extraction
+  step "leaf balance $round" {
+    if { [balance_leaves $::leaf_spread $::leaf_step $::leaf_changes] > 0 } {
+      refresh_parasitics
+    }
+  }
+  record "leaf balance $round"
+
   step "repair design $round" {
     estimates_for setup
     log_cmd repair_design {*}$::design_args
@@ -483,6 +525,18 @@ proc repair_modes { round } {
   # then undoes.
   use_mode shift
   record "shift $round"
+
+  # Shift-mode port skew at the falling-edge registers (flow/fall_clock.tcl),
+  # in the first round, so that both modes are repaired and routed after it
+  if { $round == 1 } {
+    step "port skew" {
+      if { [advance_fall_registers [expr { [get_property [get_clocks core_clk] period] / 2 }] \
+              $::port_skew_limit $::port_skew_margin] > 0 } {
+        refresh_parasitics
+      }
+    }
+    record "port skew $round"
+  }
 
   # repair_design passes over nets that case analysis holds constant, as
   # test_mode's is in both modes, so its case analysis is lifted for the

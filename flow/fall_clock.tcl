@@ -1,0 +1,134 @@
+# Falling-edge registers against the shift-mode port skew
+# Sourced by flow/eco.tcl.
+#
+# In shift mode every register shifts on core_clk, and the sign-off command
+# holds each register on a port path within 3% of the 40 ns period (1.2 ns)
+# of their mean clock arrival at every corner. The output buffer's
+# falling-edge registers take core_clk's falling edge, which the clock input
+# pad passes about 1.05 ns later than the rising one at the slow corner
+# (sg13g2_IOPadIn at the constraints' 1.0 ns input transition: 1.19 ns
+# falling against 0.14 ns rising, on the tree stage's database of closure
+# run 7 with placement parasitics). The read side of them, the read address
+# and read enable, hangs at the bottom of the output clock's tree, behind
+# its clock mux, six buffers below the tap. In signoff-t6 ten of them were
+# over the bound, read_address_fall[7] at 4.678 ns against a mean of
+# 3.395 ns.
+#
+# Each falling-edge register whose arrival is above (mean + limit - margin)
+# has its clock inverter taken up its tree, one buffer at a time and two at
+# most, to the first net whose arrival brings the register within that
+# bound and which has fewer than eight loads. Only the tree builder's own
+# buffers (clkbuf_*) are passed, so that no inverter hangs on a tap or the
+# trunk, whose balance flow/clock_taps.tcl and flow/clock_balance.tcl set.
+# The output link's DDR flops (u_link_tx) are left out: their clocks are
+# balanced against the forwarded out_clk, which the DDR window depends on.
+# Arrivals are the late ones of the session's corners (the slow corner's on
+# this design), with the falling-edge registers' half period taken off. On
+# the tree stage's placement estimates the step picked far more registers
+# than sign-off had found over (136 against 10), so it runs on the ECO's
+# extracted parasitics only.
+
+proc db_pin_arrival { iterm property } {
+  set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+  if { [llength $pin] != 1 } {
+    utl::error FLW 961 "No timing pin for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]."
+  }
+  return [get_property $pin $property]
+}
+
+proc fall_register_arrival { pin half_period } {
+  return [expr { [get_property $pin arrival_max_rise] - $half_period }]
+}
+
+proc advance_fall_registers { half_period limit margin } {
+  set rising {}
+  foreach pin [all_registers -rise_clock core_clk -clock_pins] {
+    if { ![get_property [get_cells -of_objects $pin] is_memory] } {
+      lappend rising $pin
+    }
+  }
+  set falling {}
+  foreach pin [all_registers -fall_clock core_clk -clock_pins] {
+    if { ![get_property [get_cells -of_objects $pin] is_memory] } {
+      lappend falling $pin
+    }
+  }
+  if { [llength $rising] == 0 || [llength $falling] == 0 } {
+    utl::error FLW 960 "No rising or no falling core_clk registers for the port skew step."
+  }
+  set arrivals [concat [lmap pin $rising { get_property $pin arrival_max_rise }] \
+    [lmap pin $falling { fall_register_arrival $pin $half_period }]]
+  set mean [expr { [tcl::mathop::+ {*}$arrivals] / [llength $arrivals] }]
+  set bound [expr { $mean + $limit - $margin }]
+  puts [format "eco: port skew: %d rising and %d falling registers, mean arrival %.3f ns, bound %.3f ns" \
+    [llength $rising] [llength $falling] $mean $bound]
+
+  set moved 0
+  set left 0
+  foreach pin $falling {
+    set arrival [fall_register_arrival $pin $half_period]
+    if { $arrival <= $bound } {
+      continue
+    }
+    set register [get_full_name $pin]
+    if { [string match u_core/u_link_tx/* $register] } {
+      continue
+    }
+    # The inverter that clocks the register, and the net at its input
+    set clock_net [[sta::sta_to_db_pin $pin] getNet]
+    set inverter_pin [$clock_net getFirstOutput]
+    if { $inverter_pin eq "NULL" || ![string match sg13g2_inv_* [[[$inverter_pin getInst] getMaster] getName]] } {
+      puts [format "eco: port skew: %s at %.3f ns has no clock inverter of its own, left" $register $arrival]
+      incr left
+      continue
+    }
+    set inverter [$inverter_pin getInst]
+    set input [$inverter findITerm A]
+    set leaf [$input getNet]
+    set leaf_arrival [db_pin_arrival $input arrival_max_fall]
+    # Up the tree, buffer by buffer
+    set net $leaf
+    set chosen ""
+    for { set level 0 } { $level < 2 } { incr level } {
+      set driver [$net getFirstOutput]
+      if { $driver eq "NULL" } {
+        break
+      }
+      set buffer [$driver getInst]
+      if { ![string match sg13g2_buf_* [[$buffer getMaster] getName]]
+        || ![string match clkbuf_* [$buffer getName]] } {
+        break
+      }
+      set net [[$buffer findITerm A] getNet]
+      if { $net eq "NULL" } {
+        break
+      }
+      set driver [$net getFirstOutput]
+      if { $driver eq "NULL" || ![string match clkbuf_* [[$driver getInst] getName]] } {
+        break
+      }
+      set estimate [expr { $arrival - ($leaf_arrival - [db_pin_arrival $driver arrival_max_fall]) }]
+      set loads [llength [lsearch -all -inline -not [lmap iterm [$net getITerms] { $iterm isOutputSignal }] 1]]
+      if { $loads >= 8 } {
+        continue
+      }
+      set chosen [list $net $estimate]
+      if { $estimate <= $bound } {
+        break
+      }
+    }
+    if { $chosen eq "" } {
+      puts [format "eco: port skew: %s at %.3f ns has no net above it with room, left" $register $arrival]
+      incr left
+      continue
+    }
+    lassign $chosen net estimate
+    $input disconnect
+    $input connect $net
+    puts [format "eco: port skew: %s at %.3f ns, inverter %s from %s to %s, about %.3f ns" \
+      $register $arrival [$inverter getName] [$leaf getName] [$net getName] $estimate]
+    incr moved
+  }
+  puts "eco: port skew: $moved clock inverters moved up their tree, $left registers over the bound left as they are"
+  return $moved
+}
