@@ -369,10 +369,10 @@ step "remove fillers" {
 }
 
 # Parasitics after a change made on the database itself
-# The clock steps below create cells and nets and move pins through the
-# database, whose new nets the estimator then holds in no consistent state:
-# the first repair_design after them stopped with EST-0104 in the first
-# trial of closure run 7. As in the route stage's balance
+# The port skew step below moves pins through the database, whose changed
+# nets the estimator then holds in no consistent state: the first
+# repair_design after such edits stopped with EST-0104 in the first trial
+# of closure run 7. As in the route stage's balance
 # (flow/clock_balance.tcl), a placement estimate goes ahead of the
 # global-route estimate; the round's extraction is then read again for
 # every net that it holds.
@@ -388,14 +388,6 @@ proc refresh_parasitics { } {
 source $flow_dir/fall_clock.tcl
 set port_skew_limit 1.2
 set port_skew_margin 0.15
-
-# core_clk's leaf nets: the window is the specification's 0.5 ns less a
-# margin for the reroute, and a delay stage is taken as adding the given
-# delay until the next extraction measures it.
-source $flow_dir/leaf_balance.tcl
-set leaf_spread 0.42
-set leaf_step 0.13
-set leaf_changes 300
 
 # Clock layers as in the route stage (flow/grt_prepare.tcl), for the clock
 # nets that a round routes again
@@ -487,15 +479,6 @@ set shift_hold_margin 0.03
 proc repair_modes { round } {
   use_mode func
   record "routed $round"
-
-  # core_clk's leaf nets into one window (flow/leaf_balance.tcl), on this
-  # round's extraction
-  step "leaf balance $round" {
-    if { [balance_leaves $::leaf_spread $::leaf_step $::leaf_changes] > 0 } {
-      refresh_parasitics
-    }
-  }
-  record "leaf balance $round"
 
   step "repair design $round" {
     estimates_for setup
