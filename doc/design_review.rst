@@ -6,7 +6,7 @@ Before any design work the architecture plan was reviewed against the
 statement of work by working concrete cases through it. Each finding R1 to R16
 below came with a failing case and changed the plan as the fix column says.
 Rows L1 to L8 are cases found later in the design, with their resolution in
-it, and rows L9 to L12 review later changes to the clock structure and the
+it, and rows L9 to L13 review later changes to the clock structure and the
 post-route repair in the same way. Bench runs are named by their ``+test``
 argument, and a check marked planned has not been run yet.
 
@@ -324,6 +324,31 @@ argument, and a check marked planned has not been run yet.
        design. Closure run 6 ran it as a stage: 1.206 to 0.426 ns at global
        route (slow corner); the routed result is entered from that run's
        ECO stage
+   * - L13
+     - In shift mode every register on a port path must lie within 1.2 ns
+       of the registers' mean clock arrival. ``core_clk``'s input pad passes
+       a falling edge 1.05 ns later than a rising one at the slow corner
+       (1.19 against 0.14 ns at the 1.0 ns input transition), so the
+       falling-edge registers start that far behind, and the output
+       buffer's read address and read enable registers sit six buffers
+       below their tap, behind the output clock's mux: port skew 1.282 ns
+       at the slow corner in signoff-t6, ``read_address_fall[7]`` at
+       4.678 ns against a mean of 3.395 ns.
+     - serious
+     - In the ECO's first round, on its extraction in shift mode, every
+       falling-edge register above the mean arrival plus 1.2 ns less
+       0.15 ns has its own clock inverter moved one or two of the tree
+       builder's buffers up its tree, to a net with fewer than eight loads
+       (``flow/fall_clock.tcl``). Taps, the trunk and the output link's DDR
+       flops are left as they are. The step is followed by both modes'
+       repair and the round's reroute.
+     - the sign-off clock check's shift-mode port skew. In eco-7b the step
+       moved 23 inverters and signoff-7 met the bound (1.196 ns), but the
+       ten read-side inverters had been hung on nets across ``obuf_lo``
+       and the ECO's router left shorts with the supply straps there
+       (routing and LVS failed). The step now takes no net across a
+       macro, which leaves the read side as it was; its sign-off reading
+       is still to come
 
 
 Mutants that no pin can show

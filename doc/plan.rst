@@ -775,6 +775,18 @@ Metal5 runs horizontally. The tree is therefore built in two parts
   eight loads, in up to five rounds. In closure run 6 this took the
   registers' spread at global route from 1.206 to 0.426 ns at the slow
   corner, the latest arrival from 3.824 to 3.546 ns.
+- **Falling-edge registers.** ``core_clk``'s input pad passes a falling
+  edge about 1.05 ns later than a rising one at the slow corner, so the
+  registers on the falling edge start that far behind the rest, which the
+  shift mode's port skew bound of 1.2 ns leaves little room for. In the
+  post-route repair's first round, each falling-edge register above the
+  mean arrival plus 1.05 ns has its own clock inverter moved one or two of
+  the tree builder's buffers up its tree (``flow/fall_clock.tcl``), but
+  never to a net whose driver is across a macro from it; the output link's
+  DDR flops keep their place against the forwarded clock. The output
+  buffer's read-side registers sit in the channel between its two SRAMs,
+  where only Metal5 crosses the SRAMs, so they need a clock source inside
+  the channel, which the tree does not yet give them.
 - **Buffers and layers.** The trunk, the taps and the builder's buffers are
   ``sg13g2_buf_16``; the balancing chains are ``sg13g2_buf_4``. Clock nets
   are routed on Metal4 and Metal5, which have a quarter of the resistance

@@ -733,6 +733,7 @@ proc detailed_route_checked { } {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   for { set attempt 0 } { $attempt < 4 } { incr attempt } {
+    file delete $::route_report
     set capture $::env(OBJECTS_DIR)/eco_detailed_route.log
     utl::redirectFileBegin $capture
     set status [catch { detailed_route {*}$::route_args } message]
@@ -809,7 +810,8 @@ if { [env_var_exists_and_non_empty DETAILED_ROUTE_ARGS] } {
 } else {
   lappend route_args -drc_report_iter_step 5
 }
-set route_args [concat [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt \
+set route_report $::env(REPORTS_DIR)/5_4_eco_drc.rpt
+set route_args [concat [list -output_drc $route_report \
   -output_maze $::env(RESULTS_DIR)/maze.log] $route_args]
 
 # Rounds
@@ -851,6 +853,26 @@ check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
 if { ![design_is_routed] } {
   utl::error FLW 971 "Nets are left unrouted after the ECO."
 }
+
+# Violations that the last detailed route left
+# The router stops after its iterations whether or not it is clean, and
+# eco-7b went on to the GDS with 131 shorts between two clock nets and the
+# supply straps on Metal5, which only the sign-off run found. The last
+# detailed route's report must exist and list no violation.
+proc router_violations { report } {
+  if { ![file exists $report] } {
+    utl::error FLW 979 "The detailed router wrote no report at $report."
+  }
+  set channel [open $report]
+  set count [llength [regexp -all -inline -line {^\s*violation type:} [read $channel]]]
+  close $channel
+  return $count
+}
+set violations [router_violations $route_report]
+if { $violations > 0 } {
+  utl::error FLW 978 "The ECO's detailed route left $violations violations ($route_report)."
+}
+utl::info FLW 980 "The ECO's detailed route left no violation."
 
 step fill {
   log_cmd filler_placement $::env(FILL_CELLS)

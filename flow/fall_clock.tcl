@@ -17,7 +17,8 @@
 # Each falling-edge register whose arrival is above (mean + limit - margin)
 # has its clock inverter taken up its tree, one buffer at a time and two at
 # most, to the first net whose arrival brings the register within that
-# bound and which has fewer than eight loads. Only the tree builder's own
+# bound, which has fewer than eight loads and whose driver is not across a
+# macro from the inverter. Only the tree builder's own
 # buffers (clkbuf_*) are passed, so that no inverter hangs on a tap or the
 # trunk, whose balance flow/clock_taps.tcl and flow/clock_balance.tcl set.
 # The output link's DDR flops (u_link_tx) are left out: their clocks are
@@ -38,6 +39,33 @@ proc db_pin_arrival { iterm property } {
 
 proc fall_register_arrival { pin half_period } {
   return [expr { [get_property $pin arrival_max_rise] - $half_period }]
+}
+
+# Whether the box between two cells overlaps an SRAM
+# The clock layers are Metal4 and Metal5, and over an SRAM only Metal5 is
+# free, between the macro grid's straps. In eco-7b the read-side inverters
+# below the output buffer SRAMs were moved to two nets whose drivers stand
+# above obuf_lo, 280 um away across it; the ECO's router left 131 shorts
+# between those nets and the supply straps on Metal5 there (LVS and the
+# routing check of signoff-7 failed on them). A net above is taken only if
+# the box between its driver and the inverter touches no macro.
+proc fall_crosses_macro { first second } {
+  lassign [$first getLocation] x0 y0
+  lassign [$second getLocation] x1 y1
+  set left [expr { min($x0, $x1) }]
+  set right [expr { max($x0, $x1) }]
+  set bottom [expr { min($y0, $y1) }]
+  set top [expr { max($y0, $y1) }]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if { ![[$inst getMaster] isBlock] } {
+      continue
+    }
+    set box [$inst getBBox]
+    if { [$box xMin] < $right && [$box xMax] > $left && [$box yMin] < $top && [$box yMax] > $bottom } {
+      return 1
+    }
+  }
+  return 0
 }
 
 proc advance_fall_registers { half_period limit margin } {
@@ -109,7 +137,7 @@ proc advance_fall_registers { half_period limit margin } {
       }
       set estimate [expr { $arrival - ($leaf_arrival - [db_pin_arrival $driver arrival_max_fall]) }]
       set loads [llength [lsearch -all -inline -not [lmap iterm [$net getITerms] { $iterm isOutputSignal }] 1]]
-      if { $loads >= 8 } {
+      if { $loads >= 8 || [fall_crosses_macro [$driver getInst] $inverter] } {
         continue
       }
       set chosen [list $net $estimate]

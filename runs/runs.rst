@@ -585,6 +585,56 @@ give the cause and the fix of each step.
      - not run
      - 
      - 
+   * - cts-10
+     - placement from an empty build folder, 5b03533, closure run 7
+     - tree
+     - +0.052
+     - 0
+     - +0.030 (flow's session)
+     - 
+     - not run
+     - 
+     - 
+   * - route-13
+     - cts-10, 5b03533
+     - route (repeats route-12's balance and antenna lines)
+     - -0.146 (global route)
+     - 
+     - 
+     - 0
+     - 0, four antenna rounds
+     - 
+     - 
+   * - eco-7a
+     - route-13, c874695: falling-edge step and leaf window
+     - post-route repair, trial
+     - -0.458 (round 1, repaired); stopped
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - eco-7b
+     - route-13, b82571f: falling-edge step, two ECO rounds, 12 threads
+     - post-route repair
+     - -0.137
+     - -0.175
+     - +0.083 (slow: +0.247; shift met)
+     - 
+     - 
+     - 
+     - 
+   * - signoff-7
+     - eco-7b, make signoff-record (whole sign-off run)
+     - sign-off: FAIL on routing, LVS (shorts of two output clock nets with the straps) and clock slew; slack and electrical open; port skew met
+     - -0.137
+     - -0.175
+     - +0.051, met in both modes
+     - 
+     - DRC clean; LVS 24 of 25
+     - 
+     - 
 
 Runs cts-1 to cts-3 are timed with propagated clocks, each corner in a
 session of its own, and their cell counts are of standard cells. The

@@ -15,50 +15,51 @@ The design is **not signed off**, and release 1.0 has not been made. The
 RTL is frozen at commit 85efc9b. The figures in the table below come from
 the runs named in its last column.
 
-The latest layout is eco-6, from closure run 6 (`runs/route.rst`): `make
-finish` on 12 threads from an empty build folder, with the tree stage of
-f67341d (cts-9, which repeats cts-8) and the route and ECO stages of
-21c8640: the `core_clk` tap groups balanced again at global route
-(`flow/clock_balance.tcl`, 1.206 to 0.426 ns there), and the ECO joining
-the link delay cells' supply pins. On eco-6 only part of the sign-off
-command ran (signoff-t6: `--only slack,clocks,electrical,ir,power`, no
-sign-off): setup misses by 0.127 ns at the slow corner on 5 endpoints,
-hold and the shift mode meet at every corner, IR and power pass, 2 slew
-and 1 capacitance pins and clock slew and shift port skew stay open. DRC,
-LVS and the other checks were not run on eco-6; the last whole sign-off
-run is signoff-4 on eco-4 (closure run 4, 605f723): **SIGNOFF FAIL**, 25
-checks passed, DRC with no violation and LVS 25 of 25. Closure run 5
-(171aea6, eco-5) lost its sign-off run to a machine shutdown; its partial
-output showed the link delay cells on no supply net, fixed since. Figures
-in the table name their runs; those of signoff-t6 and the own checks on
-eco-6 come from the build of commit 21c8640. Every miss is listed in
-`signoff/pending`.
+The latest layout is eco-7b, from closure run 7 (`runs/route.rst`): `make`
+on 12 threads from an empty build folder, with synthesis to the route
+stage of 5b03533 (cts-10 and route-13, which repeat cts-9 and route-12)
+and the ECO stage of b82571f, which moves the clock inverters of late
+falling-edge registers up their tree against the shift-mode port skew
+(`flow/fall_clock.tcl`). A whole `make signoff-record` ran on it
+(signoff-7, `runs/signoff.csv` written): **SIGNOFF FAIL**, 24 checks
+passed, DRC clean. The shift-mode port skew is met (1.196 ns against
+1.2), every bank's lookup path meets setup and hold, and hold meets in
+both modes; but the step had hung ten inverters on two clock nets across
+an output buffer SRAM, and the ECO's router left shorts between those
+nets and the supply straps there, so routing and LVS fail. The flow now
+stops the ECO on any router violation and the step takes no net across a
+macro (commit after b82571f, not yet built). Setup misses by 0.137 ns on
+a scan lockup latch's path in functional mode, and clock slew, `core_clk`
+skew, 2 slew and 1 capacitance pins and the bond wire stay open. Figures
+of signoff-7 and the own checks on eco-7b come from the build of commit
+b82571f. Every open item is listed in `signoff/pending`; routing and LVS,
+which failed in this run, are not.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, slow corner | 117.5 MHz (8.51 ns), 0.25 ns setup uncertainty, 5% derate | +0.048 ns after the tree (cts-9); **-0.127 ns** routed and extracted, 5 of 18,362 endpoints, TNS -0.358 ns, `gain_bank_q[0]` to `gain_rdata[1]` in the crossbar; the `fe<n>` link inputs no longer miss (signoff-4: -0.371 ns on them) | cts-9, signoff-t6 |
-| hold | 50 ps uncertainty, fast corner | met at every corner in both modes, +0.050 ns worst (signoff-4: -0.022 ns at slow) | signoff-t6 |
-| shift mode | 40 ns scan clock, tester window 2 to 20 ns | setup, recovery and hold met at every corner (the ECO's extraction: setup +0.345 ns slow, +0.056 ns fast; signoff-4: -0.159 ns at fast) | signoff-t6, eco-6 |
-| standard cells | about 32,000 placed in the statement of work, an estimate; the plan is corrected to about 40,000 logic cells at synthesis and 46,000 placed before the tree, since the least accepted window depth gives that many (`runs/synth_depth12.rst`) | 39,430 logic cells at synthesis, 45,655 standard cells placed (taps, pads and fill not counted), 55,389 routed | synth-2, place-10, signoff-4 |
+| core clock, slow corner | 117.5 MHz (8.51 ns), 0.25 ns setup uncertainty, 5% derate | +0.052 ns after the tree (cts-10); **-0.137 ns** routed and extracted, 2 of 18,363 endpoints, TNS -0.175 ns, from scan lockup latch `scan_lockup_2_6` (`fe0_clk`) to the scan input of `u_ring/shift[25]` (`ring_clk`), timed in functional mode with `scan_en` held at 0; every other path meets (signoff-t6: -0.127 ns in the crossbar's gain read) | cts-10, signoff-7 |
+| hold | 50 ps uncertainty, fast corner | met at every corner in both modes, +0.051 ns worst (shift, slow), functional +0.087 ns at fast | signoff-7 |
+| shift mode | 40 ns scan clock, tester window 2 to 20 ns | setup, recovery and hold met at every corner (setup +0.349 ns slow, +0.052 ns fast) | signoff-7 |
+| standard cells | about 32,000 placed in the statement of work, an estimate; the plan is corrected to about 40,000 logic cells at synthesis and 46,000 placed before the tree, since the least accepted window depth gives that many (`runs/synth_depth12.rst`) | 39,430 logic cells at synthesis, 45,655 standard cells placed (taps, pads and fill not counted), 56,809 routed | synth-2, place-10, signoff-7 |
 | window depth | 8 to 16 after trial synthesis | 8 | synth-1 |
-| core outline | 1.8 times as tall as wide, 52% starting utilization | 1,575.4 x 2,835.0 um; 52.0% at placement, 58.0% routed | place-10, signoff-4 |
-| die | core, pad ring, seal ring and fill | 2,286 x 3,546 um with the seal ring and fill | signoff-4 |
-| pads | 75: west 28, east 24, north 14, south 9 | 75, sides, order and supplies as the package (`make pads`, `doc/pads.rst`); longest bond wire **4.71 mm** against an assumed 4.5 mm, with the die centred in the cavity | eco-4 |
-| scan | full scan, 16 chains | 16 chains, all shift as traced on the routed database (`make scan-shift-final`) | eco-4 |
-| farthest-bank lookup | at most 6 core cycles | 5 (`FIGURE lookup_cycles`) on the RTL and on the synthesized and final netlists | signoff-4 bench and gate-level simulation |
-| window close to buffer write | at most 40 core cycles | 27 (`FIGURE window_to_buffer_cycles`) on the RTL and on the synthesized and final netlists | signoff-4 bench and gate-level simulation |
-| sustained hits | at least 49.5 per us, none lost | 49.99 per us, 0 lost | signoff-4 bench `+test=workload` |
-| module intake | one hit every 4 core cycles (at most 4.05) | 4.000 | signoff-4 bench `+test=intake` |
-| output records | 25 M records/s (at least 24.9 per us) | 25.00 per us | signoff-4 bench `+test=saturate` |
-| bank lookup slack (floorplan deliverable) | request, read and return paths of each bank | setup at slow: requests of bank 6 **-0.090** and bank 7 **-0.009** ns, the others +0.070 to +1.453 ns, read +0.207 to +0.783 ns, return +0.720 to +2.201 ns; hold at fast met (request +0.159 ns and up) | signoff-t6 parasitics, `make lookup-slack` on eco-6 |
+| core outline | 1.8 times as tall as wide, 52% starting utilization | 1,575.4 x 2,835.0 um; 52.0% at placement, 58.5% routed | place-10, signoff-7 |
+| die | core, pad ring, seal ring and fill | 2,286 x 3,546 um with the seal ring and fill | signoff-7 |
+| pads | 75: west 28, east 24, north 14, south 9 | 75, sides, order and supplies as the package (`make pads`, `doc/pads.rst`); longest bond wire **4.71 mm** against an assumed 4.5 mm, with the die centred in the cavity | eco-7b |
+| scan | full scan, 16 chains | 16 chains, all shift as traced on the routed database (`make scan-shift-final`) | eco-7b |
+| farthest-bank lookup | at most 6 core cycles | 5 (`FIGURE lookup_cycles`) on the RTL and on the synthesized and final netlists | signoff-7 bench and gate-level simulation |
+| window close to buffer write | at most 40 core cycles | 27 (`FIGURE window_to_buffer_cycles`) on the RTL and on the synthesized and final netlists | signoff-7 bench and gate-level simulation |
+| sustained hits | at least 49.5 per us, none lost | 49.99 per us, 0 lost | signoff-7 bench `+test=workload` |
+| module intake | one hit every 4 core cycles (at most 4.05) | 4.000 | signoff-7 bench `+test=intake` |
+| output records | 25 M records/s (at least 24.9 per us) | 25.00 per us | signoff-7 bench `+test=saturate` |
+| bank lookup slack (floorplan deliverable) | request, read and return paths of each bank | every path meets: setup at slow, request +0.584 to +1.459 ns, read +0.213 to +0.803 ns, return +0.727 to +2.216 ns; hold at fast, request +0.158 ns and up, read +2.066 ns and up, return +0.271 ns and up | signoff-7 parasitics, `make lookup-slack` on eco-7b |
 | DDR output | within 1.2 ns of the forwarded edges into 10 pF | every beat meets setup and hold, setup +0.038 ns at the slow corner and +0.259 ns at the fast one, hold +0.179 ns at slow and +0.393 ns at typical | signoff-4 |
-| clock trees | `core_clk` skew 0.5 ns, insertion 4.0 ns; others 0.4 and 2.5 ns | `core_clk` **0.641 ns** skew and 3.868 ns insertion at slow (signoff-4: 1.176 and 3.996 ns), 0.249 ns skew at fast; other clocks within 0.313 ns skew and 3.673 ns insertion (`fe<n>_clk` bound 4.0 ns, the capture delay) | signoff-t6 parasitics, `make clock-targets` on eco-6 |
-| clock slew and shift port skew | 150 ps at typical; 1.2 ns in shift | **111** clock pins over (worst 402 ps; signoff-4: 126, worst 419 ps); shift port skew **1.282 ns** at slow, 10 registers over (signoff-4: 1.394 ns) | signoff-t6 |
-| electrical | Liberty's slew, capacitance and fanout limits | **2** pins over slew at the slow corner (bank 5's `A_REN` and `A_MEN`, 0.6678 ns against 0.5952), **1** over capacitance (306.5 fF against 300 on a register-file output), fanout met | signoff-t6 |
-| routing | signals Metal1 to Metal5 | no router violation, open or short, no antenna violation; no signal wire above Metal5 (`make signal-layers`) | eco-4, signoff-4 |
-| static IR drop | within 3% per rail, pads as the only sources | 0.19% (2.3 mV) on VDD at 60.7 mW (signoff-4: 0.21% at 59.5 mW) | signoff-t6 |
-| DC current density | within the kit's limits | 890,919 segments and vias within their limits, the worst at 27% (a VDD Metal1 wire) | signoff-4, `make current-density` |
-| DRC and LVS | clean | **clean** on the GDS of eco-4 (DRC 4,142 s with no violation, LVS 25 of 25) | signoff-4 |
+| clock trees | `core_clk` skew 0.5 ns, insertion 4.0 ns; others 0.4 and 2.5 ns | `core_clk` **0.633 ns** skew and 3.857 ns insertion at slow (signoff-4: 1.176 and 3.996 ns), 0.250 ns skew at fast; other clocks within 0.313 ns skew and 3.673 ns insertion (`fe<n>_clk` bound 4.0 ns, the capture delay) | signoff-7 parasitics, `make clock-targets` on eco-7b |
+| clock slew and shift port skew | 150 ps at typical; 1.2 ns in shift | **107** clock pins over (worst 396.5 ps; signoff-t6: 111, worst 402 ps); shift port skew 1.196 ns at slow, met (signoff-t6: 1.282 ns), with the inverters whose nets shorted (see routing) | signoff-7 |
+| electrical | Liberty's slew, capacitance and fanout limits | **2** pins over slew at the slow corner (bank 5's `A_REN` and `A_MEN`, 0.6741 ns against 0.5952), **1** over capacitance (303.9 fF against 300 on a register-file output), fanout met | signoff-7 |
+| routing | signals Metal1 to Metal5 | **25 short violations**: two output clock nets (`clknet_3_0_0` and `clknet_3_1_0` of the output clock's tree) against VDD and VSS straps on Metal5 over `obuf_lo`, left by the ECO's router (131 violations it did not report); no antenna violation; no signal wire above Metal5 (`make signal-layers`) | signoff-7, eco-7b |
+| static IR drop | within 3% per rail, pads as the only sources | 0.21% (2.6 mV) at 60.7 mW | signoff-7 |
+| DC current density | within the kit's limits | 902,574 segments and vias within their limits, the worst at 32% (a VDD Metal1 wire) | eco-7b, `make current-density` |
+| DRC and LVS | clean | DRC clean on the GDS of eco-7b (1,901 s); **LVS 24 of 25**, one short joining VDD, VSS and `clknet_3_0_0` (eco-4: clean, signoff-4) | signoff-7 |
 
 ## Closed and open
 
@@ -77,34 +78,35 @@ regions balanced by delay chains and taps for gated and test subtrees
 reset trees, shift-mode repair after the tree, routing with repair at
 global route and diodes at the SRAM pins, a post-route repair stage in two
 rounds (`flow/eco.tcl`), the `core_clk` balance at global route
-(`flow/clock_balance.tcl`), seal ring, fill and GDS; `core_clk`'s insertion
-delay (3.868 ns at slow against 4.0, eco-6), hold and the shift mode at
-every corner, IR drop with every cell on its supply (signoff-t6), and
-bank 6's request hold. A whole `make signoff-record` ran to its end
-on closure run 4 (signoff-4, `runs/signoff.csv` written): the sign-off
-command passes 25 checks, among them DRC and LVS, equivalence, the RTL
-check, bench, mutants, coverage, gate-level simulation (24 of 24), routing,
-antennas, power, IR drop, constraints and goals.
+(`flow/clock_balance.tcl`), seal ring, fill and GDS. On eco-7b
+(signoff-7, the build of b82571f): `core_clk`'s insertion delay (3.857 ns
+at slow against 4.0), hold and the shift mode at every corner, the
+shift-mode port skew (1.196 ns against 1.2), every bank's lookup path at
+setup and hold (`make lookup-slack`), IR drop, power, DRC, equivalence,
+the RTL check, bench, mutants, coverage, gate-level simulation (24 of 24),
+crossings, constraints, exceptions and goals: 24 checks of the sign-off
+command pass.
 
-Open, each with its figure in `signoff/pending` and its cause in
-`runs/route.rst` and `runs/cts.rst`:
+Open, each with its cause in `runs/route.rst` and `runs/cts.rst`:
 
-- No whole sign-off run on the latest layout. signoff-t6 ran slack,
-  clocks, electrical, IR and power on eco-6; DRC, LVS, equivalence,
-  gate-level simulation and the rest were last run on eco-4 (signoff-4:
-  SIGNOFF FAIL on four clock nets over the fanout limit, which eco-6 no
-  longer has). Closure run 5's sign-off run was lost to a machine shutdown.
-- Setup: -0.127 ns at the slow corner on eco-6, 5 endpoints in the
-  crossbar's gain read (`gain_bank_q` to `gain_rdata`), after the ECO's
-  second reroute.
-- The `core_clk` tree: skew 0.641 ns at slow against 0.5 ns (0.249 ns at
-  fast), 111 clock pins over 150 ps of slew (worst 402 ps), shift port
-  skew 1.282 ns against 1.2 ns at the output buffer's falling-edge
-  registers. The global-route balance left 0.426 ns there; what routing
-  adds and the gated subtrees' spread inside a tap group are not yet
-  balanced.
-- Bank lookup: the requests of banks 6 and 7 miss setup by 0.090 and
-  0.009 ns (`make lookup-slack`).
+- Routing and LVS fail on eco-7b: the falling-edge step hung the output
+  buffer's ten read-side clock inverters on two nets whose drivers stand
+  across `obuf_lo`, and the ECO's router left 131 shorts between those
+  nets and the supply straps there, which the stage did not read. Since
+  b82571f the ECO stops on any router violation (`FLW-0978`) and the step
+  takes no net across a macro; that flow has not been built yet, and with
+  it the read side keeps its late clock, so the shift port skew of
+  signoff-t6 (1.282 ns) is expected back until the read side gets a clock
+  source in its own channel. These two are not in `signoff/pending`.
+- Setup: -0.137 ns at the slow corner on 2 endpoints, a scan lockup
+  latch's path into `u_ring/shift[25]`'s scan input, timed in functional
+  mode between `fe0_clk` and `ring_clk`.
+- The `core_clk` tree: skew 0.633 ns at slow against 0.5 ns (0.250 ns at
+  fast), late at two gated subtrees (module 0's descriptor clock behind
+  its zone buffer, a long net of module 1's request clock); 107 clock pins
+  over 150 ps of slew at typical (worst 396.5 ps). Three attempts are
+  recorded for the skew, the last a leaf window on the ECO's extraction
+  (eco-7a), which reached only the early side.
 - 2 pins over the slew limit (bank 5's read and memory enables) and 1
   driver over the capacitance limit.
 - The stricter antenna reading was last run on eco-4 (strict-5: four gate
@@ -131,9 +133,8 @@ This is what `.ci/run` calls. It runs the model's tests, the four-state reset
 check, `signoff run signoff/evr_chip.toml --only lock,design,bench,mutants,coverage`
 (coverage included), the flow through placement, the floorplan and scan
 check (`flow/check_floorplan.py`) and `signoff run --early` on the placed
-database. It passed in about 10 minutes on a clean clone of 21c8640 with an
-empty HOME; the commits after it change records, documents and
-`signoff/pending` only.
+database. The latest clean-clone run with an empty HOME is named in the
+records of closure run 7 (`runs/route.rst`).
 
 ## Building
 
