@@ -347,8 +347,8 @@ argument, and a check marked planned has not been run yet.
        ten read-side inverters had been hung on nets across ``obuf_lo``
        and the ECO's router left shorts with the supply straps there
        (routing and LVS failed). The step now takes no net across a
-       macro, which leaves the read side as it was; its sign-off reading
-       is still to come
+       macro, which leaves the read side as it was: signoff-t8 on eco-8
+       read 1.259 ns, with routing and LVS clean
 
 
 Mutants that no pin can show

@@ -635,6 +635,46 @@ give the cause and the fix of each step.
      - DRC clean; LVS 24 of 25
      - 
      - 
+   * - eco-8
+     - route-13, 2dcd849: router violations stop the stage, falling-edge step not across a macro
+     - post-route repair
+     - -0.103
+     - -0.107
+     - +0.083 (slow: +0.237; shift met)
+     - 
+     - 0 router violations
+     - 
+     - 
+   * - signoff-t8
+     - eco-8, signoff --only routing,lvs,drc,slack,clocks,electrical,antenna,ir,power
+     - sign-off in part: routing, LVS, DRC, antenna, IR and power pass; clocks fail (port skew 1.259 ns, slew); slack and electrical open
+     - -0.103
+     - -0.107
+     - +0.043 (shift, slow)
+     - 
+     - DRC clean; LVS 25 of 25
+     - 
+     - 
+   * - sdc-t1
+     - eco-7b and signoff-7's parasitics, false paths through the lockup latches between clocks
+     - constraint trial: constrained and exceptions fail
+     - -0.038
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - sdc-t2
+     - eco-7b and signoff-7's parasitics, fe0_clk to ring_clk bounded at 10 ns
+     - constraint trial: sdc, exceptions, constrained and crossings pass
+     - -0.038
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
 
 Runs cts-1 to cts-3 are timed with propagated clocks, each corner in a
 session of its own, and their cell counts are of standard cells. The

@@ -133,6 +133,18 @@ set_max_delay 8.51 -ignore_clock_latency -from [get_clocks core_clk] -to [get_cl
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]
 
+# Scan connections from fe0_clk to ring_clk
+# No functional path joins these two clocks. The only paths between them
+# are scan connections: lockup latches on fe0_clk that drive the scan
+# inputs of four ring registers, which carry nothing in this mode with
+# scan_en held at 0. Unbounded, the timer held them to the clocks' nearest
+# edges (fe0_clk's fall at 95 ns against ring_clk's edge at 100 ns), and
+# the latch's path missed setup by 0.137 ns in signoff-7. They are bounded
+# like the other crossings, by one period of the faster clock, and hold is
+# not checked across them.
+set_max_delay 10.0 -ignore_clock_latency -from [get_clocks fe0_clk] -to [get_clocks ring_clk]
+set_false_path -hold -from [get_clocks fe0_clk] -to [get_clocks ring_clk]
+
 # Propagated clocks
 # Before the tree, out_refclk and out_clk are propagated all the same. The
 # beats leave through the clock's own cells, so an ideal out_clk would count

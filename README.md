@@ -15,30 +15,31 @@ The design is **not signed off**, and release 1.0 has not been made. The
 RTL is frozen at commit 85efc9b. The figures in the table below come from
 the runs named in its last column.
 
-The latest layout is eco-7b, from closure run 7 (`runs/route.rst`): `make`
+The latest layout is eco-8, from closure run 7 (`runs/route.rst`): `make`
 on 12 threads from an empty build folder, with synthesis to the route
-stage of 5b03533 (cts-10 and route-13, which repeat cts-9 and route-12)
-and the ECO stage of b82571f, which moves the clock inverters of late
-falling-edge registers up their tree against the shift-mode port skew
-(`flow/fall_clock.tcl`). A whole `make signoff-record` ran on it
-(signoff-7, `runs/signoff.csv` written): **SIGNOFF FAIL**, 24 checks
-passed, DRC clean. The shift-mode port skew is met (1.196 ns against
-1.2), every bank's lookup path meets setup and hold, and hold meets in
-both modes; but the step had hung ten inverters on two clock nets across
-an output buffer SRAM, and the ECO's router left shorts between those
-nets and the supply straps there, so routing and LVS fail. The flow now
-stops the ECO on any router violation and the step takes no net across a
-macro (commit after b82571f, not yet built). Setup misses by 0.137 ns on
-a scan lockup latch's path in functional mode, and clock slew, `core_clk`
-skew, 2 slew and 1 capacitance pins and the bond wire stay open. Figures
-of signoff-7 and the own checks on eco-7b come from the build of commit
-b82571f. Every open item is listed in `signoff/pending`; routing and LVS,
-which failed in this run, are not.
+stage of 5b03533 (cts-10 and route-13) and the ECO stage of 2dcd849. Its
+ECO moves the clock inverters of late falling-edge registers up their
+tree against the shift-mode port skew, never across a macro
+(`flow/fall_clock.tcl`), and stops on any router violation. On eco-8
+part of the sign-off command ran (signoff-t8, no sign-off): routing, LVS
+(25 of 25), DRC, antennas, IR and power pass; setup misses by 0.103 ns on
+3 endpoints, first a scan lockup latch's path in functional mode; the
+shift-mode port skew (1.259 ns), clock slew and 2 slew and 1 capacitance
+pins stay open. The last whole sign-off run is signoff-7 on eco-7b
+(ECO of b82571f, `runs/signoff.csv` written): **SIGNOFF FAIL**, 24 checks
+passed, DRC clean, port skew met at 1.196 ns, but routing and LVS failed
+on shorts that its ECO's router left where the step had hung ten
+inverters on nets across an output buffer SRAM, which eco-8 no longer
+does. The functional constraints now bound the lockup latches' crossing
+from `fe0_clk` to `ring_clk` (sdc-t2, read on eco-7b; not yet built).
+Figures of signoff-t8 and the own checks on eco-8 come from the build of
+commit 2dcd849, those of signoff-7 from the build of b82571f. Every open
+item is listed in `signoff/pending`.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, slow corner | 117.5 MHz (8.51 ns), 0.25 ns setup uncertainty, 5% derate | +0.052 ns after the tree (cts-10); **-0.137 ns** routed and extracted, 2 of 18,363 endpoints, TNS -0.175 ns, from scan lockup latch `scan_lockup_2_6` (`fe0_clk`) to the scan input of `u_ring/shift[25]` (`ring_clk`), timed in functional mode with `scan_en` held at 0; every other path meets (signoff-t6: -0.127 ns in the crossbar's gain read) | cts-10, signoff-7 |
-| hold | 50 ps uncertainty, fast corner | met at every corner in both modes, +0.051 ns worst (shift, slow), functional +0.087 ns at fast | signoff-7 |
+| core clock, slow corner | 117.5 MHz (8.51 ns), 0.25 ns setup uncertainty, 5% derate | +0.052 ns after the tree (cts-10); **-0.103 ns** routed and extracted, 3 of 18,363 endpoints, TNS -0.107 ns, first from scan lockup latch `scan_lockup_2_6` (`fe0_clk`) to the scan input of `u_ring/shift[25]` (`ring_clk`), timed in functional mode with `scan_en` held at 0 (signoff-7 on eco-7b: -0.137 ns; with that crossing bounded, sdc-t2 read -0.038 ns on eco-7b, from link 3's soft reset into module 3) | cts-10, signoff-t8, sdc-t2 |
+| hold | 50 ps uncertainty, fast corner | met at every corner in both modes, +0.043 ns worst (shift, slow); functional +0.087 ns at fast on eco-7b | signoff-t8, signoff-7 |
 | shift mode | 40 ns scan clock, tester window 2 to 20 ns | setup, recovery and hold met at every corner (setup +0.349 ns slow, +0.052 ns fast) | signoff-7 |
 | standard cells | about 32,000 placed in the statement of work, an estimate; the plan is corrected to about 40,000 logic cells at synthesis and 46,000 placed before the tree, since the least accepted window depth gives that many (`runs/synth_depth12.rst`) | 39,430 logic cells at synthesis, 45,655 standard cells placed (taps, pads and fill not counted), 56,809 routed | synth-2, place-10, signoff-7 |
 | window depth | 8 to 16 after trial synthesis | 8 | synth-1 |
@@ -51,15 +52,15 @@ which failed in this run, are not.
 | sustained hits | at least 49.5 per us, none lost | 49.99 per us, 0 lost | signoff-7 bench `+test=workload` |
 | module intake | one hit every 4 core cycles (at most 4.05) | 4.000 | signoff-7 bench `+test=intake` |
 | output records | 25 M records/s (at least 24.9 per us) | 25.00 per us | signoff-7 bench `+test=saturate` |
-| bank lookup slack (floorplan deliverable) | request, read and return paths of each bank | every path meets: setup at slow, request +0.584 to +1.459 ns, read +0.213 to +0.803 ns, return +0.727 to +2.216 ns; hold at fast, request +0.158 ns and up, read +2.066 ns and up, return +0.271 ns and up | signoff-7 parasitics, `make lookup-slack` on eco-7b |
+| bank lookup slack (floorplan deliverable) | request, read and return paths of each bank | every path meets: setup at slow, request +0.584 to +1.459 ns, read +0.213 to +0.803 ns, return +0.727 to +2.216 ns; hold at fast, request +0.158 ns and up, read +2.066 ns and up, return +0.271 ns and up (eco-8: every path meets again, requests +0.875 ns and up) | signoff-7 parasitics, `make lookup-slack` on eco-7b and on eco-8 |
 | DDR output | within 1.2 ns of the forwarded edges into 10 pF | every beat meets setup and hold, setup +0.038 ns at the slow corner and +0.259 ns at the fast one, hold +0.179 ns at slow and +0.393 ns at typical | signoff-4 |
-| clock trees | `core_clk` skew 0.5 ns, insertion 4.0 ns; others 0.4 and 2.5 ns | `core_clk` **0.633 ns** skew and 3.857 ns insertion at slow (signoff-4: 1.176 and 3.996 ns), 0.250 ns skew at fast; other clocks within 0.313 ns skew and 3.673 ns insertion (`fe<n>_clk` bound 4.0 ns, the capture delay) | signoff-7 parasitics, `make clock-targets` on eco-7b |
-| clock slew and shift port skew | 150 ps at typical; 1.2 ns in shift | **107** clock pins over (worst 396.5 ps; signoff-t6: 111, worst 402 ps); shift port skew 1.196 ns at slow, met (signoff-t6: 1.282 ns), with the inverters whose nets shorted (see routing) | signoff-7 |
-| electrical | Liberty's slew, capacitance and fanout limits | **2** pins over slew at the slow corner (bank 5's `A_REN` and `A_MEN`, 0.6741 ns against 0.5952), **1** over capacitance (303.9 fF against 300 on a register-file output), fanout met | signoff-7 |
-| routing | signals Metal1 to Metal5 | **25 short violations**: two output clock nets (`clknet_3_0_0` and `clknet_3_1_0` of the output clock's tree) against VDD and VSS straps on Metal5 over `obuf_lo`, left by the ECO's router (131 violations it did not report); no antenna violation; no signal wire above Metal5 (`make signal-layers`) | signoff-7, eco-7b |
-| static IR drop | within 3% per rail, pads as the only sources | 0.21% (2.6 mV) at 60.7 mW | signoff-7 |
+| clock trees | `core_clk` skew 0.5 ns, insertion 4.0 ns; others 0.4 and 2.5 ns | `core_clk` **0.653 ns** skew and 3.877 ns insertion at slow (eco-7b: 0.633 and 3.857 ns; signoff-4: 1.176 and 3.996 ns), 0.249 ns skew at fast; on eco-7b the other clocks were within 0.313 ns skew and 3.673 ns insertion (`fe<n>_clk` bound 4.0 ns, the capture delay) | signoff-t8 parasitics, `make clock-targets` on eco-8; signoff-7 on eco-7b |
+| clock slew and shift port skew | 150 ps at typical; 1.2 ns in shift | **107** clock pins over (worst 401.6 ps; signoff-t6: 111, worst 402 ps); shift port skew **1.259 ns** at slow, 10 registers over (eco-7b: 1.196 ns, met, with the inverters whose nets shorted; signoff-t6: 1.282 ns) | signoff-t8, signoff-7 |
+| electrical | Liberty's slew, capacitance and fanout limits | **2** pins over slew at the slow corner (bank 5's `A_REN` and `A_MEN`, 0.6617 ns against 0.5952), **1** over capacitance (303.7 fF against 300 on a register-file output), fanout met | signoff-t8 |
+| routing | signals Metal1 to Metal5 | no router violation, open or short, no antenna violation (eco-7b: 25 shorts of two output clock nets with the straps over `obuf_lo`, left by its ECO's router); no signal wire above Metal5 (`make signal-layers`, eco-7b) | signoff-t8, signoff-7 |
+| static IR drop | within 3% per rail, pads as the only sources | 0.21% (2.6 mV) at 60.7 mW on eco-7b; passes on eco-8 at 60.7 mW | signoff-7, signoff-t8 |
 | DC current density | within the kit's limits | 902,574 segments and vias within their limits, the worst at 32% (a VDD Metal1 wire) | eco-7b, `make current-density` |
-| DRC and LVS | clean | DRC clean on the GDS of eco-7b (1,901 s); **LVS 24 of 25**, one short joining VDD, VSS and `clknet_3_0_0` (eco-4: clean, signoff-4) | signoff-7 |
+| DRC and LVS | clean | **clean** on the GDS of eco-8 (DRC 1,882 s, LVS 25 of 25); eco-7b: DRC clean, LVS 24 of 25 on the short above | signoff-t8, signoff-7 |
 
 ## Closed and open
 
@@ -78,35 +79,34 @@ regions balanced by delay chains and taps for gated and test subtrees
 reset trees, shift-mode repair after the tree, routing with repair at
 global route and diodes at the SRAM pins, a post-route repair stage in two
 rounds (`flow/eco.tcl`), the `core_clk` balance at global route
-(`flow/clock_balance.tcl`), seal ring, fill and GDS. On eco-7b
-(signoff-7, the build of b82571f): `core_clk`'s insertion delay (3.857 ns
-at slow against 4.0), hold and the shift mode at every corner, the
-shift-mode port skew (1.196 ns against 1.2), every bank's lookup path at
-setup and hold (`make lookup-slack`), IR drop, power, DRC, equivalence,
-the RTL check, bench, mutants, coverage, gate-level simulation (24 of 24),
-crossings, constraints, exceptions and goals: 24 checks of the sign-off
-command pass.
+(`flow/clock_balance.tcl`), seal ring, fill and GDS; the ECO's stop on
+router violations. On eco-8 (signoff-t8, the build of 2dcd849): routing,
+LVS, DRC, antennas, IR drop, power, hold and the shift mode at every
+corner, `core_clk`'s insertion delay (3.877 ns), every bank's lookup
+path. The last whole run, signoff-7 on eco-7b, passed 24 checks of the
+sign-off command, among them equivalence, the RTL check, bench, mutants,
+coverage, gate-level simulation (24 of 24), crossings, constraints,
+exceptions and goals.
 
-Open, each with its cause in `runs/route.rst` and `runs/cts.rst`:
+Open, each with its figure in `signoff/pending` and its cause in
+`runs/route.rst` and `runs/cts.rst`:
 
-- Routing and LVS fail on eco-7b: the falling-edge step hung the output
-  buffer's ten read-side clock inverters on two nets whose drivers stand
-  across `obuf_lo`, and the ECO's router left 131 shorts between those
-  nets and the supply straps there, which the stage did not read. Since
-  b82571f the ECO stops on any router violation (`FLW-0978`) and the step
-  takes no net across a macro; that flow has not been built yet, and with
-  it the read side keeps its late clock, so the shift port skew of
-  signoff-t6 (1.282 ns) is expected back until the read side gets a clock
-  source in its own channel. These two are not in `signoff/pending`.
-- Setup: -0.137 ns at the slow corner on 2 endpoints, a scan lockup
+- No whole sign-off run on eco-8; signoff-7 on eco-7b failed routing and
+  LVS on shorts that eco-8 no longer has.
+- Setup: -0.103 ns at the slow corner on 3 endpoints, first a scan lockup
   latch's path into `u_ring/shift[25]`'s scan input, timed in functional
-  mode between `fe0_clk` and `ring_clk`.
-- The `core_clk` tree: skew 0.633 ns at slow against 0.5 ns (0.250 ns at
+  mode between `fe0_clk` and `ring_clk`; the constraints now bound that
+  crossing (not yet built), which leaves -0.038 ns on link 3's soft reset
+  into module 3 (sdc-t2).
+- The `core_clk` tree: skew 0.653 ns at slow against 0.5 ns (0.249 ns at
   fast), late at two gated subtrees (module 0's descriptor clock behind
   its zone buffer, a long net of module 1's request clock); 107 clock pins
-  over 150 ps of slew at typical (worst 396.5 ps). Three attempts are
+  over 150 ps of slew at typical (worst 401.6 ps). Three attempts are
   recorded for the skew, the last a leaf window on the ECO's extraction
   (eco-7a), which reached only the early side.
+- Shift-mode port skew 1.259 ns against 1.2 ns at the output buffer's
+  read-side falling-edge registers, which need a clock source in the
+  channel between the output buffer's SRAMs.
 - 2 pins over the slew limit (bank 5's read and memory enables) and 1
   driver over the capacitance limit.
 - The stricter antenna reading was last run on eco-4 (strict-5: four gate
