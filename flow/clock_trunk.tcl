@@ -493,6 +493,157 @@ foreach name $clock_nets {
 utl::info FLW 949 "Clock trunk: [llength $split_nets] zone nets split off the other clock nets."
 set clock_nets [concat $clock_nets $split_nets]
 
+# Read side of the output buffer on a clock mux of its own
+# The read address and read enable of the output buffer are falling-edge
+# registers in the channel between its two SRAMs. In shift mode they take
+# core_clk's falling edge, which the clock input pad passes about 1.05 ns
+# after the rising one at the slow corner (1.17 ns on placement
+# estimates), and the sign-off port skew bound holds every register on a
+# port path within 1.2 ns of the mean arrival. Behind the output clock mux
+# they hang at the far end of the output clock's tree, seven buffers below
+# the mux beside the east pads and reached round the upper SRAM by long
+# leaf wires: 10 of them were over the bound on eco-8 (1.259 ns,
+# signoff-t8). Moving their inverters up that tree in the ECO met the bound
+# once (eco-7b) but took wires across the SRAM, which the ECO's router
+# shorted to the supply straps there; a branch of buffers from the mux's
+# output to the channel arrived no earlier (cts-12: 1,672 um of buf_16
+# repeaters at 0.165 ns each, below three levels of the builder's tree,
+# 0.7 ns later on placement estimates).
+#
+# Their inverters therefore take a copy of the output clock mux of their
+# own, in the channel beside the trunk's tap for the output buffers
+# (south_buffers): its test input (A1) shares that tap's input net, so that
+# core_clk reaches it at tap level, its functional input (A0) takes
+# out_refclk from the pad over a chain of repeaters round the upper SRAM's
+# west end, and its select is test_mode, as at the output clock mux. Its
+# output drives the same function as the output clock mux's, so the
+# registers' clock is unchanged in both modes. The copy is a
+# sg13g2_mux2_2 named clock_read_mux/u_cell: the functional constraints'
+# rule for clock muxes (A1 disabled in functional mode) applies to it, and
+# the subtree taps of flow/clock_taps.tcl, which take only the domains'
+# *_clock_mux cells, leave it alone. The output clock mux keeps every other
+# load, so the output link's DDR flops and the forwarded clock keep their
+# timing.
+set read_mux [$block findInst u_core/u_output_clock_mux/u_cell]
+if { $read_mux eq "NULL" } {
+  utl::error FLW 986 "Clock trunk: no output clock mux for the read side of the output buffer."
+}
+set read_source [[$read_mux findITerm X] getNet]
+set read_select [[$read_mux findITerm S] getNet]
+set read_reference [[$read_mux findITerm A0] getNet]
+set read_tap [$block findInst clock_tap_south_buffers]
+if { $read_tap eq "NULL" || $read_select eq "NULL" || $read_reference eq "NULL" } {
+  utl::error FLW 986 "Clock trunk: the output buffers' tap, or the output clock mux's select or functional input, is missing."
+}
+set read_core [[$read_tap findITerm A] getNet]
+set lower_buffer [lindex [lsort -real -index 1 $buffers] 0]
+set upper_buffer [lindex [lsort -real -index 1 $buffers] end]
+set channel_low [lindex $lower_buffer 3]
+set channel_high [lindex $upper_buffer 1]
+set read_inverters {}
+foreach inst [$block getInsts] {
+  if { ![string match sg13g2_inv_* [[$inst getMaster] getName]] } {
+    continue
+  }
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst findITerm Y] getNet]
+  if { $input eq "NULL" || $output eq "NULL" } {
+    continue
+  }
+  # The inverter sits on the mux's net, or on a zone net split off it
+  set from_mux [expr { $input eq $read_source }]
+  set driver [$input getFirstOutput]
+  if { !$from_mux && $driver ne "NULL" && [string match clock_zone_* [[$driver getInst] getName]] } {
+    set from_mux [expr { [[[$driver getInst] findITerm A] getNet] eq $read_source }]
+  }
+  if { !$from_mux } {
+    continue
+  }
+  foreach iterm [$output getITerms] {
+    if { [$iterm isInputSignal] && [$iterm isClocked] } {
+      set register [$iterm getInst]
+      lassign [$register getLocation] x y
+      if { [string match u_core/u_outbuf/* [$register getName]]
+           && [um $y] > $channel_low && [um $y] < $channel_high } {
+        lappend read_inverters $inst
+        break
+      }
+    }
+  }
+}
+if { [llength $read_inverters] == 0 } {
+  utl::error FLW 987 "Clock trunk: no falling-edge register of the output buffer's read side found in its channel."
+}
+lassign [$read_tap getLocation] mux_x mux_y
+set mux_x [um $mux_x]
+set mux_y [um $mux_y]
+
+# out_refclk from its pad: up the east side to 20 um above the upper SRAM,
+# across to its west end, down into the channel
+set pad_driver [$read_reference getFirstOutput]
+if { $pad_driver eq "NULL" } {
+  utl::error FLW 988 "Clock trunk: out_refclk's net has no driver."
+}
+lassign [$pad_driver getAvgXY] found pad_x pad_y
+if { !$found } {
+  lassign [[$pad_driver getInst] getLocation] pad_x pad_y
+}
+set pad_x [um $pad_x]
+set pad_y [um $pad_y]
+if { [$read_reference getName] in $clock_nets } {
+  utl::error FLW 988 "Clock trunk: out_refclk's net is listed for the tree builder, which would take the repeaters as sinks."
+}
+set above_y [expr { [lindex $upper_buffer 3] + 20.0 }]
+set east_x [expr { [lindex $::core_box 2] - 10.0 }]
+set west_x [expr { $obuf_x0 - 15.0 }]
+if { $pad_y <= $above_y } {
+  utl::error FLW 988 [format "Clock trunk: out_refclk's pad at y %.1f is not above the output buffers." $pad_y]
+}
+set waypoints [list [list $east_x $pad_y] [list $east_x $above_y] [list $west_x $above_y] \
+  [list $west_x $mux_y] [list $mux_x $mux_y]]
+proc polyline_point { points along } {
+  for { set i 1 } { $i < [llength $points] } { incr i } {
+    lassign [lindex $points [expr { $i - 1 }]] x0 y0
+    lassign [lindex $points $i] x1 y1
+    set length [expr { abs($x1 - $x0) + abs($y1 - $y0) }]
+    if { $along <= $length || $i == [llength $points] - 1 } {
+      set t [expr { $length > 0 ? min(1.0, $along / $length) : 0.0 }]
+      return [list [expr { $x0 + ($x1 - $x0) * $t }] [expr { $y0 + ($y1 - $y0) * $t }]]
+    }
+    set along [expr { $along - $length }]
+  }
+}
+set read_length 0.0
+for { set i 1 } { $i < [llength $waypoints] } { incr i } {
+  lassign [lindex $waypoints [expr { $i - 1 }]] x0 y0
+  lassign [lindex $waypoints $i] x1 y1
+  set read_length [expr { $read_length + abs($x1 - $x0) + abs($y1 - $y0) }]
+}
+set read_segments [expr { max(1, int(ceil($read_length / 400.0))) }]
+set reference_net $read_reference
+for { set i 0 } { $i < $read_segments } { incr i } {
+  lassign [polyline_point $waypoints [expr { $read_length * $i / $read_segments }]] x y
+  set reference_net [new_buffer clock_read_reference_$i $x $y $reference_net]
+}
+
+set copy [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_mux2_2] clock_read_mux/u_cell]
+set read_net [odb::dbNet_create $block clock_read_mux_net]
+$read_net setSigType CLOCK
+$copy setLocation [dbu $mux_x] [dbu [expr { $mux_y + 5.0 }]]
+$copy setPlacementStatus PLACED
+[$copy findITerm A0] connect $reference_net
+[$copy findITerm A1] connect $read_core
+[$copy findITerm S] connect $read_select
+[$copy findITerm X] connect $read_net
+foreach inst $read_inverters {
+  set pin [$inst findITerm A]
+  $pin disconnect
+  $pin connect $read_net
+}
+lappend clock_nets [$read_net getName]
+utl::info FLW 989 [format "Clock trunk: %d read-side inverters of the output buffer on clock_read_mux at (%.1f, %.1f), its test input on [$read_core getName], out_refclk over %d repeaters and %.0f um." \
+  [llength $read_inverters] $mux_x $mux_y $read_segments $read_length]
+
 set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets \
   -distance_between_buffers $::env(CTS_BUF_DISTANCE) \
   -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \

@@ -141,6 +141,137 @@ foreach net [$block getNets] {
   }
   utl::info FLW 965 "[$net getName]: [llength $loads] loads split over [llength $groups] buffers."
 }
+
+# Leaf nets spread over long wires
+# The tree builder's leaves below clock gates and dividers can gather
+# registers hundreds of microns apart: on eco-8, 107 clock pins read over
+# 150 ps of slew at the typical corner (up to 402 ps), nearly all on leaf
+# nets of the correction units' field clocks and the depth dividers'
+# clocks whose pins span 300 to 1,050 um. A leaf net whose driver and
+# loads span more than leaf_span um is cut in halves along its longer
+# side, again until each group spans at most leaf_group_span um. The
+# driver stays at the centre of the first group and a copy of it, on the
+# same input net, drives each other group from that group's centre, so
+# the registers keep the number of buffers above them. A net whose parent
+# would then exceed the fanout limit is cut into fewer groups. A leaf whose
+# loads lie close together but whose driver the builder left far from them
+# (the first trial of this step found 13 such leaves of the correction
+# units' clocks, loads within 50 to 194 um) gets its driver moved to their
+# centre, so that the long wire is the one into the driver. The output
+# link's DDR flops keep their leaves, whose balance against the forwarded
+# clock sets the DDR window.
+set leaf_span 350.0
+set leaf_group_span 200.0
+proc span_of { points } {
+  set xs [lmap point $points { lindex $point 0 }]
+  set ys [lmap point $points { lindex $point 1 }]
+  return [expr { ([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+                  + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys])
+                 / double([[ord::get_db_block] getDefUnits]) }]
+}
+proc leaf_groups { loads limit count } {
+  set groups [list $loads]
+  while { [llength $groups] < $count } {
+    set widest -1
+    set widest_span $limit
+    for { set i 0 } { $i < [llength $groups] } { incr i } {
+      set group [lindex $groups $i]
+      if { [llength $group] > 1 && [span_of $group] > $widest_span } {
+        set widest $i
+        set widest_span [span_of $group]
+      }
+    }
+    if { $widest < 0 } {
+      break
+    }
+    set group [lindex $groups $widest]
+    set xs [lmap entry $group { lindex $entry 0 }]
+    set ys [lmap entry $group { lindex $entry 1 }]
+    set width [expr { [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] }]
+    set height [expr { [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] }]
+    set sorted [lsort -integer -index [expr { $width >= $height ? 0 : 1 }] $group]
+    set half [expr { [llength $sorted] / 2 }]
+    set groups [lreplace $groups $widest $widest \
+      [lrange $sorted 0 [expr { $half - 1 }]] [lrange $sorted $half end]]
+  }
+  return $groups
+}
+proc group_centre { group } {
+  set xs [lmap entry $group { lindex $entry 0 }]
+  set ys [lmap entry $group { lindex $entry 1 }]
+  return [list [expr { round(([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0) }] \
+    [expr { round(([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2.0) }]]
+}
+set leaf_nets_cut 0
+set leaf_copies 0
+set leaf_drivers_moved 0
+set leaf_candidates {}
+foreach net [$block getNets] {
+  if { [$net getSigType] ne "CLOCK" } {
+    continue
+  }
+  set driver [$net getFirstOutput]
+  if { $driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]] } {
+    continue
+  }
+  set loads {}
+  set leaf 1
+  foreach iterm [$net getITerms] {
+    if { $iterm eq $driver } {
+      continue
+    }
+    if { ![$iterm isInputSignal] || ![$iterm isClocked] || [[$iterm getInst] isBlock]
+         || [string match u_core/u_link_tx/* [[$iterm getInst] getName]] } {
+      set leaf 0
+      break
+    }
+    lappend loads [concat [location $iterm] [list $iterm]]
+  }
+  if { !$leaf || [llength $loads] < 2
+       || [span_of [concat $loads [list [location $driver]]]] <= $leaf_span } {
+    continue
+  }
+  lappend leaf_candidates [list $net $driver $loads]
+}
+foreach candidate $leaf_candidates {
+  lassign $candidate net driver loads
+  set inst [$driver getInst]
+  set parent [input_net $inst]
+  if { $parent eq "NULL" } {
+    continue
+  }
+  set room [expr { $max_fanout - [load_count $parent] + 1 }]
+  set groups [leaf_groups $loads $leaf_group_span $room]
+  lassign [group_centre [lindex $groups 0]] x y
+  $inst setLocation $x $y
+  if { [llength $groups] < 2 } {
+    if { [span_of $loads] > $leaf_group_span } {
+      utl::info FLW 993 "[$net getName]: loads span [format %.0f [span_of $loads]] um, but the parent net has no room for a copy of the driver, which moves to their centre."
+    }
+    incr leaf_drivers_moved
+    continue
+  }
+  set index 0
+  foreach group [lrange $groups 1 end] {
+    set name "[$inst getName]_leaf_[incr index]"
+    set copy [odb::dbInst_create $block [$inst getMaster] $name]
+    set branch [odb::dbNet_create $block ${name}_net]
+    $branch setSigType CLOCK
+    lassign [group_centre $group] x y
+    $copy setLocation $x $y
+    $copy setPlacementStatus PLACED
+    foreach entry $group {
+      set iterm [lindex $entry 2]
+      $iterm disconnect
+      $iterm connect $branch
+    }
+    [$copy findITerm A] connect $parent
+    [$copy findITerm X] connect $branch
+    incr leaf_copies
+  }
+  incr leaf_nets_cut
+}
+utl::info FLW 994 "Leaf nets over $leaf_span um: [llength $leaf_candidates], $leaf_nets_cut cut with $leaf_copies driver copies added, $leaf_drivers_moved whose loads lie within $leaf_group_span um with the driver moved to their centre."
 global_connect
 
 # SRAM clock pins on the register tree
