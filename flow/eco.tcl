@@ -311,6 +311,103 @@ proc repair_long_nets { } {
   puts "eco: $repeaters long nets over the capacitance limit, a repeater each"
 }
 
+# SRAM inputs over their slew limit
+# The SRAMs' input pins take 0.6 ns of slew at most, where the standard
+# cells allow 2.5 ns, so repair_design sees an edge that is slow upstream
+# only once it reaches the SRAM, and sizing the last gate alone does not
+# mend it. On eco-8 bank 5's A_REN and A_MEN read 0.65 ns on the ECO's
+# parasitics in both rounds (0.662 ns at sign-off): their sg13g2_nand2_1
+# drives 0.02 pF but takes 1.06 ns of slew at its B input from an
+# sg13g2_inv_2 that drives 0.33 pF of wire. Each driver of such a pin is
+# raised to the largest size of its family up to 8, and so is the driver of
+# each of its inputs whose slew is over 0.4 ns.
+proc upsize_cell { inst } {
+  set master [[$inst getMaster] getName]
+  if { ![regexp {^(sg13g2_[a-z0-9]+)_([0-9]+)$} $master - family size] } {
+    return 0
+  }
+  set best ""
+  foreach candidate {2 4 8} {
+    if { $candidate > $size && [get_lib_cells -quiet ${family}_$candidate] ne ""
+         && [lsearch -exact $::env(DONT_USE_CELLS) ${family}_$candidate] < 0 } {
+      set best ${family}_$candidate
+    }
+  }
+  if { $best eq "" } {
+    return 0
+  }
+  replace_cell [get_cells [$inst getName]] [lindex [get_lib_cells $best] 0]
+  puts "eco: [$inst getName] from $master to $best"
+  return 1
+}
+
+proc repair_macro_input_slew { } {
+  set sized 0
+  foreach name [limit_violators max_slew] {
+    set pin [pin_named $name]
+    if { $pin eq "" || [get_property $pin direction] ne "input" } {
+      continue
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    if { ![[[$iterm getInst] getMaster] isBlock] } {
+      continue
+    }
+    set driver [[$iterm getNet] getFirstOutput]
+    if { $driver eq "NULL" || [[[$driver getInst] getMaster] isBlock] || [[[$driver getInst] getMaster] isPad] } {
+      continue
+    }
+    set gate [$driver getInst]
+    foreach input [$gate getITerms] {
+      if { ![$input isInputSignal] || [$input getNet] eq "NULL" } {
+        continue
+      }
+      set input_pin [get_pins -quiet [$gate getName]/[[$input getMTerm] getName]]
+      if { $input_pin eq "" || [get_property $input_pin slew_max] <= 0.4 } {
+        continue
+      }
+      set upstream [[$input getNet] getFirstOutput]
+      if { $upstream ne "NULL" && ![[[$upstream getInst] getMaster] isBlock]
+           && ![[[$upstream getInst] getMaster] isPad] && [[$input getNet] getSigType] ne "CLOCK" } {
+        incr sized [upsize_cell [$upstream getInst]]
+      }
+    }
+    incr sized [upsize_cell $gate]
+  }
+  puts "eco: $sized cells raised for SRAM inputs over their slew limit"
+}
+
+# Drivers near the capacitance limit
+# The standard cells take 0.3 pF at most. Sign-off reads the routed nets'
+# capacitance above the ECO's extraction at the slow corner, so a net that
+# the ECO leaves just under the limit can end over it: on eco-8 the
+# register u_core/u_regs/g_config[3].word[1] drove 303.7 fF at sign-off
+# (signoff-t8) and was over no limit in the ECO's last report. Each
+# register whose output drives more than near_cap_limit pF is raised to
+# the larger size of its family, whose limit is higher. The pins are
+# listed under a design-wide limit of that figure, which is raised again
+# after. Only registers are taken: under that limit the list also holds
+# buffers of 0.4 to 0.8 pF (eco-8 with signoff-t8's parasitics) whose own
+# limits are well above their loads.
+set near_cap_limit 0.26
+proc repair_near_cap_limit { } {
+  set_max_capacitance $::near_cap_limit [current_design]
+  set names [limit_violators max_capacitance]
+  set_max_capacitance 1000 [current_design]
+  set sized 0
+  foreach name $names {
+    set pin [pin_named $name]
+    if { $pin eq "" || [get_property $pin direction] ne "output" } {
+      continue
+    }
+    set inst [[sta::sta_to_db_pin $pin] getInst]
+    if { ![string match sg13g2_*df* [[$inst getMaster] getName]] } {
+      continue
+    }
+    incr sized [upsize_cell $inst]
+  }
+  puts "eco: [llength $names] pins over $::near_cap_limit pF, $sized registers raised"
+}
+
 # Extracted parasitics at both corners, from a database on disk
 # flow/eco_extract.tcl writes the SPEF in a session of its own. The clock
 # tree escapes the slashes in its net names and its clones of clock gates
@@ -485,6 +582,8 @@ proc repair_modes { round } {
     log_cmd repair_design {*}$::design_args
     repair_clock_nets
     repair_long_nets
+    repair_macro_input_slew
+    repair_near_cap_limit
   }
   record "design rules $round"
 
