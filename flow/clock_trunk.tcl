@@ -506,7 +506,7 @@ set clock_nets [concat $clock_nets $split_nets]
 # signoff-t8). Moving their inverters up that tree in the ECO met the bound
 # once (eco-7b) but took wires across the SRAM, which the ECO's router
 # shorted to the supply straps there; a branch of buffers from the mux's
-# output to the channel arrived no earlier (cts-12: 1,672 um of buf_16
+# output to the channel arrived no earlier (cts-11: 1,672 um of buf_16
 # repeaters at 0.165 ns each, below three levels of the builder's tree,
 # 0.7 ns later on placement estimates).
 #

@@ -638,23 +638,23 @@ and closure run 4 added 0.13 ns in routing, so its insertion target is
 likely to miss once routed; the region medians after the second balancing
 spread from 3.211 to 3.575 ns.
 
-Closure run 8: the tree stage (cts-11 to cts-13)
+Closure run 8: the tree stage (cts-10r, cts-11, cts-12)
 ------------------------------------------------
 
 Closure run 8 starts from synthesis, since the functional constraints
 changed in c95453e (the bound on the ``fe0_clk`` to ``ring_clk`` lockup
-crossing). cts-11 is the tree of a866eb4 on that build; it repeats cts-8
-line for line. Two changes to the tree were then judged at this stage, on
+crossing). cts-10r is the tree of a866eb4 (cts-10's tree code) on that
+build; it repeats cts-8 line for line. Two changes to the tree were then judged at this stage, on
 placement parasitics, before any routing:
 
 - Read side of the output buffer (``flow/clock_trunk.tcl``). Its ten
   falling-edge registers (``read_address_fall[0..8]``, ``read_enable_fall``)
   are the shift-mode port skew misses of every sign-off run since
-  signoff-t6. cts-12 gave their inverters a branch of buf_16 repeaters from
+  signoff-t6. cts-11 gave their inverters a branch of buf_16 repeaters from
   the output clock mux's output, round the upper SRAM into the channel; the
   tree builder took the branch's first buffer as a sink three levels below
   the mux, and the 1,672 um branch cost 0.165 ns a stage, so the registers
-  came 0.7 ns later than on cts-11. cts-13 gives them a copy of the output
+  came 0.7 ns later than on cts-10r. cts-12 gives them a copy of the output
   clock mux (``clock_read_mux/u_cell``, sg13g2_mux2_2) in the channel: its
   test input shares the input net of the trunk's tap for the output
   buffers, its functional input takes ``out_refclk`` from the pad over
@@ -662,7 +662,7 @@ placement parasitics, before any routing:
 - Long leaf nets (``flow/cts_finish.tcl``). A leaf net whose driver and
   loads span more than 350 um is cut into groups of at most 200 um, each
   driven by a copy of the leaf driver at its centre; where the loads lie
-  within 200 um, the driver moves to their centre. On cts-12 and cts-13:
+  within 200 um, the driver moves to their centre. On cts-11 and cts-12:
   77 leaf nets, 51 cut with 98 driver copies, 26 drivers moved.
 
 Shift mode at the slow corner on placement parasitics (an own session on
@@ -673,9 +673,9 @@ period). The port skew bound is 1.2 ns from the mean of the registers:
    :header-rows: 1
 
    * - tree stage, shift mode, slow
+     - cts-10r
      - cts-11
      - cts-12
-     - cts-13
    * - read-side falling-edge registers, ns
      - 4.905 to 5.004
      - 5.631 to 5.644
@@ -694,15 +694,15 @@ period). The port skew bound is 1.2 ns from the mean of the registers:
      - 2,857
      - 2,857
 
-``flow/report_clocks.tcl`` on cts-11 and cts-13, functional mode, each
+``flow/report_clocks.tcl`` on cts-10r and cts-12, functional mode, each
 corner alone:
 
 .. list-table::
    :header-rows: 1
 
    * - tree stage, placement parasitics
-     - cts-11
-     - cts-13
+     - cts-10r
+     - cts-12
    * - ``core_clk`` registers, ns (slow)
      - 3.178 to 4.000 (0.822)
      - 2.924 to 4.218 (1.294)
@@ -735,4 +735,4 @@ late, the field clocks of correction units 1 and 3 (3.9 to 4.2 ns). Between
 the 1st and 99th percentile the spread is 0.92 ns against 0.76 ns. The
 route stage's tap balance at global route, which moves whole taps, is the
 step that sets the routed spread (route-12: 1.206 to 0.426 ns in five
-rounds); route-14 in the page on routing shows what it makes of cts-13.
+rounds); route-14 in the page on routing shows what it makes of cts-12.
