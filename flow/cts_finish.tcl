@@ -149,17 +149,17 @@ foreach net [$block getNets] {
 # nets of the correction units' field clocks and the depth dividers'
 # clocks whose pins span 300 to 1,050 um. A leaf net whose driver and
 # loads span more than leaf_span um is cut in halves along its longer
-# side, again until each group spans at most leaf_group_span um. The
-# driver stays at the centre of the first group and a copy of it, on the
-# same input net, drives each other group from that group's centre, so
-# the registers keep the number of buffers above them. A net whose parent
-# would then exceed the fanout limit is cut into fewer groups. A leaf whose
-# loads lie close together but whose driver the builder left far from them
-# (the first trial of this step found 13 such leaves of the correction
-# units' clocks, loads within 50 to 194 um) gets its driver moved to their
-# centre, so that the long wire is the one into the driver. The output
-# link's DDR flops keep their leaves, whose balance against the forwarded
-# clock sets the DDR window.
+# side, again until each group spans at most leaf_group_span um, and each
+# group gets its own copy of the leaf driver on the same input net, so the
+# registers keep the number of buffers above them. A net whose parent would
+# exceed the fanout limit is cut into fewer groups; a leaf whose loads lie
+# within leaf_group_span um keeps one driver. Each driver stands halfway
+# between the parent's driver and its group's centre, so that the long
+# wire is shared between the two levels: with the drivers at the groups'
+# centres (cts-12) the parent nets carried the whole length, whole gated
+# subtrees came up to 0.55 ns later and the tree's 1st to 99th percentile
+# spread at the slow corner rose from 0.76 to 0.92 ns; halfway (cts-t9) it
+# fell to 0.57 ns.
 set leaf_span 350.0
 set leaf_group_span 200.0
 proc span_of { points } {
@@ -242,11 +242,18 @@ foreach candidate $leaf_candidates {
   }
   set room [expr { $max_fanout - [load_count $parent] + 1 }]
   set groups [leaf_groups $loads $leaf_group_span $room]
+  set parent_driver [$parent getFirstOutput]
+  if { $parent_driver eq "NULL" } {
+    continue
+  }
+  lassign [location $parent_driver] parent_x parent_y
   lassign [group_centre [lindex $groups 0]] x y
+  set x [expr { round(($x + $parent_x) / 2.0) }]
+  set y [expr { round(($y + $parent_y) / 2.0) }]
   $inst setLocation $x $y
   if { [llength $groups] < 2 } {
     if { [span_of $loads] > $leaf_group_span } {
-      utl::info FLW 993 "[$net getName]: loads span [format %.0f [span_of $loads]] um, but the parent net has no room for a copy of the driver, which moves to their centre."
+      utl::info FLW 993 "[$net getName]: loads span [format %.0f [span_of $loads]] um, but the parent net has no room for a copy of the driver, which moves halfway to their centre."
     }
     incr leaf_drivers_moved
     continue
@@ -258,6 +265,8 @@ foreach candidate $leaf_candidates {
     set branch [odb::dbNet_create $block ${name}_net]
     $branch setSigType CLOCK
     lassign [group_centre $group] x y
+    set x [expr { round(($x + $parent_x) / 2.0) }]
+    set y [expr { round(($y + $parent_y) / 2.0) }]
     $copy setLocation $x $y
     $copy setPlacementStatus PLACED
     foreach entry $group {
