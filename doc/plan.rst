@@ -784,26 +784,28 @@ Metal5 runs horizontally. The tree is therefore built in two parts
   the tree builder's buffers up its tree (``flow/fall_clock.tcl``), but
   never to a net whose driver is across a macro from it; the output link's
   DDR flops keep their place against the forwarded clock.
-- **Read side of the output buffer.** Its ten falling-edge registers (read
-  address and read enable) sit in the channel between its two SRAMs, at
-  the far end of the output clock's tree, and were the shift-mode port
-  skew misses up to eco-8. Their inverters take a copy of the output clock
-  mux (``clock_read_mux/u_cell``, ``sg13g2_mux2_2``) placed in that channel
-  beside the trunk's tap for the output buffers: its test input shares
-  that tap's input net, its functional input takes ``out_refclk`` from the
-  pad over four repeaters round the upper SRAM's west end, and its select
-  is ``test_mode``, so the registers' clock function is the output clock's
-  in both modes (``flow/clock_trunk.tcl``). At the tree stage (cts-12, shift
-  mode, slow corner, placement parasitics) they arrive 0.41 ns above the
-  mean of the registers, against 1.33 to 1.43 ns on the stock branch
-  (cts-10r).
+  The output buffer's read-side registers sit in the channel between its
+  two SRAMs, at the far end of the output clock's tree, and stay 0.06 ns
+  over the bound (eco-8). Their clock has a window on both sides in shift
+  mode: late enough after the falling edge for ``rst_n`` and ``scan_en``,
+  which the tester may change up to 20 ns after the rising edge, to reach
+  their reset and scan-enable pins (recovery and setup on the half
+  period), and early enough for the port skew bound. A copy of the output
+  clock mux in their channel, fed at tap level (cts-12), took them 0.9 ns
+  earlier and met the port skew bound with room, but the first round of
+  the post-route repair then read recovery -1.01 ns and scan-enable setup
+  -0.38 ns at those registers, so the copy was taken out again; the
+  record of the clock tree runs keeps the trials (cts-11, cts-12).
 - **Long leaves.** A leaf net whose driver and loads span more than 350 um
-  is cut into groups of at most 200 um, each driven by a copy of the leaf
-  driver at its centre on the same input net; where the loads lie within
-  200 um, the driver moves to their centre (``flow/cts_finish.tcl``). At
-  the tree stage of cts-12 this cut 51 of 77 such leaves and moved 26
-  drivers, and the register clock pins over 0.22 ns of slew at the slow
-  corner fell from 49 to 11.
+  is cut into groups of at most 200 um, each driven by its own copy of the
+  leaf driver on the same input net; each driver stands halfway between
+  the parent's driver and its group's centre, so that the long wire is
+  shared by the two levels (``flow/cts_finish.tcl``). With the drivers at
+  the groups' centres (cts-12) the parent nets carried the whole length,
+  and the spread of ``core_clk`` between the 1st and 99th percentile rose
+  from 0.76 to 0.92 ns at the slow corner on placement parasitics; halfway
+  (cts-t9) it fell to 0.57 ns. The cuts took the register clock pins over
+  0.22 ns of slew at the slow corner from 49 to 11 (cts-12).
 - **Buffers and layers.** The trunk, the taps and the builder's buffers are
   ``sg13g2_buf_16``; the balancing chains are ``sg13g2_buf_4``. Clock nets
   are routed on Metal4 and Metal5, which have a quarter of the resistance

@@ -638,8 +638,8 @@ and closure run 4 added 0.13 ns in routing, so its insertion target is
 likely to miss once routed; the region medians after the second balancing
 spread from 3.211 to 3.575 ns.
 
-Closure run 8: the tree stage (cts-10r, cts-11, cts-12)
-------------------------------------------------
+Closure run 8: the tree stage (cts-10r to cts-13)
+-------------------------------------------------
 
 Closure run 8 starts from synthesis, since the functional constraints
 changed in c95453e (the bound on the ``fe0_clk`` to ``ring_clk`` lockup
@@ -735,4 +735,86 @@ late, the field clocks of correction units 1 and 3 (3.9 to 4.2 ns). Between
 the 1st and 99th percentile the spread is 0.92 ns against 0.76 ns. The
 route stage's tap balance at global route, which moves whole taps, is the
 step that sets the routed spread (route-12: 1.206 to 0.426 ns in five
-rounds); route-14 in the page on routing shows what it makes of cts-12.
+rounds).
+
+route-14 (the route stage on cts-12, d0119d4, 53 min on 12 threads): no
+global-route overflow, setup +0.118 ns at global route after the stage's
+repair, no detailed-route violation, antenna rounds with 338, 38, 4, 2 and
+0 violations. Its balance at global route took the registers from 1.302 to
+0.615 ns in five rounds (route-12: 1.206 to 0.426 ns)::
+
+    Clock balance: core_clk registers 2.503 to 3.805 ns (1.302 ns) at global route.
+    Clock balance, round 1: core_clk registers 2.792 to 3.652 ns (0.861 ns).
+    Clock balance, round 2: core_clk registers 2.873 to 3.603 ns (0.730 ns).
+    Clock balance, round 3: core_clk registers 2.927 to 3.602 ns (0.675 ns).
+    Clock balance, round 5: core_clk registers 2.989 to 3.604 ns (0.615 ns).
+
+On its global-route database (an own session, placement parasitics, each
+register grouped under the first tap up its clock path) the latest taps
+were the gated field clocks of correction unit 1 (medians 3.79 and
+3.81 ns): the whole subtree of ``g_slot[2].fields_clk`` arrived 0.55 ns
+later than on cts-10r (``ts[4]`` 3.279 to 3.825 ns), and the registers of
+its cut leaf 0.2 to 0.4 ns later again, since the leaf drivers at the
+groups' centres left the whole wire on the parent net.
+
+eco-9, the post-route repair on route-14, was stopped in the first round's
+reroute. In shift mode after that round's repair it read at the slow
+corner::
+
+    eco: shift repaired 1     shift slow setup   -1.014    -11.777  hold    0.076      0.000
+    u_core/u_outbuf/read_address_fall[5]$_DFF_NN0_/RESET_B   22.73   23.75   -1.01 (VIOLATED)
+    u_core/u_outbuf/read_address_fall[2]$_DFF_NN0_/SCE       21.37   21.75   -0.38 (VIOLATED)
+
+The tester may change ``rst_n`` and ``scan_en`` up to 20 ns after the
+rising edge, and the read side captures on the falling edge at 20 ns, so
+these half-period paths need the registers' clock to come after the reset
+and scan-enable trees reach them. On the stock output tree they had that
+room and missed the port skew bound by 0.06 ns (eco-8); the copy of the
+mux took 0.9 ns of it away. On route-14's database with placement
+parasitics the scan-enable path read +0.164 ns (``scan_en`` pad and its
+falling-edge tree 2.82 ns, clock 3.60 ns). The two bounds leave the read
+side a window about as wide as the extraction's error, so the copy was
+taken out (c02efc6) and the port skew item stays open with this as its
+third attempt.
+
+cts-t9 (a worktree copy of cts-12 on 4 threads) placed each long-leaf
+driver halfway between the parent's driver and its group's centre. On its
+database ``core_clk`` read, at the slow corner on placement parasitics,
+1st to 99th percentile 3.177 to 3.743 ns (0.566 ns) and at most 3.844 ns,
+against 2.951 to 3.867 ns on cts-12 and 3.230 to 3.991 ns on cts-10r.
+
+cts-13 is the tree of c02efc6: the stock output tree for the read side and
+the halfway drivers. ``FLW-0994`` still says the drivers of the 26 leaves
+whose loads lie within 200 um move "to their centre"; they move halfway,
+as the code and ``FLW-0993`` say. ``flow/report_clocks.tcl``, slow corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - tree stage, placement parasitics
+     - cts-10r
+     - cts-12
+     - cts-13
+   * - ``core_clk`` registers, ns (slow)
+     - 3.178 to 4.000
+     - 2.924 to 4.218
+     - 2.881 to 3.844
+   * - percentiles 1 / 99, ns (slow)
+     - 3.230 / 3.991
+     - 2.951 / 3.867
+     - 3.183 / 3.742
+   * - ``core_clk`` SRAMs, ns (slow)
+     - 3.240 to 3.584
+     - 3.275 to 3.389
+     - 3.314 to 3.404
+   * - setup WNS ``core_clk`` / ``out_clk``, ns (slow)
+     - +0.048 / +0.006
+     - +0.002 / +0.003
+     - +0.042 / +0.006
+   * - hold delay cells / instances
+     - 1,127 / 50,887
+     - 1,294 / 51,158
+     - 969 / 50,825
+
+The early end of cts-13 (2.881 ns) is a few registers; the route stage's
+balance moves whole taps. route-15 is the route stage on cts-13.

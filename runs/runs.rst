@@ -675,12 +675,82 @@ give the cause and the fix of each step.
      - 
      - 
      - 
+   * - cts-10r
+     - synthesis to placement from an empty build folder, a866eb4, closure run 8
+     - tree (cts-10's tree code, the new functional constraints)
+     - +0.048
+     - 0
+     - +0.030 (flow's session)
+     - 
+     - not run
+     - 50,887 instances
+     - 
+   * - cts-11
+     - place of cts-10r; read side on a repeater branch from the output clock mux, long-leaf cuts
+     - tree, trial: read side 0.7 ns later
+     - +0.043
+     - 0
+     - +0.030 (flow's session)
+     - 
+     - not run
+     - 
+     - 
+   * - cts-12
+     - place of cts-10r, 880ada7: read side on a copy of the output clock mux, long-leaf drivers at the groups' centres
+     - tree
+     - +0.002
+     - 0
+     - +0.030 (flow's session)
+     - 
+     - not run
+     - 51,158 instances
+     - 
+   * - route-14
+     - cts-12, d0119d4
+     - route; balance at global route 1.302 to 0.615 ns in five rounds
+     - +0.118 (global route)
+     - 
+     - 
+     - 0
+     - 0, five antenna rounds
+     - 
+     - 
+   * - eco-9
+     - route-14, d0119d4
+     - post-route repair, stopped in the first round's reroute: shift recovery -1.01 ns and scan enable setup -0.38 ns at the read side
+     - -0.042 (func final 1)
+     - -0.042
+     - +0.081
+     - 
+     - not run
+     - 
+     - 
+   * - cts-t9
+     - place of cts-10r; cts-12 with the long-leaf drivers halfway to the parent
+     - tree, trial (worktree, 4 threads)
+     - 
+     - 
+     - 
+     - 
+     - not run
+     - 
+     - 
+   * - cts-13
+     - place of cts-10r, c02efc6: read-side copy taken out, long-leaf drivers halfway to the parent
+     - tree
+     - +0.041
+     - 0
+     - +0.030 (flow's session)
+     - 
+     - not run
+     - 50,825 instances
+     - 
 
 Runs cts-1 to cts-3 are timed with propagated clocks, each corner in a
 session of its own, and their cell counts are of standard cells. The
 records of the runs from place-8 on are in the page on routing, except
-those of cts-4, cts-6, cts-7 and cts-t1 to cts-t8, which are in the page on
-the clock tree.
+those of cts-4, cts-6, cts-7, cts-t1 to cts-t9 and cts-10r to cts-13,
+which are in the page on the clock tree.
 
 The cell counts of the placement runs include the buffers of placement's
 repair and of scan stitching (1,234 of them in the scan-enable tree that
