@@ -817,4 +817,19 @@ as the code and ``FLW-0993`` say. ``flow/report_clocks.tcl``, slow corner:
      - 969 / 50,825
 
 The early end of cts-13 (2.881 ns) is a few registers; the route stage's
-balance moves whole taps. route-15 is the route stage on cts-13.
+balance moves whole taps.
+
+route-15 (the route stage on cts-13, c02efc6, 32 min on 12 threads): no
+global-route overflow, setup +0.107 ns at global route after the stage's
+repair, no detailed-route violation, antenna rounds with 320, 34, 5, 1 and
+0 violations. Its balance at global route::
+
+    Clock balance: core_clk registers 2.513 to 3.806 ns (1.293 ns) at global route.
+    Clock balance, round 1: core_clk registers 2.801 to 3.494 ns (0.693 ns).
+    Clock balance, round 2: core_clk registers 2.944 to 3.464 ns (0.521 ns).
+    Clock balance, round 5: core_clk registers 2.966 to 3.464 ns (0.498 ns).
+
+The latest arrival at global route, 3.464 ns, is the lowest of the closure
+runs (route-12: 3.546 ns); the spread is 0.072 ns above route-12's. The
+post-route repair and sign-off of this tree are in the page on routing
+(eco-10, signoff-8).

@@ -745,6 +745,16 @@ give the cause and the fix of each step.
      - not run
      - 50,825 instances
      - 
+   * - route-15
+     - cts-13, c02efc6
+     - route; balance at global route 1.293 to 0.498 ns in five rounds
+     - +0.107 (global route)
+     - 
+     - 
+     - 0
+     - 0, five antenna rounds
+     - 
+     - 
 
 Runs cts-1 to cts-3 are timed with propagated clocks, each corner in a
 session of its own, and their cell counts are of standard cells. The
