@@ -107,9 +107,8 @@ Open, each with its figure in `signoff/pending` and its cause in
   setup (eco-9: -1.01 and -0.38 ns), which signoff-8 reads at +0.140 ns
   on the stock tree: the two bounds leave these registers a window about
   as wide as the extraction's error.
-- The stricter antenna reading was last run on eco-4 (strict-5: four gate
-  areas, ratios 226.7 and 200.6 against 200); a reading of eco-10's GDS was
-  started and is not recorded.
+- The stricter antenna reading of eco-10's GDS (strict-6) flags four gate
+  areas at ratios of 200.4 and 200.5 against 200 (eco-4: 226.7 and 200.6).
 - The longest bond wire, 4.71 mm, is over the 4.5 mm assumed for the
   leadframe.
 - Release 1.0: no release run and no tag. The hand-off views were last
