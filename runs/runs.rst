@@ -755,6 +755,46 @@ give the cause and the fix of each step.
      - 0, five antenna rounds
      - 
      - 
+   * - eco-10
+     - route-15, c02efc6
+     - post-route repair, two rounds, with the SRAM-input and near-capacitance steps
+     - +0.007 (stage's own extraction)
+     - 0
+     - +0.085
+     - 
+     - 
+     - 
+     - 
+   * - signoff-8
+     - eco-10, make signoff-record
+     - sign-off, whole: FAIL, 26 checks pass; electrical failed on stale pending rows; slack and clocks open
+     - +0.007 (functional); -0.058 (shift, fast)
+     - 
+     - +0.032 (shift, fast)
+     - 
+     - DRC clean; LVS 25 of 25
+     - 
+     - 1.113
+   * - signoff-t8b
+     - eco-10, signoff --only electrical,slack,clocks with the updated pending rows
+     - sign-off in part: electrical passes, slack and clocks open
+     - +0.007 (functional)
+     - 
+     - +0.032 (shift, fast)
+     - 
+     - 
+     - 
+     - 
+   * - strict-6
+     - GDS of eco-10, make antenna-strict
+     - stricter antenna reading: 4 gate areas at 200.4 and 200.5 against 200
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
 
 Runs cts-1 to cts-3 are timed with propagated clocks, each corner in a
 session of its own, and their cell counts are of standard cells. The
