@@ -161,14 +161,172 @@ proc sink_groups { sinks } {
     [sink_groups [lrange $sorted $half end]]]
 }
 
-# Clock nets over a Liberty limit
+# Clock nets over a Liberty limit or the clock slew bound
 # repair_design leaves clock nets alone. The tree builder left some leaf
 # nets whose sinks lie hundreds of microns apart (the divide clock of
 # u_module3's depth unit reads 2.5 ns of slew at its flops), so every group
 # of sinks more than 100 um from the driver gets a buffer of its own.
+# Sign-off bounds the slew at every clock pin to 150 ps at the typical
+# corner. In signoff-8, 46 pins on 21 leaf nets were over it, up to
+# 367 ps, all on nets driven by sg13g2_buf_16 whose sinks span 350 to
+# 1,520 um (correct2's return clock, correct0's field clocks, module 0's
+# processing clock, module 2's descriptor clock). Their slow-corner slews
+# in that run's extraction were 1.2 times the typical ones (445 against
+# 367 ps, 315 against 258 ps), so a clock pin over clock_slew_bound at the
+# session's slow corner, 0.16 ns or about 133 ps at typical, marks its net
+# as well. The output link's DDR flops (u_link_tx's high_flop and low_flop)
+# are left on their nets, since the DDR window is balanced on their clock
+# arrival. Its other flops have over 0.6 ns of hold and 12 ns of setup
+# slack (eco-11).
+set clock_slew_bound 0.16
+proc clock_nets_over_slew_bound { } {
+  set nets {}
+  foreach pin [all_registers -clock_pins] {
+    if { [get_property $pin slew_max] <= $::clock_slew_bound } {
+      continue
+    }
+    set net [get_nets -quiet -of_objects $pin]
+    if { $net ne "" } {
+      dict set nets [get_full_name $net] $net
+    }
+  }
+  return $nets
+}
+
+# Sinks split in halves across their wider side, the widest group first,
+# until every group spans at most span um or there are count groups
+proc split_sinks { sinks span count } {
+  set groups [list $sinks]
+  while { [llength $groups] < $count } {
+    set widest -1
+    set widest_span $span
+    for { set i 0 } { $i < [llength $groups] } { incr i } {
+      set group [lindex $groups $i]
+      set xs [lmap sink $group { lindex $sink 0 }]
+      set ys [lmap sink $group { lindex $sink 1 }]
+      set width [expr { [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] }]
+      set height [expr { [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] }]
+      if { [llength $group] > 1 && $width + $height > $widest_span } {
+        set widest $i
+        set widest_span [expr { $width + $height }]
+        set axis [expr { $width >= $height ? 0 : 1 }]
+      }
+    }
+    if { $widest < 0 } {
+      break
+    }
+    set sorted [lsort -real -index $axis [lindex $groups $widest]]
+    set half [expr { [llength $sorted] / 2 }]
+    set groups [lreplace $groups $widest $widest \
+      [lrange $sorted 0 [expr { $half - 1 }]] [lrange $sorted $half end]]
+  }
+  return $groups
+}
+
+proc sink_centre { group } {
+  set x [expr { [tcl::mathop::+ {*}[lmap sink $group { lindex $sink 0 }]] / [llength $group] }]
+  set y [expr { [tcl::mathop::+ {*}[lmap sink $group { lindex $sink 1 }]] / [llength $group] }]
+  return [list $x $y]
+}
+
+# Far sinks of a leaf net on copies of its driver
+# A buffer below the driver adds a stage: on eco-11 the buffers of the step
+# above drove the 11 latest core_clk sinks, and the skew at slow rose from
+# 0.623 to 0.799 ns (make clock-targets on signoff-t11's parasitics). Where the driver is a buffer and the
+# net above it has room under the fanout limit of 8, the far groups get
+# copies of the driver on that net instead, each halfway between the
+# parent's driver and its group, as the tree stage's long-leaf cuts do.
+# The group nearest the driver stays on it. Returns the groups left over.
+proc copy_clock_driver { net sinks } {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set block [ord::get_db_block]
+  set driver [[sta::sta_to_db_net $net] getFirstOutput]
+  set inst [$driver getInst]
+  if { ![string match sg13g2_buf_* [[$inst getMaster] getName]] } {
+    return [sink_groups $sinks]
+  }
+  set parent [[$inst findITerm A] getNet]
+  if { $parent eq "NULL" || [$parent getFirstOutput] eq "NULL" } {
+    return [sink_groups $sinks]
+  }
+  set room [expr { 8 - ([llength [$parent getITerms]] - 1) }]
+  if { $room < 1 } {
+    return [sink_groups $sinks]
+  }
+  lassign [[$parent getFirstOutput] getAvgXY] - parent_x parent_y
+  set parent_x [expr { $parent_x / double($dbu) }]
+  set parent_y [expr { $parent_y / double($dbu) }]
+  lassign [$driver getAvgXY] - driver_x driver_y
+  set driver_x [expr { $driver_x / double($dbu) }]
+  set driver_y [expr { $driver_y / double($dbu) }]
+
+  set groups [split_sinks $sinks 200 [expr { $room + 1 }]]
+  set nearest 0
+  set nearest_distance ""
+  for { set i 0 } { $i < [llength $groups] } { incr i } {
+    lassign [sink_centre [lindex $groups $i]] x y
+    set distance [expr { abs($x - $driver_x) + abs($y - $driver_y) }]
+    if { $nearest_distance eq "" || $distance < $nearest_distance } {
+      set nearest $i
+      set nearest_distance $distance
+    }
+  }
+  set boxes [macro_boxes]
+
+  # Sinks close together far from the driver: the driver moves halfway
+  # to them from the parent's driver
+  if { [llength $groups] == 1 } {
+    if { [lsearch -glob [lmap sink $sinks { get_full_name [lindex $sink 2] }] u_core/u_link_tx/*_flop/*] >= 0 } {
+      puts "eco: [get_full_name $net] holds DDR flops, left"
+      return {}
+    }
+    lassign [sink_centre $sinks] centre_x centre_y
+    set x [expr { round(($centre_x + $parent_x) / 2 * $dbu) }]
+    set y [expr { round(($centre_y + $parent_y) / 2 * $dbu) }]
+    if { [off_macros $x $y $boxes [expr { 15 * $dbu }]] } {
+      $inst setLocation $x $y
+      puts "eco: [$inst getName] moved halfway to its sinks"
+    }
+    return {}
+  }
+
+  for { set i 0 } { $i < [llength $groups] } { incr i } {
+    set group [lindex $groups $i]
+    if { $i == $nearest } {
+      continue
+    }
+    if { [lsearch -glob [lmap sink $group { get_full_name [lindex $sink 2] }] u_core/u_link_tx/*_flop/*] >= 0 } {
+      puts "eco: a group of [get_full_name $net] holds DDR flops, left"
+      continue
+    }
+    lassign [sink_centre $group] centre_x centre_y
+    set x [expr { round(($centre_x + $parent_x) / 2 * $dbu) }]
+    set y [expr { round(($centre_y + $parent_y) / 2 * $dbu) }]
+    if { ![off_macros $x $y $boxes [expr { 15 * $dbu }]] } {
+      set x [expr { round($centre_x * $dbu) }]
+      set y [expr { round($centre_y * $dbu) }]
+    }
+    # The copy is made as a buffer on the leaf net and then moved to the
+    # parent net. Cells and nets that odb::dbInst_create makes before the
+    # incremental global route begins are not all routed by it: in eco-12,
+    # 6 of 40 such copies were left without wires (FLW-0971).
+    insert_buffer -buffer_cell [[$inst getMaster] getName] -load_pins [lmap sink $group { lindex $sink 2 }] \
+      -location [list [expr { $x / double($dbu) }] [expr { $y / double($dbu) }]] -buffer_name eco_clock_copy
+    set branch [[sta::sta_to_db_pin [lindex $group 0 2]] getNet]
+    $branch setSigType CLOCK
+    set input [[[$branch getFirstOutput] getInst] findITerm A]
+    $input disconnect
+    $input connect $parent
+    incr ::clock_copies
+  }
+  return {}
+}
+set clock_copies 0
+
 proc repair_clock_nets { } {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-  set nets {}
+  set nets [clock_nets_over_slew_bound]
+  puts "eco: [dict size $nets] clock nets with a pin over the clock slew bound of $::clock_slew_bound ns"
   foreach name [concat [limit_violators max_slew] [limit_violators max_capacitance]] {
     set pin [pin_named $name]
     if { $pin eq "" } {
@@ -180,6 +338,7 @@ proc repair_clock_nets { } {
     }
   }
   set buffers 0
+  set copies_before $::clock_copies
   dict for {name net} $nets {
     set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
     if { [llength $driver] != 1 } {
@@ -191,10 +350,13 @@ proc repair_clock_nets { } {
       lassign [[sta::sta_to_db_pin $pin] getAvgXY] - x y
       lappend sinks [list [expr { $x / double($dbu) }] [expr { $y / double($dbu) }] $pin]
     }
-    foreach group [sink_groups $sinks] {
-      set x [expr { [tcl::mathop::+ {*}[lmap sink $group { lindex $sink 0 }]] / [llength $group] }]
-      set y [expr { [tcl::mathop::+ {*}[lmap sink $group { lindex $sink 1 }]] / [llength $group] }]
+    foreach group [copy_clock_driver $net $sinks] {
+      lassign [sink_centre $group] x y
       if { abs($x - $driver_x / double($dbu)) + abs($y - $driver_y / double($dbu)) <= 100 } {
+        continue
+      }
+      if { [lsearch -glob [lmap sink $group { get_full_name [lindex $sink 2] }] u_core/u_link_tx/*_flop/*] >= 0 } {
+        puts "eco: a group of [get_full_name $net] holds DDR flops, left"
         continue
       }
       insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [lmap sink $group { lindex $sink 2 }] \
@@ -203,7 +365,7 @@ proc repair_clock_nets { } {
       incr buffers
     }
   }
-  puts "eco: [dict size $nets] clock nets over a limit, $buffers buffers added"
+  puts "eco: [dict size $nets] clock nets over a limit, [expr { $::clock_copies - $copies_before }] driver copies and $buffers buffers added"
 }
 
 # Long signal nets over the capacitance limit
@@ -341,9 +503,35 @@ proc upsize_cell { inst } {
   return 1
 }
 
+#
+# The SRAMs' limit is 0.5952 ns. In eco-11 neither round found bank 2's
+# A_REN and A_MEN over it on the stage's own extraction, and sign-off read
+# 0.621 ns on them (signoff-t11), so every SRAM input over
+# macro_input_slew_bound is taken as well.
+set macro_input_slew_bound 0.50
+proc macro_inputs_near_slew_limit { } {
+  set names {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if { ![[$inst getMaster] isBlock] } {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if { ![$iterm isInputSignal] || [$iterm getNet] eq "NULL" } {
+        continue
+      }
+      set pin [get_pins -quiet "[$inst getName]/[[$iterm getMTerm] getName]"]
+      if { [llength $pin] == 1 && [get_property $pin slew_max] > $::macro_input_slew_bound } {
+        lappend names [get_full_name $pin]
+      }
+    }
+  }
+  return $names
+}
+
 proc repair_macro_input_slew { } {
   set sized 0
-  foreach name [limit_violators max_slew] {
+  set names [lsort -unique [concat [limit_violators max_slew] [macro_inputs_near_slew_limit]]]
+  foreach name $names {
     set pin [pin_named $name]
     if { $pin eq "" || [get_property $pin direction] ne "input" } {
       continue
@@ -532,15 +720,20 @@ proc estimates_for { purpose } {
   }
 }
 
-# Shift-mode hold of scan_en
+# Shift-mode hold of scan_en and ring_din
 # In eco-2 the shift-mode hold slack at the slow corner read +0.043 ns on
 # estimates and -0.201 ns once routed, on scan_en to the scan enables of
 # bank 7's return lanes (functional hold moved by 0.027 ns). scan_en's hold
 # is therefore repaired 0.25 ns beyond its budget: its earliest tester
 # change is taken 0.25 ns earlier during shift-mode hold repair only. The
 # margin is not given to every shift hold path, since it would put delay
-# cells on thousands of scan connections.
+# cells on thousands of scan connections. ring_din gets it too: its one
+# path into u_ring/shift[0] read +0.070 ns on the round's estimates in
+# eco-11 and -0.047 ns at sign-off's slow corner (signoff-t11), since the
+# reroute shortened the long net of its input buffer (259 against 294 fF
+# in signoff-8), and signoff-3 missed on the same input.
 set scan_enable_hold_margin 0.25
+set hold_margin_ports {scan_en ring_din}
 proc repair_shift_hold { } {
   set channel [open $::constraints(shift)]
   set text [read $channel]
@@ -549,9 +742,9 @@ proc repair_shift_hold { } {
     utl::error FLW 975 "The shift constraints give the tester inputs no earliest change in the form expected."
   }
   estimates_for hold
-  set_input_delay -clock core_clk -min [expr { $earliest - $::scan_enable_hold_margin }] [get_ports scan_en]
+  set_input_delay -clock core_clk -min [expr { $earliest - $::scan_enable_hold_margin }] [get_ports $::hold_margin_ports]
   repair_timing_helper -hold -hold_margin $::shift_hold_margin
-  set_input_delay -clock core_clk -min $earliest [get_ports scan_en]
+  set_input_delay -clock core_clk -min $earliest [get_ports $::hold_margin_ports]
 }
 
 # Slew and capacitance keep a margin as well.
@@ -706,8 +899,8 @@ proc detoured_clock_nets { database } {
 }
 
 # Legalization and routing of what a round changed
-# Cells that repair left alone are locked, so that only new and resized
-# cells move. Every net whose pins changed, or whose cells moved or changed
+# Cells that repair left alone are locked, so that only new, moved and
+# resized cells move. Every net whose pins changed, or whose cells moved or changed
 # master, loses its detailed wires before the incremental global route.
 proc reroute { before last database } {
   lassign $before placed connected
@@ -717,7 +910,7 @@ proc reroute { before last database } {
   foreach inst [$block getInsts] {
     set name [$inst getName]
     if { [$inst getPlacementStatus] eq "PLACED" && [dict exists $placed $name]
-      && [lindex [dict get $placed $name] 0] eq [[$inst getMaster] getName] } {
+      && [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]] eq [dict get $placed $name] } {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
     }
@@ -950,6 +1143,11 @@ for { set round 1 } { $round <= $eco_rounds } { incr round } {
 
 check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
 if { ![design_is_routed] } {
+  foreach net [[ord::get_db_block] getNets] {
+    if { ![$net isSpecial] && [$net getTermCount] > 1 && [$net getWire] eq "NULL" } {
+      puts "eco: unrouted [$net getName]"
+    }
+  }
   utl::error FLW 971 "Nets are left unrouted after the ECO."
 }
 

@@ -28,6 +28,43 @@
 # the tree stage's placement estimates the step picked far more registers
 # than sign-off had found over (136 against 10), so it runs on the ECO's
 # extracted parasitics only.
+#
+# An earlier clock takes the same time from every path into the register.
+# In eco-10 the step took write_data_fall[34]'s inverter up by about
+# 0.30 ns; the shift-mode setup of scan_en into its scan enable then missed
+# by 0.058 ns at the fast corner in signoff-8, since scan_en may change up
+# to 20 ns after the rising edge and reaches the register through its pad
+# and tree, which the ECO's setup repair could not shorten. A register is
+# therefore moved only where the worst setup and recovery slack at its
+# inputs, over the session's corners in shift mode, covers the advance
+# with fall_setup_margin to spare.
+set fall_setup_margin 0.10
+
+proc fall_register_slack { register_pin } {
+  set inst [[sta::sta_to_db_pin $register_pin] getInst]
+  set worst ""
+  foreach iterm [$inst getITerms] {
+    if { ![$iterm isInputSignal] } {
+      continue
+    }
+    set name [[$iterm getMTerm] getName]
+    if { $name eq "CLK" } {
+      continue
+    }
+    set pin [get_pins -quiet "[$inst getName]/$name"]
+    if { [llength $pin] != 1 } {
+      continue
+    }
+    set slack [get_property $pin slack_max]
+    if { $worst eq "" || $slack < $worst } {
+      set worst $slack
+    }
+  }
+  if { $worst eq "" } {
+    utl::error FLW 962 "No timed input on [$inst getName] for the port skew step."
+  }
+  return $worst
+}
 
 proc db_pin_arrival { iterm property } {
   set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
@@ -151,6 +188,13 @@ proc advance_fall_registers { half_period limit margin } {
       continue
     }
     lassign $chosen net estimate
+    set slack [fall_register_slack $pin]
+    if { $slack < $arrival - $estimate + $::fall_setup_margin } {
+      puts [format "eco: port skew: %s at %.3f ns has %.3f ns of setup slack against an advance of %.3f ns, left" \
+        $register $arrival $slack [expr { $arrival - $estimate }]]
+      incr left
+      continue
+    }
     $input disconnect
     $input connect $net
     puts [format "eco: port skew: %s at %.3f ns, inverter %s from %s to %s, about %.3f ns" \
