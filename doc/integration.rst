@@ -16,16 +16,16 @@ contain.
 Package and pads
 ================
 
-The die measures 2,286 x 3,546 um with its seal ring and fill (route-6,
-eco-3, eco-4). It
-has 75 pads, 55 for signals and 20 for supplies, for an 80-lead QFN. The pad
-list in Pads and bonding gives every pad's cell, net and bond-pad centre with
-a suggested lead, and its bond diagram shows the wires. The suggested leads
-keep the pads' order around the die, so no two wires cross, and leave leads
-24, 36, 37, 38 and 61 unconnected. They can change with the leadframe that is
-finally chosen. On the leadframe assumed there, the wires are 2.93 to 4.71 mm
-long (route-6, eco-3, eco-4), and the longest is over the bound that the package plan
-allows. Pads and bonding says what that bound rests on.
+The die measures 2,286 x 3,546 um with its seal ring and fill, which is the
+die area of 8.106 mm2 that signoff-8 records for eco-10. It has 75 pads, 55
+for signals and 20 for supplies, for an 80-lead QFN. The pad list in Pads and
+bonding gives every pad's cell, net and bond-pad centre with a suggested
+lead, and its bond diagram shows the wires. The suggested leads keep the
+pads' order around the die, so no two wires cross, and leave leads 24, 36,
+37, 38 and 61 unconnected. They can change with the leadframe that is
+finally chosen. On the leadframe assumed there, the longest wire (the east
+VDD pad to lead 60) is over the bound that the package plan allows (see Open
+items). Pads and bonding says what that bound rests on.
 
 .. list-table:: Signal pads
    :header-rows: 1
@@ -160,11 +160,12 @@ VDD feeds the core and the SRAMs, and IOVDD the pad drivers and receivers.
 The slow corner is taken at 125 C, the typical one at 25 C and the fast one
 at -40 C.
 
-In the sustained workload of the testbench the chip draws 59.5 mW at the
-typical corner (signoff-4), 29.7 mW of it in the clock network. Take this as
-an estimate. The activity comes from a simulation without cell delays, so
-glitch power is left out, the SRAM models gave the ten macros only 0.02 mW
-(signoff-power-1), and the split between VDD and IOVDD is not reported.
+In the sustained workload of the testbench (``+test=workload``) the chip
+draws 60.9 mW at the typical corner (signoff-8). Take this as an estimate.
+It rests on the activity of one testbench run at one corner, and the split
+between VDD and IOVDD is not reported. With the supply pads as the only
+sources, static IR drop stays within the specification's 3% per rail
+(signoff-8).
 
 The project sets no order in which VDD and IOVDD come up, and none has been
 analysed. The board holds ``rst_n`` low from power-up until both supplies are
@@ -235,21 +236,26 @@ pads each front end must meet this window:
 
 The constraints express it as input delays of 2.0 ns (minimum) and 7.0 ns
 (maximum) against the 10 ns period, so the inputs may change from 2.0 ns to
-7.0 ns after each rising ``fe<n>_clk`` edge. On the routed layout of closure
-run 4 these inputs missed setup by 0.371 ns at the slow corner on
-``fe0_data[2]`` (signoff-4). The delay cells that shift-mode hold puts on the
-link inputs, where the tester may change them 2 ns after a ``core_clk``
-edge, lie on the functional path as well.
+7.0 ns after each rising ``fe<n>_clk`` edge.
 
-The chip therefore delays the capture clock of each link by two delay cells
-between the ``fe<n>_clk`` pad and the link's clock mux, in the functional
-mode only, so that the same data delay serves functional setup and
-shift-mode hold. The window at the pins stays as the specification sets it,
-and the board sees no change. Inside the chip ``fe<n>_clk`` may then reach
-its registers up to 4.0 ns after the pad edge, the specification's bound for
-these clocks, and a timing model of the chip includes that latency in the
-setup and hold of the link inputs. This change has not been routed yet;
-closure run 5 is the first run that carries it.
+In the shift mode the tester may change the link inputs 2 ns after a
+``core_clk`` edge, so shift-mode hold repair puts delay cells on
+``fe<n>_frame`` and ``fe<n>_data``, and those cells lie on the functional
+path as well. To keep them from costing the functional window, the chip
+delays the capture clock of each link by two delay cells between the
+``fe<n>_clk`` pad and the link's clock mux, in the functional mode only, so
+that the same data delay serves functional setup and shift-mode hold. The
+window at the pins stays as the specification sets it, and the board sees no
+change. Inside the chip ``fe<n>_clk`` may then reach its registers up to
+4.0 ns after the pad edge, the specification's bound for these clocks, and a
+timing model of the chip includes that latency in the setup and hold of the
+link inputs.
+
+On eco-10 the functional mode meets setup at every corner, by +0.007 ns at
+the slow corner, and hold at every corner (signoff-8), so the link inputs
+meet the window above. Every clock other than ``core_clk`` meets its
+insertion and skew targets there (``make clock-targets`` on the parasitics of
+signoff-8).
 
 ``rst_n``, ``tsync`` and ``out_hold`` are asynchronous and each enters
 through a synchronizer, so they need no timing relation to any clock.
@@ -418,34 +424,28 @@ the data, and it runs whenever ``out_refclk`` runs, in reset too. A record
 goes out as four 16-bit beats, bits [63:48] on a rising ``out_clk`` edge and
 the rest on the following falling, rising and falling edges. ``out_valid`` is
 high for the four beats, ``out_data`` is 0 while ``out_valid`` is low, and
-records may follow back to back, one every 40 ns. The link carried
-25.00 records per us when saturated (bench ``+test=saturate``,
-signoff-4).
+records may follow back to back, one every 40 ns. The link carried 25
+records per us when saturated (bench ``+test=saturate``, signoff-8).
 
 Every transition of ``out_data`` and ``out_valid`` must fall within 1.2 ns of
 the ``out_clk`` edge it belongs to, at the pads and into the board load. The
 functional constraints check each beat against the same ``out_clk`` edge as
-its own select produces. Sign-off found these margins on the routed design:
+its own select produces. Every beat meets both checks on eco-10, with these
+margins:
 
 .. list-table::
    :header-rows: 1
    :widths: 40 30 30
 
-   * - corner (signoff-4)
+   * - corner (signoff-8)
      - setup slack, late transitions
      - hold slack, early transitions
    * - slow
-     - +0.038 ns
-     - +0.179 ns
-   * - typical
-     - +0.152 ns
-     - +0.393 ns
-   * - fast
-     - +0.259 ns
-     - met
+     - +0.047 ns
+     - +0.181 ns
 
-The record of signoff-4 keeps only the failing lines of its timing check, so
-these margins are not yet in a run record.
+The record of signoff-8 gives the margins at the slow corner only, where the
+output pads spread most (design specification, section DDR output).
 
 At the pads a beat is therefore stable from 1.2 ns after its edge to 1.2 ns
 before the next, 7.6 ns of every 10 ns half period. The FPGA should capture in
@@ -516,10 +516,11 @@ flops), goes on through a stripe of ``core_clk`` flops and ends on output-link
 flops, with a lockup latch at every change of clock domain, 36 latches in all.
 A chain's shift latency is slightly below its length, because a falling-edge
 flop behind a rising-edge one takes the same bit in the same cycle. The
-figures below were printed by ``make scan-shift-final`` on the route-6
-database, and the eco-2 and eco-3 databases gave the same. On eco-4 every
-chain shifts as well, but its record does not give the latencies. The
-longest latency sets the shift, 528 cycles or 21.1 us to fill every chain.
+flop counts and latencies below were printed by ``make scan-shift-final`` on
+the route-6 database. The records of later runs give only the result, and on
+eco-10 all 16 chains shift as traced in a simulation of 1,116 shift cycles
+(own checks of signoff-8). The longest latency sets the shift, 528 cycles or
+21.1 us to fill every chain (route-6).
 
 .. list-table::
    :header-rows: 1
@@ -565,13 +566,13 @@ The tester works to these constraints of the shift mode:
        ``error``
      - valid from 20 ns after the edge until the next edge
 
-The shift simulation of the routed database passes on every chain
-(route-6, eco-2, eco-3, eco-4), but it runs without cell delays. In the
-shift mode signoff-4 misses setup by 0.159 ns at the fast corner from
-``scan_en`` into the output buffer's falling-edge registers and hold by
-0.022 ns at the slow corner (``signoff/pending``); signoff-3 met setup and
-recovery and missed hold by 0.058 ns from ``ring_din``. The project has no pattern generation, so capture has
-not been exercised beyond that simulation.
+The shift simulation runs without cell delays. Timing in the shift mode
+comes from sign-off, and on eco-10 it meets hold, recovery and removal at
+every corner and setup at the slow and typical corners (signoff-8). At the
+fast corner one setup endpoint misses, from ``scan_en`` into a falling-edge
+register of the output buffer, and the shift-mode port skew is over its
+bound (see Open items). The project has no pattern generation, so capture
+has not been exercised beyond that simulation.
 
 
 Hand-off views
@@ -678,33 +679,54 @@ should know it:
   hold check on the board.
 * It carries no power data.
 
+Beside these views the hand-off includes the pad list and bond diagram of
+Pads and bonding, and the floorplan with the slack of each bank's lookup
+paths in the design specification, section Routed layout and lookup slack,
+whose table is of eco-4. On eco-10 every bank's request, read and return
+path meets setup at the slow corner and hold at the fast one (``make
+lookup-slack`` on the parasitics of signoff-8). The testbench counts 5 core
+cycles for the farthest-bank lookup and 27 from window close to the record's
+write into the output buffer, against the specification's 6 and 40
+(signoff-8).
+
 
 Open items
 ==========
 
-The chip is not signed off. The README's table of targets gives each measured
-figure with its run, ``signoff/pending`` lists every miss with its figure, and
-the figures in these notes come from the runs named beside them. For
-integration the following are open:
+The chip is not signed off, and release 1.0 has not been made. The latest
+layout is eco-10, and signoff-8 is its whole sign-off run. The README's table
+of targets gives each measured figure with its run, ``signoff/pending`` lists
+every miss with its figure, and the figures in these notes come from the runs
+named beside them. For integration the following are open:
 
-* Timing after routing. On the latest database with sign-off figures
-  (eco-4, signoff-4) the functional mode misses setup by 0.371 ns at the
-  slow corner on the inputs of the links, whose shift-mode hold delay cells
-  (the tester window of 2 to 20 ns) cost them their functional window, so
-  the input window of the table above is not yet shown to hold at the slow
-  corner. The links' capture delay (see Clocks and input timing) answers
-  this and is first routed in closure run 5. Functional hold misses by
-  0.022 ns at the slow corner on three paths, and no output of the link is
-  among the failing endpoints of signoff-4.
-* Shift-mode timing: setup misses by 0.159 ns at the fast corner from
-  ``scan_en``, hold by 0.022 ns at the slow corner, and the clock tree's
-  spread exceeds the 1.2 ns port skew of the shift mode (1.39 ns).
-* The ``core_clk`` tree's skew is 1.18 ns at the slow corner against 0.5 ns,
-  and four of its clock nets exceed the fanout limit of 8 on eco-4.
-* The longest bond wire against the assumed leadframe (see Package and pads).
-* The SRAM abstracts carry no antenna data. Diodes stand at the SRAM pins,
-  and the kit's antenna deck read strictly flags four gates on the GDS of
-  eco-4, two at a ratio of 226.7 and two at 200.6 against 200 (strict-5).
-* The views of ``make handoff`` come from eco-3 (handoff-2), which is not a
-  released database, and none of them has been checked by a reader other
-  than the flow.
+* signoff-8 gave SIGNOFF FAIL with 26 checks passed, DRC clean and LVS 25 of
+  25. Its electrical check failed only on two pending rows that no longer
+  matched a failure. Those rows are removed, and the electrical check then
+  passed on eco-10 (signoff-t8b), but no whole sign-off run has been made
+  since.
+* Shift-mode setup reads -0.058 ns at the fast corner on one endpoint,
+  ``scan_en`` into the scan enable of the output buffer's falling-edge
+  register ``write_data_fall[34]`` (signoff-8). The tester may change
+  ``scan_en`` until the end of its input window, which is where the register
+  captures on the falling edge.
+* The ``core_clk`` tree's skew is 0.623 ns at the slow corner (3.099 to
+  3.722 ns) and 0.440 ns at the fast one, against 0.5 ns (``make
+  clock-targets`` on eco-10 with the parasitics of signoff-8). Its insertion
+  delay meets its bound.
+* 46 of 8,494 clock pins are over 150 ps of slew at the typical corner, the
+  worst at 367.3 ps, all at leaf nets of gated subtrees (signoff-8).
+* The shift-mode port skew is 1.350 ns at the slow corner against 1.2 ns,
+  with 28 of 8,458 port registers over (signoff-8). The worst are the output
+  buffer's read-side falling-edge registers at the far end of the output
+  clock's tree (``read_address_fall[8]`` at 4.636 ns against a mean of
+  3.286 ns).
+* The SRAM abstracts carry no antenna data. Diodes stand at the SRAM input
+  pins and at the gates that the SRAMs drive, and the antenna check of
+  sign-off passes on eco-10 (signoff-8). The kit's antenna deck read
+  strictly (``make antenna-strict``) flags four gate areas on the GDS of
+  eco-10, two at a ratio of 200.4 and two at 200.5 against 200 (strict-6).
+* The longest bond wire is 4.71 mm against the 4.5 mm assumed for the
+  leadframe (``make pads`` in the own checks of signoff-8 on eco-10).
+* The views of ``make handoff`` were last written from eco-3 (handoff-2),
+  which is not a released database, and none has been written from eco-10.
+  No reader other than the flow has checked them.
