@@ -272,6 +272,7 @@ proc copy_clock_driver { net sinks } {
     }
   }
   set boxes [macro_boxes]
+  set buffer_boxes [macro_boxes RM_IHPSG13_2P_*]
 
   # Sinks close together far from the driver: the driver moves halfway
   # to them from the parent's driver
@@ -283,13 +284,16 @@ proc copy_clock_driver { net sinks } {
     lassign [sink_centre $sinks] centre_x centre_y
     set x [expr { round(($centre_x + $parent_x) / 2 * $dbu) }]
     set y [expr { round(($centre_y + $parent_y) / 2 * $dbu) }]
-    if { [off_macros $x $y $boxes [expr { 15 * $dbu }]] } {
+    if { [off_macros $x $y $boxes [expr { 15 * $dbu }]]
+         && ![box_on_macro [expr { $parent_x * $dbu }] [expr { $parent_y * $dbu }] $x $y $buffer_boxes]
+         && ![box_on_macro $x $y [expr { $centre_x * $dbu }] [expr { $centre_y * $dbu }] $buffer_boxes] } {
       $inst setLocation $x $y
       puts "eco: [$inst getName] moved halfway to its sinks"
     }
     return {}
   }
 
+  set left {}
   for { set i 0 } { $i < [llength $groups] } { incr i } {
     set group [lindex $groups $i]
     if { $i == $nearest } {
@@ -299,13 +303,25 @@ proc copy_clock_driver { net sinks } {
       puts "eco: a group of [get_full_name $net] holds DDR flops, left"
       continue
     }
+    # The copy stands halfway between the parent's driver and its group,
+    # or beside the macro that lies there. In eco-14 such copies went to
+    # their sinks, 1,000 um from the parent's driver, and their sinks came
+    # 0.2 ns after the rest of core_clk's (3.89 against 3.69 ns at slow).
+    # Where its input or output wire would cross an output buffer SRAM, the
+    # group gets a buffer below the driver instead: in eco-15 a copy's parent
+    # net crossed obuf_lo on Metal5, and the router left 90 shorts to its
+    # straps, as in eco-7b. Wires across the banks routed clean in eco-14
+    # (40 copies), and with every macro barred only 6 copies were left.
     lassign [sink_centre $group] centre_x centre_y
-    set x [expr { round(($centre_x + $parent_x) / 2 * $dbu) }]
-    set y [expr { round(($centre_y + $parent_y) / 2 * $dbu) }]
-    if { ![off_macros $x $y $boxes [expr { 15 * $dbu }]] } {
-      set x [expr { round($centre_x * $dbu) }]
-      set y [expr { round($centre_y * $dbu) }]
+    set parent_point [list [expr { $parent_x * $dbu }] [expr { $parent_y * $dbu }]]
+    set centre_point [list [expr { $centre_x * $dbu }] [expr { $centre_y * $dbu }]]
+    set point [halfway_off_macros {*}$parent_point {*}$centre_point $boxes [expr { 15 * $dbu }]]
+    if { $point eq "" || [box_on_macro {*}$parent_point {*}$point $buffer_boxes]
+         || [box_on_macro {*}$point {*}$centre_point $buffer_boxes] } {
+      lappend left $group
+      continue
     }
+    lassign $point x y
     # The copy is made as a buffer on the leaf net and then moved to the
     # parent net. Cells and nets that odb::dbInst_create makes before the
     # incremental global route begins are not all routed by it: in eco-12,
@@ -319,7 +335,22 @@ proc copy_clock_driver { net sinks } {
     $input connect $parent
     incr ::clock_copies
   }
-  return {}
+  return $left
+}
+
+# Whether the box between two points overlaps a macro
+proc box_on_macro { x0 y0 x1 y1 boxes } {
+  set left [expr { min($x0, $x1) }]
+  set right [expr { max($x0, $x1) }]
+  set bottom [expr { min($y0, $y1) }]
+  set top [expr { max($y0, $y1) }]
+  foreach box $boxes {
+    lassign $box bx0 by0 bx1 by1
+    if { $bx0 < $right && $bx1 > $left && $by0 < $top && $by1 > $bottom } {
+      return 1
+    }
+  }
+  return 0
 }
 set clock_copies 0
 
@@ -382,10 +413,10 @@ proc repair_clock_nets { } {
 # than 200 um from the driver, half way to their centre, moved off any
 # macro to the nearest point beside it, so that driver and repeater each
 # see about half the wire.
-proc macro_boxes { } {
+proc macro_boxes { { pattern * } } {
   set boxes {}
   foreach inst [[ord::get_db_block] getInsts] {
-    if { [[$inst getMaster] isBlock] } {
+    if { [[$inst getMaster] isBlock] && [string match $pattern [[$inst getMaster] getName]] } {
       set box [$inst getBBox]
       lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
     }
@@ -401,6 +432,41 @@ proc off_macros { x y boxes margin } {
     }
   }
   return 1
+}
+
+# The point halfway between two others, or where that lies on a macro, of
+# the points beside the macro the one that splits the two distances most
+# evenly; nothing if none is free
+proc halfway_off_macros { from_x from_y to_x to_y boxes margin } {
+  set x [expr { ($from_x + $to_x) / 2 }]
+  set y [expr { ($from_y + $to_y) / 2 }]
+  if { [off_macros $x $y $boxes $margin] } {
+    return [list $x $y]
+  }
+  set best ""
+  foreach box $boxes {
+    lassign $box x0 y0 x1 y1
+    if { !($x > $x0 - $margin && $x < $x1 + $margin && $y > $y0 - $margin && $y < $y1 + $margin) } {
+      continue
+    }
+    foreach point [list [list [expr { $x0 - $margin }] $y] [list [expr { $x1 + $margin }] $y] \
+                     [list $x [expr { $y0 - $margin }]] [list $x [expr { $y1 + $margin }]]] {
+      lassign $point px py
+      if { ![off_macros $px $py $boxes $margin] } {
+        continue
+      }
+      set first [expr { abs($px - $from_x) + abs($py - $from_y) }]
+      set second [expr { abs($px - $to_x) + abs($py - $to_y) }]
+      set cost [expr { max($first, $second) }]
+      if { $best eq "" || $cost < [lindex $best 0] } {
+        set best [list $cost $px $py]
+      }
+    }
+  }
+  if { $best eq "" } {
+    return ""
+  }
+  return [lrange $best 1 2]
 }
 
 proc repair_long_nets { } {
@@ -435,37 +501,12 @@ proc repair_long_nets { } {
     }
     set centre_x [expr { $sum_x / [llength $far] }]
     set centre_y [expr { $sum_y / [llength $far] }]
-    set x [expr { ($driver_x + $centre_x) / 2 }]
-    set y [expr { ($driver_y + $centre_y) / 2 }]
-    # Off the macros: of the points beside the macro under the half-way
-    # point, the one that splits the two distances most evenly
-    if { ![off_macros $x $y $boxes $margin] } {
-      set best ""
-      foreach box $boxes {
-        lassign $box x0 y0 x1 y1
-        if { !($x > $x0 - $margin && $x < $x1 + $margin && $y > $y0 - $margin && $y < $y1 + $margin) } {
-          continue
-        }
-        foreach point [list [list [expr { $x0 - $margin }] $y] [list [expr { $x1 + $margin }] $y] \
-                         [list $x [expr { $y0 - $margin }]] [list $x [expr { $y1 + $margin }]]] {
-          lassign $point px py
-          if { ![off_macros $px $py $boxes $margin] } {
-            continue
-          }
-          set first [expr { abs($px - $driver_x) + abs($py - $driver_y) }]
-          set second [expr { abs($px - $centre_x) + abs($py - $centre_y) }]
-          set cost [expr { max($first, $second) }]
-          if { $best eq "" || $cost < [lindex $best 0] } {
-            set best [list $cost $px $py]
-          }
-        }
-      }
-      if { $best eq "" } {
-        puts "eco: [get_full_name $net] has no point beside the macros for a repeater, left"
-        continue
-      }
-      lassign $best - x y
+    set point [halfway_off_macros $driver_x $driver_y $centre_x $centre_y $boxes $margin]
+    if { $point eq "" } {
+      puts "eco: [get_full_name $net] has no point beside the macros for a repeater, left"
+      continue
     }
+    lassign $point x y
     insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $far \
       -location [list [expr { $x / double($dbu) }] [expr { $y / double($dbu) }]] -buffer_name eco_repeater
     incr repeaters
@@ -765,6 +806,20 @@ append_env_var design_args MATCH_CELL_FOOTPRINT -match_cell_footprint 0
 set hold_margin 0.12
 set shift_hold_margin 0.03
 
+# Functional setup margin
+# The last reroute moves the worst setup paths by up to 0.1 ns: from the
+# round's estimates to the routed result, u_merge's event_limit paths went
+# from +0.060 to +0.007 ns in eco-10 and from +0.027 to -0.074 ns in eco-14.
+# Functional setup repair therefore works to 0.10 ns. Hold repair keeps the
+# flow's setup margin, so that the margin does not bar hold buffers.
+set setup_margin 0.10
+proc repair_functional_setup { } {
+  set saved $::env(SETUP_SLACK_MARGIN)
+  set ::env(SETUP_SLACK_MARGIN) $::setup_margin
+  repair_timing_helper -setup
+  set ::env(SETUP_SLACK_MARGIN) $saved
+}
+
 # One round of repair in both modes
 proc repair_modes { round } {
   use_mode func
@@ -781,7 +836,7 @@ proc repair_modes { round } {
   record "design rules $round"
 
   step "repair setup $round" {
-    repair_timing_helper -setup
+    repair_functional_setup
   }
   record "setup $round"
 
@@ -836,7 +891,7 @@ proc repair_modes { round } {
 
   step "repair func again $round" {
     estimates_for setup
-    repair_timing_helper -setup
+    repair_functional_setup
     log_cmd repair_design {*}$::design_args
   }
   record "func again $round"
