@@ -17,7 +17,7 @@ Package and pads
 ================
 
 The die measures 2,286 x 3,546 um with its seal ring and fill, which is the
-die area of 8.106 mm2 that signoff-8 records for eco-10. It has 75 pads, 55
+die area of 8.106 mm2 that signoff-9 records for eco-16. It has 75 pads, 55
 for signals and 20 for supplies, for an 80-lead QFN. The pad list in Pads and
 bonding gives every pad's cell, net and bond-pad centre with a suggested
 lead, and its bond diagram shows the wires. The suggested leads keep the
@@ -161,11 +161,11 @@ The slow corner is taken at 125 C, the typical one at 25 C and the fast one
 at -40 C.
 
 In the sustained workload of the testbench (``+test=workload``) the chip
-draws 60.9 mW at the typical corner (signoff-8). Take this as an estimate.
+draws 60.9 mW at the typical corner (signoff-9). Take this as an estimate.
 It rests on the activity of one testbench run at one corner, and the split
 between VDD and IOVDD is not reported. With the supply pads as the only
 sources, static IR drop stays within the specification's 3% per rail
-(signoff-8).
+(signoff-9).
 
 The project sets no order in which VDD and IOVDD come up, and none has been
 analysed. The board holds ``rst_n`` low from power-up until both supplies are
@@ -251,11 +251,11 @@ change. Inside the chip ``fe<n>_clk`` may then reach its registers up to
 timing model of the chip includes that latency in the setup and hold of the
 link inputs.
 
-On eco-10 the functional mode meets setup at every corner, by +0.007 ns at
-the slow corner, and hold at every corner (signoff-8), so the link inputs
+On eco-16 the functional mode meets setup at every corner, by +0.088 ns at
+the slow corner, and hold at every corner (signoff-9), so the link inputs
 meet the window above. Every clock other than ``core_clk`` meets its
 insertion and skew targets there (``make clock-targets`` on the parasitics of
-signoff-8).
+signoff-9).
 
 ``rst_n``, ``tsync`` and ``out_hold`` are asynchronous and each enters
 through a synchronizer, so they need no timing relation to any clock.
@@ -425,27 +425,30 @@ goes out as four 16-bit beats, bits [63:48] on a rising ``out_clk`` edge and
 the rest on the following falling, rising and falling edges. ``out_valid`` is
 high for the four beats, ``out_data`` is 0 while ``out_valid`` is low, and
 records may follow back to back, one every 40 ns. The link carried 25
-records per us when saturated (bench ``+test=saturate``, signoff-8).
+records per us when saturated (bench ``+test=saturate``, signoff-9).
 
 Every transition of ``out_data`` and ``out_valid`` must fall within 1.2 ns of
 the ``out_clk`` edge it belongs to, at the pads and into the board load. The
 functional constraints check each beat against the same ``out_clk`` edge as
-its own select produces. Every beat meets both checks on eco-10, with these
+its own select produces. Every beat meets both checks on eco-16, with these
 margins:
 
 .. list-table::
    :header-rows: 1
    :widths: 40 30 30
 
-   * - corner (signoff-8)
+   * - corner (signoff-9)
      - setup slack, late transitions
      - hold slack, early transitions
    * - slow
-     - +0.047 ns
-     - +0.181 ns
-
-The record of signoff-8 gives the margins at the slow corner only, where the
-output pads spread most (design specification, section DDR output).
+     - +0.044 ns
+     - +0.173 ns
+   * - typical
+     - +0.154 ns
+     - +0.392 ns
+   * - fast
+     - +0.259 ns
+     - met
 
 At the pads a beat is therefore stable from 1.2 ns after its edge to 1.2 ns
 before the next, 7.6 ns of every 10 ns half period. The FPGA should capture in
@@ -518,8 +521,7 @@ A chain's shift latency is slightly below its length, because a falling-edge
 flop behind a rising-edge one takes the same bit in the same cycle. The
 flop counts and latencies below were printed by ``make scan-shift-final`` on
 the route-6 database. The records of later runs give only the result, and on
-eco-10 all 16 chains shift as traced in a simulation of 1,116 shift cycles
-(own checks of signoff-8). The longest latency sets the shift, 528 cycles or
+eco-16 all 16 chains shift as traced (own checks of signoff-9). The longest latency sets the shift, 528 cycles or
 21.1 us to fill every chain (route-6).
 
 .. list-table::
@@ -567,11 +569,11 @@ The tester works to these constraints of the shift mode:
      - valid from 20 ns after the edge until the next edge
 
 The shift simulation runs without cell delays. Timing in the shift mode
-comes from sign-off, and on eco-10 it meets hold, recovery and removal at
-every corner and setup at the slow and typical corners (signoff-8). At the
-fast corner one setup endpoint misses, from ``scan_en`` into a falling-edge
-register of the output buffer, and the shift-mode port skew is over its
-bound (see Open items). The project has no pattern generation, so capture
+comes from sign-off, and on eco-16 it meets setup, hold, recovery and
+removal at every corner (signoff-9). The tightest is setup at the fast
+corner, +0.008 ns from ``scan_en`` into a falling-edge register of the
+output buffer, and the shift-mode port skew is over its bound (see Open
+items). The project has no pattern generation, so capture
 has not been exercised beyond that simulation.
 
 
@@ -682,51 +684,45 @@ should know it:
 Beside these views the hand-off includes the pad list and bond diagram of
 Pads and bonding, and the floorplan with the slack of each bank's lookup
 paths in the design specification, section Routed layout and lookup slack,
-whose table is of eco-4. On eco-10 every bank's request, read and return
+whose table is of eco-4. On eco-16 every bank's request, read and return
 path meets setup at the slow corner and hold at the fast one (``make
-lookup-slack`` on the parasitics of signoff-8). The testbench counts 5 core
+lookup-slack`` on the parasitics of signoff-9). The testbench counts 5 core
 cycles for the farthest-bank lookup and 27 from window close to the record's
 write into the output buffer, against the specification's 6 and 40
-(signoff-8).
+(signoff-9).
 
 
 Open items
 ==========
 
 The chip is not signed off, and release 1.0 has not been made. The latest
-layout is eco-10, and signoff-8 is its whole sign-off run. The README's table
+layout is eco-16, and signoff-9 is its whole sign-off run. The README's table
 of targets gives each measured figure with its run, ``signoff/pending`` lists
 every miss with its figure, and the figures in these notes come from the runs
 named beside them. For integration the following are open:
 
-* signoff-8 gave SIGNOFF FAIL with 26 checks passed, DRC clean and LVS 25 of
-  25. Its electrical check failed only on two pending rows that no longer
-  matched a failure. Those rows are removed, and the electrical check then
-  passed on eco-10 (signoff-t8b), but no whole sign-off run has been made
-  since.
-* Shift-mode setup reads -0.058 ns at the fast corner on one endpoint,
-  ``scan_en`` into the scan enable of the output buffer's falling-edge
-  register ``write_data_fall[34]`` (signoff-8). The tester may change
-  ``scan_en`` until the end of its input window, which is where the register
-  captures on the falling edge.
-* The ``core_clk`` tree's skew is 0.623 ns at the slow corner (3.099 to
-  3.722 ns) and 0.440 ns at the fast one, against 0.5 ns (``make
-  clock-targets`` on eco-10 with the parasitics of signoff-8). Its insertion
+* signoff-9 gave SIGNOFF FAIL with 26 checks passed, DRC clean and LVS 25 of
+  25, and every timing check met. Its slack check failed only on a pending
+  row that no longer matched a failure, which is removed.
+* One pin is over the capacitance limit, ``u_module1/place8259/X`` at
+  318.9 fF against 300 fF, and 2 of 8,494 clock pins are over 150 ps of slew
+  at the typical corner, the worst at 156.7 ps (signoff-9).
+* The ``core_clk`` tree's skew is 0.644 ns at the slow corner (3.089 to
+  3.733 ns) and 0.440 ns at the fast one, against 0.5 ns (``make
+  clock-targets`` on eco-16 with the parasitics of signoff-9). Its insertion
   delay meets its bound.
-* 46 of 8,494 clock pins are over 150 ps of slew at the typical corner, the
-  worst at 367.3 ps, all at leaf nets of gated subtrees (signoff-8).
-* The shift-mode port skew is 1.350 ns at the slow corner against 1.2 ns,
-  with 28 of 8,458 port registers over (signoff-8). The worst are the output
+* The shift-mode port skew is 1.356 ns at the slow corner against 1.2 ns,
+  with 28 of 8,458 port registers over (signoff-9). The worst are the output
   buffer's read-side falling-edge registers at the far end of the output
-  clock's tree (``read_address_fall[8]`` at 4.636 ns against a mean of
-  3.286 ns).
+  clock's tree (``read_address_fall[7]`` at 4.633 ns against a mean of
+  3.277 ns).
 * The SRAM abstracts carry no antenna data. Diodes stand at the SRAM input
   pins and at the gates that the SRAMs drive, and the antenna check of
-  sign-off passes on eco-10 (signoff-8). The kit's antenna deck read
+  sign-off passes on eco-16 (signoff-9). The kit's antenna deck read
   strictly (``make antenna-strict``) flags four gate areas on the GDS of
-  eco-10, two at a ratio of 200.4 and two at 200.5 against 200 (strict-6).
+  eco-16, two at a ratio of 200.4 and two at 200.5 against 200 (strict-7).
 * The longest bond wire is 4.71 mm against the 4.5 mm assumed for the
-  leadframe (``make pads`` in the own checks of signoff-8 on eco-10).
+  leadframe (``make pads`` in the own checks of signoff-9 on eco-16).
 * The views of ``make handoff`` were last written from eco-3 (handoff-2),
-  which is not a released database, and none has been written from eco-10.
+  which is not a released database, and none has been written from eco-16.
   No reader other than the flow has checked them.

@@ -795,6 +795,116 @@ give the cause and the fix of each step.
      - 
      - 
      - 
+   * - eco-11
+     - route-15, a trial of flow/eco.tcl not committed
+     - post-route repair with the clock-slew buffers and the port skew guard
+     - +0.044 (stage's own extraction)
+     - 0
+     - +0.084
+     - 
+     - 
+     - 
+     - 
+   * - signoff-t11
+     - eco-11, signoff --only electrical,slack,clocks
+     - sign-off in part: clock slew 3 pins, shift setup met; shift hold -0.047 (ring_din), 2 SRAM slew pins; core_clk skew 0.799 at slow
+     - +0.031 (functional)
+     - 
+     - -0.047 (shift, slow)
+     - 
+     - 
+     - 
+     - 
+   * - eco-12
+     - route-15, a trial of flow/eco.tcl not committed
+     - clock driver copies by odb: stopped, 6 copy nets unrouted (FLW-0971)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - eco-13
+     - route-15, a trial of flow/eco.tcl not committed
+     - as eco-12 with the copy nets' loads reconnected: stopped, the same 6 nets unrouted
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - eco-14
+     - route-15, 9e9ab85
+     - clock driver copies by insert_buffer (40), SRAM-input and ring_din margins
+     - -0.074 (stage's own extraction)
+     - -0.133
+     - +0.082
+     - 
+     - 
+     - 
+     - 
+   * - signoff-t14
+     - eco-14, signoff --only electrical,slack,clocks
+     - sign-off in part: electrical passes, clock slew passes, shift met; functional setup -0.074 (3 endpoints); core_clk skew 0.811 at slow
+     - -0.074 (functional)
+     - -0.133
+     - +0.038
+     - 
+     - 
+     - 
+     - 
+   * - eco-15
+     - route-15, a trial of flow/eco.tcl not committed (copies beside macros, setup margin 0.10)
+     - stopped: the last detailed route left 90 shorts to the straps of obuf_lo (FLW-0978)
+     - +0.107 (round 2 estimates)
+     - 
+     - 
+     - 
+     - 90 shorts
+     - 
+     - 
+   * - eco-16
+     - route-15, 42a1e75
+     - post-route repair: clock driver copies off the output buffer SRAMs, setup margin 0.10
+     - +0.088 (stage's own extraction)
+     - 0
+     - +0.085
+     - 
+     - 0
+     - 
+     - 
+   * - signoff-9
+     - eco-16, make signoff-record
+     - sign-off, whole: FAIL, 26 checks pass; slack failed on a stale pending row only, electrical on 1 capacitance pin; clocks open (2 slew pins, port skew 1.356)
+     - +0.088 (functional); +0.008 (shift, fast)
+     - 0
+     - +0.034 (shift, fast)
+     - 
+     - DRC clean; LVS 25 of 25
+     - 56,705 placed
+     - 1.116
+   * - strict-7
+     - GDS of eco-16, make antenna-strict
+     - stricter antenna reading: the same 4 gate areas at 200.4 and 200.5 against 200
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - signoff-t9b
+     - eco-16, signoff --only electrical,slack,clocks with the updated pending rows
+     - sign-off in part: slack passes, electrical and clocks open on their rows
+     - +0.088 (functional)
+     - 
+     - +0.034 (shift, fast)
+     - 
+     - 
+     - 
+     - 
 
 Runs cts-1 to cts-3 are timed with propagated clocks, each corner in a
 session of its own, and their cell counts are of standard cells. The
