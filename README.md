@@ -131,7 +131,7 @@ check, `signoff run signoff/evr_chip.toml --only lock,design,bench,mutants,cover
 (coverage included), the flow through placement, the floorplan and scan
 check (`flow/check_floorplan.py`) and `signoff run --early` on the placed
 database. The latest clean-clone run with an empty HOME is named in the
-records of closure run 8 (`runs/route.rst`).
+records of closure run 9 (`runs/route.rst`).
 
 ## Building
 
