@@ -905,6 +905,16 @@ give the cause and the fix of each step.
      - 
      - 
      - 
+   * - eco-t17
+     - eco-16's routed database, a touch-up of design rules after the last reroute (trial of a52bd25's ECO with the step added, withdrawn)
+     - ECO touch-up only, stopped before its second reroute
+     - -0.952 (stage's own extraction after the first touch-up)
+     - -5.563
+     - +0.085
+     - 
+     - 
+     - 
+     - 
 
 Runs cts-1 to cts-3 are timed with propagated clocks, each corner in a
 session of its own, and their cell counts are of standard cells. The
