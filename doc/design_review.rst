@@ -6,9 +6,11 @@ Before any design work the architecture plan was reviewed against the
 statement of work by working concrete cases through it. Each finding R1 to R16
 below came with a failing case and changed the plan as the fix column says.
 Rows L1 to L8 are cases found later in the design, with their resolution in
-it, and rows L9 to L13 review later changes to the clock structure and the
-post-route repair in the same way. Bench runs are named by their ``+test``
-argument, and a check marked planned has not been run yet.
+it, and rows L9 to L16 review later changes to the clock structure, the
+post-route repair and the lookup return in the same way. Bench runs are named
+by their ``+test`` argument. Sign-off figures come from signoff-10, the
+whole sign-off run of the release (layout eco-17), unless another run is
+named.
 
 .. list-table::
    :header-rows: 1
@@ -55,8 +57,9 @@ argument, and a check marked planned has not been run yet.
        through.
      - scan shift simulation through every chain, with a 1 in every
        soft-reset flop: all 16 chains shift on place-6 and on the routed
-       databases of route-6, eco-2, eco-3 and eco-4. A run with the bypass
-       removed, which must fail, is planned
+       database of every closure run, eco-17 included (own checks of
+       signoff-10). A run with the bypass removed, which must fail, has not
+       been made
    * - R5
      - Link 2 is reset after two of five lookups were granted. The returns
        complete the next cluster's sum, which carries the old timestamp.
@@ -74,8 +77,8 @@ argument, and a check marked planned has not been run yet.
        listed in the sign-off configuration with the reason that the board
        load lies within the pad's tables.
      - sign-off electrical check at every corner: the output pad pins are
-       held to their tables in signoff-4, whose electrical misses (2 slew,
-       5 capacitance and 4 fanout pins) are all on core pins
+       held to their tables, and signoff-10's one electrical miss (a
+       capacitance pin) is on a core pin
    * - R7
      - The pads spend 0.63 ns of the 1.2 ns DDR window at the slow corner,
        and a forwarded clock on a tree of its own leaves about 0.16 ns for
@@ -89,9 +92,8 @@ argument, and a check marked planned has not been run yet.
        ``out_clk`` holds its high phase one mux delay longer (specification,
        section DDR output).
      - sign-off timing of ``out_data`` and ``out_valid`` against
-       ``out_clk``, both edges, slow and fast: met in signoff-4, whose
-       failing setup and hold endpoints all lie elsewhere. The record of
-       signoff-4 does not give the outputs' own margins
+       ``out_clk``, both edges, at every corner: output setup +0.044 ns at
+       slow and output hold +0.173 ns at slow in signoff-10
    * - R8
      - The banks' supply pins are about 200 Metal4 bars across the whole
        width, so Metal5 power at one end leaves nearly all of them unfed, and
@@ -100,8 +102,9 @@ argument, and a check marked planned has not been run yet.
      - Metal5 straps across every bank with vias to every bar,
        ``VDDARRAY!`` on VDD, and an over-bank track budget that counts them.
      - sign-off grid and IR drop: every macro supply pin reaches the grid
-       and the drop is 0.21% (signoff-4), and the over-bank Metal5 budget of
-       the design specification
+       and the drop is 0.22% (signoff-10, an estimate from the workload's
+       activity), and the over-bank Metal5 budget of the design
+       specification
    * - R9
      - With both buffer macros rotated into the east band, about 440 vertical
        tracks remain beside them for at least 434 wires, before halos, cells
@@ -112,8 +115,8 @@ argument, and a check marked planned has not been run yet.
      - global route of the placed design: the estimate on place-6
        overflowed (723) at bank channel mouths, not beside the buffers, and
        the route stage's global route ended with no overflow from route-8 on
-       (route-10 the latest); the east band budget of the design
-       specification
+       (route-16 of the release the latest); the east band budget of the
+       design specification
    * - R10
      - The unit estimates add up to 33,700 cells before ties, clock tree and
        repair buffers, so depth 12 lands near 36,000 placed cells.
@@ -138,14 +141,14 @@ argument, and a check marked planned has not been run yet.
      - minor
      - Stage table with clustering beside the depth bin. As built, the
        depth bin is computed while the window fills.
-     - ``+test=latency``, 27 cycles at depth 8
+     - ``+test=latency``, 27 cycles at depth 8 (signoff-10 bench)
    * - R13
      - The links have no flow control, so hits per microsecond only restates
        the send rate, and a module taking one hit per 8 cycles would pass.
      - minor
      - A run with one link clocked faster than its module can take, measuring
        core cycles per accepted hit (at most 4.05).
-     - ``+test=intake``
+     - ``+test=intake``, 4.000 core cycles per hit (signoff-10 bench)
    * - R14
      - Lost-hit and framing-error counts kept in a link domain are read in
        the core as multi-bit values, so 7 to 8 can read as 15 or 0.
@@ -166,11 +169,10 @@ argument, and a check marked planned has not been run yet.
      - minor
      - Write data, mask and register-file address launched from a
        falling-edge register.
-     - sign-off hold at the slow and fast corners: every macro data and mask
-       pin meets in signoff-4, whose three hold misses lie in
-       ``u_module0``. The address and enable pins, launched on the rising
-       edge, meet hold at the fast corner by +0.11 ns at least on eco-4
-       (``make lookup-slack`` on the signoff-4 parasitics)
+     - sign-off hold at every corner: met in both modes in signoff-10. The
+       address and enable pins, launched on the rising edge, meet hold at
+       the fast corner by +0.134 ns at least (``make lookup-slack`` on the
+       parasitics of signoff-10)
    * - L1
      - Link 3 sends one hit below threshold and then stays quiet. The
        candidate is never claimed or aged, module 3 never goes idle, and its
@@ -258,12 +260,11 @@ argument, and a check marked planned has not been run yet.
        median. Tried in cts-t1 to cts-t6, built in closure run 4 (cts-7,
        route-10, eco-4), and revised at the tree stage in cts-t7 and cts-t8.
      - clock detours of the global route and ``make clock-targets`` on the
-       routed design: route-10 detoured 53 clock nets by 21.8 mm, and on
-       eco-4 with the signoff-4 parasitics ``core_clk`` insertion is
-       3.996 ns against 4.0 ns, while skew still misses (1.176 ns at slow,
-       0.506 ns at fast, against 0.5 ns). Sign-off failed four balancing
-       chain nets on fanout (signoff-4), which cts-t8 removes at the tree
-       stage
+       routed design: route-10 detoured 53 clock nets by 21.8 mm (route-9:
+       78 by 40.1 mm). On eco-17 with the parasitics of signoff-10,
+       ``core_clk`` insertion is 3.733 ns against 4.0 ns, and skew misses at
+       0.644 ns at slow and meets at 0.438 ns at fast, against 0.5 ns (an
+       open item, see L12)
    * - L10
      - In shift mode the link receivers run on ``core_clk``, which reached
        them up to 4.3 ns after its pad edge at the slow corner in closure
@@ -282,10 +283,8 @@ argument, and a check marked planned has not been run yet.
        trees).
      - sign-off setup and hold on the ``fe<n>`` inputs at every corner in
        both modes, and ``make clock-targets`` for the ``fe<n>_clk``
-       insertion against 4.0 ns. Closure run 5's ECO extraction (eco-5)
-       read functional setup at -0.030 ns with no link input among the
-       misses (eco-4: -0.371 ns on ``fe0_data[2]``); its sign-off run did not
-       finish, so the sign-off reading is still to come
+       insertion against 4.0 ns: both met in signoff-10 and its own checks
+       (eco-4: -0.371 ns on ``fe0_data[2]``)
    * - L11
      - A net routed across the bank column carries more wire than the
        Steiner estimate that ``repair_design`` sizes its repeaters on. In
@@ -301,10 +300,10 @@ argument, and a check marked planned has not been run yet.
        hold with a margin of 0.12 ns, which covers the 0.11 to 0.13 ns that
        eco-4's reroutes took at the slow corner (``flow/eco.tcl``).
      - sign-off electrical check (capacitance and slew at every corner) and
-       functional hold at the slow corner. Closure run 5's ECO extraction
-       (eco-5, routed again) read 2 slew and 1 capacitance pin and
-       functional hold +0.178 ns at the slow corner; its sign-off run did
-       not finish, so the sign-off reading is still to come
+       functional hold: in signoff-10 slew is met, hold is met at every
+       corner, and one pin is over the capacitance limit
+       (``u_module1/place8259/X``, 318.9 fF), left by the ECO's last
+       reroute after its last repair (an open item)
    * - L12
      - The regions' balancing at the tree stage works on placement
        parasitics, and the gated subtrees placed by taps land up to 0.5 ns
@@ -321,9 +320,11 @@ argument, and a check marked planned has not been run yet.
        constant offset (0.149 ns, standard deviation 0.072 ns over 170
        groups, route-10 against eco-4).
      - ``make clock-targets`` and the sign-off clock checks on the routed
-       design. Closure run 6 ran it as a stage: 1.206 to 0.426 ns at global
-       route (slow corner); the routed result is entered from that run's
-       ECO stage
+       design. As a stage it took the groups' spread at global route from
+       1.206 to 0.426 ns at the slow corner (closure run 6). Routed, the
+       spread inside the gated subtrees, which the balance moves as a whole,
+       remains: ``core_clk`` skew is 0.644 ns at slow against 0.5 ns on
+       eco-17 (own checks of signoff-10), an open item
    * - L13
      - In shift mode every register on a port path must lie within 1.2 ns
        of the registers' mean clock arrival. ``core_clk``'s input pad passes
@@ -347,8 +348,49 @@ argument, and a check marked planned has not been run yet.
        ten read-side inverters had been hung on nets across ``obuf_lo``
        and the ECO's router left shorts with the supply straps there
        (routing and LVS failed). The step now takes no net across a
-       macro, which leaves the read side as it was: signoff-t8 on eco-8
-       read 1.259 ns, with routing and LVS clean
+       macro, which leaves the read side as it was: signoff-10 reads
+       1.356 ns, with routing and LVS clean, an open item
+   * - L14
+     - The tree builder leaves leaf nets whose sinks lie hundreds of microns
+       apart. In signoff-8, 46 clock pins on 21 leaf nets were over 150 ps
+       of slew at the typical corner, up to 367.3 ps, all on nets driven by
+       ``sg13g2_buf_16`` whose sinks span 350 to 1,520 um.
+     - serious
+     - The post-route repair splits every leaf net with a clock pin over
+       0.16 ns at the slow corner into groups at most 100 um across and
+       hangs the far groups on copies of the leaf driver on the parent net,
+       halfway between the parent's driver and the group and beside any
+       macro. A copy whose wires would cross an output buffer SRAM is not
+       made, and its group gets a ``sg13g2_buf_8`` (``flow/eco.tcl``). A
+       buffer below the driver instead adds a stage, which raised
+       ``core_clk`` skew from 0.623 to 0.799 ns in eco-11.
+     - sign-off clock slew: 2 of 8,494 clock pins over in signoff-10, worst
+       156.7 ps, on nets that the ECO's last reroute changed after its last
+       repair (an open item)
+   * - L15
+     - Moving a falling-edge register's clock inverter up the tree advances
+       its capture edge, while in shift mode ``rst_n`` and ``scan_en`` may
+       change up to 20 ns after the rising edge. A copy of the output
+       clock's mux at tap level (cts-12) met the port skew bound at the tree
+       stage, and eco-9 then read shift recovery at -1.01 ns and scan-enable
+       setup at -0.38 ns at the same registers.
+     - serious
+     - The port skew step moves an inverter only where the register's input
+       slack covers the advance plus 0.10 ns (``flow/fall_clock.tcl``).
+     - sign-off timing in shift mode at every corner: recovery +0.172 ns and
+       setup +0.020 ns at fast (signoff-10). The port skew stays over its
+       bound (L13)
+   * - L16
+     - 64-bit returns across the bank strips on Metal5, as the statement of
+       work foresees (section Known risks), need 64 wires a lane over the
+       column and about 720 cells more for the return muxes.
+     - minor
+     - Each bank selects the 32-bit half right after its read register, so
+       32-bit returns cross, for one mux level more in the C2 to C3 stage
+       (design specification, section Crossbar and gain banks).
+     - ``make lookup-slack`` on eco-17 with the parasitics of signoff-10:
+       return setup +0.928 ns and up at slow, return hold +0.209 ns and up
+       at fast; ``lookup_cycles`` 5 against 6 in the bench (signoff-10)
 
 
 Mutants that no pin can show

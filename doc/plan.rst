@@ -485,7 +485,8 @@ The latency run at depth 8 measures 25 cycles for a full window of seven
 anode hits and a cathode. Its figure ``window_to_buffer_cycles`` is 27, from a
 window of seven single-hit clusters, whose records leave the merge one every
 two cycles. The same run measures ``lookup_cycles`` 5 with all four lanes on
-bank 7, against the bound of 6. For a window of one cluster the bound of 40
+bank 7, against the bound of 6. Both figures are the same on the RTL and on
+the synthesized and final netlists (signoff-10). For a window of one cluster the bound of 40
 holds up to 14 anode hits, so a depth above 14 would need the lanes to issue
 faster than one request every two cycles.
 
@@ -774,19 +775,26 @@ Metal5 runs horizontally. The tree is therefore built in two parts
   past delay stages, other taps or spine nodes while a net keeps at most
   eight loads, in up to five rounds. In closure run 6 this took the
   registers' spread at global route from 1.206 to 0.426 ns at the slow
-  corner, the latest arrival from 3.824 to 3.546 ns.
+  corner, the latest arrival from 3.824 to 3.546 ns. Routed, the spread
+  inside the gated subtrees remains, since the balance moves each tap
+  group as a whole. On eco-17, the release layout, ``core_clk`` skew is
+  0.644 ns at the slow corner (3.089 to 3.733 ns) and 0.438 ns at the fast
+  one, against 0.5 ns (``make clock-targets`` on the parasitics of
+  signoff-10). The slow-corner figure is an open item.
 - **Falling-edge registers.** ``core_clk``'s input pad passes a falling
   edge about 1.05 ns later than a rising one at the slow corner, so the
   registers on the falling edge start that far behind the rest, which the
   shift mode's port skew bound of 1.2 ns leaves little room for. In the
   post-route repair's first round, each falling-edge register above the
   mean arrival plus 1.05 ns has its own clock inverter moved one or two of
-  the tree builder's buffers up its tree (``flow/fall_clock.tcl``), but
-  never to a net whose driver is across a macro from it; the output link's
-  DDR flops keep their place against the forwarded clock.
-  The output buffer's read-side registers sit in the channel between its
-  two SRAMs, at the far end of the output clock's tree, and stay 0.06 ns
-  over the bound (eco-8). Their clock has a window on both sides in shift
+  the tree builder's buffers up its tree (``flow/fall_clock.tcl``). The
+  move is made only where the register's input slack covers the advance
+  plus 0.10 ns, and never to a net whose driver is across a macro from it.
+  The output link's DDR flops keep their place against the forwarded
+  clock. The output buffer's read-side registers sit in the channel
+  between its two SRAMs, at the far end of the output clock's tree, and
+  stay over the bound: the port skew is 1.356 ns at the slow corner on
+  eco-17 (signoff-10), an open item. Their clock has a window on both sides in shift
   mode: late enough after the falling edge for ``rst_n`` and ``scan_en``,
   which the tester may change up to 20 ns after the rising edge, to reach
   their reset and scan-enable pins (recovery and setup on the half
@@ -806,6 +814,15 @@ Metal5 runs horizontally. The tree is therefore built in two parts
   from 0.76 to 0.92 ns at the slow corner on placement parasitics; halfway
   (cts-t9) it fell to 0.57 ns. The cuts took the register clock pins over
   0.22 ns of slew at the slow corner from 49 to 11 (cts-12).
+- **Leaf slew after routing.** The post-route repair splits each leaf net
+  with a clock pin over 0.16 ns of slew at the slow corner (about 133 ps
+  at typical) into groups at most 100 um across. The far groups hang on
+  copies of the leaf driver on the parent net, halfway between the
+  parent's driver and the group and beside any macro, so that no stage is
+  added (``flow/eco.tcl``). A group whose copy would take a wire across an
+  output buffer SRAM gets a ``sg13g2_buf_8`` below the driver instead.
+  On eco-17, 2 of 8,494 clock pins are over 150 ps at typical, worst
+  156.7 ps, on nets that the repair's last reroute changed (signoff-10).
 - **Buffers and layers.** The trunk, the taps and the builder's buffers are
   ``sg13g2_buf_16``; the balancing chains are ``sg13g2_buf_4``. Clock nets
   are routed on Metal4 and Metal5, which have a quarter of the resistance
@@ -816,7 +833,8 @@ Metal5 runs horizontally. The tree is therefore built in two parts
 
 Each SRAM's clock pin hangs on the register leaf of the registers that read
 it. The tree stage's trials and figures are in the record of the clock tree
-runs (cts-t1 to cts-t8, and cts-7 for closure run 4).
+runs (cts-t1 to cts-t9 and cts-7 to cts-13), and those of the post-route
+repair in the record of the routing runs.
 
 ``scan_en`` and the outputs of the reset synchronizers are built as planned
 fanout-8 trees by recursive bisection, with repeaters every 800 um
@@ -924,7 +942,7 @@ arbiters and routing space, which gives 20 rows of 3.78 um.
    * - buffer pair with a 56.7 um channel, 2 x 219.77 + 56.7
      - 496 um
    * - north strip, 2,685 - 1,863 - 496 - 10
-     - 315 um
+     - 316 um
    * - bands beside the column, 1,491 - 784.5 - 2 x 5 um halo
      - 697 um, as 372 west and 325 east
 
@@ -990,8 +1008,8 @@ bar and TopVia1 up to TopMetal1, and ties ``VDDARRAY!`` to VDD. The planned six
 pairs of 2.2 um per bank became, in ``flow/pdn.tcl``, straps of 2.0 um with a
 VDD and VSS pair every 24 um, about eight pairs per bank. At that pitch at
 least one VDD strap lies over the 38.8 um ``VDD!`` band in either
-orientation. The static drop on the whole grid was 0.21% in signoff-4, an
-estimate from the workload's activity.
+orientation. The static drop on the whole grid is 0.22% (2.7 mV) in
+signoff-10, an estimate from the workload's activity at the typical corner.
 
 .. list-table::
    :header-rows: 1
@@ -1057,6 +1075,11 @@ in 2,240 um. Each link's six pads stay together, with the supply pads between
 the groups. On the east edge ``out_clk`` sits in the middle of the eighteen
 DDR outputs, so the farthest one is about 9 x 115 = 1,040 um from it.
 
+The package is an 80-lead QFN of 10 x 10 mm. We assume bond wires of at most
+4.5 mm for its leadframe, and ``make pads`` holds the pad list to the
+package's sides and order and each wire to that bound. The pad list and bond
+diagram are in Pads and bonding.
+
 Power grid
 ----------
 
@@ -1085,28 +1108,24 @@ Routed layout and lookup slack
 ------------------------------
 
 .. image:: ../runs/evr_chip_routed.png
-   :alt: routed evr_chip, eco-4
+   :alt: routed evr_chip, eco-17 of the release run
 
-The routed core of eco-4 (closure run 4), from the picture script of ``make
-picture``: the bank column in the middle, the output buffers in the
-south-east corner, the module units and receivers in the west band, the
-correction units and the merge in the east band.
+The routed core of eco-17, the layout of the release run, from the picture
+script of ``make picture``: the bank column in the middle, the output buffers
+in the south-east corner, the module units and receivers in the west band,
+the correction units and the merge in the east band.
 
-Each bank's lookup paths as routed on eco-4, in ns, from ``make
-lookup-slack`` on the extracted parasitics of signoff-4 (closure run 4):
-setup at the slow corner and hold at the fast corner, each corner in a
-session of its own, with the functional constraints that sign-off reads.
-Request is C0 to C1 (lane registers to the macro's address and enables),
-read is C1 to C2 (macro to its read register) and return is C2 to C3 (read
-register to the correction units' return registers). Bank 7's request
-misses setup by 0.08 ns at the slow corner (at ``A_ADDR[2]``); every other
-path meets, hold included. With the trunk, the SRAM clock pins arrive from
-3.245 to 3.381 ns at the slow corner at the tree stage (cts-7), and bank
-1's read path, which missed by 0.06 ns on eco-3 with its SRAM clock late,
-has +0.73 ns. On eco-3 this report read bank 6's request hold at -0.03 ns
-where the sign-off hold check read +0.097 ns; the same report on eco-3
-with the functional constraints read the same -0.03 ns, and the difference
-has not been traced. Closure run 4 is not a release run.
+The table gives each bank's lookup slack in ns on eco-17, from ``make
+lookup-slack`` on the extracted parasitics of signoff-10, the release run's
+sign-off: setup at the slow corner and hold at the fast corner, each corner
+in a session of its own, with the functional constraints that sign-off
+reads. Request is C0 to C1 (lane registers to the macro's address and
+enables), read is C1 to C2 (macro to its read register) and return is C2 to
+C3 (read register to the correction units' return registers). Every path
+meets. The request paths of banks 5 and 7 have the least setup slack
+(+0.11 and +0.15 ns, at ``A_ADDR``), and bank 2's read path the least of the
+read paths (+0.21 ns). Hold is closest on the request paths, +0.13 ns at
+least.
 
 .. list-table::
    :header-rows: 1
@@ -1119,61 +1138,61 @@ has not been traced. Closure run 4 is not a release run.
      - read hold
      - return hold
    * - 0
-     - +1.27
-     - +0.68
-     - +1.33
-     - +0.17
-     - +2.16
-     - +0.36
-   * - 1
-     - +1.38
-     - +0.73
-     - +1.08
-     - +0.13
-     - +2.16
-     - +0.34
-   * - 2
-     - +0.92
-     - +0.13
-     - +2.57
-     - +0.27
-     - +2.08
-     - +0.20
-   * - 3
-     - +0.68
-     - +0.83
-     - +1.88
-     - +0.21
-     - +2.08
-     - +0.27
-   * - 4
-     - +0.64
-     - +0.92
-     - +0.79
-     - +0.46
-     - +2.08
-     - +0.42
-   * - 5
      - +1.26
-     - +0.94
-     - +1.04
-     - +0.12
+     - +0.79
+     - +0.93
+     - +0.18
+     - +2.08
+     - +0.49
+   * - 1
+     - +1.43
+     - +0.77
+     - +1.40
+     - +0.20
+     - +2.08
+     - +0.41
+   * - 2
+     - +0.82
+     - +0.21
+     - +2.35
+     - +0.24
+     - +2.08
+     - +0.33
+   * - 3
+     - +0.69
+     - +0.82
+     - +1.55
+     - +0.21
+     - +2.07
+     - +0.40
+   * - 4
+     - +0.95
+     - +0.69
+     - +0.93
+     - +0.47
      - +2.09
+     - +0.43
+   * - 5
+     - +0.11
+     - +0.69
+     - +1.02
+     - +0.16
+     - +2.16
      - +0.45
    * - 6
-     - +0.03
-     - +0.81
-     - +1.78
-     - +0.11
-     - +2.16
-     - +0.31
+     - +0.73
+     - +0.75
+     - +1.35
+     - +0.13
+     - +2.17
+     - +0.21
    * - 7
-     - -0.08
-     - +0.82
-     - +1.47
-     - +0.43
-     - +2.15
-     - +0.36
+     - +0.15
+     - +0.76
+     - +1.50
+     - +0.50
+     - +2.18
+     - +0.47
 
 Timing budgets
 ==============
@@ -1188,8 +1207,8 @@ mm, from the flow's wire RC (2.07 ohm and 0.173 fF per um) and a
 0.2 ns. The farthest request runs from lane 3 (core y about 300 um) to the
 control pins of channel A (about 2,140 um), about 2.3 mm. The farthest return
 runs from the west end of a bank to the opposite end of the east band, about
-2.4 mm. These are estimates until the placed design reports its slack for each
-bank.
+2.4 mm. These are estimates. The routed slack of each bank is in Routed layout
+and lookup slack.
 
 .. list-table::
    :header-rows: 1
@@ -1239,7 +1258,9 @@ bank.
 C1 to C2 is the tight stage. Its 1.25 ns must also cover the clock skew
 between the macro's ``A_CLK`` and its read registers, so both hang from the
 same clock branch in the channel and the registers sit directly under the
-pins.
+pins. Routed, the read paths keep +0.21 ns of setup slack or more, and the
+request paths of banks 5 and 7 come closer (+0.11 and +0.15 ns,
+signoff-10).
 
 DDR output
 ----------
@@ -1265,7 +1286,7 @@ most between a late data rise and an early clock fall.
    * - left for skew between the eighteen DDR cells, 1.2 - 0.63 - 0.25
      - 0.32
 
-The fast corner spreads less (1.86 x 1.05 - 1.46 x 0.95 = 0.56 ns). Each DDR
+The fast corner spreads less (1.86 x 1.05 - 1.46 x 0.95 = 0.57 ns). Each DDR
 cell therefore sits at its pad on a balanced ``out_refclk`` branch.
 
 The first clock tree showed the budget one-sided. The derate also applies
@@ -1288,7 +1309,7 @@ on the falling ``out_clk`` edge move: setup there gains the delay, and
 hold there, which had the most margin, loses it. After the clock tree of
 run cts-3 the outputs hold setup by 0.015 ns and hold by 0.204 ns at the
 slow corner, and by 0.191 and 0.513 ns at the fast one. The routed margins
-of signoff-4 are in the integration notes, section Output link. The pad
+of signoff-10 are in the integration notes, section Output link. The pad
 pins' own limits (2.6 pF, 2.5 ns) lie below the board's 10 pF although the
 pads' tables reach it, so the sign-off configuration lists each output pad pin
 with that reason.
@@ -1302,9 +1323,11 @@ the rising-edge flop, also loaded half a period earlier. A beat at the pad
 therefore changes only when the select changes, at the same ``out_refclk``
 edge that moves ``out_clk`` through its own cell, whose inputs are 1 and 0.
 The flops feeding the mux keep the default checks, so a late flop shows up
-there and not as a hidden beat error. The bench samples every beat in the
-middle of its half period and checks every record against the model, so a
-beat taken on the wrong edge fails the workload run.
+there and not as a hidden beat error. This argument is the proof that the
+multicycle rests on, and no formal tool has checked it. The bench checks its
+consequence: it samples every beat in the middle of its half period and
+checks every record against the model, so a beat taken on the wrong edge
+fails the workload run.
 
 
 Cell count

@@ -915,6 +915,56 @@ give the cause and the fix of each step.
      - 
      - 
      - 
+   * - route-16
+     - clean clone of a52bd25, release run
+     - synthesis to route, same checksums as route-15
+     - 
+     - 
+     - 
+     - 0
+     - 0
+     - 
+     - 
+   * - eco-17
+     - route-16, a52bd25
+     - post-route repair of the release
+     - +0.110 (stage's own extraction)
+     - 0
+     - +0.085
+     - 
+     - 0
+     - 
+     - 
+   * - signoff-10
+     - eco-17, make signoff-record, release run
+     - sign-off, whole: OPEN, 26 checks pass; clocks and electrical fail on pending rows only (2 slew pins, port skew 1.356, 1 capacitance pin)
+     - +0.110 (functional); +0.020 (shift, fast)
+     - 0
+     - +0.034 (shift, fast)
+     - 
+     - DRC clean; LVS 25 of 25
+     - 56,704 placed
+     - 1.116
+   * - strict-8
+     - GDS of eco-17, make antenna-strict
+     - stricter antenna reading: the same 4 gate areas at 200.4 and 200.5 against 200
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - handoff-3
+     - eco-17, make handoff
+     - hand-off views of the release, all 13 written
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
 
 Runs cts-1 to cts-3 are timed with propagated clocks, each corner in a
 session of its own, and their cell counts are of standard cells. The
