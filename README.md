@@ -17,8 +17,9 @@ release run, which rebuilt every stage with `make` from a clean clone of
 commit a52bd25 into an empty build folder (route-16, eco-17 and the
 finished GDS) and then ran the whole sign-off, signoff-10 (`make
 signoff-record`, `runs/signoff.csv`). The commits after a52bd25 up to
-`v1.0` change only records, documents, the pending rows' wording and the
-pad list's header, none of which a stage reads.
+`v1.0` change only records, documents, the wording of the pending rows,
+and the header and one sentence of the pad list's generator
+(`tests/package/pads.py`), none of which a stage reads.
 
 signoff-10 gives **SIGNOFF OPEN** (not signed off): 26 checks pass, and the
 clocks and electrical checks fail only on items listed in `signoff/pending`.
@@ -122,8 +123,8 @@ This is what `.ci/run` calls. It runs the model's tests, the four-state reset
 check, `signoff run signoff/evr_chip.toml --only lock,design,bench,mutants,coverage`
 (coverage included), the flow through placement, the floorplan and scan
 check (`flow/check_floorplan.py`) and `signoff run --early` on the placed
-database. CI on a clean clone with an empty HOME last passed all 6 steps on
-commit 9bfe78f (`runs/route.rst`).
+database. CI on a clean clone with an empty HOME passed all 6 steps on
+commit 81b9da6, the release records (`runs/route.rst`).
 
 ## Building
 
