@@ -1196,6 +1196,68 @@ for { set round 1 } { $round <= $eco_rounds } { incr round } {
   }
 }
 
+# Touch-up of the last reroute
+# No repair follows the last round's reroute and antenna rounds, and
+# signoff-10 read one pin over the capacitance limit on the release layout:
+# u_module1/place8259/X, a sg13g2_buf_1 from placement with one load across
+# the bank column on 1,217 um of wire, 318.9 fF against 300 fF. The routed
+# result is therefore extracted once more, and each pin still over a
+# Liberty limit gets the long-net repeater, and each clock net with a pin
+# over 0.18 ns at slow (about 150 ps at typical) its driver copies. No
+# other repair runs here. In eco-t17, repair_design with its margins at
+# this point buffered 49 nets on placement estimates and setup fell to
+# -0.952 ns. What changed is routed again with its antenna rounds, twice at
+# most. ECO_TOUCH_UP_ROUNDS = 0 leaves the step out.
+set touch_up_clock_slew_bound 0.18
+proc touch_up_count { } {
+  use_mode func
+  set bound $::clock_slew_bound
+  set ::clock_slew_bound $::touch_up_clock_slew_bound
+  set count [expr { [llength [limit_violators max_slew]] + [llength [limit_violators max_capacitance]]
+    + [fanout_violations] + [dict size [clock_nets_over_slew_bound]] }]
+  set ::clock_slew_bound $bound
+  use_mode shift
+  incr count [expr { [llength [limit_violators max_slew]] + [llength [limit_violators max_capacitance]] }]
+  use_mode func
+  return $count
+}
+set touch_up_rounds [expr { [env_var_exists_and_non_empty ECO_TOUCH_UP_ROUNDS] ?
+  $::env(ECO_TOUCH_UP_ROUNDS) : 2 }]
+for { set touch 1 } { $touch <= $touch_up_rounds } { incr touch } {
+  set round_input $::env(RESULTS_DIR)/5_4_eco_touch$touch.odb
+  orfs_write_db $round_input
+  step "extraction touch-up $touch" {
+    read_extracted_parasitics $round_input
+  }
+  use_mode func
+  record "touch-up $touch"
+  set count [touch_up_count]
+  puts "eco: touch-up $touch: $count pins, drivers and clock nets over a limit or bound"
+  if { $count == 0 } {
+    break
+  }
+  # The antenna rounds added diodes to nets after their last global route,
+  # whose routes then miss a pin (RSZ-0074 on the first trial), so the nets
+  # that this repair changes are estimated on placement.
+  set before [snapshot]
+  step "touch-up design rules $touch" {
+    log_cmd estimate_parasitics -placement
+    read_round_parasitics
+    estimates_for setup
+    set bound $::clock_slew_bound
+    set ::clock_slew_bound $::touch_up_clock_slew_bound
+    repair_clock_nets
+    set ::clock_slew_bound $bound
+    repair_long_nets
+  }
+  record "touch-up repaired $touch"
+  if { [snapshot] eq $before } {
+    puts "eco: touch-up $touch changed nothing"
+    break
+  }
+  reroute $before 1 $round_input
+}
+
 check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
 if { ![design_is_routed] } {
   foreach net [[ord::get_db_block] getNets] {
