@@ -8,8 +8,8 @@ below came with a failing case and changed the plan as the fix column says.
 Rows L1 to L8 are cases found later in the design, with their resolution in
 it, and rows L9 to L16 review later changes to the clock structure, the
 post-route repair and the lookup return in the same way. Bench runs are named
-by their ``+test`` argument. Sign-off figures come from signoff-10, the
-whole sign-off run of the release (layout eco-17), unless another run is
+by their ``+test`` argument. Sign-off figures come from signoff-11, the
+whole sign-off run of the release (layout eco-18), unless another run is
 named.
 
 .. list-table::
@@ -57,8 +57,8 @@ named.
        through.
      - scan shift simulation through every chain, with a 1 in every
        soft-reset flop: all 16 chains shift on place-6 and on the routed
-       database of every closure run, eco-17 included (own checks of
-       signoff-10). A run with the bypass removed, which must fail, has not
+       database of every closure run, eco-18 included (own checks of
+       signoff-11). A run with the bypass removed, which must fail, has not
        been made
    * - R5
      - Link 2 is reset after two of five lookups were granted. The returns
@@ -77,8 +77,7 @@ named.
        listed in the sign-off configuration with the reason that the board
        load lies within the pad's tables.
      - sign-off electrical check at every corner: the output pad pins are
-       held to their tables, and signoff-10's one electrical miss (a
-       capacitance pin) is on a core pin
+       held to their tables, and signoff-11 has no electrical miss
    * - R7
      - The pads spend 0.63 ns of the 1.2 ns DDR window at the slow corner,
        and a forwarded clock on a tree of its own leaves about 0.16 ns for
@@ -93,7 +92,7 @@ named.
        section DDR output).
      - sign-off timing of ``out_data`` and ``out_valid`` against
        ``out_clk``, both edges, at every corner: output setup +0.044 ns at
-       slow and output hold +0.173 ns at slow in signoff-10
+       slow and output hold +0.173 ns at slow in signoff-11
    * - R8
      - The banks' supply pins are about 200 Metal4 bars across the whole
        width, so Metal5 power at one end leaves nearly all of them unfed, and
@@ -102,7 +101,7 @@ named.
      - Metal5 straps across every bank with vias to every bar,
        ``VDDARRAY!`` on VDD, and an over-bank track budget that counts them.
      - sign-off grid and IR drop: every macro supply pin reaches the grid
-       and the drop is 0.22% (signoff-10, an estimate from the workload's
+       and the drop is 0.22% (signoff-11, an estimate from the workload's
        activity), and the over-bank Metal5 budget of the design
        specification
    * - R9
@@ -115,7 +114,7 @@ named.
      - global route of the placed design: the estimate on place-6
        overflowed (723) at bank channel mouths, not beside the buffers, and
        the route stage's global route ended with no overflow from route-8 on
-       (route-16 of the release the latest); the east band budget of the
+       (route-17 of the release the latest); the east band budget of the
        design specification
    * - R10
      - The unit estimates add up to 33,700 cells before ties, clock tree and
@@ -141,14 +140,14 @@ named.
      - minor
      - Stage table with clustering beside the depth bin. As built, the
        depth bin is computed while the window fills.
-     - ``+test=latency``, 27 cycles at depth 8 (signoff-10 bench)
+     - ``+test=latency``, 27 cycles at depth 8 (signoff-11 bench)
    * - R13
      - The links have no flow control, so hits per microsecond only restates
        the send rate, and a module taking one hit per 8 cycles would pass.
      - minor
      - A run with one link clocked faster than its module can take, measuring
        core cycles per accepted hit (at most 4.05).
-     - ``+test=intake``, 4.000 core cycles per hit (signoff-10 bench)
+     - ``+test=intake``, 4.000 core cycles per hit (signoff-11 bench)
    * - R14
      - Lost-hit and framing-error counts kept in a link domain are read in
        the core as multi-bit values, so 7 to 8 can read as 15 or 0.
@@ -169,10 +168,10 @@ named.
      - minor
      - Write data, mask and register-file address launched from a
        falling-edge register.
-     - sign-off hold at every corner: met in both modes in signoff-10. The
+     - sign-off hold at every corner: met in both modes in signoff-11. The
        address and enable pins, launched on the rising edge, meet hold at
        the fast corner by +0.134 ns at least (``make lookup-slack`` on the
-       parasitics of signoff-10)
+       parasitics of signoff-11)
    * - L1
      - Link 3 sends one hit below threshold and then stays quiet. The
        candidate is never claimed or aged, module 3 never goes idle, and its
@@ -261,9 +260,9 @@ named.
        route-10, eco-4), and revised at the tree stage in cts-t7 and cts-t8.
      - clock detours of the global route and ``make clock-targets`` on the
        routed design: route-10 detoured 53 clock nets by 21.8 mm (route-9:
-       78 by 40.1 mm). On eco-17 with the parasitics of signoff-10,
+       78 by 40.1 mm). On eco-18 with the parasitics of signoff-11,
        ``core_clk`` insertion is 3.733 ns against 4.0 ns, and skew misses at
-       0.644 ns at slow and meets at 0.438 ns at fast, against 0.5 ns (an
+       0.644 ns at slow and meets at 0.440 ns at fast, against 0.5 ns (an
        open item, see L12)
    * - L10
      - In shift mode the link receivers run on ``core_clk``, which reached
@@ -283,7 +282,7 @@ named.
        trees).
      - sign-off setup and hold on the ``fe<n>`` inputs at every corner in
        both modes, and ``make clock-targets`` for the ``fe<n>_clk``
-       insertion against 4.0 ns: both met in signoff-10 and its own checks
+       insertion against 4.0 ns: both met in signoff-11 and its own checks
        (eco-4: -0.371 ns on ``fe0_data[2]``)
    * - L11
      - A net routed across the bank column carries more wire than the
@@ -300,10 +299,9 @@ named.
        hold with a margin of 0.12 ns, which covers the 0.11 to 0.13 ns that
        eco-4's reroutes took at the slow corner (``flow/eco.tcl``).
      - sign-off electrical check (capacitance and slew at every corner) and
-       functional hold: in signoff-10 slew is met, hold is met at every
-       corner, and one pin is over the capacitance limit
-       (``u_module1/place8259/X``, 318.9 fF), left by the ECO's last
-       reroute after its last repair (an open item)
+       functional hold: both met at every corner in signoff-11. The one
+       capacitance pin of signoff-10 (``u_module1/place8259/X``, 318.9 fF)
+       gets the same repeater in the ECO's touch-up after its last reroute
    * - L12
      - The regions' balancing at the tree stage works on placement
        parasitics, and the gated subtrees placed by taps land up to 0.5 ns
@@ -324,7 +322,7 @@ named.
        1.206 to 0.426 ns at the slow corner (closure run 6). Routed, the
        spread inside the gated subtrees, which the balance moves as a whole,
        remains: ``core_clk`` skew is 0.644 ns at slow against 0.5 ns on
-       eco-17 (own checks of signoff-10), an open item
+       eco-18 (own checks of signoff-11), an open item
    * - L13
      - In shift mode every register on a port path must lie within 1.2 ns
        of the registers' mean clock arrival. ``core_clk``'s input pad passes
@@ -348,7 +346,7 @@ named.
        ten read-side inverters had been hung on nets across ``obuf_lo``
        and the ECO's router left shorts with the supply straps there
        (routing and LVS failed). The step now takes no net across a
-       macro, which leaves the read side as it was: signoff-10 reads
+       macro, which leaves the read side as it was: signoff-11 reads
        1.356 ns, with routing and LVS clean, an open item
    * - L14
      - The tree builder leaves leaf nets whose sinks lie hundreds of microns
@@ -364,7 +362,7 @@ named.
        made, and its group gets a ``sg13g2_buf_8`` (``flow/eco.tcl``). A
        buffer below the driver instead adds a stage, which raised
        ``core_clk`` skew from 0.623 to 0.799 ns in eco-11.
-     - sign-off clock slew: 2 of 8,494 clock pins over in signoff-10, worst
+     - sign-off clock slew: 2 of 8,494 clock pins over in signoff-11, worst
        156.7 ps, on nets that the ECO's last reroute changed after its last
        repair (an open item)
    * - L15
@@ -378,7 +376,7 @@ named.
      - The port skew step moves an inverter only where the register's input
        slack covers the advance plus 0.10 ns (``flow/fall_clock.tcl``).
      - sign-off timing in shift mode at every corner: recovery +0.172 ns and
-       setup +0.020 ns at fast (signoff-10). The port skew stays over its
+       setup +0.020 ns at fast (signoff-11). The port skew stays over its
        bound (L13)
    * - L16
      - 64-bit returns across the bank strips on Metal5, as the statement of
@@ -388,9 +386,9 @@ named.
      - Each bank selects the 32-bit half right after its read register, so
        32-bit returns cross, for one mux level more in the C2 to C3 stage
        (design specification, section Crossbar and gain banks).
-     - ``make lookup-slack`` on eco-17 with the parasitics of signoff-10:
+     - ``make lookup-slack`` on eco-18 with the parasitics of signoff-11:
        return setup +0.928 ns and up at slow, return hold +0.209 ns and up
-       at fast; ``lookup_cycles`` 5 against 6 in the bench (signoff-10)
+       at fast; ``lookup_cycles`` 5 against 6 in the bench (signoff-11)
 
 
 Mutants that no pin can show

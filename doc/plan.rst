@@ -486,7 +486,7 @@ anode hits and a cathode. Its figure ``window_to_buffer_cycles`` is 27, from a
 window of seven single-hit clusters, whose records leave the merge one every
 two cycles. The same run measures ``lookup_cycles`` 5 with all four lanes on
 bank 7, against the bound of 6. Both figures are the same on the RTL and on
-the synthesized and final netlists (signoff-10). For a window of one cluster the bound of 40
+the synthesized and final netlists (signoff-11). For a window of one cluster the bound of 40
 holds up to 14 anode hits, so a depth above 14 would need the lanes to issue
 faster than one request every two cycles.
 
@@ -777,10 +777,10 @@ Metal5 runs horizontally. The tree is therefore built in two parts
   registers' spread at global route from 1.206 to 0.426 ns at the slow
   corner, the latest arrival from 3.824 to 3.546 ns. Routed, the spread
   inside the gated subtrees remains, since the balance moves each tap
-  group as a whole. On eco-17, the release layout, ``core_clk`` skew is
-  0.644 ns at the slow corner (3.089 to 3.733 ns) and 0.438 ns at the fast
+  group as a whole. On eco-18, the release layout, ``core_clk`` skew is
+  0.644 ns at the slow corner (3.089 to 3.733 ns) and 0.440 ns at the fast
   one, against 0.5 ns (``make clock-targets`` on the parasitics of
-  signoff-10). The slow-corner figure is an open item.
+  signoff-11). The slow-corner figure is an open item.
 - **Falling-edge registers.** ``core_clk``'s input pad passes a falling
   edge about 1.05 ns later than a rising one at the slow corner, so the
   registers on the falling edge start that far behind the rest, which the
@@ -794,7 +794,7 @@ Metal5 runs horizontally. The tree is therefore built in two parts
   clock. The output buffer's read-side registers sit in the channel
   between its two SRAMs, at the far end of the output clock's tree, and
   stay over the bound: the port skew is 1.356 ns at the slow corner on
-  eco-17 (signoff-10), an open item. Their clock has a window on both sides in shift
+  eco-18 (signoff-11), an open item. Their clock has a window on both sides in shift
   mode: late enough after the falling edge for ``rst_n`` and ``scan_en``,
   which the tester may change up to 20 ns after the rising edge, to reach
   their reset and scan-enable pins (recovery and setup on the half
@@ -821,8 +821,8 @@ Metal5 runs horizontally. The tree is therefore built in two parts
   parent's driver and the group and beside any macro, so that no stage is
   added (``flow/eco.tcl``). A group whose copy would take a wire across an
   output buffer SRAM gets a ``sg13g2_buf_8`` below the driver instead.
-  On eco-17, 2 of 8,494 clock pins are over 150 ps at typical, worst
-  156.7 ps, on nets that the repair's last reroute changed (signoff-10).
+  On eco-18, 2 of 8,494 clock pins are over 150 ps at typical, worst
+  156.7 ps, on nets that the repair's last reroute changed (signoff-11).
 - **Buffers and layers.** The trunk, the taps and the builder's buffers are
   ``sg13g2_buf_16``; the balancing chains are ``sg13g2_buf_4``. Clock nets
   are routed on Metal4 and Metal5, which have a quarter of the resistance
@@ -1009,7 +1009,7 @@ pairs of 2.2 um per bank became, in ``flow/pdn.tcl``, straps of 2.0 um with a
 VDD and VSS pair every 24 um, about eight pairs per bank. At that pitch at
 least one VDD strap lies over the 38.8 um ``VDD!`` band in either
 orientation. The static drop on the whole grid is 0.22% (2.7 mV) in
-signoff-10, an estimate from the workload's activity at the typical corner.
+signoff-11, an estimate from the workload's activity at the typical corner.
 
 .. list-table::
    :header-rows: 1
@@ -1108,15 +1108,15 @@ Routed layout and lookup slack
 ------------------------------
 
 .. image:: ../runs/evr_chip_routed.png
-   :alt: routed evr_chip, eco-17 of the release run
+   :alt: routed evr_chip, eco-18 of the release run
 
-The routed core of eco-17, the layout of the release run, from the picture
+The routed core of eco-18, the layout of the release run, from the picture
 script of ``make picture``: the bank column in the middle, the output buffers
 in the south-east corner, the module units and receivers in the west band,
 the correction units and the merge in the east band.
 
-The table gives each bank's lookup slack in ns on eco-17, from ``make
-lookup-slack`` on the extracted parasitics of signoff-10, the release run's
+The table gives each bank's lookup slack in ns on eco-18, from ``make
+lookup-slack`` on the extracted parasitics of signoff-11, the release run's
 sign-off: setup at the slow corner and hold at the fast corner, each corner
 in a session of its own, with the functional constraints that sign-off
 reads. Request is C0 to C1 (lane registers to the macro's address and
@@ -1260,7 +1260,7 @@ between the macro's ``A_CLK`` and its read registers, so both hang from the
 same clock branch in the channel and the registers sit directly under the
 pins. Routed, the read paths keep +0.21 ns of setup slack or more, and the
 request paths of banks 5 and 7 come closer (+0.11 and +0.15 ns,
-signoff-10).
+signoff-11).
 
 DDR output
 ----------
@@ -1309,7 +1309,7 @@ on the falling ``out_clk`` edge move: setup there gains the delay, and
 hold there, which had the most margin, loses it. After the clock tree of
 run cts-3 the outputs hold setup by 0.015 ns and hold by 0.204 ns at the
 slow corner, and by 0.191 and 0.513 ns at the fast one. The routed margins
-of signoff-10 are in the integration notes, section Output link. The pad
+of signoff-11 are in the integration notes, section Output link. The pad
 pins' own limits (2.6 pF, 2.5 ns) lie below the board's 10 pF although the
 pads' tables reach it, so the sign-off configuration lists each output pad pin
 with that reason.

@@ -957,7 +957,77 @@ give the cause and the fix of each step.
      - 
    * - handoff-3
      - eco-17, make handoff
-     - hand-off views of the release, all 13 written
+     - hand-off views of the first release run, all 12 files written
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - eco-t18
+     - eco-17, touch-up alone: long-net repeater and clock driver copies on the final extraction
+     - ECO touch-up, one repeater, 2 nets routed
+     - +0.110 (stage's own extraction)
+     - 0
+     - +0.085
+     - 
+     - 0
+     - 
+     - 
+   * - signoff-t18
+     - eco-t18, signoff --only electrical,slack,clocks
+     - capacitance clean (row to remove), slack 42 of 42, clocks open on 2 slew pins and port skew
+     - +0.110 (functional)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - route-17
+     - clean clone of 24a2564, release run
+     - synthesis to route, same checksums as route-15 and route-16
+     - 
+     - 
+     - 
+     - 0
+     - 0
+     - 
+     - 
+   * - eco-18
+     - route-17, 24a2564
+     - post-route repair of the release with its touch-up
+     - +0.110 (stage's own extraction)
+     - 0
+     - +0.085
+     - 
+     - 0
+     - 
+     - 
+   * - signoff-11
+     - eco-18, make signoff-record, release run of release 1.0
+     - sign-off, whole: OPEN, 27 checks pass; clocks fail on pending rows only (2 slew pins, port skew 1.356)
+     - +0.110 (functional); +0.020 (shift, fast)
+     - 0
+     - +0.034 (shift, fast)
+     - 
+     - DRC clean; LVS 25 of 25
+     - 56,705 placed
+     - 1.116
+   * - strict-9
+     - GDS of eco-18, make antenna-strict
+     - stricter antenna reading: the same 4 gate areas at 200.4 and 200.5 against 200
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - handoff-4
+     - eco-18, make handoff
+     - hand-off views of release 1.0, all 12 files written
      - 
      - 
      - 
