@@ -147,6 +147,22 @@ records. A hit that reaches an idle module after the merge has written a newer
 record of another module therefore leaves out of timestamp order, and joins
 the event in progress.
 
+Records also leave out of timestamp order when a module would otherwise lose
+hits while it waits behind another module. Once a module's four record slots
+are full and its FIFO holds five words, the merge stops waiting for the other
+modules and writes the oldest record it holds. This happens, for example,
+when one link runs near its full rate while another module keeps a lone
+window open until its TIMEOUT, or when one front end delivers its hits some
+hundreds of ticks later than the others. The late module's record then joins
+the event in progress. No hit is lost to such a wait, so the conditions above
+set no limit on TIMEOUT or on the front ends' delays.
+
+A link, and the whole chip, may stay quiet for any time. The chip stops
+comparing a stored timestamp once it is more than 8,192 ticks old (design
+specification, section Timebase and timestamps), so a quiet module unit
+forgets its last window and its newest hit, a window kept open that long by
+TIMEOUT closes, and the next record starts a new event.
+
 
 Front-end links
 ===============

@@ -178,9 +178,21 @@ ticks before the timebase, as expected for a hit that has just arrived.
 
 Every timestamp comparison in the chip uses the signed 16-bit difference. We
 say a is older than b when (a - b) mod 2^16, read as signed, is negative. This
-holds while compared timestamps lie within 32,767 ticks of each other, so a
-long hold-off cannot make hits from different 4,096-tick wraps look
-coincident. In the rules below, "within [x, y]" means neither older than x nor
+is right only while the two lie within 32,767 ticks of each other, so no
+stored timestamp stays in use for long. The register file sends an epoch
+pulse each time the timebase steps onto a multiple of 4,096 (the clear at
+``tsync`` is not a step). Every stored timestamp counts these pulses from the
+moment it is stored, up to 3, and a copy keeps the count of the value it
+copies, so a record carries the count of its window's T. A timestamp that has
+seen three pulses is expired. It was stored more than 8,192 ticks ago, while
+one that has not expired was stored less than 12,288 ticks ago. A hit's
+timestamp lies within about 2,560 ticks of the timebase, and a window end or
+horizon at most 8,190 ticks from a hit's timestamp, so an unexpired timestamp
+is always within about 25,600 ticks of a fresh one. An expired timestamp
+takes part in no comparison. The module units drop it or close its window,
+and the merge orders an expired record by its age alone (see Module units and
+Merge). A link, or the whole chip, can therefore stay quiet for any length of
+time. In the rules below, "within [x, y]" means neither older than x nor
 newer than y.
 
 Module units
@@ -199,7 +211,9 @@ Hits of one interaction can arrive in any order on a link, so while no window
 is open the buffer keeps recent hits as pre-trigger candidates. The unit keeps
 NEWEST, the newest timestamp taken, and LAST_END, the end of the previous
 window. Both are invalid after a reset, and no hit is late while LAST_END is
-invalid.
+invalid. NEWEST counts epochs from its last change and LAST_END from its
+window's opening, and each becomes invalid when it expires. Candidates are
+discarded when NEWEST expires, since none is older than NEWEST - P.
 
 With no window open (IDLE), a hit is handled in these steps:
 
@@ -233,7 +247,10 @@ stalled. The unit is stalled while it holds a window or lookups that it cannot
 hand on because the next stage is not ready. When the counter reaches TIMEOUT,
 an open window closes with LAST_END = T + W, and in IDLE every candidate is
 discarded and NEWEST becomes invalid, so a quiet link lets its unit go idle.
-NEWEST keeps its value when a window closes on the timeout.
+NEWEST keeps its value when a window closes on the timeout. A window whose T
+has expired closes in the same way, whatever the count. The unit takes no hit
+from its FIFO while an expired NEWEST, window or LAST_END is still held, so
+every hit is judged against timestamps that have not expired.
 
 A closing window moves to the processing stage. If that stage is still busy,
 the close waits, the unit stalls, and the hit that caused the close stays in
@@ -289,7 +306,13 @@ The unit is idle when its FIFO is empty and it holds no candidates, no open
 window and nothing in processing or waiting. The correction unit passes both
 on, except that while it holds a cluster not yet taken by the merge it reports
 that cluster's ts as the horizon (the oldest, if it holds several) and idle
-low.
+low. A horizon carries the epoch count of the timestamp it comes from.
+
+The unit also reports a backlog when all four of its record slots are in use
+and at least four words wait in its FIFO behind the head register, as far as
+the synchronized write pointer shows them. With three slots and the head
+register left, the backlog is seen about 28 core cycles before the FIFO can
+overflow at the full link rate.
 
 Crossbar and gain banks
 -----------------------
@@ -378,13 +401,31 @@ module on a tie, once every other module k meets one of these conditions:
 * k's horizon is newer than h.ts
 * k's horizon equals h.ts and k > m
 
+An expired head counts as older than every head and horizon that has not
+expired, two expired heads go in module order, and an expired horizon holds
+back every head that has not expired.
+
+The merge waits for horizons only while no module reports a backlog. While
+one does, the oldest head is taken as soon as the pick register is free,
+whatever the horizons. A module waits behind another's horizon when that
+module keeps a lone window open until its timeout, or when its front end
+delivers hits later than the others. A module can hold about 130 core cycles
+of a full link (four record slots, the processing stage, its window and eight
+FIFO words, at one record a word), and a window kept open by the reset
+TIMEOUT of 256 cycles takes longer than that to reach the merge. Without the
+backlog rule the waiting module would lose hits. With it, no hit is lost to
+the wait, and the lagging module's record can leave after newer records of
+other modules. Such a record joins the event in progress.
+
 A record starts a new event (event start = 1, event number one higher) when it
-is the first record after a data-path reset or a ``tsync`` flush, or when its
+is the first record after a data-path reset or a ``tsync`` flush, when its
 ts is newer than FIRST + COINCIDENCE_WINDOW, where FIRST is the ts of the
-current event's first record. Otherwise it joins the current event. The first
-event after the reset or flush has event number 0. Because records leave in
-timestamp order and a horizon holds back anything newer than a module's
-clusters in flight, membership depends on timestamps alone. When the output
+current event's first record, or when its ts or FIRST has expired. FIRST
+keeps the epoch count of its record. Otherwise the record joins the current
+event. The first event after the reset or flush has event number 0. Records
+leave in timestamp order, and a horizon holds back anything newer than a
+module's clusters in flight, so membership depends on timestamps alone,
+except after a backlog or an expiry has changed the order. When the output
 buffer is full, or either side of it is in reset, the merge stalls.
 
 Output buffer and link

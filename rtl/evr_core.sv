@@ -59,12 +59,14 @@ module evr_core (
   logic [119:0] depth_thresholds;
   logic [11:0]  coincidence_window;
   logic [5:0]   timebase_gray;
+  logic         timebase_epoch;
   logic [7:0]   cycle_count;
 
   // receivers to modules
   logic [3:0]   hit_valid;
   logic [143:0] hit_word;
   logic [3:0]   hit_pop;
+  logic [3:0]   hit_backlog;
   logic [3:0]   hit_lost;
   logic [3:0]   framing_error;
 
@@ -73,7 +75,9 @@ module evr_core (
   logic [3:0]   hit_truncated;
   logic [3:0]   hit_late;
   logic [63:0]  module_horizon;
+  logic [7:0]   module_horizon_age;
   logic [3:0]   module_idle;
+  logic [3:0]   backlog;
 
   // lookup lanes
   logic [3:0]   req_valid;
@@ -95,6 +99,7 @@ module evr_core (
   logic         desc0_truncated;
   logic         desc0_no_cathode;
   logic [7:0]   desc0_close_stamp;
+  logic [1:0]   desc0_age;
   logic         desc0_issue;
   logic         desc0_record_credit;
 
@@ -109,6 +114,7 @@ module evr_core (
   logic         desc1_truncated;
   logic         desc1_no_cathode;
   logic [7:0]   desc1_close_stamp;
+  logic [1:0]   desc1_age;
   logic         desc1_issue;
   logic         desc1_record_credit;
 
@@ -123,6 +129,7 @@ module evr_core (
   logic         desc2_truncated;
   logic         desc2_no_cathode;
   logic [7:0]   desc2_close_stamp;
+  logic [1:0]   desc2_age;
   logic         desc2_issue;
   logic         desc2_record_credit;
 
@@ -137,6 +144,7 @@ module evr_core (
   logic         desc3_truncated;
   logic         desc3_no_cathode;
   logic [7:0]   desc3_close_stamp;
+  logic [1:0]   desc3_age;
   logic         desc3_issue;
   logic         desc3_record_credit;
 
@@ -144,8 +152,10 @@ module evr_core (
   logic [3:0]   rec_valid;
   logic [255:0] rec_data;
   logic [31:0]  rec_stamp;
+  logic [7:0]   rec_age;
   logic [3:0]   rec_ready;
   logic [63:0]  horizon;
+  logic [7:0]   horizon_age;
   logic [3:0]   idle;
   logic [3:0]   lookup_done;
   logic [15:0]  lookup_cycles;
@@ -250,6 +260,7 @@ module evr_core (
     .output_reset       (output_reset),
     .datapath_reset     (datapath_reset),
     .timebase_gray      (timebase_gray),
+    .timebase_epoch     (timebase_epoch),
     .cycle_count        (cycle_count),
     .buffer_level       (buffer_level),
     .module_idle        (idle),
@@ -308,6 +319,7 @@ module evr_core (
     .hit_valid     (hit_valid[0]),
     .hit_word      (hit_word[35:0]),
     .hit_pop       (hit_pop[0]),
+    .hit_backlog   (hit_backlog[0]),
     .hit_lost      (hit_lost[0]),
     .framing_error (framing_error[0])
   );
@@ -320,12 +332,14 @@ module evr_core (
     .hit_valid         (hit_valid[0]),
     .hit_word          (hit_word[35:0]),
     .hit_pop           (hit_pop[0]),
+    .hit_backlog       (hit_backlog[0]),
     .trigger_threshold (trigger_threshold),
     .window_length     (window_length),
     .pretrigger_length (pretrigger_length),
     .timeout           (timeout),
     .depth_thresholds  (depth_thresholds),
     .cycle_count       (cycle_count),
+    .timebase_epoch    (timebase_epoch),
     .lane_req_valid    (req_valid[0]),
     .lane_req_bank     (req_bank[2:0]),
     .lane_req_addr     (req_addr[8:0]),
@@ -341,10 +355,13 @@ module evr_core (
     .desc_truncated    (desc0_truncated),
     .desc_no_cathode   (desc0_no_cathode),
     .desc_close_stamp  (desc0_close_stamp),
+    .desc_age          (desc0_age),
     .desc_issue        (desc0_issue),
     .desc_record_credit (desc0_record_credit),
     .horizon           (module_horizon[15:0]),
+    .horizon_age       (module_horizon_age[1:0]),
     .idle              (module_idle[0]),
+    .backlog           (backlog[0]),
     .hit_accepted      (hit_accepted[0]),
     .hit_truncated     (hit_truncated[0]),
     .hit_late          (hit_late[0])
@@ -365,18 +382,23 @@ module evr_core (
     .desc_truncated   (desc0_truncated),
     .desc_no_cathode  (desc0_no_cathode),
     .desc_close_stamp (desc0_close_stamp),
+    .desc_age         (desc0_age),
     .desc_issue       (desc0_issue),
     .desc_record_credit (desc0_record_credit),
     .ret_valid        (ret_valid[0]),
     .ret_data         (ret_data[31:0]),
     .module_horizon   (module_horizon[15:0]),
+    .module_horizon_age (module_horizon_age[1:0]),
     .module_idle      (module_idle[0]),
     .cycle_count      (cycle_count),
+    .timebase_epoch   (timebase_epoch),
     .rec_valid        (rec_valid[0]),
     .rec_data         (rec_data[63:0]),
     .rec_stamp        (rec_stamp[7:0]),
+    .rec_age          (rec_age[1:0]),
     .rec_ready        (rec_ready[0]),
     .horizon          (horizon[15:0]),
+    .horizon_age      (horizon_age[1:0]),
     .idle             (idle[0]),
     .lookup_done      (lookup_done[0]),
     .lookup_cycles    (lookup_cycles[3:0])
@@ -411,6 +433,7 @@ module evr_core (
     .hit_valid     (hit_valid[1]),
     .hit_word      (hit_word[71:36]),
     .hit_pop       (hit_pop[1]),
+    .hit_backlog   (hit_backlog[1]),
     .hit_lost      (hit_lost[1]),
     .framing_error (framing_error[1])
   );
@@ -423,12 +446,14 @@ module evr_core (
     .hit_valid         (hit_valid[1]),
     .hit_word          (hit_word[71:36]),
     .hit_pop           (hit_pop[1]),
+    .hit_backlog       (hit_backlog[1]),
     .trigger_threshold (trigger_threshold),
     .window_length     (window_length),
     .pretrigger_length (pretrigger_length),
     .timeout           (timeout),
     .depth_thresholds  (depth_thresholds),
     .cycle_count       (cycle_count),
+    .timebase_epoch    (timebase_epoch),
     .lane_req_valid    (req_valid[1]),
     .lane_req_bank     (req_bank[5:3]),
     .lane_req_addr     (req_addr[17:9]),
@@ -444,10 +469,13 @@ module evr_core (
     .desc_truncated    (desc1_truncated),
     .desc_no_cathode   (desc1_no_cathode),
     .desc_close_stamp  (desc1_close_stamp),
+    .desc_age          (desc1_age),
     .desc_issue        (desc1_issue),
     .desc_record_credit (desc1_record_credit),
     .horizon           (module_horizon[31:16]),
+    .horizon_age       (module_horizon_age[3:2]),
     .idle              (module_idle[1]),
+    .backlog           (backlog[1]),
     .hit_accepted      (hit_accepted[1]),
     .hit_truncated     (hit_truncated[1]),
     .hit_late          (hit_late[1])
@@ -468,18 +496,23 @@ module evr_core (
     .desc_truncated   (desc1_truncated),
     .desc_no_cathode  (desc1_no_cathode),
     .desc_close_stamp (desc1_close_stamp),
+    .desc_age         (desc1_age),
     .desc_issue       (desc1_issue),
     .desc_record_credit (desc1_record_credit),
     .ret_valid        (ret_valid[1]),
     .ret_data         (ret_data[63:32]),
     .module_horizon   (module_horizon[31:16]),
+    .module_horizon_age (module_horizon_age[3:2]),
     .module_idle      (module_idle[1]),
     .cycle_count      (cycle_count),
+    .timebase_epoch   (timebase_epoch),
     .rec_valid        (rec_valid[1]),
     .rec_data         (rec_data[127:64]),
     .rec_stamp        (rec_stamp[15:8]),
+    .rec_age          (rec_age[3:2]),
     .rec_ready        (rec_ready[1]),
     .horizon          (horizon[31:16]),
+    .horizon_age      (horizon_age[3:2]),
     .idle             (idle[1]),
     .lookup_done      (lookup_done[1]),
     .lookup_cycles    (lookup_cycles[7:4])
@@ -514,6 +547,7 @@ module evr_core (
     .hit_valid     (hit_valid[2]),
     .hit_word      (hit_word[107:72]),
     .hit_pop       (hit_pop[2]),
+    .hit_backlog   (hit_backlog[2]),
     .hit_lost      (hit_lost[2]),
     .framing_error (framing_error[2])
   );
@@ -526,12 +560,14 @@ module evr_core (
     .hit_valid         (hit_valid[2]),
     .hit_word          (hit_word[107:72]),
     .hit_pop           (hit_pop[2]),
+    .hit_backlog       (hit_backlog[2]),
     .trigger_threshold (trigger_threshold),
     .window_length     (window_length),
     .pretrigger_length (pretrigger_length),
     .timeout           (timeout),
     .depth_thresholds  (depth_thresholds),
     .cycle_count       (cycle_count),
+    .timebase_epoch    (timebase_epoch),
     .lane_req_valid    (req_valid[2]),
     .lane_req_bank     (req_bank[8:6]),
     .lane_req_addr     (req_addr[26:18]),
@@ -547,10 +583,13 @@ module evr_core (
     .desc_truncated    (desc2_truncated),
     .desc_no_cathode   (desc2_no_cathode),
     .desc_close_stamp  (desc2_close_stamp),
+    .desc_age          (desc2_age),
     .desc_issue        (desc2_issue),
     .desc_record_credit (desc2_record_credit),
     .horizon           (module_horizon[47:32]),
+    .horizon_age       (module_horizon_age[5:4]),
     .idle              (module_idle[2]),
+    .backlog           (backlog[2]),
     .hit_accepted      (hit_accepted[2]),
     .hit_truncated     (hit_truncated[2]),
     .hit_late          (hit_late[2])
@@ -571,18 +610,23 @@ module evr_core (
     .desc_truncated   (desc2_truncated),
     .desc_no_cathode  (desc2_no_cathode),
     .desc_close_stamp (desc2_close_stamp),
+    .desc_age         (desc2_age),
     .desc_issue       (desc2_issue),
     .desc_record_credit (desc2_record_credit),
     .ret_valid        (ret_valid[2]),
     .ret_data         (ret_data[95:64]),
     .module_horizon   (module_horizon[47:32]),
+    .module_horizon_age (module_horizon_age[5:4]),
     .module_idle      (module_idle[2]),
     .cycle_count      (cycle_count),
+    .timebase_epoch   (timebase_epoch),
     .rec_valid        (rec_valid[2]),
     .rec_data         (rec_data[191:128]),
     .rec_stamp        (rec_stamp[23:16]),
+    .rec_age          (rec_age[5:4]),
     .rec_ready        (rec_ready[2]),
     .horizon          (horizon[47:32]),
+    .horizon_age      (horizon_age[5:4]),
     .idle             (idle[2]),
     .lookup_done      (lookup_done[2]),
     .lookup_cycles    (lookup_cycles[11:8])
@@ -617,6 +661,7 @@ module evr_core (
     .hit_valid     (hit_valid[3]),
     .hit_word      (hit_word[143:108]),
     .hit_pop       (hit_pop[3]),
+    .hit_backlog   (hit_backlog[3]),
     .hit_lost      (hit_lost[3]),
     .framing_error (framing_error[3])
   );
@@ -629,12 +674,14 @@ module evr_core (
     .hit_valid         (hit_valid[3]),
     .hit_word          (hit_word[143:108]),
     .hit_pop           (hit_pop[3]),
+    .hit_backlog       (hit_backlog[3]),
     .trigger_threshold (trigger_threshold),
     .window_length     (window_length),
     .pretrigger_length (pretrigger_length),
     .timeout           (timeout),
     .depth_thresholds  (depth_thresholds),
     .cycle_count       (cycle_count),
+    .timebase_epoch    (timebase_epoch),
     .lane_req_valid    (req_valid[3]),
     .lane_req_bank     (req_bank[11:9]),
     .lane_req_addr     (req_addr[35:27]),
@@ -650,10 +697,13 @@ module evr_core (
     .desc_truncated    (desc3_truncated),
     .desc_no_cathode   (desc3_no_cathode),
     .desc_close_stamp  (desc3_close_stamp),
+    .desc_age          (desc3_age),
     .desc_issue        (desc3_issue),
     .desc_record_credit (desc3_record_credit),
     .horizon           (module_horizon[63:48]),
+    .horizon_age       (module_horizon_age[7:6]),
     .idle              (module_idle[3]),
+    .backlog           (backlog[3]),
     .hit_accepted      (hit_accepted[3]),
     .hit_truncated     (hit_truncated[3]),
     .hit_late          (hit_late[3])
@@ -674,18 +724,23 @@ module evr_core (
     .desc_truncated   (desc3_truncated),
     .desc_no_cathode  (desc3_no_cathode),
     .desc_close_stamp (desc3_close_stamp),
+    .desc_age         (desc3_age),
     .desc_issue       (desc3_issue),
     .desc_record_credit (desc3_record_credit),
     .ret_valid        (ret_valid[3]),
     .ret_data         (ret_data[127:96]),
     .module_horizon   (module_horizon[63:48]),
+    .module_horizon_age (module_horizon_age[7:6]),
     .module_idle      (module_idle[3]),
     .cycle_count      (cycle_count),
+    .timebase_epoch   (timebase_epoch),
     .rec_valid        (rec_valid[3]),
     .rec_data         (rec_data[255:192]),
     .rec_stamp        (rec_stamp[31:24]),
+    .rec_age          (rec_age[7:6]),
     .rec_ready        (rec_ready[3]),
     .horizon          (horizon[63:48]),
+    .horizon_age      (horizon_age[7:6]),
     .idle             (idle[3]),
     .lookup_done      (lookup_done[3]),
     .lookup_cycles    (lookup_cycles[15:12])
@@ -723,9 +778,13 @@ module evr_core (
     .rec_valid          (rec_valid),
     .rec_data           (rec_data),
     .rec_stamp          (rec_stamp),
+    .rec_age            (rec_age),
     .rec_ready          (rec_ready),
     .horizon            (horizon),
+    .horizon_age        (horizon_age),
     .idle               (idle),
+    .backlog            (backlog),
+    .timebase_epoch     (timebase_epoch),
     .coincidence_window (coincidence_window),
     .cycle_count        (cycle_count),
     .wr_valid           (wr_valid),

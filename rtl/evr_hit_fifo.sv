@@ -19,7 +19,8 @@ module evr_hit_fifo (
   input  logic        scan_en,
   output logic        rd_valid,
   output logic [35:0] rd_data,
-  input  logic        rd_pop
+  input  logic        rd_pop,
+  output logic        rd_backlog
 );
 
   localparam int SLOTS = 7;
@@ -31,6 +32,9 @@ module evr_hit_fifo (
   logic [3:0]  read_count;
   logic [3:0]  read_gray_sync;
   logic [3:0]  read_sync_count;
+  logic [3:0]  write_sync_count;
+  logic [3:0]  read_distance;
+  logic [3:0]  read_level;
   logic        write_enable;
   logic        slots_ready;
   logic        head_load;
@@ -135,6 +139,23 @@ module evr_hit_fifo (
       rd_valid <= 1'b1;
     end else if (rd_pop) begin
       rd_valid <= 1'b0;
+    end
+  end
+
+  // Backlog
+  // Words in the slots, as far as the synchronized write pointer shows them.
+  // A step from count 6 to 9 skips two codes.
+  assign write_sync_count = gray_to_count(write_gray_sync);
+  assign read_distance = write_sync_count - read_count;
+  assign read_level = (write_sync_count[3] && !read_count[3]) ? read_distance - 4'd2 : read_distance;
+
+  always_ff @(posedge rd_clk or negedge rd_rst_n) begin
+    if (!rd_rst_n) begin
+      rd_backlog <= 1'b0;
+    end else if (rd_soft_reset) begin
+      rd_backlog <= 1'b0;
+    end else begin
+      rd_backlog <= read_level >= 4'd4;
     end
   end
 

@@ -20,6 +20,7 @@ module evr_module
   input  logic         hit_valid,
   input  logic [35:0]  hit_word,
   output logic         hit_pop,
+  input  logic         hit_backlog,
 
   // configuration
   input  logic [11:0]  trigger_threshold,
@@ -28,6 +29,7 @@ module evr_module
   input  logic [15:0]  timeout,
   input  logic [119:0] depth_thresholds,
   input  logic [7:0]   cycle_count,
+  input  logic         timebase_epoch,
 
   // lookup lane
   output logic         lane_req_valid,
@@ -47,12 +49,15 @@ module evr_module
   output logic         desc_truncated,
   output logic         desc_no_cathode,
   output logic [7:0]   desc_close_stamp,
+  output logic [1:0]   desc_age,
   output logic         desc_issue,
   input  logic         desc_record_credit,
 
   // to the merge through correction
   output logic [15:0]  horizon,
+  output logic [1:0]   horizon_age,
   output logic         idle,
+  output logic         backlog,
 
   // counter events
   output logic         hit_accepted,
@@ -75,6 +80,11 @@ module evr_module
     logic [15:0] difference;
     difference = a - b;
     return difference[15];
+  endfunction
+
+  // Epochs counted since a timestamp was stored, up to 3 (expired)
+  function automatic logic [1:0] aged(input logic [1:0] age, input logic epoch);
+    return (epoch && age != 2'd3) ? age + 2'd1 : age;
   endfunction
 
   function automatic logic [3:0] pixel_row(input logic [6:0] pixel);
@@ -123,6 +133,11 @@ module evr_module
   logic [15:0] newest;
   logic        newest_valid;
   logic [15:0] timeout_count;
+  logic [1:0]  newest_age;
+  logic [1:0]  window_age;
+  logic        newest_stale;
+  logic        window_stale;
+  logic        age_hold;
 
   // Intake decisions
   logic        close_ok;
@@ -177,6 +192,7 @@ module evr_module
   logic        processing_truncated;
   logic        processing_no_cathode;
   logic [7:0]  processing_stamp;
+  logic [1:0]  processing_age;
   logic [2:0]  record_credits;
 
   // Flags of the hit at the FIFO head
@@ -286,8 +302,46 @@ module evr_module
   assign quiet = state == WAIT && !hit_valid;
   assign stalled = cluster_ready && depth_ready && record_credits == 3'd0;
   assign timeout_hold = expired && (window_open || |valid);
-  assign close = (decide && need_close) || (state == WAIT && expired && window_open && close_ok);
-  assign flush = state == WAIT && expired && !window_open && |valid;
+  assign close = (decide && need_close) || (state == WAIT && (expired || window_stale) && window_open && close_ok);
+  assign flush = state == WAIT && (expired || newest_stale) && !window_open && |valid;
+
+  // Timestamp expiry
+  // A stored timestamp that has seen three epochs (more than 8,192 ticks)
+  // would soon compare the wrong way against fresh ones, so NEWEST is
+  // dropped with its candidates, an open window closes and LAST_END is
+  // dropped. No hit is taken until that is done. LAST_END keeps the count of
+  // its window.
+  assign newest_stale = newest_valid && newest_age == 2'd3;
+  assign window_stale = (window_open || last_end_valid) && window_age == 2'd3;
+  assign age_hold = newest_stale || window_stale;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      newest_age <= '0;
+      window_age <= '0;
+      processing_age <= '0;
+    end else if (soft_reset) begin
+      newest_age <= '0;
+      window_age <= '0;
+      processing_age <= '0;
+    end else begin
+      if (decide && decide_idle && !decide_late) begin
+        newest_age <= '0;
+      end else begin
+        newest_age <= aged(newest_age, timebase_epoch);
+      end
+      if (open_window) begin
+        window_age <= '0;
+      end else begin
+        window_age <= aged(window_age, timebase_epoch);
+      end
+      if (close) begin
+        processing_age <= aged(window_age, timebase_epoch);
+      end else begin
+        processing_age <= aged(processing_age, timebase_epoch);
+      end
+    end
+  end
 
   // The comparison is made on the next count and kept in a flop, since the
   // close it starts fans out to the whole unit.
@@ -340,7 +394,7 @@ module evr_module
     end else begin
       case (state)
         WAIT: begin
-          if (hit_valid && !timeout_hold) begin
+          if (hit_valid && !timeout_hold && !age_hold) begin
             state <= DECIDE;
           end
         end
@@ -362,6 +416,8 @@ module evr_module
       if (close) begin
         window_open <= 1'b0;
         last_end_valid <= 1'b1;
+      end else if (state == WAIT && !window_open && window_stale) begin
+        last_end_valid <= 1'b0;
       end else if (open_window) begin
         window_open <= 1'b1;
         window_truncated <= 1'b0;
@@ -372,7 +428,7 @@ module evr_module
       if (decide && decide_idle && !decide_late) begin
         newest <= newest_next;
         newest_valid <= 1'b1;
-      end else if (flush) begin
+      end else if (flush || (state == WAIT && newest_stale)) begin
         newest_valid <= 1'b0;
       end
     end
@@ -463,6 +519,7 @@ module evr_module
   assign desc_truncated = processing_truncated;
   assign desc_no_cathode = processing_no_cathode;
   assign desc_close_stamp = processing_stamp;
+  assign desc_age = processing_age;
 
   // Depth bin and clustering
   evr_depth #(
@@ -597,6 +654,7 @@ module evr_module
   // the FIFO head shows in idle and in the horizon together.
   logic [12:0] span;
   logic [15:0] horizon_next;
+  logic [1:0]  horizon_age_next;
 
   always_ff @(posedge clk) begin
     span <= {1'b0, pretrigger_length} + {1'b0, window_length};
@@ -605,22 +663,31 @@ module evr_module
   always_comb begin
     if (desc_valid || emit_valid || cluster_busy) begin
       horizon_next = processing_ts;
+      horizon_age_next = processing_age;
     end else if (window_open) begin
       horizon_next = window_ts;
+      horizon_age_next = window_age;
     end else begin
       horizon_next = (newest_valid ? newest : hit_ts) - {3'd0, span};
+      horizon_age_next = newest_valid ? newest_age : 2'd0;
     end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       horizon <= '0;
+      horizon_age <= '0;
       idle <= 1'b1;
+      backlog <= 1'b0;
     end else if (soft_reset) begin
       horizon <= '0;
+      horizon_age <= '0;
       idle <= 1'b1;
+      backlog <= 1'b0;
     end else begin
+      backlog <= hit_backlog && record_credits == 3'd0;
       horizon <= horizon_next;
+      horizon_age <= horizon_age_next;
       idle <= !hit_valid && state == WAIT && !window_open && ~|valid && !cluster_busy &&
               !emit_valid && !desc_valid && !lane_req_valid;
     end

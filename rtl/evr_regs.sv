@@ -35,6 +35,7 @@ module evr_regs (
   output logic         datapath_reset,
 
   output logic [5:0]   timebase_gray,
+  output logic         timebase_epoch,
   output logic [7:0]   cycle_count,
 
   input  logic [9:0]   buffer_level,
@@ -357,6 +358,7 @@ module evr_regs (
       prescaler <= '0;
       timebase <= '0;
       timebase_gray <= '0;
+      timebase_epoch <= 1'b0;
     end else begin
       tsync_previous <= tsync_sync;
       if (tsync_edge || tick) begin
@@ -366,6 +368,7 @@ module evr_regs (
       end
       timebase <= timebase_next;
       timebase_gray <= timebase_next[15:10] ^ (timebase_next[15:10] >> 1);
+      timebase_epoch <= !tsync_edge && tick && timebase[11:0] == 12'hFFF;
     end
   end
 

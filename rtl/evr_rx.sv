@@ -24,6 +24,7 @@ module evr_rx #(
   output logic        hit_valid,
   output logic [35:0] hit_word,
   input  logic        hit_pop,
+  output logic        hit_backlog,
   output logic        hit_lost,
   output logic        framing_error
 );
@@ -135,7 +136,8 @@ module evr_rx #(
     .scan_en       (scan_en),
     .rd_valid      (hit_valid),
     .rd_data       (hit_word),
-    .rd_pop        (hit_pop)
+    .rd_pop        (hit_pop),
+    .rd_backlog    (hit_backlog)
   );
 
   // Event pulses in core_clk
