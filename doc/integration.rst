@@ -410,8 +410,8 @@ little room for the oscillators' own tolerance. The fifteen depth thresholds
 must not decrease, since the depth bin is found by a binary search over
 them.
 
-Settings and gains can be changed later, but a window already open is judged
-against the new values from the next cycle, and a cluster whose lookups
+Settings and gains can be changed later, but a window already open keeps its
+end, and is judged against the other new values from the next cycle, and a cluster whose lookups
 straddle a gain write can mix old and new gains. We therefore stop the hits,
 wait until ``busy`` is low, and then write.
 

@@ -257,8 +257,8 @@ become a command, and its status field, bits [47:46], is cleared to 00.
      - the command's address
    * - [31:0]
      - write data
-     - read data (0 from an unmapped address), or the command's data for a
-       write
+     - read data (0 from an unmapped address), or else the command's own
+       data
 
 Counting the edge that ends the frame as edge 0, the response is loaded into
 the shift register at ``ring_clk`` edge 3, and no later than
@@ -365,7 +365,8 @@ Unmapped addresses answer 11.
      - TIMEOUT
      - rw
      - 256
-     - [15:0], core cycles
+     - [15:0], core cycles. 0 closes each window with its trigger alone and
+       keeps no candidate.
    * - 0x2006
      - COINCIDENCE_WINDOW
      - rw
@@ -387,7 +388,9 @@ Unmapped addresses answer 11.
      - r
      -
      - [9:0] output buffer level, [13:10] module n idle, [14] busy,
-       [15] error, [16] output link in reset, [20:17] link n in reset
+       [15] error, [16] output link in reset (its soft reset, or its read
+       side not yet out of reset, as before ``out_refclk`` runs), [20:17]
+       soft reset or flush of link n in progress
    * - 0x2011
      - ERROR
      - r, w1c
@@ -469,8 +472,11 @@ the output link never waits.
 
 The first lookup request of a closed window is issued 3 core cycles after the
 cycle in which the close is decided, if the depth bin was ready at the close,
-and 4 cycles after it when windows come back to back on the link, so that the
-next window's first hit closes the window. The lane then takes one anode hit
+and 4 cycles after it when the closing hit is taken from the FIFO straight
+after the window's last hit, as when words have queued in the FIFO. A window
+closed by the next word on the link, even one sent straight after the
+window's last word, takes 3, because words on a link come about 9.4 core
+cycles apart. The lane then takes one anode hit
 every 2 cycles, since a hit enters the lane request register only while the
 register is empty, and the next close can follow 2 cycles after the last hit is
 picked. A window of A anode hits therefore occupies the processing stage for L
@@ -521,6 +527,9 @@ Hold-off
 no new record starts, and the record in progress always completes. After
 ``out_hold`` rises, at most two records start, so the FPGA raises it with room
 for that many more. Records resume once the synchronizer sees ``out_hold`` low.
+The first record then starts on the rising ``out_clk`` edge three
+``out_refclk`` cycles after the first edge that samples ``out_hold`` low, so
+within 80 ns of its fall.
 While it is held, the buffer fills to 512 records, then the merge and the
 module units stall, the receiver FIFOs fill, and further hits are counted as
 lost.
@@ -545,7 +554,10 @@ link resets, as described under tsync against an open window.
    * - ``fe<n>_frame``, ``fe<n>_data``
      - frames are ignored whole, and no partial word is kept
      - a frame whose first nibble is sampled at the third rising
-       ``fe<n>_clk`` edge after the release, or later, is received in full
+       ``fe<n>_clk`` edge after the release, or later, is received in full.
+       If ``tsync`` is high when ``rst_n`` rises, the flush that it starts
+       comes first, and frames are received from the third edge after that
+       flush ends.
    * - ``out_data``, ``out_valid``
      - held at 0, and a record in progress when the reset asserts is cut
        short
@@ -569,7 +581,7 @@ link resets, as described under tsync against an open window.
    * - ``tsync``
      - ignored while ``rst_n`` is low. No soft reset affects the timebase.
      - if ``tsync`` is already high when ``rst_n`` rises, its synchronizer sees
-       a rising edge and clears the timebase once more
+       a rising edge, which clears the timebase and flushes the data path
    * - ``busy``, ``error``
      - 0 while ``rst_n`` is low. Soft resets leave ERROR and so ``error``
        unchanged.
@@ -641,8 +653,8 @@ lookup is never delayed. Four links at full rate request a given bank in
 fewer than half of the cycles, so the access normally waits a few core cycles.
 A write to any other register takes effect in the core cycle after it is
 applied, for every decision made from then on. A window already open keeps
-its T and is judged against the new lengths from that cycle, so we change
-settings while the data path is idle or in reset.
+its T and its end T + W, and is judged against a new PRETRIGGER_LENGTH from
+that cycle, so we change settings while the data path is idle or in reset.
 
 A gain write and a lookup of the same word
 ------------------------------------------

@@ -244,7 +244,7 @@ With a window open (OPEN), a hit is handled as follows:
 Each unit has one timeout counter. It clears whenever a hit is taken from the
 FIFO and advances in every cycle in which the FIFO is empty and the unit is not
 stalled. The unit is stalled while it holds a window or lookups that it cannot
-hand on because the next stage is not ready. When the counter reaches TIMEOUT,
+hand on because the next stage is not ready. When the counter reaches or passes TIMEOUT,
 an open window closes with LAST_END = T + W, and in IDLE every candidate is
 discarded and NEWEST becomes invalid, so a quiet link lets its unit go idle.
 NEWEST keeps its value when a window closes on the timeout. A window whose T
@@ -498,7 +498,8 @@ lane's lookups, one every two cycles, take most of the time.
      - A = 7, depth 8
      - A = 16, depth 16
    * - close to the first lookup request
-     - 3, or 4 back to back
+     - 3, or 4 when the closing hit is taken from the FIFO straight after
+       the window's last hit
      - 3
      - 3
    * - the other requests, one every 2 cycles per lane
