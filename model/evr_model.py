@@ -1,10 +1,15 @@
 """Transaction-level reference model of the Endeavour-EVR chip."""
 
+import bisect
 from dataclasses import dataclass, field
 
 TS_MASK = 0xFFFF
 ID_VALUE = 0x45565201
 FIRST_EVENT_NUMBER = 0
+
+# a stored timestamp expires at the third epoch pulse after it was stored
+EPOCH_TICKS = 4096
+EPOCHS_TO_EXPIRE = 3
 
 # register map
 GAIN_LAST = 0x1FFF
@@ -172,6 +177,8 @@ class Record:
     group: int = 0
     restart: bool = False
     lookups: tuple = ()
+    stored: float = 0.0
+    free_order: bool = False
 
     def optional(self):
         return self.lost_maybe or self.group != 0
@@ -196,6 +203,8 @@ class Record:
             mask &= ~0xFFFFF
         if self.excluded is None:
             mask &= ~(1 << 42)
+        if self.free_order:
+            mask &= ~((1 << 45) | (0x3F << 20))
         return mask
 
 
@@ -205,6 +214,7 @@ class Window:
     hits: list
     truncated: bool = False
     close_time: float = 0.0
+    opened: float = 0.0
 
 
 # depth bin, clusters, energy
@@ -264,6 +274,7 @@ def cluster_record(module, window, group, depth, no_cathode, gains):
         energy=energy if known else None,
         close_time=window.close_time,
         lookups=tuple((module, hit.pixel, depth) for hit in group),
+        stored=window.opened,
     )
 
 
@@ -296,6 +307,7 @@ class ModuleUnit:
     """Window gathering of one module, hit by hit in arrival order."""
 
     TIMEOUT_MARGIN = 24
+    EXPIRY_MARGIN = 24
 
     def __init__(self, index, chip):
         self.index = index
@@ -305,7 +317,9 @@ class ModuleUnit:
 
     def clear(self):
         self.last_end = None
+        self.last_end_stored = None
         self.newest = None
+        self.newest_stored = None
         self.candidates = []
         self.window = None
         self.last_take = None
@@ -331,16 +345,43 @@ class ModuleUnit:
             due = max(due, end)
         return due + remaining + 2
 
-    def advance(self, time):
+    def expiries(self):
+        """(time, action) of the stored timestamps that will expire, the timeout among them."""
+        found = []
         due = self.timeout_due()
-        if due is None or due > time:
-            return
-        self.busy_since = None
+        if due is not None:
+            found.append((due, "timeout"))
         if self.window is not None:
-            self.close(due)
-            return
-        self.candidates = []
-        self.newest = None
+            found.append((self.chip.expiry(self.window.opened), "window"))
+        if self.newest is not None:
+            found.append((self.chip.expiry(self.newest_stored), "newest"))
+        if self.last_end is not None:
+            found.append((self.chip.expiry(self.last_end_stored), "last_end"))
+        return [(when, action) for when, action in found if when is not None]
+
+    def advance(self, time):
+        while True:
+            pending = [item for item in self.expiries() if item[0] <= time]
+            if not pending:
+                return
+            when, action = min(pending)
+            if action == "timeout":
+                self.busy_since = None
+                if self.window is not None:
+                    self.close(when)
+                else:
+                    self.candidates = []
+                    self.newest = None
+            elif action == "window":
+                self.busy_since = None
+                self.close(when)
+            elif action == "newest":
+                self.newest = None
+                self.candidates = []
+                if self.window is None:
+                    self.busy_since = None
+            else:
+                self.last_end = None
 
     def horizon(self):
         """No later cluster of the unit is older than this; None while it holds nothing."""
@@ -359,12 +400,32 @@ class ModuleUnit:
         window.close_time = time
         self.window = None
         self.last_end = (window.trigger_ts + self.config.window_length) & TS_MASK
+        self.last_end_stored = window.opened
+        if self.chip.expiry(window.opened) is not None and self.chip.expiry(window.opened) <= time:
+            self.last_end = None
         self.chip.window_closed(self.index, window)
+
+    def check_expiry(self, time):
+        """A hit taken near an expiry, or near an epoch that decides one, has no certain outcome."""
+        for when, action in self.expiries():
+            if action != "timeout" and abs(time - when) < self.EXPIRY_MARGIN:
+                raise ScenarioError(f"module {self.index}: hit at {time:.0f} too close to the expiry of {action} at {when:.0f}")
+        stored = {"window": self.window.opened if self.window is not None else None,
+                  "newest": self.newest_stored if self.newest is not None else None,
+                  "last_end": self.last_end_stored if self.last_end is not None else None}
+        for action, moment in stored.items():
+            if moment is None:
+                continue
+            early = self.chip.expiry(moment - self.EXPIRY_MARGIN)
+            late = self.chip.expiry(moment + self.EXPIRY_MARGIN)
+            if early != late and early is not None and early - self.EXPIRY_MARGIN <= time <= (late or float("inf")) + self.EXPIRY_MARGIN:
+                raise ScenarioError(f"module {self.index}: {action} stored at {moment:.0f} near an epoch, hit at {time:.0f}")
 
     def take(self, hit, time):
         due = self.timeout_due()
         if due is not None and abs(time - due) < self.TIMEOUT_MARGIN:
             raise ScenarioError(f"module {self.index}: hit at {time:.0f} too close to the timeout at {due:.0f}")
+        self.check_expiry(time)
         self.advance(time)
         self.last_take = time
         if self.window is None and not self.candidates:
@@ -381,6 +442,7 @@ class ModuleUnit:
             if is_newer(hit.ts, end):
                 self.close(time)
                 self.newest = hit.ts
+                self.newest_stored = time
                 self.candidates = []
             elif is_older(hit.ts, start):
                 counters["late"].add(hit.certain)
@@ -399,6 +461,7 @@ class ModuleUnit:
             return
         if self.newest is None or is_newer(hit.ts, self.newest):
             self.newest = hit.ts
+            self.newest_stored = time
         limit = (self.newest - config.pretrigger_length) & TS_MASK
         self.candidates = [other for other in self.candidates if not is_older(other.ts, limit)]
         if is_older(hit.ts, limit):
@@ -410,7 +473,7 @@ class ModuleUnit:
             claimed = [other for other in self.candidates
                        if not is_older(other.ts, start) and not is_newer(other.ts, end)]
             self.candidates = []
-            self.window = Window(trigger_ts=hit.ts, hits=claimed + [hit])
+            self.window = Window(trigger_ts=hit.ts, hits=claimed + [hit], opened=time)
             return
         if len(self.candidates) < self.chip.window_depth - 1:
             self.candidates.append(hit)
@@ -437,6 +500,8 @@ class Chip:
         self.out_write = 0.0
         self.out_send = 0.0
         self.time = 0.0
+        self.epochs = []
+        self.free_order = False
         self.config = Config()
         self.reset_chip(0.0)
         self.restart_next = False
@@ -466,6 +531,7 @@ class Chip:
         self.flush(start_high, final=True)
         self.pending = []
         self.event_first = None
+        self.event_first_stored = None
         self.event_number = None
         self.restart_next = True
 
@@ -520,6 +586,20 @@ class Chip:
     def stall(self, module, start, end):
         self.modules[module].stalls.append((start, end))
 
+    # timestamp expiry
+
+    def expiry(self, stored):
+        """The time of the epoch pulse at which a timestamp stored at stored expires, None if beyond the run."""
+        index = bisect.bisect_right(self.epochs, stored) + EPOCHS_TO_EXPIRE - 1
+        return self.epochs[index] if index < len(self.epochs) else None
+
+    def expired(self, stored, time):
+        when = self.expiry(stored)
+        return when is not None and when <= time
+
+    def record_expired(self, record):
+        return self.expired(record.stored, record.close_time)
+
     def advance(self, time):
         for module in self.modules:
             module.advance(time)
@@ -542,20 +622,32 @@ class Chip:
 
     # merge
 
-    @staticmethod
-    def merge_order(records):
+    def merge_order(self, records):
+        """Oldest head first; an expired head goes ahead of every other, and two expired go in module order."""
         queues = [[record for record in records if record.module == module] for module in range(4)]
         merged = []
         while any(queues):
             best = None
             for module in range(4):
-                if queues[module] and (best is None or is_older(queues[module][0].ts, queues[best][0].ts)):
+                if not queues[module]:
+                    continue
+                head = queues[module][0]
+                if best is None:
+                    best = module
+                    continue
+                other = queues[best][0]
+                head_expired, other_expired = self.record_expired(head), self.record_expired(other)
+                if head_expired != other_expired:
+                    best = module if head_expired else best
+                elif not head_expired and is_older(head.ts, other.ts):
                     best = module
             merged.append(queues[best].pop(0))
         return merged
 
     def holder(self, record):
         """The module whose horizon keeps the record out of the merge, if any."""
+        if self.record_expired(record):
+            return None
         for module in self.modules:
             horizon = module.horizon()
             if module.index == record.module or horizon is None:
@@ -603,6 +695,7 @@ class Chip:
                 record.lost_maybe = True
                 record.isolated = False
             self.number(record)
+            record.free_order = record.free_order or self.free_order
             if record.lost_maybe and record.isolated and not record.event_start:
                 raise ScenarioError(f"uncertain record {record} joins an event")
             self.output.append(record)
@@ -631,9 +724,12 @@ class Chip:
 
     def number(self, record):
         window = self.config.coincidence_window
-        if self.event_first is None or is_newer(record.ts, (self.event_first + window) & TS_MASK):
+        fresh = (self.event_first is not None and not self.record_expired(record)
+                 and not self.expired(self.event_first_stored, record.close_time))
+        if not fresh or is_newer(record.ts, (self.event_first + window) & TS_MASK):
             self.event_number = FIRST_EVENT_NUMBER if self.event_number is None else (self.event_number + 1) & 63
             self.event_first = record.ts
+            self.event_first_stored = record.stored
             record.event_start = 1
         record.event_number = self.event_number
         record.restart = self.restart_next

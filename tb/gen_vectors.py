@@ -117,6 +117,19 @@ class Run:
         start, tick, divider = [segment for segment in self.timebase if segment[0] <= time][-1]
         return tick + int(max(0, time - start) // (CORE_PS * (divider + 1)))
 
+    def epoch_times(self, end):
+        """Core cycles at which the timebase steps onto a multiple of the epoch; a clear is no step."""
+        segments = sorted(self.timebase, key=lambda segment: segment[0])
+        times = []
+        for index, (start, tick, divider) in enumerate(segments):
+            stop = segments[index + 1][0] if index + 1 < len(segments) else end
+            step = CORE_PS * (divider + 1)
+            count = model.EPOCH_TICKS - tick % model.EPOCH_TICKS
+            while start + count * step < stop:
+                times.append(self.cycles(start + count * step))
+                count += model.EPOCH_TICKS
+        return times
+
     def restart_timebase(self, time):
         self.timebase.append((time, 0, self.divider))
         self.timebase.sort(key=lambda segment: segment[0])
@@ -347,6 +360,7 @@ class Run:
         self.end_time = end
         self.at(end - 1000000, lambda: self.chip.flush(self.cycles(end - 1000000)))
         self.control(end, CONTROL_END)
+        self.chip.epochs = self.epoch_times(end)
         for time, order, action in sorted(self.actions, key=lambda item: (item[0], item[1])):
             action()
         for module in self.chip.modules:
