@@ -32,6 +32,7 @@ module evr_tb;
   localparam int EXPECT_DISCARD = 2;
   localparam int EXPECT_SUM = 3;
   localparam int EXPECT_DIFFERENCE = 4;
+  localparam int EXPECT_DELIVERED = 5;
 
   localparam int VECTOR_WORDS = 32768;
   localparam int SLOTS = 20;
@@ -112,6 +113,7 @@ module evr_tb;
   logic [63:0] expected [$];
   logic [63:0] expected_mask [$];
   logic [7:0]  expected_flags [$];
+  bit          expected_taken [$];
 
   // results
   logic [31:0] capture_data [SLOTS];
@@ -122,6 +124,7 @@ module evr_tb;
   int          records_received = 0;
   int          records_skipped = 0;
   int          partial_records = 0;
+  int          partial_counted = 0;
   real         record_start [$];
   bit          partial_allowed = 1'b0;
   int          starts_in_hold = 0;
@@ -207,6 +210,7 @@ module evr_tb;
         expected.push_back(second);
         expected_mask.push_back('1);
         expected_flags.push_back(first[7:0]);
+        expected_taken.push_back(1'b0);
       end else if (stream == 4'(RECORD) && operation == 4'(RECORD_MASK)) begin
         expected_mask[expected_mask.size() - 1] = second;
       end else if (stream == 4'(META) && operation == 4'(META_CLOCK)) begin
@@ -404,6 +408,13 @@ module evr_tb;
       if (value < longint'(low) || value > longint'(high)) begin
         fail($sformatf("%s: %0d plus %0d captured, %0d to %0d expected", frame_text, data, capture_data[rule[87:84]], low, high));
       end
+    end else if (kind == EXPECT_DELIVERED) begin
+      value = longint'(data) + longint'(group_received[rule[87:84]]) + longint'(partial_records - partial_counted);
+      if (value < longint'(low) || value > longint'(high)) begin
+        fail($sformatf("%s: %0d discarded, %0d received whole and %0d cut, %0d to %0d written expected",
+                       frame_text, data, group_received[rule[87:84]], partial_records - partial_counted, low, high));
+      end
+      partial_counted = partial_records;
     end else if (kind == EXPECT_DIFFERENCE) begin
       value = longint'(16'(data - capture_data[rule[87:84]]));
       if (value < longint'(low) || value > longint'(high)) begin
@@ -440,7 +451,7 @@ module evr_tb;
         CONTROL_TEST_MODE: test_mode = entry[0];
         CONTROL_EPOCH: begin
           while (expect_index < expected.size() && !expected_flags[expect_index][2]) begin
-            if (!expected_flags[expect_index][0]) begin
+            if (!expected_flags[expect_index][0] && !expected_taken[expect_index]) begin
               fail($sformatf("record %0d missing before the reset: %s", expect_index, describe(expected[expect_index])));
             end
             records_skipped++;
@@ -558,6 +569,9 @@ module evr_tb;
     logic [7:0]  flags;
     records_received++;
     forever begin
+      while (expect_index < expected.size() && expected_taken[expect_index]) begin
+        expect_index++;
+      end
       if (expect_index >= expected.size()) begin
         fail($sformatf("record %0d not expected: %s", records_received, describe(record)));
         return;
@@ -574,6 +588,19 @@ module evr_tb;
         end
         expect_index++;
         return;
+      end
+
+      // records of a merge under pressure may come in any order among their run of entries
+      if (flags[3]) begin
+        for (int later = expect_index + 1; later < expected.size() && expected_flags[later][3]; later++) begin
+          if (!expected_taken[later] && ((record ^ expected[later]) & expected_mask[later]) == 64'h0) begin
+            if (expected_flags[later][0]) begin
+              group_received[expected_flags[later][7:4]]++;
+            end
+            expected_taken[later] = 1'b1;
+            return;
+          end
+        end
       end
       if (!flags[0]) begin
         fail($sformatf("record %0d: got %s, expected %s", records_received, describe(record), describe(wanted)));
@@ -593,12 +620,12 @@ module evr_tb;
     int missing;
     missing = 0;
     while (expect_index < expected.size()) begin
-      if (!expected_flags[expect_index][0]) begin
+      if (!expected_flags[expect_index][0] && !expected_taken[expect_index]) begin
         missing++;
         if (missing == 1) begin
           fail($sformatf("record %0d missing: %s", expect_index, describe(expected[expect_index])));
         end
-      end else begin
+      end else if (!expected_taken[expect_index]) begin
         records_skipped++;
       end
       expect_index++;

@@ -48,6 +48,7 @@ EXPECT_RANGE = 1
 EXPECT_DISCARD = 2
 EXPECT_SUM = 3
 EXPECT_DIFFERENCE = 4
+EXPECT_DELIVERED = 5
 
 PIN_BUSY = 0
 PIN_ERROR = 1
@@ -248,6 +249,11 @@ class Run:
         return self.read(model.RECORDS_DISCARDED, expect=(EXPECT_DISCARD, model.STATUS_READ_DONE, model.RECORDS_DISCARDED,
                                                           low, high, group), **options)
 
+    def read_delivered(self, group, low, high, **options):
+        """Checks RECORDS_DISCARDED plus the records of group received whole plus the records cut since the last such read."""
+        return self.read(model.RECORDS_DISCARDED, expect=(EXPECT_DELIVERED, model.STATUS_READ_DONE, model.RECORDS_DISCARDED,
+                                                          low, high, group), **options)
+
     def nop(self, **options):
         return self.ring(RING_OP_NONE, 0, **options)
 
@@ -401,6 +407,7 @@ class Run:
             yield self.entry(RING, RING_EXPECT, field, ((low & 0xFFFFFFFF) << 32) | (high & 0xFFFFFFFF))
         for record in self.chip.output:
             flags = int(record.optional()) | (int(record.lost_maybe) << 1) | (int(record.restart) << 2)
+            flags |= int(record.free_order) << 3
             flags |= (max(record.group, 0) & 0xF) << 4
             yield self.entry(RECORD, RECORD_EXPECT, flags, record.pack())
             if record.mask() != (1 << 64) - 1:
@@ -1425,6 +1432,168 @@ def output_reset_run(run):
         if group == 3:
             low = sum(1 for record in records if not record.lost_maybe) - 2
         item["expect"] = (EXPECT_DISCARD, model.STATUS_READ_DONE, model.RECORDS_DISCARDED, max(low, 0), high, group)
+
+
+
+@bench_run("merge_wait", seed=13)
+def merge_wait_run(run):
+    time = run.power_on()
+
+    # Under pressure the merge takes a head before a lagging module's horizon has passed it, so the
+    # order of records and their event fields follow cycle timing. The records are matched in any
+    # order with their event fields masked, and the counters are checked exactly.
+    run.chip.free_order = True
+
+    def pairs(start, stop, lag=40):
+        """Link 0 back to back: a cathode and an anode of equal timestamp, each pair at least 17 ticks on."""
+        previous = None
+        at = start
+        while at < stop:
+            ts = run.tick(at) - lag
+            ts = ts if previous is None else max(ts, previous + 17)
+            run.send(0, 0, 0x400, ts & 0xFFFF, cathode=1, at=at)
+            run.send(0, 60, 0x800, ts & 0xFFFF)
+            previous = ts
+            at = run.link_free[0]
+        return run.link_free[0]
+
+    def lone_hits(start, count, spacing, lag=20):
+        for index in range(count):
+            at = start + index * spacing * CORE_PS
+            run.send(1, 61, 0x800, traffic_ts(run, at, lag), at=at)
+
+    def check(stop):
+        run.quiet(stop)
+        run.ring_free = max(run.ring_free, stop)
+        for link in (0, 1):
+            run.read_range(model.HITS_LOST + link, 0, 0)
+            run.read(model.HITS_ACCEPTED + link)
+        run.read_range(model.ERROR, 0, 0, mask=0x1FF)
+        run.read(model.RECORDS_WRITTEN)
+        return run.ring_free + 1000000
+
+    # a lone window on link 1 while link 0 runs at the full link rate
+    start = time + 1000000
+    lone_hits(start + 500 * CORE_PS, 3, 2500)
+    stop = pairs(start, start + 6500 * CORE_PS)
+    time = check(stop + 600 * CORE_PS)
+
+    # link 1's front end delivers 600 ticks late, one hit every 30 ticks on both links
+    start = time
+    for index in range(170):
+        at = start + index * 30 * CORE_PS
+        run.send(0, 60, 0x800, traffic_ts(run, at, 20), at=at)
+        run.send(1, 60, 0x800, traffic_ts(run, at, 600), at=at)
+    time = check(max(run.link_free) + 600 * CORE_PS)
+
+    # the lone windows close only on the next hit with TIMEOUT at 60,000, then on 256 once written back
+    run.ring_free = max(run.ring_free, time)
+    start = run.configure(timeout=60000) + 500000
+    lone_hits(start + 500 * CORE_PS, 3, 2500)
+    stop = pairs(start, start + 6000 * CORE_PS)
+    run.ring_free = max(run.ring_free, stop + 300 * CORE_PS)
+    stop = run.configure(timeout=256)
+    check(stop + 600 * CORE_PS)
+    run.finish()
+
+
+@bench_run("expiry", seed=14, gain_writes=8)
+def expiry_run(run):
+    time = run.power_on()
+    first = time
+
+    def settle(stop):
+        run.quiet(stop)
+        run.ring_free = max(run.ring_free, stop)
+        for base in (model.HITS_LATE, model.HITS_ACCEPTED):
+            for link in range(4):
+                run.read(base + link)
+        run.read(model.RECORDS_WRITTEN)
+        return run.ring_free
+
+    # link 0 quiet for 36,000 ticks while link 1 gets a hit every 5,000; its LAST_END and NEWEST must
+    # have expired when its fresh hits come
+    start = time + 500000
+    for link in (0, 1):
+        run.send(link, 60, 0x400, traffic_ts(run, start, 100), at=start)
+    for index in range(1, 9):
+        at = start + index * 5000 * CORE_PS
+        run.send(1, 60, 0x400, traffic_ts(run, at, 100), at=at)
+    fresh = start + 36000 * CORE_PS
+    run.send(0, 60, 0x500, traffic_ts(run, fresh, 100), at=fresh)
+    run.send(0, 60, 0x500, traffic_ts(run, run.link_free[0], 90))
+    for index in (1, 2):
+        at = fresh + index * 3000 * CORE_PS
+        run.send(0, 60, 0x500, traffic_ts(run, at, 100), at=at)
+    time = settle(max(run.link_free) + 600 * CORE_PS)
+
+    # an event's FIRST 34,000 ticks old must not take in the next record
+    sync = time + 500000
+    run.tsync(sync)
+    start = sync + 1000000
+    run.send(2, 60, 0x400, traffic_ts(run, start, 100), at=start)
+    later = start + 34000 * CORE_PS
+    for index, link in enumerate((3, 0, 1, 3, 0, 1)):
+        at = later + index * 200 * CORE_PS
+        run.send(link, 60, 0x400, traffic_ts(run, at, 100), at=at)
+    time = settle(max(run.link_free) + 600 * CORE_PS)
+
+    # with TIMEOUT at 60,000 a window must close on its expiry, not stay open for the fresh hits
+    sync = time + 500000
+    run.tsync(sync)
+    run.ring_free = max(run.ring_free, sync + 200000)
+    start = run.configure(timeout=60000) + 500000
+    run.send(0, 60, 0x400, traffic_ts(run, start, 100), at=start)
+    fresh = start + 34000 * CORE_PS
+    for link in (0, 2):
+        run.send(link, 60, 0x400, traffic_ts(run, fresh, 100), at=fresh)
+    run.ring_free = max(run.ring_free, fresh + 2000 * CORE_PS)
+    run.read(model.RECORDS_WRITTEN)
+    stop = run.configure(timeout=256)
+    settle(stop + 600 * CORE_PS)
+
+    # The model merges what has closed at each flush. Records far apart in time would compare across
+    # the 16-bit turnover in one flush, so it flushes often, as the merge takes them in turn.
+    for moment in range(first, run.ring_free, 1000 * CORE_PS):
+        run.quiet(moment)
+    run.finish()
+
+
+@bench_run("discard_count", seed=15, gain_writes=8)
+def discard_count_run(run):
+    time = run.power_on()
+    time = run.configure(pretrigger_length=2, window_length=3)
+    trials = []
+
+    # 40 records wait under out_hold, which is released shortly before the output-link reset asserts
+    for group, lead in enumerate((200000, 500000, 800000, 1100000), 1):
+        start = run.ring_free + 500000
+        run.hold(start - 200000, 1)
+        base = traffic_ts(run, start)
+        for link in range(4):
+            for index in range(10):
+                run.send(link, 60, 0x400, base + 2 * link + 8 * index, at=start if index == 0 else None)
+        stop = max(run.link_free) + 600 * CORE_PS
+        run.quiet(stop)
+        run.ring_free = max(run.ring_free, stop)
+        run.read(model.RECORDS_WRITTEN)
+        latch = run.soft_reset(0x10, group=group)
+        run.hold(latch - lead, 0)
+        held = (run.cycles(start - 200000), run.cycles(latch - lead))
+        run.at(0, lambda held=held: run.chip.hold(*held))
+        run.ring_free += 2000000
+        run.read_delivered(group, 40, 40)
+        run.write(model.RECORDS_DISCARDED, 0)
+        trials.append((group, run.cycles(start), run.cycles(stop)))
+    run.finish()
+
+    # every record of a trial is sent whole, cut or discarded, in whatever share the timing gives
+    for group, first, last in trials:
+        records = [record for record in run.chip.output if first <= record.close_time <= last]
+        if len(records) != 40:
+            raise model.ScenarioError(f"discard_count: {len(records)} records in trial {group}")
+        for record in records:
+            record.group = group
 
 
 if __name__ == "__main__":
