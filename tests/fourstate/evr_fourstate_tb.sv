@@ -6,6 +6,8 @@ module evr_fourstate_tb;
   localparam real OUT_REFCLK_PERIOD = 20.0;
   localparam real RESET_LENGTH = 3000.0;
   localparam real RUN_LENGTH = 5000.0;
+  localparam real LATE_REFCLK_START = 1000.0;
+  localparam real RECORD_WAIT = 12000.0;
 
   // Board
   logic        core_clk;
@@ -68,6 +70,18 @@ module evr_fourstate_tb;
     .error      (error)
   );
 
+  // Case: the default starts every clock at once, refclk_late keeps
+  // out_refclk still for the first microsecond of reset
+  string       test_case;
+  bit          refclk_late;
+
+  initial begin
+    if (!$value$plusargs("case=%s", test_case)) begin
+      test_case = "default";
+    end
+    refclk_late = test_case == "refclk_late";
+  end
+
   // Clocks
   // Every clock runs from time 0 with its own phase, as the clocks of a
   // board are unrelated. out_refclk rises at 2 ns, so both edges of its
@@ -103,7 +117,8 @@ module evr_fourstate_tb;
 
   initial begin
     out_refclk = 1'b0;
-    #2.0;
+    #0.1;
+    #(refclk_late ? LATE_REFCLK_START : 1.9);
     forever begin
       out_refclk = !out_refclk;
       #(OUT_REFCLK_PERIOD / 2.0);
@@ -164,13 +179,22 @@ module evr_fourstate_tb;
   endfunction
 
   always @(control) begin
-    if (checking) begin
+    if (checking && !refclk_late) begin
       check_control();
     end
   end
 
   // Reset, release and run
   initial begin
+    #0.1;
+    if (refclk_late) begin
+      run_refclk_late();
+    end
+  end
+
+  initial begin
+    #0.1;
+    wait (!refclk_late);
     checking = 1'b0;
     checks = 0;
     failures = 0;
@@ -195,5 +219,116 @@ module evr_fourstate_tb;
     $display("FAIL: a control output was unknown in %0d of %0d checks", failures, checks);
     $fatal(1, "four-state reset check failed");
   end
+
+  // Case refclk_late
+  // out_data and out_valid must be 0 whenever rst_n is low, with or without
+  // out_refclk edges. out_clk shows its flops' power-up state until
+  // out_refclk has risen and fallen once, so it is judged only after that.
+  // Gains are not loaded, so out_data is unknown in a record's energy beats
+  // and is not judged while rst_n is high.
+  int  late_failures;
+  int  late_checks;
+  bit  refclk_rose;
+  bit  refclk_fell;
+
+  always @(posedge out_refclk) refclk_rose = 1'b1;
+  always @(negedge out_refclk) refclk_fell = 1'b1;
+
+  function automatic void check_late(string when);
+    int wrong;
+    late_checks++;
+    wrong = 0;
+    if ($isunknown(ring_dout) || $isunknown(busy) || $isunknown(error)) begin
+      wrong++;
+    end
+    if (refclk_rose && refclk_fell && $isunknown(out_clk)) begin
+      wrong++;
+    end
+    if (rst_n === 1'b0 && (out_valid !== 1'b0 || out_data !== 16'h0000)) begin
+      wrong++;
+    end
+    if (rst_n === 1'b1 && $isunknown(out_valid)) begin
+      wrong++;
+    end
+    if (wrong != 0) begin
+      late_failures++;
+      if (late_failures <= 10 || when != "change") begin
+        $display("%0.3f ns: %s: rst_n=%b out_clk=%b out_valid=%b out_data=%h ring_dout=%b busy=%b error=%b",
+                 $realtime, when, rst_n, out_clk, out_valid, out_data, ring_dout, busy, error);
+      end
+    end
+  endfunction
+
+  always @(control or rst_n) begin
+    if (refclk_late && checking) begin
+      check_late("change");
+    end
+  end
+
+  // one hit word on link 0, nibbles sent on falling edges of fe0_clk
+  task automatic send_hit(input logic [31:0] word);
+    @(negedge fe0_clk);
+    fe0_frame = 1'b1;
+    fe0_data = word[31:28];
+    for (int nibble = 1; nibble < 8; nibble++) begin
+      @(negedge fe0_clk);
+      fe0_frame = 1'b0;
+      fe0_data = word[31 - 4 * nibble -: 4];
+    end
+    @(negedge fe0_clk);
+    fe0_data = 4'h0;
+  endtask
+
+  task automatic run_refclk_late();
+    late_failures = 0;
+    late_checks = 0;
+    refclk_rose = 1'b0;
+    refclk_fell = 1'b0;
+    checking = 1'b0;
+
+    // reset with out_refclk still, then running
+    #19.9;
+    checking = 1'b1;
+    check_late("in reset before out_refclk");
+    #(LATE_REFCLK_START - 20.0 - 1.0);
+    check_late("in reset just before out_refclk starts");
+    #(OUT_REFCLK_PERIOD * 2.0 + 1.0);
+    check_late("in reset after out_refclk's first edges");
+    #(RESET_LENGTH - LATE_REFCLK_START - OUT_REFCLK_PERIOD * 2.0);
+    rst_n = 1'b1;
+    $display("%0.3f ns: rst_n released", $realtime);
+
+    // an anode above threshold (pixel 60, amplitude 0x800), whose window closes on the timeout
+    #500.0;
+    send_hit({7'd60, 12'h800, 12'd40, 1'b0});
+
+    // rst_n falls 1 ns into the first beat, between two out_refclk edges
+    fork
+      begin
+        @(posedge out_valid);
+        #1.0;
+        rst_n = 1'b0;
+        $display("%0.3f ns: rst_n low in the first beat of a record", $realtime);
+        #1.0;
+        check_late("1 ns after rst_n fell in a record");
+      end
+      begin
+        #RECORD_WAIT;
+        late_failures++;
+        $display("%0.3f ns: no record within %0.0f ns of the hit", $realtime, RECORD_WAIT);
+      end
+    join_any
+    disable fork;
+    #(OUT_REFCLK_PERIOD * 10.0);
+    check_late("in the second reset");
+
+    if (late_failures == 0) begin
+      $display("PASS: out_valid and out_data at 0 in reset with out_refclk still, starting and running, %0d checks",
+               late_checks);
+      $finish;
+    end
+    $display("FAIL: %0d of %0d checks in case refclk_late", late_failures, late_checks);
+    $fatal(1, "four-state reset check failed");
+  endtask
 
 endmodule

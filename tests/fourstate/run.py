@@ -24,6 +24,9 @@ KIT_MODELS = [
     "sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v",
 ]
 
+# default: every clock from time 0; refclk_late: out_refclk starts 1 us into reset
+CASES = ["default", "refclk_late"]
+
 # Icarus notes on the kit's timing paths and on sensitivity lists, which do
 # not change the result
 QUIET = (
@@ -69,14 +72,20 @@ def main():
         print(f"FAIL: iverilog exited with {compile_run.returncode}")
         return 1
 
-    # Simulate
-    simulation = subprocess.run(["vvp", "-n", str(image)], cwd=BUILD, capture_output=True, text=True, timeout=300)
-    (BUILD / "simulation.log").write_text(simulation.stdout + simulation.stderr)
-    print(simulation.stdout + simulation.stderr, end="")
+    # Simulate each case
+    failed = []
+    for case in CASES:
+        simulation = subprocess.run(["vvp", "-n", str(image), f"+case={case}"], cwd=BUILD, capture_output=True, text=True,
+                                    timeout=300)
+        (BUILD / f"simulation_{case}.log").write_text(simulation.stdout + simulation.stderr)
+        print(f"case {case}")
+        print(simulation.stdout + simulation.stderr, end="")
+        if simulation.returncode != 0 or not any(line.startswith("PASS") for line in simulation.stdout.splitlines()):
+            failed.append(case)
     seconds = time.monotonic() - start
-    passed = simulation.returncode == 0 and any(line.startswith("PASS") for line in simulation.stdout.splitlines())
-    print(f"{'PASS' if passed else 'FAIL'}: four-state reset check, {seconds:.1f} s")
-    return 0 if passed else 1
+    cases = f"{len(CASES) - len(failed)} of {len(CASES)} cases passed" + (f", failed: {', '.join(failed)}" if failed else "")
+    print(f"{'FAIL' if failed else 'PASS'}: four-state reset check, {cases}, {seconds:.1f} s")
+    return 1 if failed else 0
 
 
 if __name__ == "__main__":
