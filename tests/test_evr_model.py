@@ -11,17 +11,21 @@ CASES = json.loads((Path(__file__).parent / "cases" / "model_cases.json").read_t
 
 def run_case(case):
     chip = model.Chip(case.get("window_depth", 12))
+    chip.epochs = case.get("epochs", [])
     for name, value in case.get("config", {}).items():
         setattr(chip.config, name, value)
     for module, pixel, depth, gain, offset, flags in case.get("gains", []):
         chip.gains[model.gain_address(module, pixel, depth)] = model.gain_word(gain, offset, flags)
     events = [(hit[5], hit) for hit in case["hits"]] + [(time, None) for time in case.get("tsync", [])]
+    events += [(time, "flush") for time in case.get("flushes", [])]
     for time, hit in sorted(events, key=lambda event: event[0]):
         if hit is None:
             chip.time_sync(time)
+        elif hit == "flush":
+            chip.flush(time)
         else:
             chip.hit(*hit)
-    chip.flush(100000)
+    chip.flush(case.get("end", 100000))
     return chip
 
 
