@@ -3,6 +3,7 @@ module evr_ddr_out #(
   parameter bit STRETCH_HIGH = 1'b0
 ) (
   input  logic clk,
+  input  logic rst_n,
   input  logic d_high,
   input  logic d_low,
   input  logic test_mode,
@@ -13,7 +14,6 @@ module evr_ddr_out #(
   // q shows d_high (taken at a falling edge) for the high phase after the next rising edge, and d_low (taken at a rising edge) for the low phase after the next falling edge
 
   logic clock_inverted;
-  logic reset_off;
   logic high_q;
   logic low_q;
   logic link_q;
@@ -22,10 +22,9 @@ module evr_ddr_out #(
 
   // Kit cells are instantiated directly, because synthesis would remove the
   // flops of out_clk, whose inputs are constant. Every output then keeps the
-  // same two flops and mux.
-  sg13g2_tiehi reset_tie (
-    .L_HI (reset_off)
-  );
+  // same two flops and mux. Only out_clk has rst_n tied high.
+  // rst_n is released just after a rising edge, so the falling-edge flop
+  // gets half a period of recovery and the rising-edge flop a whole one.
 
   sg13g2_inv_1 clock_inverter (
     .A (clk),
@@ -36,7 +35,7 @@ module evr_ddr_out #(
   sg13g2_dfrbpq_1 high_flop (
     .CLK     (clock_inverted),
     .D       (d_high),
-    .RESET_B (reset_off),
+    .RESET_B (rst_n),
     .Q       (high_q)
   );
 
@@ -44,7 +43,7 @@ module evr_ddr_out #(
   sg13g2_dfrbpq_1 low_flop (
     .CLK     (clk),
     .D       (d_low),
-    .RESET_B (reset_off),
+    .RESET_B (rst_n),
     .Q       (low_q)
   );
 

@@ -28,6 +28,7 @@ module evr_link_tx (
   logic [15:0] pair_first;
   logic [15:0] pair_second;
   logic [31:0] lower_half;
+  logic        clock_reset_off;
 
   // Hold-off
   evr_sync #(.WIDTH(1)) hold_sync_chain (
@@ -39,6 +40,10 @@ module evr_link_tx (
 
   assign rd_pop = rd_valid && !second_half && !hold_sync;
 
+  // The buffer counts a record as started at the edge that shows its first
+  // beat on the pads, which is the edge that ends the second_half cycle.
+  assign rd_done = second_half;
+
   // Beat pairs
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -47,9 +52,7 @@ module evr_link_tx (
       pair_first <= '0;
       pair_second <= '0;
       lower_half <= '0;
-      rd_done <= 1'b0;
     end else begin
-      rd_done <= second_half;
       if (second_half) begin
         second_half <= 1'b0;
         pair_valid <= 1'b1;
@@ -70,10 +73,17 @@ module evr_link_tx (
   end
 
   // Output registers at the pads
+  // The valid and data flops clear as soon as the reset asserts, so the pads
+  // show 0 even while out_refclk stands. out_clk runs on through the reset.
+  sg13g2_tiehi clock_reset_tie (
+    .L_HI (clock_reset_off)
+  );
+
   evr_ddr_out #(
     .STRETCH_HIGH (1'b1)
   ) clock_out (
     .clk    (clk),
+    .rst_n  (clock_reset_off),
     .d_high (1'b1),
     .d_low  (1'b0),
     .test_mode (test_mode),
@@ -83,6 +93,7 @@ module evr_link_tx (
 
   evr_ddr_out valid_out (
     .clk    (clk),
+    .rst_n  (rst_n),
     .d_high (pair_valid),
     .d_low  (pair_valid),
     .test_mode (test_mode),
@@ -93,6 +104,7 @@ module evr_link_tx (
   for (genvar i = 0; i < 16; i++) begin : gen_data_out
     evr_ddr_out data_out (
       .clk    (clk),
+      .rst_n  (rst_n),
       .d_high (pair_first[i]),
       .d_low  (pair_second[i]),
       .test_mode (test_mode),
