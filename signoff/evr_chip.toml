@@ -132,9 +132,9 @@ reason = "Gray write pointer of the output buffer into out_refclk, one bit chang
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["*u_outbuf*sent_gray*"]
-gated_by = ["*u_outbuf*soft_reset_q*"]
-reason = "Gray pointer of sent records into core_clk, cleared at the first stage while the output-link reset is applied."
+from = ["*u_outbuf*started_gray*"]
+gated_by = ["*u_outbuf*started_enable*"]
+reason = "Gray count of records started on the link, into core_clk. It holds through the output-link reset until the discard count has been taken, and the gate then holds the first stage at 0 until the read side runs again."
 
 [[crossing]]
 scheme = "synchroniser"

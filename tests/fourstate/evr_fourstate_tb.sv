@@ -259,9 +259,16 @@ module evr_fourstate_tb;
     end
   endfunction
 
+  // Each change is judged 1 ps later, once the zero-delay cells behind it
+  // have settled, so a race inside one time step is not taken for a glitch.
   always @(control or rst_n) begin
     if (refclk_late && checking) begin
-      check_late("change");
+      fork
+        begin
+          #0.001;
+          check_late("change");
+        end
+      join_none
     end
   end
 
