@@ -281,7 +281,9 @@ has ended, so a transfer that begins after that response is always taken.
    * - chip
      - ``rst_n`` low
      - Every register is cleared. ``out_data``, ``out_valid``, ``ring_dout``,
-       ``busy`` and ``error`` are 0, ``out_clk`` keeps running, a ring command
+       ``busy`` and ``error`` are 0 with or without ``out_refclk``,
+       ``out_clk`` keeps running (it has no defined level until
+       ``out_refclk`` has risen and fallen once), a ring command
        in progress is abandoned (its status reads 00), and the gains must be
        loaded again.
    * - link n

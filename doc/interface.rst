@@ -387,7 +387,8 @@ Unmapped addresses answer 11.
      - STATUS
      - r
      -
-     - [9:0] output buffer level, [13:10] module n idle, [14] busy,
+     - [9:0] output buffer level (records written and not yet started on
+       the link), [13:10] module n idle, [14] busy,
        [15] error, [16] output link in reset (its soft reset, or its read
        side not yet out of reset, as before ``out_refclk`` runs), [20:17]
        soft reset or flush of link n in progress
@@ -490,7 +491,9 @@ Output link
 ===========
 
 ``out_clk`` is ``out_refclk`` forwarded through the same DDR structure as the
-data, and runs whenever ``out_refclk`` runs, in reset too. A record goes out
+data, and runs whenever ``out_refclk`` runs, in reset too. Until
+``out_refclk`` has risen and fallen once after power-up, ``out_clk`` shows the
+power-up state of its flops and has no defined level. A record goes out
 as four 16-bit beats, edge aligned with ``out_clk``.
 
 .. list-table::
@@ -559,8 +562,8 @@ link resets, as described under tsync against an open window.
        comes first, and frames are received from the third edge after that
        flush ends.
    * - ``out_data``, ``out_valid``
-     - held at 0, and a record in progress when the reset asserts is cut
-       short
+     - 0 from the moment the reset asserts, with no ``out_refclk`` edge
+       needed, and a record in progress when the reset asserts is cut short
      - records start once both sides of the buffer have left reset and the
        merge has written one. No discarded record is sent.
    * - ``out_clk``

@@ -441,7 +441,14 @@ records while the FPGA holds ``out_hold`` high. Each of the eighteen outputs
 (16 data, valid and the forwarded clock) leaves through its own ``evr_ddr_out``
 at its pad, a rising-edge and a falling-edge flop with a ``sg13g2_mux2_1``
 selected by the clock. ``out_clk`` is ``out_refclk`` sent through the same
-structure with inputs 1 and 0. The scan-out select, a second
+structure with inputs 1 and 0. The rising-edge and falling-edge flops of
+``out_valid`` and ``out_data`` take the output domain's reset on RESET_B,
+which asserts without a clock edge, so these pads are 0 in reset even while
+``out_refclk`` stands. ``out_clk``'s two flops have RESET_B tied high and run
+on through every reset, so before ``out_refclk``'s first rising and falling
+edges ``out_clk`` shows their power-up state. The reset is released just
+after a rising ``out_refclk`` edge, which gives the falling-edge flops half a
+period of recovery. The scan-out select, a second
 ``sg13g2_mux2_1`` driven by ``test_mode``, sits behind the DDR mux of all
 eighteen outputs, so ``out_clk``, ``out_valid`` and ``out_data`` pass the same
 two cells and the select costs nothing of the skew budget. An OR cell then
@@ -595,11 +602,17 @@ Link n
 
 Output link
   A record being sent is cut short, so ``out_valid`` falls before its four
-  beats are out. That record is neither counted nor sent again. The records
-  still held (the write pointer less the synchronized read pointer, taken in
-  ``core_clk`` when the reset starts) are added to RECORDS_DISCARDED and set
-  ERROR bit 8. Both pointers restart at 0, and the merge sees the buffer full
-  until both sides have left reset, so no record is written twice or lost after
+  beats are out. That record is neither counted nor sent again. The read
+  side counts a record as started at the ``out_refclk`` edge that puts its
+  first beat on the pads, and the count holds through the reset. Once the
+  write side has seen the read side in reset for two cycles, that final
+  count has crossed, and the records still held (written but not started)
+  are added to RECORDS_DISCARDED and set ERROR bit 8. A record cut short, or
+  one that left whole just before the reset, is therefore never among them.
+  The valid and data flops at the pads take the output domain's reset, so
+  the pads show 0 as soon as it asserts, with or without ``out_refclk``.
+  Both pointers then restart at 0, and the merge sees the buffer full until
+  both sides have left reset, so no record is written twice or lost after
   release. The pulse and the release take about 20 core cycles, while a
   receiver FIFO alone holds 8 hits, about 75 core cycles of a full-rate link,
   so the stall costs no hits.
