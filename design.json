@@ -40,7 +40,7 @@
     {"port": "ring_clk", "period_ns": 100.0, "target_ns": 100.0}
   ],
   "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "bench": {"top": "evr_tb", "files": ["tb/evr_tb.sv"], "inc": [], "data": ["tb/vectors"], "seconds": 20, "plusargs": ["+test=workload", "+test=saturate", "+test=latency", "+test=intake", "+test=ring", "+test=windows", "+test=errors", "+test=holdoff", "+test=tsync", "+test=chip_reset", "+test=link_reset", "+test=output_reset", "+test=merge_wait", "+test=expiry", "+test=discard_count"]},
+  "bench": {"top": "evr_tb", "files": ["tb/evr_tb.sv"], "inc": [], "data": ["tb/vectors"], "seconds": 20, "plusargs": ["+test=workload", "+test=saturate", "+test=latency", "+test=intake", "+test=ring", "+test=windows", "+test=errors", "+test=holdoff", "+test=tsync", "+test=chip_reset", "+test=link_reset", "+test=output_reset"]},
   "spec": "doc/plan.rst",
   "model": "model/evr_model.py",
   "macros": ["RM_IHPSG13_1P_512x64_c2_bm_bist", "RM_IHPSG13_2P_512x32_c2_bm_bist"],

@@ -403,6 +403,7 @@ module evr_tb;
         fail($sformatf("%s: %0d discarded and %0d received, %0d to %0d held expected",
                        frame_text, data, group_received[rule[87:84]], low, high));
       end
+      partial_counted = partial_records;
     end else if (kind == EXPECT_SUM) begin
       value = longint'(data) + longint'(capture_data[rule[87:84]]);
       if (value < longint'(low) || value > longint'(high)) begin

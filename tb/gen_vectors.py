@@ -78,12 +78,14 @@ def gain_for(module, pixel, depth):
 class Run:
     """One bench run: stimulus by time, the model fed in time order, and the expected results."""
 
-    def __init__(self, name, seed, gains=(), fe_period=(10000, 10000, 10000, 10000), ring_period=20000):
+    def __init__(self, name, seed, gains=(), part_gains=(), fe_period=(10000, 10000, 10000, 10000), ring_period=20000):
         self.name = name
         self.random = random.Random(seed)
         self.depth = window_depth()
         self.chip = model.Chip(self.depth)
         self.wanted_gains = list(gains)
+        self.part_gains = list(part_gains)
+        self.parts = []
         self.fe_period = list(fe_period)
         self.fe_phase = [1100 + 2300 * link for link in range(4)]
         self.out_period = 20000
@@ -250,7 +252,8 @@ class Run:
                                                           low, high, group), **options)
 
     def read_delivered(self, group, low, high, **options):
-        """Checks RECORDS_DISCARDED plus the records of group received whole plus the records cut since the last such read."""
+        """Checks RECORDS_DISCARDED plus the records of group received whole plus the records cut since the last
+        discard read of either kind."""
         return self.read(model.RECORDS_DISCARDED, expect=(EXPECT_DELIVERED, model.STATUS_READ_DONE, model.RECORDS_DISCARDED,
                                                           low, high, group), **options)
 
@@ -309,6 +312,14 @@ class Run:
         self.restart_timebase(release + 3 * CORE_PS)
         self.ring_free = release + 4 * self.ring_period
         for address, word in self.wanted_gains:
+            self.write(address, word)
+        return self.ring_free
+
+    def next_part(self, gain_writes):
+        """Cases appended to a run: the gain entries that their records read are loaded here, as in a run of their own."""
+        self.parts.append((self.cycles(self.ring_free), gain_writes))
+        index = len(self.parts) - 1
+        for address, word in self.part_gains[index] if index < len(self.part_gains) else ():
             self.write(address, word)
         return self.ring_free
 
@@ -373,10 +384,10 @@ class Run:
             if module.window is not None or module.candidates:
                 raise model.ScenarioError(f"{self.name}: module {module.index} still gathers at the end")
 
-    def lookups(self):
+    def lookups(self, records):
         """Gain entries that the records read, most used first."""
         counts = {}
-        for record in self.chip.output:
+        for record in records:
             for module, pixel, depth in record.lookups:
                 address = model.gain_address(module, pixel, depth)
                 counts[address] = counts.get(address, 0) + 1
@@ -426,21 +437,31 @@ def traffic_ts(run, time, lag=20):
     return (run.tick(time) - lag) & 0xFFFF
 
 
-def build(function, name, seed, gain_writes, ring_period):
-    """Two passes: the first finds the gain entries that the records read, the second loads them."""
-    first = Run(name, seed, ring_period=ring_period)
-    function(first)
-    used = first.lookups()
-    wanted = [address for address in used if address in first.gain_overrides]
-    wanted += [address for address in used if address not in first.gain_overrides][:max(0, gain_writes - len(wanted))]
+def pick_gains(run, records, gain_writes):
+    used = run.lookups(records)
+    wanted = [address for address in used if address in run.gain_overrides]
+    wanted += [address for address in used if address not in run.gain_overrides][:max(0, gain_writes - len(wanted))]
     gains = []
     for address in wanted:
         bank, word, half = address >> 10, (address >> 1) & 0x1FF, address & 1
         module, pixel_high, depth_high = word >> 7, (word >> 3) & 0xF, word & 7
         pixel = (pixel_high << 3) | bank
         depth = (depth_high << 1) | half
-        gains.append((address, first.gain_overrides.get(address, gain_for(module, pixel, depth))))
-    second = Run(name, seed, gains=gains, fe_period=first.fe_period, ring_period=first.ring_period)
+        gains.append((address, run.gain_overrides.get(address, gain_for(module, pixel, depth))))
+    return gains
+
+
+def build(function, name, seed, gain_writes, ring_period):
+    """Two passes: the first finds the gain entries that the records of each part read, the second loads them."""
+    first = Run(name, seed, ring_period=ring_period)
+    function(first)
+    starts = [-math.inf] + [start for start, _ in first.parts] + [math.inf]
+    counts = [gain_writes] + [count for _, count in first.parts]
+    gains = []
+    for index, count in enumerate(counts):
+        records = [record for record in first.chip.output if starts[index] <= record.close_time < starts[index + 1]]
+        gains.append(pick_gains(first, records, count))
+    second = Run(name, seed, gains=gains[0], part_gains=gains[1:], fe_period=first.fe_period, ring_period=first.ring_period)
     function(second)
     return second
 
@@ -908,6 +929,9 @@ def intake_run(run):
     run.read(model.HITS_ACCEPTED)
     run.read(model.HITS_LOST)
     run.read_range(model.ERROR, 0, 0)
+
+    # link 0 runs faster than a front end can, so the merge cases take links 1 and 2
+    merge_wait_cases(run, busy=1, lone=2)
     run.finish()
 
 
@@ -1149,6 +1173,7 @@ def tsync_run(run):
         run.read(model.HITS_ACCEPTED + link)
     run.read(model.RECORDS_WRITTEN)
     run.read_range(model.STATUS, status_word(), status_word())
+    expiry_cases(run)
     run.finish()
 
     # the outcome of every tsync must be certain, and the flushed windows must not leave
@@ -1421,7 +1446,9 @@ def output_reset_run(run):
     run.read_discard(3, 0, 0)
     third_item = run.ring_items[-1]
     run.read_range(model.STATUS, status_word(), status_word(), mask=0x1F7FFF)
+    trials = discard_count_cases(run, groups=(4, 5, 6, 7))
     run.finish()
+    discard_count_groups(run, trials)
 
     # discard checks from the groups the model formed
     for item, group in ((discard_item, 1), (second_item, 2), (third_item, 3)):
@@ -1434,56 +1461,69 @@ def output_reset_run(run):
         item["expect"] = (EXPECT_DISCARD, model.STATUS_READ_DONE, model.RECORDS_DISCARDED, max(low, 0), high, group)
 
 
+# cases appended to a run after its own traffic
 
-@bench_run("merge_wait", seed=13)
-def merge_wait_run(run):
-    time = run.power_on()
+def fresh_part(run, gain_writes):
+    """A tsync clears the data path and restarts the timebase and the event numbers, so later cases start
+    as after power-on; the gain entries of their records are loaded next."""
+    sync = run.ring_free + 500000
+    run.tsync(sync)
+    run.ring_free = max(run.ring_free, sync + 200000)
+    return run.next_part(gain_writes)
+
+
+def merge_wait_cases(run, busy, lone):
+    """Hits at the full link rate on link busy while the merge waits on a lone window or a late front end on link lone."""
+    time = fresh_part(run, GAIN_WRITES_MAX)
 
     # Under pressure the merge takes a head before a lagging module's horizon has passed it, so the
-    # order of records and their event fields follow cycle timing. The records are matched in any
+    # order of records and their event fields follow cycle timing. These records are matched in any
     # order with their event fields masked, and the counters are checked exactly.
-    run.chip.free_order = True
+    def free_order():
+        run.chip.free_order = True
+
+    run.at(time, free_order)
 
     def pairs(start, stop, lag=40):
-        """Link 0 back to back: a cathode and an anode of equal timestamp, each pair at least 17 ticks on."""
+        """Back to back: a cathode and an anode of equal timestamp, each pair at least 17 ticks on."""
         previous = None
         at = start
         while at < stop:
             ts = run.tick(at) - lag
             ts = ts if previous is None else max(ts, previous + 17)
-            run.send(0, 0, 0x400, ts & 0xFFFF, cathode=1, at=at)
-            run.send(0, 60, 0x800, ts & 0xFFFF)
+            run.send(busy, 0, 0x400, ts & 0xFFFF, cathode=1, at=at)
+            run.send(busy, 60, 0x800, ts & 0xFFFF)
             previous = ts
-            at = run.link_free[0]
-        return run.link_free[0]
+            at = run.link_free[busy]
+        return run.link_free[busy]
 
     def lone_hits(start, count, spacing, lag=20):
         for index in range(count):
             at = start + index * spacing * CORE_PS
-            run.send(1, 61, 0x800, traffic_ts(run, at, lag), at=at)
+            run.send(lone, 61, 0x800, traffic_ts(run, at, lag), at=at)
 
     def check(stop):
         run.quiet(stop)
         run.ring_free = max(run.ring_free, stop)
-        for link in (0, 1):
+        for link in (busy, lone):
             run.read_range(model.HITS_LOST + link, 0, 0)
             run.read(model.HITS_ACCEPTED + link)
         run.read_range(model.ERROR, 0, 0, mask=0x1FF)
         run.read(model.RECORDS_WRITTEN)
         return run.ring_free + 1000000
 
-    # a lone window on link 1 while link 0 runs at the full link rate
+    # a lone window while the busy link runs at the full link rate
     start = time + 1000000
     lone_hits(start + 500 * CORE_PS, 3, 2500)
     stop = pairs(start, start + 6500 * CORE_PS)
     time = check(stop + 600 * CORE_PS)
 
-    # link 1's front end delivers 600 ticks late, one hit every 30 ticks on both links
+    # the lone link's front end delivers 600 ticks late, one hit every 30 ticks on both links
     start = time
     for index in range(170):
         at = start + index * 30 * CORE_PS
-        run.send(0, 60, 0x800, traffic_ts(run, at, 20), at=at)
-        run.send(1, 60, 0x800, traffic_ts(run, at, 600), at=at)
+        run.send(busy, 60, 0x800, traffic_ts(run, at, 20), at=at)
+        run.send(lone, 60, 0x800, traffic_ts(run, at, 600), at=at)
     time = check(max(run.link_free) + 600 * CORE_PS)
 
     # the lone windows close only on the next hit with TIMEOUT at 60,000, then on 256 once written back
@@ -1494,12 +1534,12 @@ def merge_wait_run(run):
     run.ring_free = max(run.ring_free, stop + 300 * CORE_PS)
     stop = run.configure(timeout=256)
     check(stop + 600 * CORE_PS)
-    run.finish()
 
 
-@bench_run("expiry", seed=14, gain_writes=8)
-def expiry_run(run):
-    time = run.power_on()
+def expiry_cases(run):
+    """Stored timestamps that must have expired after 34,000 to 36,000 quiet ticks, at TICK_DIVIDER 0."""
+    run.write_divider(0)
+    time = fresh_part(run, 8)
     first = time
 
     def settle(stop):
@@ -1556,17 +1596,18 @@ def expiry_run(run):
     # the 16-bit turnover in one flush, so it flushes often, as the merge takes them in turn.
     for moment in range(first, run.ring_free, 1000 * CORE_PS):
         run.quiet(moment)
-    run.finish()
 
 
-@bench_run("discard_count", seed=15, gain_writes=8)
-def discard_count_run(run):
-    time = run.power_on()
-    time = run.configure(pretrigger_length=2, window_length=3)
+def discard_count_cases(run, groups):
+    """Output-link resets while held records stream out: whole, cut and discarded add up to the 40 written.
+    Returns the trials for discard_count_groups once the run is finished."""
+    fresh_part(run, 8)
+    run.write(model.RECORDS_DISCARDED, 0)
+    run.configure(pretrigger_length=2, window_length=3)
     trials = []
 
     # 40 records wait under out_hold, which is released shortly before the output-link reset asserts
-    for group, lead in enumerate((200000, 500000, 800000, 1100000), 1):
+    for group, lead in zip(groups, (200000, 500000, 800000, 1100000)):
         start = run.ring_free + 500000
         run.hold(start - 200000, 1)
         base = traffic_ts(run, start)
@@ -1585,13 +1626,15 @@ def discard_count_run(run):
         run.read_delivered(group, 40, 40)
         run.write(model.RECORDS_DISCARDED, 0)
         trials.append((group, run.cycles(start), run.cycles(stop)))
-    run.finish()
+    return trials
 
-    # every record of a trial is sent whole, cut or discarded, in whatever share the timing gives
+
+def discard_count_groups(run, trials):
+    """Every record of a trial is sent whole, cut or discarded, in whatever share the timing gives."""
     for group, first, last in trials:
         records = [record for record in run.chip.output if first <= record.close_time <= last]
         if len(records) != 40:
-            raise model.ScenarioError(f"discard_count: {len(records)} records in trial {group}")
+            raise model.ScenarioError(f"{run.name}: {len(records)} records in the discard trial of group {group}")
         for record in records:
             record.group = group
 
