@@ -158,10 +158,10 @@ the event in progress. No hit is lost to such a wait, so the conditions above
 set no limit on TIMEOUT or on the front ends' delays.
 
 A link, and the whole chip, may stay quiet for any time. The chip stops
-comparing a stored timestamp once it is more than 8,192 ticks old (design
-specification, section Timebase and timestamps), so a quiet module unit
-forgets its last window and its newest hit, a window kept open that long by
-TIMEOUT closes, and the next record starts a new event.
+comparing a timestamp once its hit reached the chip 8,192 to 12,288 ticks
+earlier (design specification, section Timebase and timestamps), so a quiet
+module unit forgets its last window and its newest hit, a window kept open
+that long by TIMEOUT closes, and the next record starts a new event.
 
 
 Front-end links
@@ -535,7 +535,10 @@ The first record then starts on the rising ``out_clk`` edge three
 within 80 ns of its fall.
 While it is held, the buffer fills to 512 records, then the merge and the
 module units stall, the receiver FIFOs fill, and further hits are counted as
-lost.
+lost. A record or hit held inside the chip for 8,192 to 12,288 ticks or more
+expires. Such records each start an event and leave in module order, and
+such hits each close their window at once, so that the hits that come after
+the release are judged against fresh timestamps only.
 
 
 Resets at the ports

@@ -182,10 +182,14 @@ is right only while the two lie within 32,767 ticks of each other, so no
 stored timestamp stays in use for long. The register file sends an epoch
 pulse each time the timebase steps onto a multiple of 4,096 (the clear at
 ``tsync`` is not a step). Every stored timestamp counts these pulses from the
-moment it is stored, up to 3, and a copy keeps the count of the value it
-copies, so a record carries the count of its window's T. A timestamp that has
-seen three pulses is expired. It was stored more than 8,192 ticks ago, while
-one that has not expired was stored less than 12,288 ticks ago. A hit's
+moment its hit was first seen in the receiver FIFO, up to 3. A stored
+timestamp starts from the count of the hit it comes from, so a hit held in
+the FIFO through a long stall brings its age along, and a copy keeps the
+count of the value it copies, so a record carries the count of its window's
+T. A timestamp that has
+seen three pulses is expired. Its hit reached the FIFO more than 8,192 ticks
+ago, while for one that has not expired that was less than 12,288 ticks
+ago. A hit's
 timestamp lies within about 2,560 ticks of the timebase, and a window end or
 horizon at most 8,190 ticks from a hit's timestamp, so an unexpired timestamp
 is always within about 25,600 ticks of a fresh one. An expired timestamp
@@ -211,8 +215,9 @@ Hits of one interaction can arrive in any order on a link, so while no window
 is open the buffer keeps recent hits as pre-trigger candidates. The unit keeps
 NEWEST, the newest timestamp taken, and LAST_END, the end of the previous
 window. Both are invalid after a reset, and no hit is late while LAST_END is
-invalid. NEWEST counts epochs from its last change and LAST_END from its
-window's opening, and each becomes invalid when it expires. Candidates are
+invalid. NEWEST takes the count of the hit that last changed it, and
+LAST_END the count of its window's trigger, and each becomes invalid when it
+expires. Candidates are
 discarded when NEWEST expires, since none is older than NEWEST - P.
 
 With no window open (IDLE), a hit is handled in these steps:
@@ -310,9 +315,9 @@ low. A horizon carries the epoch count of the timestamp it comes from.
 
 The unit also reports a backlog when all four of its record slots are in use
 and at least four words wait in its FIFO behind the head register, as far as
-the synchronized write pointer shows them. With three slots and the head
-register left, the backlog is seen about 28 core cycles before the FIFO can
-overflow at the full link rate.
+the synchronized write pointer shows them. With three slots left, the
+backlog is seen about 28 core cycles before the FIFO can overflow at the full
+link rate.
 
 Crossbar and gain banks
 -----------------------

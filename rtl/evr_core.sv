@@ -67,6 +67,7 @@ module evr_core (
   logic [143:0] hit_word;
   logic [3:0]   hit_pop;
   logic [3:0]   hit_backlog;
+  logic [7:0]   hit_age;
   logic [3:0]   hit_lost;
   logic [3:0]   framing_error;
 
@@ -320,6 +321,8 @@ module evr_core (
     .hit_word      (hit_word[35:0]),
     .hit_pop       (hit_pop[0]),
     .hit_backlog   (hit_backlog[0]),
+    .hit_age       (hit_age[1:0]),
+    .timebase_epoch (timebase_epoch),
     .hit_lost      (hit_lost[0]),
     .framing_error (framing_error[0])
   );
@@ -333,6 +336,7 @@ module evr_core (
     .hit_word          (hit_word[35:0]),
     .hit_pop           (hit_pop[0]),
     .hit_backlog       (hit_backlog[0]),
+    .hit_age           (hit_age[1:0]),
     .trigger_threshold (trigger_threshold),
     .window_length     (window_length),
     .pretrigger_length (pretrigger_length),
@@ -434,6 +438,8 @@ module evr_core (
     .hit_word      (hit_word[71:36]),
     .hit_pop       (hit_pop[1]),
     .hit_backlog   (hit_backlog[1]),
+    .hit_age       (hit_age[3:2]),
+    .timebase_epoch (timebase_epoch),
     .hit_lost      (hit_lost[1]),
     .framing_error (framing_error[1])
   );
@@ -447,6 +453,7 @@ module evr_core (
     .hit_word          (hit_word[71:36]),
     .hit_pop           (hit_pop[1]),
     .hit_backlog       (hit_backlog[1]),
+    .hit_age           (hit_age[3:2]),
     .trigger_threshold (trigger_threshold),
     .window_length     (window_length),
     .pretrigger_length (pretrigger_length),
@@ -548,6 +555,8 @@ module evr_core (
     .hit_word      (hit_word[107:72]),
     .hit_pop       (hit_pop[2]),
     .hit_backlog   (hit_backlog[2]),
+    .hit_age       (hit_age[5:4]),
+    .timebase_epoch (timebase_epoch),
     .hit_lost      (hit_lost[2]),
     .framing_error (framing_error[2])
   );
@@ -561,6 +570,7 @@ module evr_core (
     .hit_word          (hit_word[107:72]),
     .hit_pop           (hit_pop[2]),
     .hit_backlog       (hit_backlog[2]),
+    .hit_age           (hit_age[5:4]),
     .trigger_threshold (trigger_threshold),
     .window_length     (window_length),
     .pretrigger_length (pretrigger_length),
@@ -662,6 +672,8 @@ module evr_core (
     .hit_word      (hit_word[143:108]),
     .hit_pop       (hit_pop[3]),
     .hit_backlog   (hit_backlog[3]),
+    .hit_age       (hit_age[7:6]),
+    .timebase_epoch (timebase_epoch),
     .hit_lost      (hit_lost[3]),
     .framing_error (framing_error[3])
   );
@@ -675,6 +687,7 @@ module evr_core (
     .hit_word          (hit_word[143:108]),
     .hit_pop           (hit_pop[3]),
     .hit_backlog       (hit_backlog[3]),
+    .hit_age           (hit_age[7:6]),
     .trigger_threshold (trigger_threshold),
     .window_length     (window_length),
     .pretrigger_length (pretrigger_length),

@@ -20,6 +20,8 @@ module evr_hit_fifo (
   output logic        rd_valid,
   output logic [35:0] rd_data,
   input  logic        rd_pop,
+  input  logic        rd_epoch,
+  output logic [1:0]  rd_age,
   output logic        rd_backlog
 );
 
@@ -35,6 +37,10 @@ module evr_hit_fifo (
   logic [3:0]  write_sync_count;
   logic [3:0]  read_distance;
   logic [3:0]  read_level;
+  logic [3:0]  write_seen;
+  logic [1:0]  slot_age [SLOTS];
+  logic [SLOTS-1:0] slot_seen;
+  logic [1:0]  head_age_next;
   logic        write_enable;
   logic        slots_ready;
   logic        head_load;
@@ -156,6 +162,56 @@ module evr_hit_fifo (
       rd_backlog <= 1'b0;
     end else begin
       rd_backlog <= read_level >= 4'd4;
+    end
+  end
+
+  // Word ages
+  // Each word counts timebase epochs from the cycle in which the read side
+  // first sees it, so that a hit held here through a long stall arrives at
+  // the module with its age. The synchronized write pointer moves at most
+  // one step a cycle.
+  always_ff @(posedge rd_clk or negedge rd_rst_n) begin
+    if (!rd_rst_n) begin
+      write_seen <= '0;
+      for (int k = 0; k < SLOTS; k++) begin
+        slot_age[k] <= '0;
+      end
+    end else if (rd_soft_reset) begin
+      write_seen <= '0;
+      for (int k = 0; k < SLOTS; k++) begin
+        slot_age[k] <= '0;
+      end
+    end else begin
+      write_seen <= write_sync_count;
+      for (int k = 0; k < SLOTS; k++) begin
+        if (slot_seen[k]) begin
+          slot_age[k] <= '0;
+        end else if (rd_epoch && slot_age[k] != 2'd3) begin
+          slot_age[k] <= slot_age[k] + 2'd1;
+        end
+      end
+    end
+  end
+
+  // A word can move to the head in the cycle in which it is first seen
+  always_comb begin
+    head_age_next = '0;
+    for (int k = 0; k < SLOTS; k++) begin
+      slot_seen[k] = write_seen != write_sync_count && slot_match(write_seen, k);
+      head_age_next |= (slot_seen[k] ? 2'd0 : slot_age[k]) & {2{read_select[k]}};
+    end
+    if (rd_epoch && head_age_next != 2'd3) begin
+      head_age_next = head_age_next + 2'd1;
+    end
+  end
+
+  always_ff @(posedge rd_clk or negedge rd_rst_n) begin
+    if (!rd_rst_n) begin
+      rd_age <= '0;
+    end else if (head_load) begin
+      rd_age <= head_age_next;
+    end else if (rd_epoch && rd_age != 2'd3) begin
+      rd_age <= rd_age + 2'd1;
     end
   end
 

@@ -5,8 +5,9 @@
 // while the pick register is full, so the comparisons always see the current
 // heads. While a module reports a backlog (its record slots full and its hit
 // FIFO filling), the oldest head is taken without waiting for horizons, so
-// that a module that lags cannot make another lose hits. Expired timestamps (three epochs old) are ordered by their age alone.
-// The event fields are filled on the way to the write register.
+// that a module that lags cannot make another lose hits. Expired heads
+// (three epochs old) go first, in module order, and start an event. The
+// event fields are filled on the way to the write register.
 module evr_merge (
   input  logic         clk,
   input  logic         rst_n,

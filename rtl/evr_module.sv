@@ -21,6 +21,7 @@ module evr_module
   input  logic [35:0]  hit_word,
   output logic         hit_pop,
   input  logic         hit_backlog,
+  input  logic [1:0]   hit_age,
 
   // configuration
   input  logic [11:0]  trigger_threshold,
@@ -309,8 +310,9 @@ module evr_module
   // A stored timestamp that has seen three epochs (more than 8,192 ticks)
   // would soon compare the wrong way against fresh ones, so NEWEST is
   // dropped with its candidates, an open window closes and LAST_END is
-  // dropped. No hit is taken until that is done. LAST_END keeps the count of
-  // its window.
+  // dropped. No hit is taken until that is done. A stored timestamp starts
+  // from the count of the hit it comes from, which has counted since the hit
+  // reached the FIFO, and LAST_END keeps the count of its window.
   assign newest_stale = newest_valid && newest_age == 2'd3;
   assign window_stale = (window_open || last_end_valid) && window_age == 2'd3;
   assign age_hold = newest_stale || window_stale;
@@ -325,13 +327,13 @@ module evr_module
       window_age <= '0;
       processing_age <= '0;
     end else begin
-      if (decide && decide_idle && !decide_late) begin
-        newest_age <= '0;
+      if (decide && decide_idle && !decide_late && (need_close || flag_newest)) begin
+        newest_age <= aged(hit_age, timebase_epoch);
       end else begin
         newest_age <= aged(newest_age, timebase_epoch);
       end
       if (open_window) begin
-        window_age <= '0;
+        window_age <= aged(hit_age, timebase_epoch);
       end else begin
         window_age <= aged(window_age, timebase_epoch);
       end
@@ -669,7 +671,7 @@ module evr_module
       horizon_age_next = window_age;
     end else begin
       horizon_next = (newest_valid ? newest : hit_ts) - {3'd0, span};
-      horizon_age_next = newest_valid ? newest_age : 2'd0;
+      horizon_age_next = newest_valid ? newest_age : hit_age;
     end
   end
 

@@ -25,6 +25,8 @@ module evr_rx #(
   output logic [35:0] hit_word,
   input  logic        hit_pop,
   output logic        hit_backlog,
+  output logic [1:0]  hit_age,
+  input  logic        timebase_epoch,
   output logic        hit_lost,
   output logic        framing_error
 );
@@ -137,6 +139,8 @@ module evr_rx #(
     .rd_valid      (hit_valid),
     .rd_data       (hit_word),
     .rd_pop        (hit_pop),
+    .rd_epoch      (timebase_epoch),
+    .rd_age        (hit_age),
     .rd_backlog    (hit_backlog)
   );
 
