@@ -7,7 +7,10 @@ statement of work by working concrete cases through it. Each finding R1 to R16
 below came with a failing case and changed the plan as the fix column says.
 Rows L1 to L8 are cases found later in the design, with their resolution in
 it, and rows L9 to L16 review later changes to the clock structure, the
-post-route repair and the lookup return in the same way. Bench runs are named
+post-route repair and the lookup return in the same way. Rows L17 to L20 are
+defects found by driving the chip at its ports, and rows L21 to L24 come from
+the review of their fixes, which changed the merge, the timestamps and the
+output link. Bench runs are named
 by their ``+test`` argument. Sign-off figures come from signoff-13, the
 whole sign-off run of the release (layout eco-20), unless another run is
 named.
@@ -394,6 +397,75 @@ named.
      - ``make lookup-slack`` on eco-20 with the parasitics of signoff-13:
        return setup +0.917 ns and up at slow, return hold +0.184 ns and up
        at fast; ``lookup_cycles`` 5 against 6 in the bench (signoff-13)
+   * - L17
+     - Link A sends a cathode and anode pair every 16 ``fe<n>_clk`` cycles
+       and link B one lone anode every 2,500 core cycles. B's window stays
+       open for TIMEOUT (256 cycles), its horizon holds every newer record of
+       A, and A, which holds about 130 cycles of a full link, loses 82 of
+       3,190 words. A front end 600 ticks late does the same.
+     - serious
+     - A module reports a backlog when its record slots are full and its FIFO
+       holds five words, and while any does the merge takes the oldest head
+       without waiting for horizons (design specification, section Merge).
+     - ``+test=intake``, the merge-wait cases at full link rate with TIMEOUT
+       256 and 60,000 and a front end 600 ticks late: no hit lost
+   * - L18
+     - Link 0 is quiet for 47,000 ticks. Its LAST_END, NEWEST, an open
+       window's T and the merge's FIRST are then more than 32,768 ticks old,
+       so fresh hits compare older, count as late, or join an event 40,000
+       ticks older.
+     - serious
+     - An epoch pulse every 4,096 ticks. Every stored timestamp counts
+       epochs, and at three it is dropped, its window closes, or its record
+       goes first and starts an event (section Timebase and timestamps).
+     - ``+test=tsync``, the expiry cases after its own traffic
+   * - L19
+     - An output-link reset while records stream counts 41 of 40 records:
+       the record cut short, or one that left whole within the synchronizer's
+       delay, is also counted as discarded.
+     - minor
+     - The read side counts a record when its first beat leaves, and the
+       discard count is taken once that count has crossed with the read
+       side held in reset.
+     - ``+test=output_reset``, four resets against streaming records
+   * - L20
+     - With ``out_refclk`` standing in reset, ``out_data`` and ``out_valid``
+       show their flops' power-up state, and ``out_valid`` can be 1 for one
+       half period at the first edge.
+     - minor
+     - The valid and data flops at the pads take the output domain's reset
+       on RESET_B, and ``out_clk``'s pair keeps a tie.
+     - four-state check, case ``refclk_late``
+   * - L21
+     - ``out_hold`` is held for 40,000 ticks at full link rate. The hits left
+       in the FIFO are stored with a fresh epoch count, so the first fresh
+       hits after the release compare older than their LAST_END and 67 are
+       dropped as late.
+     - serious
+     - The FIFO's read side counts epochs for each word, and a stored
+       timestamp starts from the count of the hit it comes from.
+     - the same hold case run on the bench binary: HITS_LATE 0 and one
+       record for each of the 978 hits taken
+   * - L22
+     - NEWEST's count restarts on every hit that does not change NEWEST, so
+       under stale hits it never expires.
+     - minor
+     - The count changes only when NEWEST does.
+     - the hold case of L21
+   * - L23
+     - Coincident records held through a hold-off of more than 12,288 ticks
+       expire, each start an event and leave in module order, and the
+       interface did not say so.
+     - minor
+     - The interface specification states it (section Hold-off).
+     - none, a statement of behaviour
+   * - L24
+     - The backlog figure of 28 cycles was said to include the head
+       register, and the expiry was given as 8,192 ticks where it falls
+       between 8,192 and 12,288.
+     - minor
+     - Both sentences corrected.
+     - none, wording
 
 
 Mutants that no pin can show
