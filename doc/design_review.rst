@@ -471,8 +471,9 @@ named.
 Mutants that no pin can show
 ============================
 
-Three mutants of the sign-off draw survive every bench run because no
-sequence of inputs that the specification allows makes them change a pin.
+Four mutants of the sign-off draw and one of its control draw survive every
+bench run because no sequence of inputs that the specification allows makes
+them change a pin.
 They are left as survivors within the mutant bars, and the reasons below
 stand in for a test.
 
@@ -483,6 +484,14 @@ stand in for a test.
    * - mutant
      - change
      - why no pin shows it
+   * - 1
+     - The output link's ``pair_valid`` loses its reset.
+     - In reset the read side offers no record, so the register's next value
+       is 0, and it takes that value at every ``out_refclk`` edge of the
+       reset. The release comes two edges after the reset ends, so the
+       register is 0 by then, and the pad flops that it feeds are held at 0
+       by their own reset until the release. Its value before the first
+       edge reaches no pin.
    * - 8
      - Bank 0 keeps a return for lane 1 while lane 1 is in reset (bit 1 of
        ``~lane_reset`` stuck at 1 in ``issued_lane & ~lane_reset``).
@@ -512,3 +521,11 @@ stand in for a test.
        address. The gains are undefined after power-up and are written
        before they are used (design specification, section Resets), so no
        access can tell the two layouts apart.
+   * - 94 (control draw)
+     - Module 3's processing-stage epoch count takes 1 instead of 0 on a
+       link soft reset.
+     - The count is read only as the horizon's count while the processing
+       stage holds a window, and as a record's count when its last
+       descriptor fills a slot. Both follow a close, and every close loads
+       the count from the window's, so the value left by the soft reset is
+       never read.
