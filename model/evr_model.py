@@ -179,6 +179,7 @@ class Record:
     lookups: tuple = ()
     stored: float = 0.0
     free_order: bool = False
+    entered: float = None
 
     def optional(self):
         return self.lost_maybe or self.group != 0
@@ -442,7 +443,7 @@ class ModuleUnit:
             if is_newer(hit.ts, end):
                 self.close(time)
                 self.newest = hit.ts
-                self.newest_stored = time
+                self.newest_stored = hit.arrival
                 self.candidates = []
             elif is_older(hit.ts, start):
                 counters["late"].add(hit.certain)
@@ -461,7 +462,7 @@ class ModuleUnit:
             return
         if self.newest is None or is_newer(hit.ts, self.newest):
             self.newest = hit.ts
-            self.newest_stored = time
+            self.newest_stored = hit.arrival
         limit = (self.newest - config.pretrigger_length) & TS_MASK
         self.candidates = [other for other in self.candidates if not is_older(other.ts, limit)]
         if is_older(hit.ts, limit):
@@ -473,7 +474,9 @@ class ModuleUnit:
             claimed = [other for other in self.candidates
                        if not is_older(other.ts, start) and not is_newer(other.ts, end)]
             self.candidates = []
-            self.window = Window(trigger_ts=hit.ts, hits=claimed + [hit], opened=time)
+            self.window = Window(trigger_ts=hit.ts, hits=claimed + [hit], opened=hit.arrival)
+            if self.chip.expired(hit.arrival, time):
+                self.close(time)
             return
         if len(self.candidates) < self.chip.window_depth - 1:
             self.candidates.append(hit)
@@ -484,6 +487,7 @@ class Chip:
 
     PIPELINE_CYCLES = 160
     MERGE_CYCLES = 40
+    BUFFER_RECORDS = 512
     RECORD_CYCLES = 4.7
     WRITE_MARGIN = 25
 
@@ -499,6 +503,7 @@ class Chip:
         self.holds = []
         self.out_write = 0.0
         self.out_send = 0.0
+        self.send_starts = []
         self.time = 0.0
         self.epochs = []
         self.free_order = False
@@ -565,14 +570,16 @@ class Chip:
     def certain_arrival(self, link, time):
         return not any(low <= time <= high for low, high in self.link_resets[link])
 
-    def hit(self, link, pixel, amplitude, ts, cathode, arrival, certain=True):
-        """A hit word taken from FIFO link; an uncertain one may also be lost."""
-        self.advance(arrival)
+    def hit(self, link, pixel, amplitude, ts, cathode, arrival, certain=True, taken=None):
+        """A hit word that reaches FIFO link at arrival and the module at taken; an uncertain one may also be lost.
+        Its stored timestamps count epochs from arrival."""
+        taken = arrival if taken is None else taken
+        self.advance(taken)
         if not certain:
             self.counters[link]["lost"].high += 1
         certain = certain and self.certain_arrival(link, arrival)
         hit = Hit(link, pixel, amplitude, ts & TS_MASK, cathode, arrival, certain)
-        self.modules[link].take(hit, arrival)
+        self.modules[link].take(hit, taken)
         return hit
 
     def lost(self, link):
@@ -597,8 +604,16 @@ class Chip:
         when = self.expiry(stored)
         return when is not None and when <= time
 
+    def merge_entry(self, record):
+        """When the merge takes the record: at its close, or once a held buffer has room for it."""
+        room = self.send_starts[-self.BUFFER_RECORDS] if len(self.send_starts) >= self.BUFFER_RECORDS else 0.0
+        return max(record.close_time, room)
+
     def record_expired(self, record):
-        return self.expired(record.stored, record.close_time)
+        """A record's expiry is judged where the merge takes it, so records held behind a full buffer
+        through a long out_hold reach it expired."""
+        entered = self.merge_entry(record) if record.entered is None else record.entered
+        return self.expired(record.stored, entered)
 
     def advance(self, time):
         for module in self.modules:
@@ -688,6 +703,7 @@ class Chip:
         self.pending = waiting + [record for record in self.pending if record.close_time > time]
         cut = False
         for record in merged:
+            record.entered = self.merge_entry(record)
             self.estimate_output(record)
             if final and record.optional():
                 cut = True
@@ -708,7 +724,7 @@ class Chip:
 
     def estimate_output(self, record):
         """Rough buffer write and link times, to find the records that an output reset can discard."""
-        write = max(self.out_write + 1, record.close_time + self.MERGE_CYCLES)
+        write = max(self.out_write + 1, record.close_time + self.MERGE_CYCLES, record.entered or 0.0)
         for start_low, start_high, end, group in self.output_resets:
             if start_high + self.WRITE_MARGIN <= write <= end + 2:
                 write = end + 4
@@ -718,6 +734,7 @@ class Chip:
                 start = hold_end + 10
         self.out_write = write
         self.out_send = start + self.RECORD_CYCLES
+        self.send_starts.append(start)
         for start_low, start_high, end, group in self.output_resets:
             if write < start_high + self.WRITE_MARGIN and self.out_send >= start_low - 60:
                 record.group = group or record.group or -1
@@ -725,7 +742,7 @@ class Chip:
     def number(self, record):
         window = self.config.coincidence_window
         fresh = (self.event_first is not None and not self.record_expired(record)
-                 and not self.expired(self.event_first_stored, record.close_time))
+                 and not self.expired(self.event_first_stored, record.entered))
         if not fresh or is_newer(record.ts, (self.event_first + window) & TS_MASK):
             self.event_number = FIRST_EVENT_NUMBER if self.event_number is None else (self.event_number + 1) & 63
             self.event_first = record.ts

@@ -1081,6 +1081,8 @@ def holdoff_run(run):
     run.pin(run.ring_free, PIN_ERROR, 0)
     run.read(model.RECORDS_WRITTEN)
     run.read_range(model.STATUS, status_word(), status_word())
+
+    long_hold_cases(run)
     run.finish()
 
 
@@ -1596,6 +1598,51 @@ def expiry_cases(run):
     # the 16-bit turnover in one flush, so it flushes often, as the merge takes them in turn.
     for moment in range(first, run.ring_free, 1000 * CORE_PS):
         run.quiet(moment)
+
+
+def long_hold_cases(run):
+    """Triggers that wait in the receiver FIFO through 40,000 ticks of out_hold, at TICK_DIVIDER 0."""
+    time = fresh_part(run, 8)
+    for address in (model.HITS_ACCEPTED, model.HITS_LOST, model.HITS_LATE, model.RECORDS_WRITTEN):
+        run.write(address, 0)
+    start = run.configure(window_length=4, pretrigger_length=2) + 500000
+    release = start + 40000 * CORE_PS
+    run.hold(start, 1)
+    run.hold(release, 0)
+    run.at(0, lambda: run.chip.hold(run.cycles(start), run.cycles(release)))
+
+    # Back to back until the buffer, the record slots and the FIFO are full. The chip holds 512
+    # records in the buffer and about 16 hits or records in the merge, the correction unit, the
+    # module and the FIFO, and the word that first finds the FIFO full depends on when each stage
+    # fills, so the words around that count may be taken or lost.
+    held = 528
+    at = start + 200000
+    for index in range(held + 40):
+        if index < held - 6:
+            fate = "hit"
+        elif index < held + 6:
+            fate = "maybe"
+        else:
+            fate = "lost"
+        moment = at if index == 0 else run.link_free[0]
+        run.send(0, 60, 0x800, traffic_ts(run, moment, 40), at=at if index == 0 else None, fate=fate)
+    if run.link_free[0] > release:
+        raise model.ScenarioError(f"{run.name}: the burst outlasts the hold-off")
+
+    # fresh triggers after the release
+    at = release + 2000 * CORE_PS
+    stop = at + 10000 * CORE_PS
+    while at < stop:
+        run.send(0, 60, 0x800, traffic_ts(run, at, 40), at=at)
+        at += 100 * CORE_PS
+    stop = run.link_free[0] + 600 * CORE_PS
+    run.quiet(stop)
+    run.ring_free = max(run.ring_free, stop)
+    run.read_range(model.HITS_LATE, 0, 0)
+    run.read(model.HITS_ACCEPTED, capture=5)
+    run.read(model.HITS_LOST)
+    run.read_difference(model.RECORDS_WRITTEN, 5, 0, 0)
+    run.read(model.RECORDS_WRITTEN)
 
 
 def discard_count_cases(run, groups):
