@@ -932,6 +932,7 @@ def intake_run(run):
 
     # link 0 runs faster than a front end can, so the merge cases take links 1 and 2
     merge_wait_cases(run, busy=1, lone=2)
+    backlog_cases(run)
     run.finish()
 
 
@@ -1536,6 +1537,41 @@ def merge_wait_cases(run, busy, lone):
     run.ring_free = max(run.ring_free, stop + 300 * CORE_PS)
     stop = run.configure(timeout=256)
     check(stop + 600 * CORE_PS)
+
+
+def backlog_cases(run, counts=(9, 10), links=range(4)):
+    """A busy module's records wait behind a lone window on another link while its FIFO holds a few words,
+    at several FIFO pointer positions; records must leave in strict order."""
+    time = fresh_part(run, 8)
+    run.at(time, lambda: setattr(run.chip, "free_order", False))
+    first_word = list(run.words_sent)
+    run.ring_free = max(run.ring_free, time)
+    time = run.configure(timeout=160)
+
+    # The FIFO counts 0 to 6 and 9 to 15 on its two laps, and the stall meets the lap crossing when the
+    # read count is on the lower lap and the write count on the upper.
+    start = time + 500000
+    for words in counts:
+        for position in (11, 12, 13, 0, 1, 2):
+            for busy in links:
+                lone = (busy + 2) % 4
+                pads = (position - (run.words_sent[busy] - first_word[busy])) % 14
+                for index in range(pads):
+                    moment = start if index == 0 else run.link_free[busy]
+                    run.send(busy, 62, 0x800, traffic_ts(run, moment, 40), at=start if index == 0 else None)
+                start = max(run.link_free) + 150 * CORE_PS
+                trigger = traffic_ts(run, start, 40)
+                run.send(lone, 61, 0x800, trigger, at=start)
+                for index in range(words):
+                    run.send(busy, 60, 0x800, (trigger + 10 + 6 * index) & 0xFFFF,
+                             at=start + 30 * CORE_PS if index == 0 else None)
+                start = max(run.link_free) + 420 * CORE_PS
+                run.quiet(start - 100 * CORE_PS)
+    run.ring_free = max(run.ring_free, start)
+    run.configure(timeout=256)
+    for link in range(4):
+        run.read_range(model.HITS_LOST + link, 0, 0)
+    run.read(model.RECORDS_WRITTEN)
 
 
 def expiry_cases(run):
