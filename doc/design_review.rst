@@ -529,3 +529,12 @@ stand in for a test.
        descriptor fills a slot. Both follow a close, and every close loads
        the count from the window's, so the value left by the soft reset is
        never read.
+
+One mutant of the control draw survives without a test. Mutant 93 lets
+module 3's window epoch count wrap from 3 to 0 instead of holding at 3. It
+shows only when an expired window stays open for a further full epoch of
+4,096 ticks, which happens only while the window cannot close because the
+processing stage is stalled behind a long hold-off. Its record then reaches
+the merge as not expired, and only its order against a fresh head of another
+module in the same cycle can differ. No bench case was found that shows this
+reliably, so it stays a listed weakness of the bench.
