@@ -1125,6 +1125,46 @@ give the cause and the fix of each step.
      - 
      - 
      - 
+   * - func-3
+     - 3cb84c1, signoff run --only lock,design,bench,mutants,coverage
+     - function checks of RTL b2c015b: pass; twelve bench runs, 26 of 30 and 18 of 20 mutants, lines 100%, branches 99.5%
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - route-19t
+     - eb027da (merge and expiry only), make route
+     - trial: stopped in detailed routing for later RTL changes
+     - +0.085 (after the tree)
+     - 0
+     - +0.030
+     - 
+     - 
+     - 39,870 logic cells at synthesis
+     - 
+   * - route-19
+     - clean clone of b2c015b, release run 1.2
+     - synthesis to route (an earlier start at 3b02363 stopped in detailed routing)
+     - +0.018 (after the tree)
+     - 0
+     - +0.030
+     - 0
+     - 0
+     - 40,597 logic cells at synthesis
+     - 
+   * - eco-21
+     - route-19, b2c015b
+     - post-route repair: stopped with FLW-0971, net15912 (a touch-up repeater's output) unrouted; shift setup missed on the stage's estimates
+     - +0.134 (functional, stage's own extraction); shift -0.371 slow, -0.276 fast
+     - 0 (functional); -20.4 (shift)
+     - +0.071
+     - 
+     - 0 router violations
+     - 
+     - 
 
 Runs cts-1 to cts-3 are timed with propagated clocks, each corner in a
 session of its own, and their cell counts are of standard cells. The

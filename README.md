@@ -11,21 +11,30 @@ core clock, ten SRAM macros and a 75-pad ring.
 
 ![routed evr_chip](runs/evr_chip_routed.png)
 
-This is release 1.1 of `evr_chip`, tagged `v1.1`. It is **not signed off**.
-The RTL is frozen at commit 85efc9b. Every figure below comes from the
-release run in a clean clone with an empty build folder, `make
-signoff-record NUM_CORES=12`, which rebuilt every stage: synthesis to
-routing (route-18) at commit 9dd132f, then the post-route repair (eco-20)
-and the finished GDS at commit 62d7adb, after the first ECO of that run
-stopped on router shorts that 62d7adb removes (`runs/route.rst`, release
-run 1.1). Its sign-off, signoff-12, failed only because the clock slew
-pending row had nothing left to hold; with that row and the macro antennas
-row removed (d971b5f), the same clone ran the whole sign-off again on the
-same database, signoff-13
-(`runs/signoff.csv`). The commits after d971b5f up to `v1.1` change only
-records and documents.
+This is `evr_chip` after release 1.1 (tag `v1.1`, RTL 85efc9b). It is **not
+signed off**. The RTL now stands at commit b2c015b, which mends four defects
+found at the ports: hits lost while the merge waited behind another module,
+stored timestamps kept past half the 16-bit range, an output-link reset that
+counted one record too many, and output pad flops without a reset
+(`runs/route.rst`, section Release run 1.2, and the design review, rows L17
+to L24). The function checks pass on it: `signoff run --only
+lock,design,bench,mutants,coverage` (func-3, commit 3cb84c1) passes the
+twelve bench runs with the figures below, 26 of 30 and 18 of 20 mutants,
+100% of lines and 99.5% of branches, and CI passed on a clean clone of
+989fc15.
 
-signoff-13 gives **SIGNOFF OPEN** (not signed off): 27 checks pass, and the
+**The new RTL has no finished layout yet.** Its release run in a clean
+clone (route-19 and eco-21 at b2c015b) routed without overflow or router
+violation, and the post-route repair reached +0.134 ns of setup at slow and
++0.071 ns of hold at fast on its own extraction, but it stopped at its last
+check with one net left unrouted (FLW-0971, `runs/route.rst`), so there is
+no GDS, sign-off run or hand-off view of it. Every layout and sign-off
+figure in the table and in the lists below is of release 1.1, whose layout
+is of RTL 85efc9b, and is kept as the last signed-off reading of this
+floorplan, clock tree and flow: signoff-13 on eco-20 (`runs/signoff.csv`).
+The bench figures of the table are the same on the new RTL (func-3).
+
+For release 1.1, signoff-13 gave **SIGNOFF OPEN** (not signed off): 27 checks passed, and the
 clocks check fails only on an item listed in `signoff/pending`.
 DRC is clean, LVS matches 25 of 25 cells, and setup, hold, recovery and
 removal are met in both modes at every corner. No clock pin is over
@@ -51,11 +60,11 @@ and `runs/cts.rst`:
 | die | core, pad ring, seal ring and fill | 2,286 x 3,546 um with the seal ring and fill | signoff-13 |
 | pads | 75: west 28, east 24, north 14, south 9 | 75, with sides, order and supplies as the package (`make pads`, `doc/pads.rst`). The longest bond wire is **4.71 mm** against an assumed 4.5 mm, with the die centred in the cavity | own checks of signoff-13 |
 | scan | full scan, 16 chains | 16 chains, each shifting as traced on the routed database (`make scan-shift-final`) | own checks of signoff-13 |
-| farthest-bank lookup | at most 6 core cycles | 5 (`FIGURE lookup_cycles`) on the RTL and on the synthesized and final netlists | signoff-13 bench and gate-level simulation |
-| window close to buffer write | at most 40 core cycles | 27 (`FIGURE window_to_buffer_cycles`) on the RTL and on the synthesized and final netlists | signoff-13 bench and gate-level simulation |
-| sustained hits | at least 49.5 per us, none lost | 49.99 per us, 0 lost | signoff-13 bench `+test=workload` |
-| module intake | one hit every 4 core cycles (at most 4.05) | 4.000 | signoff-13 bench `+test=intake` |
-| output records | 25 M records/s (at least 24.9 per us) | 25.00 per us | signoff-13 bench `+test=saturate` |
+| farthest-bank lookup | at most 6 core cycles | 5 (`FIGURE lookup_cycles`) on the RTL of b2c015b; on the synthesized and final netlists of release 1.1 | func-3; signoff-13 bench and gate-level simulation |
+| window close to buffer write | at most 40 core cycles | 27 (`FIGURE window_to_buffer_cycles`) on the RTL of b2c015b; on the synthesized and final netlists of release 1.1 | func-3; signoff-13 bench and gate-level simulation |
+| sustained hits | at least 49.5 per us, none lost | 49.99 per us, 0 lost; and no hit lost at the full link rate while another module holds the merge back | func-3 bench `+test=workload` and `+test=intake` |
+| module intake | one hit every 4 core cycles (at most 4.05) | 4.000 | func-3 bench `+test=intake` |
+| output records | 25 M records/s (at least 24.9 per us) | 25.00 per us | func-3 bench `+test=saturate` |
 | bank lookup slack (floorplan deliverable) | request, read and return paths of each bank | every path meets. Setup at slow: request +0.105 to +1.420 ns, read +0.207 to +0.826 ns, return +0.917 to +2.361 ns. Hold at fast: request +0.135 ns and up, read +2.072 ns and up, return +0.184 ns and up | own checks of signoff-13 (`make lookup-slack`) |
 | DDR output | within 1.2 ns of the forwarded edges into 10 pF | every beat meets setup and hold. Output setup +0.046 ns at slow, +0.155 ns at typical and +0.260 ns at fast, output hold +0.178 ns at slow and +0.395 ns at typical | signoff-13 |
 | clock trees | `core_clk` skew 0.5 ns, insertion 4.0 ns; others 0.4 and 2.5 ns | `core_clk` skew **0.648 ns** at slow (3.088 to 3.736 ns) and 0.443 ns at fast, insertion 3.736 ns. The other clocks meet their bounds (`fe<n>_clk` bound 4.0 ns, the capture delay) | own checks of signoff-13 (`make clock-targets`) |
@@ -69,31 +78,53 @@ and `runs/cts.rst`:
 
 ## Closed and open
 
-Closed, as run in signoff-13 and its own checks: the specification,
-interface and design review (`doc/`), with the integration notes for the
-board (`doc/integration.rst`); the reference model (`model/`); the RTL
-(`rtl/`), whose twelve bench runs pass with 27 of 30 and 20 of 20 mutants
-caught (the other three argued equivalent in the design review) and 100%
-line and 99.7% branch coverage; the four-state reset check; constraints
-for the `func` and `shift` modes; the floorplan, pad ring and pad straps;
-16 scan chains; the pad list and bond diagram; the `core_clk` tree with
-its own trunk, taps and balance; the post-route repair (`flow/eco.tcl`);
-seal ring, fill and GDS; and the hand-off views, written from the release
-database (handoff-5). Timing in both modes at every corner, clock slew,
-slew, capacitance and fanout limits, routing, LVS, DRC, antennas (also in
-the stricter reading), IR drop, power, equivalence, the RTL check, bench,
-mutants, coverage, gate-level simulation (24 of 24), crossings,
-constraints, exceptions and goals pass, as do `core_clk`'s insertion
-delay, every bank's lookup paths, the scan shift on the routed database
-and the DDR window.
+Closed on the RTL of b2c015b (func-3 and CI): the specification, interface
+and design review (`doc/`), with the integration notes for the board
+(`doc/integration.rst`); the reference model (`model/`); the RTL (`rtl/`),
+whose twelve bench runs pass with 26 of 30 and 18 of 20 mutants caught
+and 100% line and 99.5% branch coverage; the four-state reset check with
+its case of `out_refclk` starting late; constraints for the `func` and
+`shift` modes. The four defects at the ports are mended, each with a bench
+case that fails on the RTL before the mend (design review, rows L17 to
+L20): no hit is lost while the merge waits behind another module, no
+stored timestamp is compared once it has expired (more than 8,192 ticks),
+RECORDS_DISCARDED counts exactly the records neither sent nor cut, and the
+output pads are 0 in reset without an `out_refclk` edge. The pending row
+for port skew now names its one item,
+`port_skew/shift/slow_1p08V_125C/core_clk`.
 
-Open: the three items listed above, each after three or more attempts
-recorded in `runs/route.rst` and `runs/cts.rst`.
+Closed for release 1.1 only (RTL 85efc9b, signoff-13 and its own checks),
+and not yet run on the new RTL: the floorplan, pad ring and pad straps; 16
+scan chains; the pad list and bond diagram; the `core_clk` tree with its
+own trunk, taps and balance; seal ring, fill and GDS; the hand-off views
+(handoff-5); timing in both modes at every corner, clock slew, slew,
+capacitance and fanout limits, routing, LVS, DRC, antennas (also in the
+stricter reading), IR drop, power, equivalence, the RTL check,
+gate-level simulation, crossings, constraints, exceptions and goals,
+`core_clk`'s insertion delay, every bank's lookup paths, the scan shift on
+the routed database and the DDR window.
+
+Open:
+
+- the layout of the new RTL: eco-21 stopped with one net unrouted and the
+  shift mode missing setup by 0.371 ns on its estimates (recovery of the
+  output buffer's falling-edge write registers from `rst_n`, behind a hold
+  delay cell); `flow/eco.tcl` now routes such a net, and the ECO is being
+  run again (`runs/route.rst`, release run 1.2);
+- the three items of release 1.1 above (`core_clk` skew, shift-mode port
+  skew, bond wire), each after three or more attempts recorded in
+  `runs/route.rst` and `runs/cts.rst`, not yet measured on the new RTL;
+- control-draw mutant 93 (the window's epoch count wrapping) survives
+  without a bench case, listed in the design review;
+- the documents' layout figures (design specification, integration notes,
+  design review, pad list) are those of release 1.1;
+- no reader other than the flow has checked the hand-off views.
 
 ## Hand-off views
 
 `make handoff` writes these views from the release database into
-`build/evr_chip/handoff`, one OpenROAD session per corner. The integration
+`build/evr_chip/handoff`, one OpenROAD session per corner. None has been
+written from the new RTL yet. The integration
 notes (`doc/integration.rst`, section Hand-off views) give the corners'
 libraries and what the Liberty model leaves out.
 
@@ -125,7 +156,8 @@ check, `signoff run signoff/evr_chip.toml --only lock,design,bench,mutants,cover
 (coverage included), the flow through placement, the floorplan and scan
 check (`flow/check_floorplan.py`) and `signoff run --early` on the placed
 database. CI on a clean clone with an empty HOME passed all 6 steps on
-commit c61bb17, the release records (`runs/route.rst`).
+commit 989fc15; the commits after it change the ECO script, which CI does
+not run, records and documents.
 
 ## Building
 
