@@ -1111,19 +1111,10 @@ proc reroute { before last database } {
       odb::dbWire_destroy [$net getWire]
     }
   }
-  # A net made before -start_incremental and never routed, such as the
-  # output of a touch-up repeater (net15912 in eco-21), is not seen by the
-  # incremental global route and stays unrouted. Each such net has one pin
-  # taken off and put back, so that the global router takes it up.
   set unrouted 0
   foreach net [$block getNets] {
     if { ![$net isSpecial] && [$net getTermCount] > 1 && [$net getWire] eq "NULL" } {
       incr unrouted
-      set iterm [lindex [$net getITerms] 0]
-      if { $iterm ne "" } {
-        $iterm disconnect
-        $iterm connect $net
-      }
     }
   }
   puts "eco: $unrouted nets to route"

@@ -1165,6 +1165,16 @@ give the cause and the fix of each step.
      - 0 router violations
      - 
      - 
+   * - eco-21r
+     - route-19, 64e31d5
+     - post-route repair again, with unrouted nets' pins taken off and put back: the same stop on net15912 (FLW-0971); change taken out
+     - +0.134 (functional, stage's own extraction)
+     - 0
+     - +0.071
+     - 
+     - 0 router violations
+     - 
+     - 
 
 Runs cts-1 to cts-3 are timed with propagated clocks, each corner in a
 session of its own, and their cell counts are of standard cells. The

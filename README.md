@@ -109,8 +109,8 @@ Open:
 - the layout of the new RTL: eco-21 stopped with one net unrouted and the
   shift mode missing setup by 0.371 ns on its estimates (recovery of the
   output buffer's falling-edge write registers from `rst_n`, behind a hold
-  delay cell); `flow/eco.tcl` now routes such a net, and the ECO is being
-  run again (`runs/route.rst`, release run 1.2);
+  delay cell); a second ECO with a guessed fix (eco-21r) stopped the same
+  way, and the cause is not yet found (`runs/route.rst`, release run 1.2);
 - the three items of release 1.1 above (`core_clk` skew, shift-mode port
   skew, bond wire), each after three or more attempts recorded in
   `runs/route.rst` and `runs/cts.rst`, not yet measured on the new RTL;
@@ -156,8 +156,9 @@ check, `signoff run signoff/evr_chip.toml --only lock,design,bench,mutants,cover
 (coverage included), the flow through placement, the floorplan and scan
 check (`flow/check_floorplan.py`) and `signoff run --early` on the placed
 database. CI on a clean clone with an empty HOME passed all 6 steps on
-commit 989fc15; the commits after it change the ECO script, which CI does
-not run, records and documents.
+commit 989fc15; the commits after it change only records, documents and
+the ECO script (a change made and taken out again, which CI does not
+run).
 
 ## Building
 
