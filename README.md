@@ -9,7 +9,7 @@ streams in timestamp order and sends 64-bit records to the acquisition FPGA on
 a 16-bit DDR link. It is built flat as `evr_chip` in IHP SG13G2 with a 117.5 MHz
 core clock, ten SRAM macros and a 75-pad ring.
 
-![routed evr_chip](runs/evr_chip_routed.png)
+![routed evr_chip, release 1.1 (RTL 85efc9b)](runs/evr_chip_routed.png)
 
 This is `evr_chip` after release 1.1 (tag `v1.1`, RTL 85efc9b). It is **not
 signed off**. The RTL now stands at commit b2c015b, which mends four defects
