@@ -21,7 +21,7 @@ to L24). The function checks pass on it: `signoff run --only
 lock,design,bench,mutants,coverage` (func-3, commit 3cb84c1) passes the
 twelve bench runs with the figures below, 26 of 30 and 18 of 20 mutants,
 100% of lines and 99.5% of branches, and CI passed on a clean clone of
-989fc15.
+010dc7c.
 
 **The new RTL has no finished layout yet.** Its release run in a clean
 clone (route-19 and eco-21 at b2c015b) routed without overflow or router
@@ -156,9 +156,8 @@ check, `signoff run signoff/evr_chip.toml --only lock,design,bench,mutants,cover
 (coverage included), the flow through placement, the floorplan and scan
 check (`flow/check_floorplan.py`) and `signoff run --early` on the placed
 database. CI on a clean clone with an empty HOME passed all 6 steps on
-commit 989fc15; the commits after it change only records, documents and
-the ECO script (a change made and taken out again, which CI does not
-run).
+commit 010dc7c (and before on 989fc15); the commit after it changes only
+this README.
 
 ## Building
 
