@@ -893,6 +893,58 @@ proc repair_shift_hold { } {
   set_input_delay -clock core_clk -min $earliest [get_ports $::hold_margin_ports]
 }
 
+# Hold delay cells on missed shift setup paths
+# The shift-mode hold repair of the tree stage can put a delay cell on a
+# trunk that every register of a reset shares: in eco-21 hold13422
+# (sg13g2_dlygate4sd3_1, 0.82 ns at slow) sat on rst_n ahead of the bypass
+# of u_core_reset_sync, and the recovery of the output buffer's
+# falling-edge registers, a half-period path from the tester, missed by
+# 0.37 ns, while the removal checks behind the cell had 1.5 ns to spare at
+# fast. Setup repair cannot take out a hold cell, and spent its 50 rounds
+# on those endpoints. Each delay cell on a missed shift setup path becomes
+# a plain buffer, and goes back wherever hold in either mode then falls
+# under its margin.
+proc relieve_hold_cells { } {
+  set cells {}
+  foreach path_end [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 -slack_max 0] {
+    foreach point [get_property $path_end points] {
+      set pin [sta::sta_to_db_pin [get_property $point pin]]
+      if { $pin eq "NULL" } {
+        continue
+      }
+      set inst [$pin getInst]
+      if { [string match sg13g2_dlygate* [[$inst getMaster] getName]] } {
+        dict set cells [$inst getName] [[$inst getMaster] getName]
+      }
+    }
+  }
+  if { [dict size $cells] == 0 } {
+    puts "eco: no hold delay cell on a missed shift setup path"
+    return 0
+  }
+  estimates_for hold
+  dict for {name master} $cells {
+    log_cmd replace_cell $name sg13g2_buf_1
+  }
+  foreach mode {shift func} margin [list $::shift_hold_margin $::hold_margin] {
+    use_mode $mode
+    dict for {name master} $cells {
+      set slack [get_property [get_pins $name/X] slack_min]
+      if { $slack < $margin } {
+        puts "eco: $name keeps $master: $mode hold [format %.3f $slack] ns as a buffer"
+        log_cmd replace_cell $name $master
+        dict unset cells $name
+      }
+    }
+  }
+  use_mode shift
+  estimates_for setup
+  dict for {name master} $cells {
+    puts "eco: $name ($master) is now sg13g2_buf_1"
+  }
+  return [dict size $cells]
+}
+
 # Slew and capacitance keep a margin as well.
 set design_args {-slew_margin 20 -cap_margin 20 -verbose}
 append_env_var design_args MATCH_CELL_FOOTPRINT -match_cell_footprint 0
@@ -981,6 +1033,7 @@ proc repair_modes { round } {
     estimates_for setup
     log_cmd repair_design {*}$::design_args
     use_mode shift
+    relieve_hold_cells
     repair_timing_helper -setup -max_iterations 50
     repair_shift_hold
   }
@@ -1062,7 +1115,7 @@ proc detoured_clock_nets { database } {
 # Cells that repair left alone are locked, so that only new, moved and
 # resized cells move. Every net whose pins changed, or whose cells moved or changed
 # master, loses its detailed wires before the incremental global route.
-proc reroute { before last database } {
+proc reroute { before last database { started 0 } } {
   lassign $before placed connected
   set ::round_diodes {}
   set block [ord::get_db_block]
@@ -1076,7 +1129,9 @@ proc reroute { before last database } {
     }
   }
   step legalize {
-    log_cmd global_route -start_incremental
+    if { !$started } {
+      log_cmd global_route -start_incremental
+    }
     log_cmd detailed_placement
     check_placement -verbose
   }
@@ -1400,7 +1455,13 @@ for { set touch 1 } { $touch <= $touch_up_rounds } { incr touch } {
   # The antenna rounds added diodes to nets after their last global route,
   # whose routes then miss a pin (RSZ-0074 on the first trial), so the nets
   # that this repair changes are estimated on placement.
+  # The incremental global route begins ahead of the repair. Nets that
+  # insert_buffer makes before it begins, on placement estimates, are
+  # unknown to it: in eco-21 and eco-21r the output net of a touch-up
+  # repeater (net15912) got no route and no wire, and the stage stopped
+  # with FLW-0971.
   set before [snapshot]
+  log_cmd global_route -start_incremental
   step "touch-up design rules $touch" {
     log_cmd estimate_parasitics -placement
     read_round_parasitics
@@ -1414,9 +1475,10 @@ for { set touch 1 } { $touch <= $touch_up_rounds } { incr touch } {
   record "touch-up repaired $touch"
   if { [snapshot] eq $before } {
     puts "eco: touch-up $touch changed nothing"
+    log_cmd global_route -end_incremental -allow_congestion
     break
   }
-  reroute $before 1 $round_input
+  reroute $before 1 $round_input 1
 }
 
 check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
