@@ -819,6 +819,7 @@ proc refresh_parasitics { } {
 source $flow_dir/fall_clock.tcl
 set port_skew_limit 1.2
 set port_skew_margin 0.15
+set fall_delay_margin 0.10
 
 # Clock layers as in the route stage (flow/grt_prepare.tcl), for the clock
 # nets that a round routes again
@@ -945,6 +946,40 @@ proc relieve_hold_cells { } {
   return [dict size $cells]
 }
 
+# scan_en's buffers, from its pad up to the first cell of another kind
+# This is the whole tree of the falling-edge registers, and the pad net of
+# the rising-edge tree, which begins with a hold delay cell. Setup repair
+# in shift mode leaves them alone (see delay_fall_registers in
+# flow/fall_clock.tcl); hold repair may still add cells at their loads.
+proc scan_enable_tree { } {
+  set pad [[ord::get_db_block] findInst pad_scan_en/u_cell]
+  if { $pad eq "NULL" } {
+    utl::error FLW 963 "No scan_en pad cell pad_scan_en/u_cell."
+  }
+  set nets [list [[$pad findITerm p2c] getNet]]
+  set cells {}
+  for { set i 0 } { $i < [llength $nets] } { incr i } {
+    foreach iterm [[lindex $nets $i] getITerms] {
+      set inst [$iterm getInst]
+      if { ![$iterm isInputSignal] || ![string match sg13g2_buf_* [[$inst getMaster] getName]] } {
+        continue
+      }
+      lappend cells $inst
+      set output [[$inst findITerm X] getNet]
+      if { $output ne "NULL" } {
+        lappend nets $output
+      }
+    }
+  }
+  return [concat $nets $cells]
+}
+
+proc set_do_not_touch { objects flag } {
+  foreach object $objects {
+    $object setDoNotTouch $flag
+  }
+}
+
 # Slew and capacitance keep a margin as well.
 set design_args {-slew_margin 20 -cap_margin 20 -verbose}
 append_env_var design_args MATCH_CELL_FOOTPRINT -match_cell_footprint 0
@@ -1025,6 +1060,13 @@ proc repair_modes { round } {
     record "port skew $round"
   }
 
+  step "fall delay $round" {
+    if { [delay_fall_registers $::fall_delay_margin] > 0 } {
+      refresh_parasitics
+    }
+  }
+  record "fall delay $round"
+
   # repair_design passes over nets that case analysis holds constant, as
   # test_mode's is in both modes, so its case analysis is lifted for the
   # design rules.
@@ -1034,7 +1076,10 @@ proc repair_modes { round } {
     log_cmd repair_design {*}$::design_args
     use_mode shift
     relieve_hold_cells
+    set scan_enable_tree [scan_enable_tree]
+    set_do_not_touch $scan_enable_tree 1
     repair_timing_helper -setup -max_iterations 50
+    set_do_not_touch $scan_enable_tree 0
     repair_shift_hold
   }
   record "shift repaired $round"

@@ -204,3 +204,80 @@ proc advance_fall_registers { half_period limit margin } {
   puts "eco: port skew: $moved clock inverters moved up their tree, $left registers over the bound left as they are"
   return $moved
 }
+
+# Falling-edge registers against the tester's window
+# The tester may change scan_en and rst_n up to 20 ns after the rising edge,
+# which is exactly when core_clk falls at the pad, so in shift mode their
+# scan enable and reset reach the falling-edge registers in time only
+# because those registers' clocks come later than the pad and tree of the
+# two inputs. scan_en's path is its pad (0.97 ns falling at fast) and a
+# repeated tree 2.6 mm long down to the output buffer, which setup repair
+# only made worse: in the first round of eco-22 it went from -0.105 to
+# -0.27 ns on the round's estimates, and in the second it stopped the
+# stage with RSZ-0074 on that tree. Each falling-edge register whose worst
+# shift setup or recovery slack is under the margin therefore gets a cell
+# between its own clock inverter and its clock pin, the smallest that
+# covers the shortfall at the fast corner, where the scan enable binds.
+# A register is left where its functional setup slack through Q would not
+# cover the cell's delay at the slow corner with the same margin, since
+# its output then has that much less time to the next rising edge.
+# The delays are Liberty's at one register's load.
+set fall_delay_cells {
+  sg13g2_buf_1          0.040 0.090
+  sg13g2_dlygate4sd1_1  0.085 0.195
+  sg13g2_dlygate4sd2_1  0.125 0.270
+}
+proc delay_fall_registers { margin } {
+  set candidates {}
+  foreach pin [all_registers -fall_clock core_clk -clock_pins] {
+    set register [get_cells -of_objects $pin]
+    if { [get_property $register is_memory] || [string match u_core/u_link_tx/* [get_full_name $register]] } {
+      continue
+    }
+    set slack [fall_register_slack $pin]
+    if { $slack >= $margin } {
+      continue
+    }
+    set clock_net [[sta::sta_to_db_pin $pin] getNet]
+    set inverter_pin [$clock_net getFirstOutput]
+    if { $inverter_pin eq "NULL" || ![string match sg13g2_inv_* [[[$inverter_pin getInst] getMaster] getName]] } {
+      puts [format "eco: fall delay: %s at %.3f ns has no clock inverter of its own, left" [get_full_name $register] $slack]
+      continue
+    }
+    set need [expr { $margin - $slack }]
+    foreach { cell fast slow } $::fall_delay_cells {
+      if { $fast >= $need } {
+        break
+      }
+    }
+    lappend candidates [list [get_full_name $register] $slack $cell $fast $slow]
+  }
+  if { [llength $candidates] == 0 } {
+    puts "eco: fall delay: no falling-edge register under [format %.2f $margin] ns in shift mode"
+    return 0
+  }
+
+  use_mode func
+  set chosen {}
+  foreach candidate $candidates {
+    lassign $candidate register slack cell fast slow
+    set output [get_pins -quiet $register/Q]
+    set output_slack [expr { [llength $output] == 1 ? [get_property $output slack_max] : 0 }]
+    if { $output_slack < $slow + $margin } {
+      puts [format "eco: fall delay: %s at %.3f ns, functional slack through Q %.3f ns, left" $register $slack $output_slack]
+      continue
+    }
+    lappend chosen $candidate
+  }
+
+  foreach candidate $chosen {
+    lassign $candidate register slack cell fast slow
+    insert_buffer -buffer_cell $cell -load_pins [get_pins $register/CLK] -buffer_name eco_fall_delay
+    set net [[sta::sta_to_db_pin [get_pins $register/CLK]] getNet]
+    $net setSigType CLOCK
+    puts [format "eco: fall delay: %s at %.3f ns, %s (about %.3f ns at fast)" $register $slack $cell $fast]
+  }
+  use_mode shift
+  puts "eco: fall delay: [llength $chosen] of [llength $candidates] falling-edge registers under the margin delayed"
+  return [llength $chosen]
+}
