@@ -1060,10 +1060,12 @@ proc repair_modes { round } {
     record "port skew $round"
   }
 
+  # insert_buffer estimates the nets that it makes. Reading the round's
+  # SPEF again here would put the old parasitics on nets that the round's
+  # repair has changed: in eco-23 that left 2,842 drivers unannotated and
+  # 20 phantom capacitance misses that the round then repaired.
   step "fall delay $round" {
-    if { [delay_fall_registers $::fall_delay_margin] > 0 } {
-      refresh_parasitics
-    }
+    delay_fall_registers $::fall_delay_margin
   }
   record "fall delay $round"
 

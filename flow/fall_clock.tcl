@@ -244,30 +244,36 @@ proc delay_fall_registers { margin } {
       puts [format "eco: fall delay: %s at %.3f ns has no clock inverter of its own, left" [get_full_name $register] $slack]
       continue
     }
-    set need [expr { $margin - $slack }]
-    foreach { cell fast slow } $::fall_delay_cells {
-      if { $fast >= $need } {
-        break
-      }
-    }
-    lappend candidates [list [get_full_name $register] $slack $cell $fast $slow]
+    lappend candidates [list [get_full_name $register] $slack]
   }
   if { [llength $candidates] == 0 } {
     puts "eco: fall delay: no falling-edge register under [format %.2f $margin] ns in shift mode"
     return 0
   }
 
+  # The smallest cell that covers the shortfall, or else the largest that
+  # the functional slack through Q allows
   use_mode func
   set chosen {}
   foreach candidate $candidates {
-    lassign $candidate register slack cell fast slow
+    lassign $candidate register slack
     set output [get_pins -quiet $register/Q]
     set output_slack [expr { [llength $output] == 1 ? [get_property $output slack_max] : 0 }]
-    if { $output_slack < $slow + $margin } {
+    set pick ""
+    foreach { cell fast slow } $::fall_delay_cells {
+      if { $output_slack < $slow + $margin } {
+        break
+      }
+      set pick [list $cell $fast $slow]
+      if { $fast >= $margin - $slack } {
+        break
+      }
+    }
+    if { $pick eq "" } {
       puts [format "eco: fall delay: %s at %.3f ns, functional slack through Q %.3f ns, left" $register $slack $output_slack]
       continue
     }
-    lappend chosen $candidate
+    lappend chosen [list $register $slack {*}$pick]
   }
 
   foreach candidate $chosen {
