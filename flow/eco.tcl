@@ -1466,12 +1466,15 @@ for { set round 1 } { $round <= $eco_rounds } { incr round } {
 # the bank column on 1,217 um of wire, 318.9 fF against 300 fF. The routed
 # result is therefore extracted once more, and each pin still over a
 # Liberty limit gets the long-net repeater, and each clock net with a pin
-# over 0.18 ns at slow (about 150 ps at typical) its driver copies. No
-# other repair runs here. In eco-t17, repair_design with its margins at
+# over 0.18 ns at slow (about 150 ps at typical) its driver copies, and
+# each falling-edge register under 0.03 ns of shift setup or recovery
+# slack a larger delay cell (flow/fall_clock.tcl). No other repair runs
+# here. In eco-t17, repair_design with its margins at
 # this point buffered 49 nets on placement estimates and setup fell to
 # -0.952 ns. What changed is routed again with its antenna rounds, twice at
 # most. ECO_TOUCH_UP_ROUNDS = 0 leaves the step out.
 set touch_up_clock_slew_bound 0.18
+set touch_up_fall_margin 0.03
 proc touch_up_count { } {
   use_mode func
   set bound $::clock_slew_bound
@@ -1480,7 +1483,8 @@ proc touch_up_count { } {
     + [fanout_violations] + [dict size [clock_nets_over_slew_bound]] }]
   set ::clock_slew_bound $bound
   use_mode shift
-  incr count [expr { [llength [limit_violators max_slew]] + [llength [limit_violators max_capacitance]] }]
+  incr count [expr { [llength [limit_violators max_slew]] + [llength [limit_violators max_capacitance]]
+    + [llength [fall_registers_under $::touch_up_fall_margin]] }]
   use_mode func
   return $count
 }
@@ -1518,6 +1522,9 @@ for { set touch 1 } { $touch <= $touch_up_rounds } { incr touch } {
     repair_clock_nets
     set ::clock_slew_bound $bound
     repair_long_nets
+    use_mode shift
+    delay_fall_registers $::touch_up_fall_margin
+    use_mode func
   }
   record "touch-up repaired $touch"
   if { [snapshot] eq $before } {

@@ -219,32 +219,51 @@ proc advance_fall_registers { half_period limit margin } {
 # between its own clock inverter and its clock pin, the smallest that
 # covers the shortfall at the fast corner, where the scan enable binds.
 # A register is left where its functional setup slack through Q would not
-# cover the cell's delay at the slow corner with the same margin, since
+# cover the cell's delay at the slow corner with fall_delay_margin, since
 # its output then has that much less time to the next rising edge.
-# The delays are Liberty's at one register's load.
+# A register that already has such a cell and is still under the margin
+# gets a larger one: in eco-24, write_data_fall[60] behind its
+# sg13g2_dlygate4sd2_1 read -0.007 ns at fast after the last reroute, on a
+# branch of the scan enable tree 0.17 ns slower than the one it had been
+# judged on. The delays are Liberty's at one register's load.
 set fall_delay_cells {
   sg13g2_buf_1          0.040 0.090
   sg13g2_dlygate4sd1_1  0.085 0.195
   sg13g2_dlygate4sd2_1  0.125 0.270
+  sg13g2_dlygate4sd3_1  0.250 0.590
 }
-proc delay_fall_registers { margin } {
-  set candidates {}
+
+# Falling-edge registers under the margin in shift mode, each with the
+# cell that drives its clock pin
+proc fall_registers_under { margin } {
+  set registers {}
   foreach pin [all_registers -fall_clock core_clk -clock_pins] {
     set register [get_cells -of_objects $pin]
     if { [get_property $register is_memory] || [string match u_core/u_link_tx/* [get_full_name $register]] } {
       continue
     }
     set slack [fall_register_slack $pin]
-    if { $slack >= $margin } {
-      continue
+    if { $slack < $margin } {
+      lappend registers [list [get_full_name $register] $slack [[[sta::sta_to_db_pin $pin] getNet] getFirstOutput]]
     }
-    set clock_net [[sta::sta_to_db_pin $pin] getNet]
-    set inverter_pin [$clock_net getFirstOutput]
-    if { $inverter_pin eq "NULL" || ![string match sg13g2_inv_* [[[$inverter_pin getInst] getMaster] getName]] } {
-      puts [format "eco: fall delay: %s at %.3f ns has no clock inverter of its own, left" [get_full_name $register] $slack]
-      continue
+  }
+  return $registers
+}
+proc delay_fall_registers { margin } {
+  set candidates {}
+  foreach entry [fall_registers_under $margin] {
+    lassign $entry register slack driver
+    set master ""
+    if { $driver ne "NULL" } {
+      set master [[[$driver getInst] getMaster] getName]
     }
-    lappend candidates [list [get_full_name $register] $slack]
+    if { $driver ne "NULL" && [string match *eco_fall_delay* [[$driver getInst] getName]] } {
+      lappend candidates [list $register $slack [$driver getInst] $master]
+    } elseif { [string match sg13g2_inv_* $master] } {
+      lappend candidates [list $register $slack "" ""]
+    } else {
+      puts [format "eco: fall delay: %s at %.3f ns has no clock inverter or delay cell of its own, left" $register $slack]
+    }
   }
   if { [llength $candidates] == 0 } {
     puts "eco: fall delay: no falling-edge register under [format %.2f $margin] ns in shift mode"
@@ -256,16 +275,27 @@ proc delay_fall_registers { margin } {
   use_mode func
   set chosen {}
   foreach candidate $candidates {
-    lassign $candidate register slack
+    lassign $candidate register slack delay_cell master
     set output [get_pins -quiet $register/Q]
     set output_slack [expr { [llength $output] == 1 ? [get_property $output slack_max] : 0 }]
+    set fast_now 0.0
+    set slow_now 0.0
+    set larger [expr { $master eq "" }]
     set pick ""
     foreach { cell fast slow } $::fall_delay_cells {
-      if { $output_slack < $slow + $margin } {
+      if { !$larger } {
+        if { $cell eq $master } {
+          set fast_now $fast
+          set slow_now $slow
+          set larger 1
+        }
+        continue
+      }
+      if { $output_slack < $slow - $slow_now + $::fall_delay_margin } {
         break
       }
       set pick [list $cell $fast $slow]
-      if { $fast >= $margin - $slack } {
+      if { $fast - $fast_now >= $margin - $slack } {
         break
       }
     }
@@ -273,14 +303,18 @@ proc delay_fall_registers { margin } {
       puts [format "eco: fall delay: %s at %.3f ns, functional slack through Q %.3f ns, left" $register $slack $output_slack]
       continue
     }
-    lappend chosen [list $register $slack {*}$pick]
+    lappend chosen [list $register $slack $delay_cell {*}$pick]
   }
 
   foreach candidate $chosen {
-    lassign $candidate register slack cell fast slow
-    insert_buffer -buffer_cell $cell -load_pins [get_pins $register/CLK] -buffer_name eco_fall_delay
-    set net [[sta::sta_to_db_pin [get_pins $register/CLK]] getNet]
-    $net setSigType CLOCK
+    lassign $candidate register slack delay_cell cell fast slow
+    if { $delay_cell ne "" } {
+      log_cmd replace_cell [$delay_cell getName] $cell
+    } else {
+      insert_buffer -buffer_cell $cell -load_pins [get_pins $register/CLK] -buffer_name eco_fall_delay
+      set net [[sta::sta_to_db_pin [get_pins $register/CLK]] getNet]
+      $net setSigType CLOCK
+    }
     puts [format "eco: fall delay: %s at %.3f ns, %s (about %.3f ns at fast)" $register $slack $cell $fast]
   }
   use_mode shift
