@@ -1064,7 +1064,13 @@ proc repair_modes { round } {
   # SPEF again here would put the old parasitics on nets that the round's
   # repair has changed: in eco-23 that left 2,842 drivers unannotated and
   # 20 phantom capacitance misses that the round then repaired.
+  # The hold delay cells go first, since their delay is not a shortfall
+  # that a later clock should cover: in eco-25 the step ran before them,
+  # read recovery misses of up to 0.7 ns at slow, and gave 82 registers
+  # an sg13g2_dlygate4sd3_1 (0.59 ns at slow) where eco-24 had needed at
+  # most an sg13g2_dlygate4sd2_1.
   step "fall delay $round" {
+    relieve_hold_cells
     delay_fall_registers $::fall_delay_margin
   }
   record "fall delay $round"
