@@ -321,7 +321,16 @@ proc copy_clock_driver { net sinks } {
         $inst setOrient $orient
         $inst setLocation $x $y
         puts "eco: [$inst getName] moved towards its sinks"
+        return {}
       }
+    }
+    # A driver that stays where it is with one or two sinks far off gets
+    # a buffer beside them from the caller. In eco-24 the divided clock
+    # leaf of u_module3/u_depth, a sg13g2_buf_16 with one register 283 um
+    # away across a bank, routed 685 um round it, kept its place in both
+    # touch-ups, and signoff-14 read 184 ps of clock slew at typical there.
+    if { [llength $sinks] <= 2 } {
+      return [list $sinks]
     }
     return {}
   }
@@ -579,11 +588,29 @@ proc repair_long_nets { } {
   set margin [expr { 15 * $dbu }]
   set boxes [macro_boxes]
   set repeaters 0
-  foreach name [limit_violators max_capacitance] {
+  # Drivers over the capacitance limit, and the drivers of pins over the
+  # slew limit. In signoff-14 u_xbar/bank4/_271_, a sg13g2_a22oi_1 with
+  # one load 290 um away, gave 3.6 ns of slew against 2.5 ns and was over
+  # no capacitance limit.
+  set drivers {}
+  foreach name [concat [limit_violators max_capacitance] [limit_violators max_slew]] {
     set pin [pin_named $name]
-    if { $pin eq "" || [get_property $pin direction] ne "output" } {
+    if { $pin eq "" } {
       continue
     }
+    if { [get_property $pin direction] ne "output" } {
+      set net [get_nets -quiet -of_objects $pin]
+      if { $net eq "" } {
+        continue
+      }
+      set pin [get_pins -quiet -of_objects $net -filter "direction == output"]
+      if { [llength $pin] != 1 } {
+        continue
+      }
+    }
+    dict set drivers [get_full_name $pin] $pin
+  }
+  dict for {name pin} $drivers {
     set net [get_nets -quiet -of_objects $pin]
     if { $net eq "" || [[sta::sta_to_db_net $net] getSigType] eq "CLOCK" } {
       continue
@@ -601,7 +628,7 @@ proc repair_long_nets { } {
       }
     }
     if { [llength $far] == 0 } {
-      puts "eco: [get_full_name $net] is over the capacitance limit with no load beyond 200 um, left"
+      puts "eco: [get_full_name $net] is over a limit with no load beyond 200 um, left"
       continue
     }
     set centre_x [expr { $sum_x / [llength $far] }]
@@ -616,7 +643,7 @@ proc repair_long_nets { } {
       -location [list [expr { $x / double($dbu) }] [expr { $y / double($dbu) }]] -buffer_name eco_repeater
     incr repeaters
   }
-  puts "eco: $repeaters long nets over the capacitance limit, a repeater each"
+  puts "eco: $repeaters long nets over the capacitance or slew limit, a repeater each"
 }
 
 # SRAM inputs over their slew limit
@@ -1528,6 +1555,7 @@ for { set touch 1 } { $touch <= $touch_up_rounds } { incr touch } {
     repair_clock_nets
     set ::clock_slew_bound $bound
     repair_long_nets
+    repair_macro_input_slew
     use_mode shift
     delay_fall_registers $::touch_up_fall_margin
     use_mode func

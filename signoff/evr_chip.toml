@@ -132,9 +132,9 @@ reason = "Gray write pointer of the output buffer into out_refclk, one bit chang
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["*u_outbuf*started_gray*"]
+from = ["*u_outbuf*started_gray*", "u_core.u_outbuf.started_count[9]"]
 gated_by = ["*u_outbuf*started_enable*"]
-reason = "Gray count of records started on the link, into core_clk. It holds through the output-link reset until the discard count has been taken, and the gate then holds the first stage at 0 until the read side runs again."
+reason = "Gray count of records started on the link, into core_clk. It holds through the output-link reset until the discard count has been taken, and the gate then holds the first stage at 0 until the read side runs again. Synthesis keeps the binary count's top bit as the Gray count's top bit, since the two are equal."
 
 [[crossing]]
 scheme = "synchroniser"
