@@ -1175,6 +1175,86 @@ give the cause and the fix of each step.
      - 0 router violations
      - 
      - 
+   * - eco-21t
+     - touch-up input of eco-21, 55de453 (touch-up alone)
+     - the touch-up with the incremental global route opened before its repair: the repeater's net routed, nothing left unrouted
+     - +0.134 (functional); shift -0.593 slow, -0.163 fast (no relief yet)
+     - 0
+     - +0.071
+     - 
+     - 0 router violations
+     - 
+     - 
+   * - eco-22
+     - route-19, 55de453
+     - post-route repair with the touch-up mended and hold cells on missed shift paths relieved: stopped in round 2 with RSZ-0074 on the scan enable tree
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - eco-23
+     - route-19, 4bb036e
+     - delay cells behind the falling-edge registers' clock inverters; stopped in round 1 (the round's SPEF read again after the step, 30 phantom capacitance misses)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - eco-24
+     - route-19, 81359cc
+     - the same, with insert_buffer's own estimates: finished (finish, signoff-14)
+     - +0.105 (functional, stage's own extraction); shift +0.124 slow, -0.007 fast
+     - 0 (functional); -0.026 (shift)
+     - +0.071
+     - 
+     - 0 router violations
+     - 
+     - 
+   * - eco-25
+     - route-19, c40cc3b
+     - larger delay cells where one is not enough; stopped in round 1 (cells sized before the hold cells' relief, 82 of 0.59 ns)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - eco-26
+     - route-19, 0599bef
+     - the relief ahead of the delay cells; stopped in round 1 for the fixes of signoff-14
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - signoff-14
+     - eco-24, make signoff-record (clean clone of 81359cc)
+     - sign-off, whole: FAIL, 23 checks pass; shift setup -0.011 ns at fast, 9 slew pins, 3 clock-slew pins, port skew at every corner, one unlisted crossing, die area over its goal
+     - +0.105 (functional); -0.011 (shift, fast)
+     - 0 (functional); -0.054 (shift)
+     - +0.064 (shift, fast); +0.077 (functional)
+     - 
+     - DRC clean; LVS 25 of 25
+     - 
+     - 1.138
+   * - strict-11
+     - GDS of eco-24, make antenna-strict
+     - stricter antenna reading: no gate flagged
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
 
 Runs cts-1 to cts-3 are timed with propagated clocks, each corner in a
 session of its own, and their cell counts are of standard cells. The
