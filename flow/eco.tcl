@@ -325,11 +325,15 @@ proc copy_clock_driver { net sinks } {
       }
     }
     # A driver that stays where it is with one or two sinks far off gets
-    # a buffer beside them from the caller. In eco-24 the divided clock
-    # leaf of u_module3/u_depth, a sg13g2_buf_16 with one register 283 um
-    # away across a bank, routed 685 um round it, kept its place in both
-    # touch-ups, and signoff-14 read 184 ps of clock slew at typical there.
-    if { [llength $sinks] <= 2 } {
+    # a buffer beside them from the caller, where no macro lies between
+    # them. In eco-24 the divided clock leaf of u_module3/u_depth, a
+    # sg13g2_buf_16 with one register 283 um away, routed 685 um, kept its
+    # place in both touch-ups, and signoff-14 read 184 ps of clock slew at
+    # typical there. In eco-27 such a buffer whose input wire crossed a
+    # macro was routed over it, with 23 shorts to the supply straps.
+    if { [llength $sinks] <= 2
+         && ![box_on_macro [expr { $driver_x * $dbu }] [expr { $driver_y * $dbu }] \
+               [expr { $centre_x * $dbu }] [expr { $centre_y * $dbu }] $boxes] } {
       return [list $sinks]
     }
     return {}
