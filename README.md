@@ -9,7 +9,7 @@ streams in timestamp order and sends 64-bit records to the acquisition FPGA on
 a 16-bit DDR link. It is built flat as `evr_chip` in IHP SG13G2 with a 117.5 MHz
 core clock, ten SRAM macros and a 75-pad ring.
 
-![routed evr_chip, release 1.1 (RTL 85efc9b)](runs/evr_chip_routed.png)
+![routed evr_chip, eco-24 (RTL b2c015b, not signed off)](runs/evr_chip_routed.png)
 
 This is `evr_chip` after release 1.1 (tag `v1.1`, RTL 85efc9b). It is **not
 signed off**. The RTL now stands at commit b2c015b, which mends four defects
@@ -21,18 +21,38 @@ to L24). The function checks pass on it: `signoff run --only
 lock,design,bench,mutants,coverage` (func-3, commit 3cb84c1) passes the
 twelve bench runs with the figures below, 26 of 30 and 18 of 20 mutants,
 100% of lines and 99.5% of branches, and CI passed on a clean clone of
-010dc7c.
+2e472cd.
 
-**The new RTL has no finished layout yet.** Its release run in a clean
-clone (route-19 and eco-21 at b2c015b) routed without overflow or router
-violation, and the post-route repair reached +0.134 ns of setup at slow and
-+0.071 ns of hold at fast on its own extraction, but it stopped at its last
-check with one net left unrouted (FLW-0971, `runs/route.rst`), so there is
-no GDS, sign-off run or hand-off view of it. Every layout and sign-off
-figure in the table and in the lists below is of release 1.1, whose layout
-is of RTL 85efc9b, and is kept as the last signed-off reading of this
-floorplan, clock tree and flow: signoff-13 on eco-20 (`runs/signoff.csv`).
-The bench figures of the table are the same on the new RTL (func-3).
+**The mended RTL is laid out but not signed off.** Its release run in a
+clean clone (route-19 at b2c015b, then the post-route repair at the
+commits named in `runs/route.rst`, section Release run 1.2, continued)
+gave a finished database and GDS with eco-24 (commit 81359cc). Sign-off
+of that layout, signoff-14, gave **SIGNOFF FAIL**: 23 checks pass, DRC is
+clean, LVS matches 25 of 25 cells, functional setup is +0.105 ns at slow
+and hold +0.077 ns at fast, and the stricter antenna reading flags no gate
+(strict-11). It fails on:
+
+- shift-mode setup at fast, -0.011 ns from `scan_en` into the output
+  buffer's falling-edge register `write_data_fall[60]` (10 endpoints);
+- 9 pins over the slew limit, the worst 3.6 ns against 2.5 ns on a
+  crossbar address gate driving one load 290 um away, and SRAM data inputs
+  just over their limits at typical and fast;
+- clock slew of 184 ps at typical on three pins of `u_module3/u_depth`'s
+  divided clock;
+- shift-mode port skew over 1.2 ns at every corner (2.495 ns at slow);
+- one clock-domain crossing without an entry (a bit that synthesis shares
+  between the started count and its Gray code);
+- die area, 8.153 mm2 against the goal of 8.106 mm2, since the mended RTL's
+  larger cell count sized a larger core (listed in `signoff/pending`).
+
+The ECO has been changed for each of the first five (commits 55de453 to
+7ca6c5d); eco-27 stopped with shorts on a clock net and eco-28 had not
+finished when this README was written. The layout picture is eco-24's.
+The table below is of release 1.1, whose layout is of RTL 85efc9b:
+signoff-13 on eco-20 (`runs/signoff.csv` holds the figures of
+signoff-14). The bench
+figures of the table are the same on the new RTL (func-3 and the bench of
+signoff-14).
 
 For release 1.1, signoff-13 gave **SIGNOFF OPEN** (not signed off): 27 checks passed, and the
 clocks check fails only on an item listed in `signoff/pending`.
@@ -106,14 +126,21 @@ the routed database and the DDR window.
 
 Open:
 
-- the layout of the new RTL: eco-21 stopped with one net unrouted and the
-  shift mode missing setup by 0.371 ns on its estimates (recovery of the
-  output buffer's falling-edge write registers from `rst_n`, behind a hold
-  delay cell); a second ECO with a guessed fix (eco-21r) stopped the same
-  way, and the cause is not yet found (`runs/route.rst`, release run 1.2);
-- the three items of release 1.1 above (`core_clk` skew, shift-mode port
-  skew, bond wire), each after three or more attempts recorded in
-  `runs/route.rst` and `runs/cts.rst`, not yet measured on the new RTL;
+- sign-off of the new RTL's layout: signoff-14 on eco-24 fails on the
+  items listed at the top. The unrouted net of eco-21 (a touch-up repeater
+  made before the incremental global route opened) and the shift recovery
+  behind a hold delay cell on `rst_n` are mended in the ECO, and so is the
+  crossing entry; the other fixes have not yet given a finished database
+  (`runs/route.rst`, release run 1.2, continued);
+- the die area over its goal, which needs the core outline fixed in the
+  floorplan and a run from the floorplan on;
+- the three items of release 1.1 above: `core_clk` skew (0.819 ns in the
+  own checks of signoff-14, against 0.648 ns in release 1.1, with the delay
+  cells behind the falling-edge registers), shift-mode port skew and the
+  bond wire (4.71 mm), each after three or more attempts recorded in
+  `runs/route.rst` and `runs/cts.rst`; `out_refclk` skew read 0.418 ns
+  against 0.4 ns in the own checks of signoff-14, from delay cells that
+  the ECO no longer gives the read side;
 - control-draw mutant 93 (the window's epoch count wrapping) survives
   without a bench case, listed in the design review;
 - the documents' layout figures (design specification, integration notes,
@@ -123,8 +150,9 @@ Open:
 ## Hand-off views
 
 `make handoff` writes these views from the release database into
-`build/evr_chip/handoff`, one OpenROAD session per corner. None has been
-written from the new RTL yet. The integration
+`build/evr_chip/handoff`, one OpenROAD session per corner. On the new
+RTL they were written once, from eco-24, which is not signed off, and
+`make handoff` checked only that every view is there. The integration
 notes (`doc/integration.rst`, section Hand-off views) give the corners'
 libraries and what the Liberty model leaves out.
 
@@ -156,8 +184,8 @@ check, `signoff run signoff/evr_chip.toml --only lock,design,bench,mutants,cover
 (coverage included), the flow through placement, the floorplan and scan
 check (`flow/check_floorplan.py`) and `signoff run --early` on the placed
 database. CI on a clean clone with an empty HOME passed all 6 steps on
-commit 010dc7c (and before on 989fc15); the commit after it changes only
-this README.
+commit 2e472cd (and before on 010dc7c); the commits after it change the
+post-route repair, which CI does not run, the records and this README.
 
 ## Building
 
@@ -175,7 +203,13 @@ and routes what it changed again. The last round adds antenna diodes where
 the reroute needs them, judged at a cumulative area ratio of 190 against
 the kit's 200, since the router's reading of a net can lie up to 1% below
 the kit's stricter one. Until they are routed, the nets that a round
-touches are judged on global-route estimates with scaled layer RC. `make
+touches are judged on global-route estimates with scaled layer RC. In
+shift mode, a hold delay cell on a missed setup path becomes a buffer where
+hold keeps its margin, and each falling-edge register that `scan_en` or
+`rst_n` reaches too late from the tester's 20 ns window gets a delay cell
+behind its clock inverter, where its functional slack allows
+(`flow/fall_clock.tcl`). A touch-up after the last round extracts again
+and mends what is left over a limit. `make
 finish` ends with the GDS, seal ring and fill (`flow/seal_fill.py`).
 
 `make signoff` runs the sign-off command on the finished design and then
