@@ -1235,6 +1235,16 @@ give the cause and the fix of each step.
      - 
      - 
      - 
+   * - eco-27
+     - route-19, 2e472cd
+     - slew repeaters, SRAM input slew and a far-sink clock buffer in the ECO; stopped in its first antenna round (23 shorts of a clock net to the straps over a macro)
+     - 
+     - 
+     - 
+     - 
+     - 23 shorts
+     - 
+     - 
    * - signoff-14
      - eco-24, make signoff-record (clean clone of 81359cc)
      - sign-off, whole: FAIL, 23 checks pass; shift setup -0.011 ns at fast, 9 slew pins, 3 clock-slew pins, port skew at every corner, one unlisted crossing, die area over its goal
