@@ -1245,6 +1245,16 @@ give the cause and the fix of each step.
      - 23 shorts
      - 
      - 
+   * - eco-28
+     - route-19, 7ca6c5d
+     - the far-sink clock buffer kept off macros; stopped in its first antenna round (28 shorts of the same clock net to the straps)
+     - +0.120 (functional, round's estimates); shift +0.335 slow, +0.079 fast
+     - 0
+     - +0.120
+     - 
+     - 28 shorts
+     - 
+     - 
    * - signoff-14
      - eco-24, make signoff-record (clean clone of 81359cc)
      - sign-off, whole: FAIL, 23 checks pass; shift setup -0.011 ns at fast, 9 slew pins, 3 clock-slew pins, port skew at every corner, one unlisted crossing, die area over its goal

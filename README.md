@@ -46,8 +46,10 @@ and hold +0.077 ns at fast, and the stricter antenna reading flags no gate
   larger cell count sized a larger core (listed in `signoff/pending`).
 
 The ECO has been changed for each of the first five (commits 55de453 to
-7ca6c5d); eco-27 stopped with shorts on a clock net and eco-28 had not
-finished when this README was written. The layout picture is eco-24's.
+7ca6c5d), but both runs of it since, eco-27 and eco-28, stopped in their
+first antenna round with 23 and 28 shorts between one clock net of
+`u_correct1` and the supply straps over a bank, so eco-24 stays the last
+finished layout, and the fixes after 81359cc have not been signed off. The layout picture is eco-24's.
 The table below is of release 1.1, whose layout is of RTL 85efc9b:
 signoff-13 on eco-20 (`runs/signoff.csv` holds the figures of
 signoff-14). The bench
@@ -130,8 +132,10 @@ Open:
   items listed at the top. The unrouted net of eco-21 (a touch-up repeater
   made before the incremental global route opened) and the shift recovery
   behind a hold delay cell on `rst_n` are mended in the ECO, and so is the
-  crossing entry; the other fixes have not yet given a finished database
-  (`runs/route.rst`, release run 1.2, continued);
+  crossing entry; the other fixes have not yet given a finished database,
+  since eco-27 and eco-28 rerouted a clock net of `u_correct1` across a
+  bank and left shorts to its straps (`runs/route.rst`, release run 1.2,
+  continued);
 - the die area over its goal, which needs the core outline fixed in the
   floorplan and a run from the floorplan on;
 - the three items of release 1.1 above: `core_clk` skew (0.819 ns in the
