@@ -115,24 +115,28 @@ output pads are 0 in reset without an `out_refclk` edge. The pending row
 for port skew now names its one item,
 `port_skew/shift/slow_1p08V_125C/core_clk`.
 
-Closed for release 1.1 only (RTL 85efc9b, signoff-13 and its own checks),
-and not yet run on the new RTL: the floorplan, pad ring and pad straps; 16
-scan chains; the pad list and bond diagram; the `core_clk` tree with its
-own trunk, taps and balance; seal ring, fill and GDS; the hand-off views
-(handoff-5); timing in both modes at every corner, clock slew, slew,
-capacitance and fanout limits, routing, LVS, DRC, antennas (also in the
-stricter reading), IR drop, power, equivalence, the RTL check,
-gate-level simulation, crossings, constraints, exceptions and goals,
-`core_clk`'s insertion delay, every bank's lookup paths, the scan shift on
-the routed database and the DDR window.
+Passed on eco-24, the layout of the new RTL that is not signed off
+(signoff-14 and its own checks, clean clone of 81359cc): DRC, LVS (25 of
+25), equivalence, the RTL check, gate-level simulation, power and IR drop,
+routing, antennas (also in the stricter reading, strict-11), placement,
+grid, macros, constraints and exceptions, the bench with every goal but
+the die area, functional setup and hold at every corner, the four-state
+check, the scan shift through all 16 chains on the routed database, every
+bank's lookup paths, the DC current density and the signal layers.
+
+Closed for release 1.1 only (RTL 85efc9b, signoff-13 and its own checks):
+the layout signed off as far as the pending items allow, with timing in
+both modes at every corner, clock slew, electrical limits, crossings and
+the DDR window; the hand-off views (handoff-5).
 
 Open:
 
 - sign-off of the new RTL's layout: signoff-14 on eco-24 fails on the
   items listed at the top. The unrouted net of eco-21 (a touch-up repeater
   made before the incremental global route opened) and the shift recovery
-  behind a hold delay cell on `rst_n` are mended in the ECO, and so is the
-  crossing entry; the other fixes have not yet given a finished database,
+  behind a hold delay cell on `rst_n` are mended in the ECO (shift recovery +0.124 ns at slow and
+  +0.152 ns at fast in signoff-14), and so is the crossing entry (`signoff
+  run --only crossings` on eco-24 with it passes); the other fixes have not yet given a finished database,
   since eco-27 and eco-28 rerouted a clock net of `u_correct1` across a
   bank and left shorts to its straps (`runs/route.rst`, release run 1.2,
   continued);
