@@ -21,7 +21,7 @@ to L24). The function checks pass on it: `signoff run --only
 lock,design,bench,mutants,coverage` (func-3, commit 3cb84c1) passes the
 twelve bench runs with the figures below, 26 of 30 and 18 of 20 mutants,
 100% of lines and 99.5% of branches, and CI passed on a clean clone of
-2e472cd.
+22523fd.
 
 **The mended RTL is laid out but not signed off.** Its release run in a
 clean clone (route-19 at b2c015b, then the post-route repair at the
@@ -192,8 +192,8 @@ check, `signoff run signoff/evr_chip.toml --only lock,design,bench,mutants,cover
 (coverage included), the flow through placement, the floorplan and scan
 check (`flow/check_floorplan.py`) and `signoff run --early` on the placed
 database. CI on a clean clone with an empty HOME passed all 6 steps on
-commit 2e472cd (and before on 010dc7c); the commits after it change the
-post-route repair, which CI does not run, the records and this README.
+commit 22523fd (and before on 2e472cd and 010dc7c); the commits after it
+change only the records and this README.
 
 ## Building
 
