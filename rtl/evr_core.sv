@@ -44,6 +44,8 @@ module evr_core (
   logic [3:0]   fe_rst_n;
   logic         output_clock;
   logic         output_rst_n;
+  logic         output_pad_rst_n;
+  logic         output_soft_reset;
   logic         ring_clock;
   logic         ring_rst_n;
   logic         core_rst_n;
@@ -66,7 +68,6 @@ module evr_core (
   logic [3:0]   hit_valid;
   logic [143:0] hit_word;
   logic [3:0]   hit_pop;
-  logic [3:0]   hit_backlog;
   logic [7:0]   hit_age;
   logic [3:0]   hit_lost;
   logic [3:0]   framing_error;
@@ -76,9 +77,8 @@ module evr_core (
   logic [3:0]   hit_truncated;
   logic [3:0]   hit_late;
   logic [63:0]  module_horizon;
-  logic [7:0]   module_horizon_age;
+  logic [4*evr_pkg::AGE_WIDTH-1:0] module_horizon_age;
   logic [3:0]   module_idle;
-  logic [3:0]   backlog;
 
   // lookup lanes
   logic [3:0]   req_valid;
@@ -100,7 +100,7 @@ module evr_core (
   logic         desc0_truncated;
   logic         desc0_no_cathode;
   logic [7:0]   desc0_close_stamp;
-  logic [1:0]   desc0_age;
+  logic [evr_pkg::AGE_WIDTH-1:0] desc0_age;
   logic         desc0_issue;
   logic         desc0_record_credit;
 
@@ -115,7 +115,7 @@ module evr_core (
   logic         desc1_truncated;
   logic         desc1_no_cathode;
   logic [7:0]   desc1_close_stamp;
-  logic [1:0]   desc1_age;
+  logic [evr_pkg::AGE_WIDTH-1:0] desc1_age;
   logic         desc1_issue;
   logic         desc1_record_credit;
 
@@ -130,7 +130,7 @@ module evr_core (
   logic         desc2_truncated;
   logic         desc2_no_cathode;
   logic [7:0]   desc2_close_stamp;
-  logic [1:0]   desc2_age;
+  logic [evr_pkg::AGE_WIDTH-1:0] desc2_age;
   logic         desc2_issue;
   logic         desc2_record_credit;
 
@@ -145,7 +145,7 @@ module evr_core (
   logic         desc3_truncated;
   logic         desc3_no_cathode;
   logic [7:0]   desc3_close_stamp;
-  logic [1:0]   desc3_age;
+  logic [evr_pkg::AGE_WIDTH-1:0] desc3_age;
   logic         desc3_issue;
   logic         desc3_record_credit;
 
@@ -153,10 +153,10 @@ module evr_core (
   logic [3:0]   rec_valid;
   logic [255:0] rec_data;
   logic [31:0]  rec_stamp;
-  logic [7:0]   rec_age;
+  logic [4*evr_pkg::AGE_WIDTH-1:0] rec_age;
   logic [3:0]   rec_ready;
   logic [63:0]  horizon;
-  logic [7:0]   horizon_age;
+  logic [4*evr_pkg::AGE_WIDTH-1:0] horizon_age;
   logic [3:0]   idle;
   logic [3:0]   lookup_done;
   logic [15:0]  lookup_cycles;
@@ -320,7 +320,6 @@ module evr_core (
     .hit_valid     (hit_valid[0]),
     .hit_word      (hit_word[35:0]),
     .hit_pop       (hit_pop[0]),
-    .hit_backlog   (hit_backlog[0]),
     .hit_age       (hit_age[1:0]),
     .timebase_epoch (timebase_epoch),
     .hit_lost      (hit_lost[0]),
@@ -335,7 +334,6 @@ module evr_core (
     .hit_valid         (hit_valid[0]),
     .hit_word          (hit_word[35:0]),
     .hit_pop           (hit_pop[0]),
-    .hit_backlog       (hit_backlog[0]),
     .hit_age           (hit_age[1:0]),
     .trigger_threshold (trigger_threshold),
     .window_length     (window_length),
@@ -363,9 +361,8 @@ module evr_core (
     .desc_issue        (desc0_issue),
     .desc_record_credit (desc0_record_credit),
     .horizon           (module_horizon[15:0]),
-    .horizon_age       (module_horizon_age[1:0]),
+    .horizon_age       (module_horizon_age[evr_pkg::AGE_WIDTH*0 +: evr_pkg::AGE_WIDTH]),
     .idle              (module_idle[0]),
-    .backlog           (backlog[0]),
     .hit_accepted      (hit_accepted[0]),
     .hit_truncated     (hit_truncated[0]),
     .hit_late          (hit_late[0])
@@ -392,17 +389,17 @@ module evr_core (
     .ret_valid        (ret_valid[0]),
     .ret_data         (ret_data[31:0]),
     .module_horizon   (module_horizon[15:0]),
-    .module_horizon_age (module_horizon_age[1:0]),
+    .module_horizon_age (module_horizon_age[evr_pkg::AGE_WIDTH*0 +: evr_pkg::AGE_WIDTH]),
     .module_idle      (module_idle[0]),
     .cycle_count      (cycle_count),
     .timebase_epoch   (timebase_epoch),
     .rec_valid        (rec_valid[0]),
     .rec_data         (rec_data[63:0]),
     .rec_stamp        (rec_stamp[7:0]),
-    .rec_age          (rec_age[1:0]),
+    .rec_age          (rec_age[evr_pkg::AGE_WIDTH*0 +: evr_pkg::AGE_WIDTH]),
     .rec_ready        (rec_ready[0]),
     .horizon          (horizon[15:0]),
-    .horizon_age      (horizon_age[1:0]),
+    .horizon_age      (horizon_age[evr_pkg::AGE_WIDTH*0 +: evr_pkg::AGE_WIDTH]),
     .idle             (idle[0]),
     .lookup_done      (lookup_done[0]),
     .lookup_cycles    (lookup_cycles[3:0])
@@ -437,7 +434,6 @@ module evr_core (
     .hit_valid     (hit_valid[1]),
     .hit_word      (hit_word[71:36]),
     .hit_pop       (hit_pop[1]),
-    .hit_backlog   (hit_backlog[1]),
     .hit_age       (hit_age[3:2]),
     .timebase_epoch (timebase_epoch),
     .hit_lost      (hit_lost[1]),
@@ -452,7 +448,6 @@ module evr_core (
     .hit_valid         (hit_valid[1]),
     .hit_word          (hit_word[71:36]),
     .hit_pop           (hit_pop[1]),
-    .hit_backlog       (hit_backlog[1]),
     .hit_age           (hit_age[3:2]),
     .trigger_threshold (trigger_threshold),
     .window_length     (window_length),
@@ -480,9 +475,8 @@ module evr_core (
     .desc_issue        (desc1_issue),
     .desc_record_credit (desc1_record_credit),
     .horizon           (module_horizon[31:16]),
-    .horizon_age       (module_horizon_age[3:2]),
+    .horizon_age       (module_horizon_age[evr_pkg::AGE_WIDTH*1 +: evr_pkg::AGE_WIDTH]),
     .idle              (module_idle[1]),
-    .backlog           (backlog[1]),
     .hit_accepted      (hit_accepted[1]),
     .hit_truncated     (hit_truncated[1]),
     .hit_late          (hit_late[1])
@@ -509,17 +503,17 @@ module evr_core (
     .ret_valid        (ret_valid[1]),
     .ret_data         (ret_data[63:32]),
     .module_horizon   (module_horizon[31:16]),
-    .module_horizon_age (module_horizon_age[3:2]),
+    .module_horizon_age (module_horizon_age[evr_pkg::AGE_WIDTH*1 +: evr_pkg::AGE_WIDTH]),
     .module_idle      (module_idle[1]),
     .cycle_count      (cycle_count),
     .timebase_epoch   (timebase_epoch),
     .rec_valid        (rec_valid[1]),
     .rec_data         (rec_data[127:64]),
     .rec_stamp        (rec_stamp[15:8]),
-    .rec_age          (rec_age[3:2]),
+    .rec_age          (rec_age[evr_pkg::AGE_WIDTH*1 +: evr_pkg::AGE_WIDTH]),
     .rec_ready        (rec_ready[1]),
     .horizon          (horizon[31:16]),
-    .horizon_age      (horizon_age[3:2]),
+    .horizon_age      (horizon_age[evr_pkg::AGE_WIDTH*1 +: evr_pkg::AGE_WIDTH]),
     .idle             (idle[1]),
     .lookup_done      (lookup_done[1]),
     .lookup_cycles    (lookup_cycles[7:4])
@@ -554,7 +548,6 @@ module evr_core (
     .hit_valid     (hit_valid[2]),
     .hit_word      (hit_word[107:72]),
     .hit_pop       (hit_pop[2]),
-    .hit_backlog   (hit_backlog[2]),
     .hit_age       (hit_age[5:4]),
     .timebase_epoch (timebase_epoch),
     .hit_lost      (hit_lost[2]),
@@ -569,7 +562,6 @@ module evr_core (
     .hit_valid         (hit_valid[2]),
     .hit_word          (hit_word[107:72]),
     .hit_pop           (hit_pop[2]),
-    .hit_backlog       (hit_backlog[2]),
     .hit_age           (hit_age[5:4]),
     .trigger_threshold (trigger_threshold),
     .window_length     (window_length),
@@ -597,9 +589,8 @@ module evr_core (
     .desc_issue        (desc2_issue),
     .desc_record_credit (desc2_record_credit),
     .horizon           (module_horizon[47:32]),
-    .horizon_age       (module_horizon_age[5:4]),
+    .horizon_age       (module_horizon_age[evr_pkg::AGE_WIDTH*2 +: evr_pkg::AGE_WIDTH]),
     .idle              (module_idle[2]),
-    .backlog           (backlog[2]),
     .hit_accepted      (hit_accepted[2]),
     .hit_truncated     (hit_truncated[2]),
     .hit_late          (hit_late[2])
@@ -626,17 +617,17 @@ module evr_core (
     .ret_valid        (ret_valid[2]),
     .ret_data         (ret_data[95:64]),
     .module_horizon   (module_horizon[47:32]),
-    .module_horizon_age (module_horizon_age[5:4]),
+    .module_horizon_age (module_horizon_age[evr_pkg::AGE_WIDTH*2 +: evr_pkg::AGE_WIDTH]),
     .module_idle      (module_idle[2]),
     .cycle_count      (cycle_count),
     .timebase_epoch   (timebase_epoch),
     .rec_valid        (rec_valid[2]),
     .rec_data         (rec_data[191:128]),
     .rec_stamp        (rec_stamp[23:16]),
-    .rec_age          (rec_age[5:4]),
+    .rec_age          (rec_age[evr_pkg::AGE_WIDTH*2 +: evr_pkg::AGE_WIDTH]),
     .rec_ready        (rec_ready[2]),
     .horizon          (horizon[47:32]),
-    .horizon_age      (horizon_age[5:4]),
+    .horizon_age      (horizon_age[evr_pkg::AGE_WIDTH*2 +: evr_pkg::AGE_WIDTH]),
     .idle             (idle[2]),
     .lookup_done      (lookup_done[2]),
     .lookup_cycles    (lookup_cycles[11:8])
@@ -671,7 +662,6 @@ module evr_core (
     .hit_valid     (hit_valid[3]),
     .hit_word      (hit_word[143:108]),
     .hit_pop       (hit_pop[3]),
-    .hit_backlog   (hit_backlog[3]),
     .hit_age       (hit_age[7:6]),
     .timebase_epoch (timebase_epoch),
     .hit_lost      (hit_lost[3]),
@@ -686,7 +676,6 @@ module evr_core (
     .hit_valid         (hit_valid[3]),
     .hit_word          (hit_word[143:108]),
     .hit_pop           (hit_pop[3]),
-    .hit_backlog       (hit_backlog[3]),
     .hit_age           (hit_age[7:6]),
     .trigger_threshold (trigger_threshold),
     .window_length     (window_length),
@@ -714,9 +703,8 @@ module evr_core (
     .desc_issue        (desc3_issue),
     .desc_record_credit (desc3_record_credit),
     .horizon           (module_horizon[63:48]),
-    .horizon_age       (module_horizon_age[7:6]),
+    .horizon_age       (module_horizon_age[evr_pkg::AGE_WIDTH*3 +: evr_pkg::AGE_WIDTH]),
     .idle              (module_idle[3]),
-    .backlog           (backlog[3]),
     .hit_accepted      (hit_accepted[3]),
     .hit_truncated     (hit_truncated[3]),
     .hit_late          (hit_late[3])
@@ -743,17 +731,17 @@ module evr_core (
     .ret_valid        (ret_valid[3]),
     .ret_data         (ret_data[127:96]),
     .module_horizon   (module_horizon[63:48]),
-    .module_horizon_age (module_horizon_age[7:6]),
+    .module_horizon_age (module_horizon_age[evr_pkg::AGE_WIDTH*3 +: evr_pkg::AGE_WIDTH]),
     .module_idle      (module_idle[3]),
     .cycle_count      (cycle_count),
     .timebase_epoch   (timebase_epoch),
     .rec_valid        (rec_valid[3]),
     .rec_data         (rec_data[255:192]),
     .rec_stamp        (rec_stamp[31:24]),
-    .rec_age          (rec_age[7:6]),
+    .rec_age          (rec_age[evr_pkg::AGE_WIDTH*3 +: evr_pkg::AGE_WIDTH]),
     .rec_ready        (rec_ready[3]),
     .horizon          (horizon[63:48]),
-    .horizon_age      (horizon_age[7:6]),
+    .horizon_age      (horizon_age[evr_pkg::AGE_WIDTH*3 +: evr_pkg::AGE_WIDTH]),
     .idle             (idle[3]),
     .lookup_done      (lookup_done[3]),
     .lookup_cycles    (lookup_cycles[15:12])
@@ -796,7 +784,6 @@ module evr_core (
     .horizon            (horizon),
     .horizon_age        (horizon_age),
     .idle               (idle),
-    .backlog            (backlog),
     .timebase_epoch     (timebase_epoch),
     .coincidence_window (coincidence_window),
     .cycle_count        (cycle_count),
@@ -816,13 +803,27 @@ module evr_core (
     .clk_out (output_clock)
   );
 
+  // Output domain resets
+  // Only the chip reset clears the pads' valid and data flops without a
+  // clock. The output-link reset is synchronized and asserts just after a
+  // rising out_refclk edge, so the pads change only at out_clk edges and a
+  // record that the buffer counts as started has shown its first beat whole.
   evr_reset_sync u_output_reset_sync (
     .clk        (output_clock),
-    .arst_n     (rst_n && !output_reset),
+    .arst_n     (rst_n),
     .test_mode  (test_mode),
     .test_rst_n (rst_n),
-    .rst_n_out  (output_rst_n)
+    .rst_n_out  (output_pad_rst_n)
   );
+
+  evr_sync #(.WIDTH(1)) u_output_soft_sync (
+    .clk   (output_clock),
+    .rst_n (output_pad_rst_n),
+    .d     (output_reset),
+    .q     (output_soft_reset)
+  );
+
+  assign output_rst_n = test_mode ? rst_n : output_pad_rst_n && !output_soft_reset;
 
   evr_outbuf u_outbuf (
     .clk           (core_clk),
@@ -846,6 +847,7 @@ module evr_core (
   evr_link_tx u_link_tx (
     .clk       (output_clock),
     .rst_n     (output_rst_n),
+    .pad_rst_n (output_pad_rst_n),
     .rd_valid  (rd_valid),
     .rd_data   (rd_data),
     .rd_pop    (rd_pop),

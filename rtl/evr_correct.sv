@@ -29,7 +29,7 @@ module evr_correct
   input  logic         desc_truncated,
   input  logic         desc_no_cathode,
   input  logic [7:0]   desc_close_stamp,
-  input  logic [1:0]   desc_age,
+  input  logic [AGE_WIDTH-1:0] desc_age,
   input  logic         desc_issue,
   output logic         desc_record_credit,
 
@@ -39,7 +39,7 @@ module evr_correct
 
   // module state
   input  logic [15:0]  module_horizon,
-  input  logic [1:0]   module_horizon_age,
+  input  logic [AGE_WIDTH-1:0] module_horizon_age,
   input  logic         module_idle,
   input  logic [7:0]   cycle_count,
   input  logic         timebase_epoch,
@@ -48,10 +48,10 @@ module evr_correct
   output logic         rec_valid,
   output logic [63:0]  rec_data,
   output logic [7:0]   rec_stamp,
-  output logic [1:0]   rec_age,
+  output logic [AGE_WIDTH-1:0] rec_age,
   input  logic         rec_ready,
   output logic [15:0]  horizon,
-  output logic [1:0]   horizon_age,
+  output logic [AGE_WIDTH-1:0] horizon_age,
   output logic         idle,
 
   // lookup latency monitor
@@ -274,7 +274,7 @@ module evr_correct
   logic [7:0]  slot_stamp [SLOTS];
   logic [19:0] slot_energy [SLOTS];
   logic        slot_excluded [SLOTS];
-  logic [1:0]  slot_age [SLOTS];
+  logic [AGE_WIDTH-1:0] slot_age [SLOTS];
 
   assign allocate = desc_valid && desc_last;
   assign complete = term_valid && term_last;
@@ -333,16 +333,16 @@ module evr_correct
     assign slot_energy[k] = energy;
     assign slot_excluded[k] = exclude_seen;
 
-    // Epochs since the record's window opened, saturating at 3 (expired)
-    logic [1:0] age;
+    // Epoch count of the record's timestamp
+    logic [AGE_WIDTH-1:0] age;
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         age <= '0;
       end else if (allocate && slot_alloc == 2'(k)) begin
-        age <= (timebase_epoch && desc_age != 2'd3) ? desc_age + 2'd1 : desc_age;
-      end else if (timebase_epoch && age != 2'd3) begin
-        age <= age + 2'd1;
+        age <= age_step(desc_age, timebase_epoch);
+      end else begin
+        age <= age_step(age, timebase_epoch);
       end
     end
 

@@ -21,8 +21,7 @@ module evr_hit_fifo (
   output logic [35:0] rd_data,
   input  logic        rd_pop,
   input  logic        rd_epoch,
-  output logic [1:0]  rd_age,
-  output logic        rd_backlog
+  output logic [1:0]  rd_age
 );
 
   localparam int SLOTS = 7;
@@ -35,8 +34,6 @@ module evr_hit_fifo (
   logic [3:0]  read_gray_sync;
   logic [3:0]  read_sync_count;
   logic [3:0]  write_sync_count;
-  logic [3:0]  read_distance;
-  logic [3:0]  read_level;
   logic [3:0]  write_seen;
   logic [1:0]  slot_age [SLOTS];
   logic [SLOTS-1:0] slot_seen;
@@ -148,22 +145,8 @@ module evr_hit_fifo (
     end
   end
 
-  // Backlog
-  // Words in the slots, as far as the synchronized write pointer shows them.
-  // A step from count 6 to 9 skips two codes.
+  // Write pointer as the read side sees it
   assign write_sync_count = gray_to_count(write_gray_sync);
-  assign read_distance = write_sync_count - read_count;
-  assign read_level = (write_sync_count[3] && !read_count[3]) ? read_distance - 4'd2 : read_distance;
-
-  always_ff @(posedge rd_clk or negedge rd_rst_n) begin
-    if (!rd_rst_n) begin
-      rd_backlog <= 1'b0;
-    end else if (rd_soft_reset) begin
-      rd_backlog <= 1'b0;
-    end else begin
-      rd_backlog <= read_level >= 4'd4;
-    end
-  end
 
   // Word ages
   // Each word counts timebase epochs from the cycle in which the read side

@@ -6,6 +6,7 @@
 module evr_link_tx (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        pad_rst_n,
 
   input  logic        rd_valid,
   input  logic [63:0] rd_data,
@@ -73,8 +74,10 @@ module evr_link_tx (
   end
 
   // Output registers at the pads
-  // The valid and data flops clear as soon as the reset asserts, so the pads
-  // show 0 even while out_refclk stands. out_clk runs on through the reset.
+  // The valid and data flops take the chip reset alone, so the pads show 0
+  // in chip reset even while out_refclk stands. The output-link reset clears
+  // the pair registers at a rising edge, and the pads follow at the next
+  // edges. out_clk runs on through every reset.
   sg13g2_tiehi clock_reset_tie (
     .L_HI (clock_reset_off)
   );
@@ -93,7 +96,7 @@ module evr_link_tx (
 
   evr_ddr_out valid_out (
     .clk    (clk),
-    .rst_n  (rst_n),
+    .rst_n  (pad_rst_n),
     .d_high (pair_valid),
     .d_low  (pair_valid),
     .test_mode (test_mode),
@@ -104,7 +107,7 @@ module evr_link_tx (
   for (genvar i = 0; i < 16; i++) begin : gen_data_out
     evr_ddr_out data_out (
       .clk    (clk),
-      .rst_n  (rst_n),
+      .rst_n  (pad_rst_n),
       .d_high (pair_first[i]),
       .d_low  (pair_second[i]),
       .test_mode (test_mode),

@@ -3,12 +3,13 @@
 // head-to-horizon comparison, and the second takes the oldest head once every
 // other module is idle, has a head, or has a horizon past it. No head is taken
 // while the pick register is full, so the comparisons always see the current
-// heads. While a module reports a backlog (its record slots full and its hit
-// FIFO filling), the oldest head is taken without waiting for horizons, so
-// that a module that lags cannot make another lose hits. Expired heads
-// (three epochs old) go first, in module order, and start an event. The
-// event fields are filled on the way to the write register.
-module evr_merge (
+// heads. Two timestamps whose epoch counts differ by more than AGE_NEAR are
+// ordered by the counts, since their hits reached the chip too far apart for
+// the 16-bit difference. The event fields are filled on the way to the write
+// register.
+module evr_merge
+  import evr_pkg::*;
+(
   input  logic         clk,
   input  logic         rst_n,
   input  logic         soft_reset,
@@ -17,12 +18,11 @@ module evr_merge (
   input  logic [3:0]   rec_valid,
   input  logic [255:0] rec_data,
   input  logic [31:0]  rec_stamp,
-  input  logic [7:0]   rec_age,
+  input  logic [4*AGE_WIDTH-1:0] rec_age,
   output logic [3:0]   rec_ready,
   input  logic [63:0]  horizon,
-  input  logic [7:0]   horizon_age,
+  input  logic [4*AGE_WIDTH-1:0] horizon_age,
   input  logic [3:0]   idle,
-  input  logic [3:0]   backlog,
   input  logic         timebase_epoch,
 
   input  logic [11:0]  coincidence_window,
@@ -41,9 +41,8 @@ module evr_merge (
   logic [3:0]  snapshot_idle;
   logic [3:0]  head_first [4];
   logic [3:0]  horizon_clear [4];
-  logic        pressure;
-  logic [3:0]  head_expired;
-  logic [3:0]  horizon_expired;
+  logic [AGE_WIDTH-1:0] head_age [4];
+  logic [AGE_WIDTH-1:0] horizon_count [4];
 
   logic [15:0] head_time [4];
   logic [15:0] horizon_time [4];
@@ -56,9 +55,9 @@ module evr_merge (
   logic [63:0] pick_data;
   logic [7:0]  pick_stamp;
   logic [1:0]  pick_module;
-  logic [1:0]  pick_age;
+  logic [AGE_WIDTH-1:0] pick_age;
   logic [63:0] take_data;
-  logic [1:0]  take_age;
+  logic [AGE_WIDTH-1:0] take_age;
   logic [7:0]  take_stamp;
   logic [1:0]  take_module;
 
@@ -66,7 +65,7 @@ module evr_merge (
   logic        event_open;
   logic [5:0]  event_number;
   logic [15:0] event_limit;
-  logic [1:0]  event_age;
+  logic [AGE_WIDTH-1:0] event_age;
   logic [15:0] past_limit;
   logic        event_start;
   logic [5:0]  record_number;
@@ -77,8 +76,8 @@ module evr_merge (
   for (genvar m = 0; m < 4; m++) begin : gen_fields
     assign head_time[m] = rec_data[64 * m + 48 +: 16];
     assign horizon_time[m] = horizon[16 * m +: 16];
-    assign head_expired[m] = rec_age[2 * m +: 2] == 2'd3;
-    assign horizon_expired[m] = horizon_age[2 * m +: 2] == 2'd3;
+    assign head_age[m] = rec_age[AGE_WIDTH * m +: AGE_WIDTH];
+    assign horizon_count[m] = horizon_age[AGE_WIDTH * m +: AGE_WIDTH];
   end
 
   // Comparisons, with a older than b when a - b is negative
@@ -98,15 +97,19 @@ module evr_merge (
       snapshot_idle <= idle | input_reset;
       for (int m = 0; m < 4; m++) begin
         for (int k = 0; k < 4; k++) begin
-          if (k != m && head_expired[m] != head_expired[k]) begin
-            head_first[m][k] <= head_expired[m];
+          if (k != m && age_far(head_age[m], head_age[k])) begin
+            head_first[m][k] <= 1'b1;
+          end else if (k != m && age_far(head_age[k], head_age[m])) begin
+            head_first[m][k] <= 1'b0;
           end else if (k < m) begin
-            head_first[m][k] <= !head_expired[m] && 16'(head_time[m] - head_time[k]) >= 16'h8000;
+            head_first[m][k] <= 16'(head_time[m] - head_time[k]) >= 16'h8000;
           end else if (k > m) begin
-            head_first[m][k] <= head_expired[m] || 16'(head_time[k] - head_time[m]) < 16'h8000;
+            head_first[m][k] <= 16'(head_time[k] - head_time[m]) < 16'h8000;
           end
-          if (k != m && (head_expired[m] || horizon_expired[k])) begin
-            horizon_clear[m][k] <= head_expired[m];
+          if (k != m && age_far(head_age[m], horizon_count[k])) begin
+            horizon_clear[m][k] <= 1'b1;
+          end else if (k != m && age_far(horizon_count[k], head_age[m])) begin
+            horizon_clear[m][k] <= 1'b0;
           end else if (k < m) begin
             horizon_clear[m][k] <= 16'(head_time[m] - horizon_time[k]) >= 16'h8000;
           end else if (k > m) begin
@@ -118,8 +121,6 @@ module evr_merge (
   end
 
   // Selection
-  assign pressure = |(backlog & ~input_reset);
-
   always_comb begin
     for (int m = 0; m < 4; m++) begin
       candidate[m] = snapshot_valid[m] && rec_valid[m] && !input_reset[m];
@@ -131,7 +132,7 @@ module evr_merge (
           allowed[m] = allowed[m] && (snapshot_idle[k] || snapshot_valid[k] || horizon_clear[m][k]);
         end
       end
-      take[m] = !pick_valid && oldest[m] && (allowed[m] || pressure);
+      take[m] = !pick_valid && oldest[m] && allowed[m];
     end
   end
 
@@ -144,7 +145,7 @@ module evr_merge (
     take_age = '0;
     for (int m = 0; m < 4; m++) begin
       take_data = take_data | (rec_data[64 * m +: 64] & {64{take[m]}});
-      take_age = take_age | (rec_age[2 * m +: 2] & {2{take[m]}});
+      take_age = take_age | (head_age[m] & {AGE_WIDTH{take[m]}});
       take_stamp = take_stamp | (rec_stamp[8 * m +: 8] & {8{take[m]}});
       take_module = take_module | (2'(m) & {2{take[m]}});
     end
@@ -180,16 +181,16 @@ module evr_merge (
       pick_age <= '0;
     end else if (|take) begin
       pick_age <= take_age;
-    end else if (timebase_epoch && pick_age != 2'd3) begin
-      pick_age <= pick_age + 2'd1;
+    end else begin
+      pick_age <= age_step(pick_age, timebase_epoch);
     end
   end
 
   // A record opens an event when it is the first or is newer than the event's
-  // first plus the window. Once either timestamp has expired, the comparison
-  // means nothing and the record opens a new event.
+  // first plus the window. A record whose epoch count is far from FIRST's
+  // cannot fall in its window and opens a new event.
   assign past_limit = pick_data[63:48] - event_limit;
-  assign event_start = !event_open || pick_age == 2'd3 || event_age == 2'd3 ||
+  assign event_start = !event_open || age_far(pick_age, event_age) || age_far(event_age, pick_age) ||
                        (past_limit != 16'd0 && past_limit < 16'h8000);
 
   assign record_number = !event_start ? event_number : event_open ? event_number + 6'd1 : 6'd0;
@@ -219,9 +220,9 @@ module evr_merge (
     end else if (soft_reset) begin
       event_age <= '0;
     end else if (move && event_start) begin
-      event_age <= (timebase_epoch && pick_age != 2'd3) ? pick_age + 2'd1 : pick_age;
-    end else if (timebase_epoch && event_age != 2'd3) begin
-      event_age <= event_age + 2'd1;
+      event_age <= age_step(pick_age, timebase_epoch);
+    end else begin
+      event_age <= age_step(event_age, timebase_epoch);
     end
   end
 

@@ -20,7 +20,6 @@ module evr_module
   input  logic         hit_valid,
   input  logic [35:0]  hit_word,
   output logic         hit_pop,
-  input  logic         hit_backlog,
   input  logic [1:0]   hit_age,
 
   // configuration
@@ -50,15 +49,14 @@ module evr_module
   output logic         desc_truncated,
   output logic         desc_no_cathode,
   output logic [7:0]   desc_close_stamp,
-  output logic [1:0]   desc_age,
+  output logic [AGE_WIDTH-1:0] desc_age,
   output logic         desc_issue,
   input  logic         desc_record_credit,
 
   // to the merge through correction
   output logic [15:0]  horizon,
-  output logic [1:0]   horizon_age,
+  output logic [AGE_WIDTH-1:0] horizon_age,
   output logic         idle,
-  output logic         backlog,
 
   // counter events
   output logic         hit_accepted,
@@ -135,7 +133,7 @@ module evr_module
   logic        newest_valid;
   logic [15:0] timeout_count;
   logic [1:0]  newest_age;
-  logic [1:0]  window_age;
+  logic [AGE_WIDTH-1:0] window_age;
   logic        newest_stale;
   logic        window_stale;
   logic        age_hold;
@@ -193,7 +191,7 @@ module evr_module
   logic        processing_truncated;
   logic        processing_no_cathode;
   logic [7:0]  processing_stamp;
-  logic [1:0]  processing_age;
+  logic [AGE_WIDTH-1:0] processing_age;
   logic [2:0]  record_credits;
 
   // Flags of the hit at the FIFO head
@@ -312,9 +310,11 @@ module evr_module
   // dropped with its candidates, an open window closes and LAST_END is
   // dropped. No hit is taken until that is done. A stored timestamp starts
   // from the count of the hit it comes from, which has counted since the hit
-  // reached the FIFO, and LAST_END keeps the count of its window.
+  // reached the FIFO, and LAST_END keeps the count of its window. The
+  // window's count goes on past three, up to 63, so that a window held
+  // through a long stall hands its true age to the record.
   assign newest_stale = newest_valid && newest_age == 2'd3;
-  assign window_stale = (window_open || last_end_valid) && window_age == 2'd3;
+  assign window_stale = (window_open || last_end_valid) && window_age >= AGE_WIDTH'(3);
   assign age_hold = newest_stale || window_stale;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -333,14 +333,14 @@ module evr_module
         newest_age <= aged(newest_age, timebase_epoch);
       end
       if (open_window) begin
-        window_age <= aged(hit_age, timebase_epoch);
+        window_age <= age_step(AGE_WIDTH'(hit_age), timebase_epoch);
       end else begin
-        window_age <= aged(window_age, timebase_epoch);
+        window_age <= age_step(window_age, timebase_epoch);
       end
       if (close) begin
-        processing_age <= aged(window_age, timebase_epoch);
+        processing_age <= age_step(window_age, timebase_epoch);
       end else begin
-        processing_age <= aged(processing_age, timebase_epoch);
+        processing_age <= age_step(processing_age, timebase_epoch);
       end
     end
   end
@@ -656,7 +656,7 @@ module evr_module
   // the FIFO head shows in idle and in the horizon together.
   logic [12:0] span;
   logic [15:0] horizon_next;
-  logic [1:0]  horizon_age_next;
+  logic [AGE_WIDTH-1:0] horizon_age_next;
 
   always_ff @(posedge clk) begin
     span <= {1'b0, pretrigger_length} + {1'b0, window_length};
@@ -671,7 +671,7 @@ module evr_module
       horizon_age_next = window_age;
     end else begin
       horizon_next = (newest_valid ? newest : hit_ts) - {3'd0, span};
-      horizon_age_next = newest_valid ? newest_age : hit_age;
+      horizon_age_next = AGE_WIDTH'(newest_valid ? newest_age : hit_age);
     end
   end
 
@@ -680,14 +680,11 @@ module evr_module
       horizon <= '0;
       horizon_age <= '0;
       idle <= 1'b1;
-      backlog <= 1'b0;
     end else if (soft_reset) begin
       horizon <= '0;
       horizon_age <= '0;
       idle <= 1'b1;
-      backlog <= 1'b0;
     end else begin
-      backlog <= hit_backlog && record_credits == 3'd0;
       horizon <= horizon_next;
       horizon_age <= horizon_age_next;
       idle <= !hit_valid && state == WAIT && !window_open && ~|valid && !cluster_busy &&

@@ -24,7 +24,6 @@ module evr_rx #(
   output logic        hit_valid,
   output logic [35:0] hit_word,
   input  logic        hit_pop,
-  output logic        hit_backlog,
   output logic [1:0]  hit_age,
   input  logic        timebase_epoch,
   output logic        hit_lost,
@@ -140,8 +139,7 @@ module evr_rx #(
     .rd_data       (hit_word),
     .rd_pop        (hit_pop),
     .rd_epoch      (timebase_epoch),
-    .rd_age        (hit_age),
-    .rd_backlog    (hit_backlog)
+    .rd_age        (hit_age)
   );
 
   // Event pulses in core_clk
