@@ -72,9 +72,14 @@ reason = "With test_mode high every reset synchronizer passes rst_n straight to 
 
 [[crossing]]
 scheme = "reset"
-from = ["*u_regs*link_reset*", "*u_regs*output_reset*"]
+from = ["*u_regs*link_reset*"]
 modes = ["func"]
-reason = "Link and output-link soft resets assert the reset of their own clock domain and are released through that domain's reset synchronizer."
+reason = "Link soft resets assert the reset of their link's clock domain and are released through that domain's reset synchronizer."
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["*u_regs*output_reset*"]
+reason = "Output-link soft reset, a 16-cycle pulse in core_clk, two-flop synchronized in out_refclk, so that it asserts and releases at a rising out_refclk edge."
 
 # asynchronous inputs
 [[crossing]]
