@@ -293,9 +293,12 @@ has ended, so a transfer that begins after that response is always taken.
        or later, is received in full. The other links carry on.
    * - output link
      - RESET bit 4
-     - A record on the wire is cut short, so ``out_valid`` falls before its
-       fourth beat, and the records still buffered are discarded, counted in
-       RECORDS_DISCARDED and flagged on ``error``.
+     - A record on the wire is cut short at a beat boundary, so
+       ``out_valid`` falls at an ``out_clk`` edge before its fourth beat, and
+       the records still buffered are discarded, counted in
+       RECORDS_DISCARDED and flagged on ``error``. A record of which the FPGA
+       captured no beat is among the discarded ones, so records received
+       whole, records cut and RECORDS_DISCARDED add up to RECORDS_WRITTEN.
    * - data path
      - RESET bit 5
      - All four link resets and the output-link reset at once, and the event
@@ -402,9 +405,15 @@ and access rule. After ``rst_n`` the host sets up the chips in this order:
 #. Raise ``tsync`` at the front ends and every chip together, then let the
    front ends send.
 
-Three settings depend on the front ends. PRETRIGGER_LENGTH must be at least
+Five settings depend on the front ends. PRETRIGGER_LENGTH must be at least
 the largest timestamp disorder on one link, because a hit more than that many
-ticks older than the newest hit of its link is dropped as late. TICK_DIVIDER
+ticks older than the newest hit of its link is dropped as late.
+WINDOW_LENGTH must be at least D, the largest amount by which one front end
+delivers a hit later after its timestamp than another. TIMEOUT must keep the
+merge's wait within what a module buffers of a busy link. At the full link
+rate, TIMEOUT + (D + P + W) x (TICK_DIVIDER + 1) must not exceed 91 core
+cycles, and the reset TIMEOUT of 48 meets it for D up to 19 ticks (interface
+specification, section Conditions of use). TICK_DIVIDER
 is the number of core cycles per front-end tick less 1, and it must match
 the front ends' tick within 0.5%. A tick of 1 us, for example, is 117.5 core
 cycles, so TICK_DIVIDER = 117 gives 118 cycles, 0.43% long, which leaves

@@ -129,7 +129,7 @@ read without a clock.
 Conditions of use
 -----------------
 
-The chip relies on the board and the front ends for three things:
+The chip relies on the board and the front ends for five things:
 
 * The board applies ``tsync`` to the front ends and to the chip together, and
   TICK_DIVIDER matches the chip's tick to the front ends' tick within 0.5%.
@@ -141,27 +141,30 @@ The chip relies on the board and the front ends for three things:
   programmed, which the merge's horizons rely on. While no window is open, a
   hit more than P ticks older than the newest hit of its link is dropped and
   counted in HITS_LATE.
+* No front end delivers a hit more than W ticks later after its timestamp
+  than another front end delivers one (D <= W, where D is the largest amount
+  by which one front end's delay from timestamp to arrival exceeds
+  another's, in ticks).
+* No link delivers more than 14 words within TIMEOUT + 40 + (D + P + W) x
+  (TICK_DIVIDER + 1) core cycles.
 
-The merge takes an idle module to hold nothing older than the other modules'
-records. A hit that reaches an idle module after the merge has written a newer
-record of another module therefore leaves out of timestamp order, and joins
-the event in progress.
+The merge writes records in timestamp order, so a module waits until every
+other module's horizon has passed its oldest record. The last condition
+bounds that wait by what a waiting module buffers, 14 words of its link
+(design specification, section Merge). At the full link rate of one word
+every 80 ns it reads TIMEOUT + (D + P + W) x (TICK_DIVIDER + 1) <= 91 core
+cycles, which the reset settings (TIMEOUT 48, P 8, W 16, TICK_DIVIDER 0) meet
+for D up to 19 ticks. A link that carries fewer words allows a longer wait.
+A word that finds the FIFO full is lost and counted in HITS_LOST. With D <=
+W a hit reaches an idle module before the merge can write a newer record of
+another module, since that record waits for a hit more than W ticks newer.
 
-Records also leave out of timestamp order when a module would otherwise lose
-hits while it waits behind another module. Once a module's four record slots
-are full and its FIFO holds five words, the merge stops waiting for the other
-modules and writes the oldest record it holds. This happens, for example,
-when one link runs near its full rate while another module keeps a lone
-window open until its TIMEOUT, or when one front end delivers its hits some
-hundreds of ticks later than the others. The late module's record then joins
-the event in progress. No hit is lost to such a wait, so the conditions above
-set no limit on TIMEOUT or on the front ends' delays.
-
-A link, and the whole chip, may stay quiet for any time. The chip stops
+A link, and the whole chip, may stay quiet for any time. A module unit stops
 comparing a timestamp once its hit reached the chip 8,192 to 12,288 ticks
 earlier (design specification, section Timebase and timestamps), so a quiet
-module unit forgets its last window and its newest hit, a window kept open
-that long by TIMEOUT closes, and the next record starts a new event.
+module unit forgets its last window and its newest hit, and a window kept
+open that long by TIMEOUT closes. Its record is still ordered and joined by
+its timestamp.
 
 
 Front-end links
@@ -364,9 +367,9 @@ Unmapped addresses answer 11.
    * - 0x2005
      - TIMEOUT
      - rw
-     - 256
+     - 48
      - [15:0], core cycles. 0 closes each window with its trigger alone and
-       keeps no candidate.
+       keeps no candidate. Conditions of use bound it by the links' load.
    * - 0x2006
      - COINCIDENCE_WINDOW
      - rw
@@ -535,10 +538,14 @@ The first record then starts on the rising ``out_clk`` edge three
 within 80 ns of its fall.
 While it is held, the buffer fills to 512 records, then the merge and the
 module units stall, the receiver FIFOs fill, and further hits are counted as
-lost. A record or hit held inside the chip for 8,192 to 12,288 ticks or more
-expires. Such records each start an event and leave in module order, and
-such hits each close their window at once, so that the hits that come after
-the release are judged against fresh timestamps only.
+lost. A hit or window held in a module unit for 8,192 to 12,288 ticks or
+more expires, and such hits each close their window at once, so that the hits
+that come after the release are judged against fresh timestamps only.
+Records held through the hold-off are still ordered and joined by their
+timestamps. Only once two records whose hits reached the chip more than
+20,480 ticks apart have both been held for more than 110,592 ticks (about
+0.94 ms at TICK_DIVIDER 0) can they be misordered (design specification,
+section Timebase and timestamps).
 
 
 Resets at the ports
@@ -565,8 +572,12 @@ link resets, as described under tsync against an open window.
        comes first, and frames are received from the third edge after that
        flush ends.
    * - ``out_data``, ``out_valid``
-     - 0 from the moment the reset asserts, with no ``out_refclk`` edge
-       needed, and a record in progress when the reset asserts is cut short
+     - in chip reset, 0 from the moment ``rst_n`` falls, with no
+       ``out_refclk`` edge needed. An output-link or data-path reset asserts
+       at the second or third rising ``out_refclk`` edge of its pulse, and the
+       pads go to 0 at the ``out_clk`` edges that follow, so a record in
+       progress is cut short at a beat boundary and every beat shown lasts
+       its whole half period
      - records start once both sides of the buffer have left reset and the
        merge has written one. No discarded record is sent.
    * - ``out_clk``

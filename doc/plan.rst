@@ -178,26 +178,45 @@ ticks before the timebase, as expected for a hit that has just arrived.
 
 Every timestamp comparison in the chip uses the signed 16-bit difference. We
 say a is older than b when (a - b) mod 2^16, read as signed, is negative. This
-is right only while the two lie within 32,767 ticks of each other, so no
-stored timestamp stays in use for long. The register file sends an epoch
-pulse each time the timebase steps onto a multiple of 4,096 (the clear at
-``tsync`` is not a step). Every stored timestamp counts these pulses from the
-moment its hit was first seen in the receiver FIFO, up to 3. A stored
-timestamp starts from the count of the hit it comes from, so a hit held in
-the FIFO through a long stall brings its age along, and a copy keeps the
+is right only while the two lie within 32,767 ticks of each other, so every
+stored timestamp also counts how long it has been in the chip. The register
+file sends an epoch pulse each time the timebase steps onto a multiple of
+4,096 (the clear at ``tsync`` is not a step). Every stored timestamp counts
+these pulses from the moment its hit was first seen in the receiver FIFO. A
+stored timestamp starts from the count of the hit it comes from, so a hit held
+in the FIFO through a long stall brings its age along, and a copy keeps the
 count of the value it copies, so a record carries the count of its window's
-T. A timestamp that has
-seen three pulses is expired. Its hit reached the FIFO more than 8,192 ticks
-ago, while for one that has not expired that was less than 12,288 ticks
-ago. A hit's
-timestamp lies within about 2,560 ticks of the timebase, and a window end or
-horizon at most 8,190 ticks from a hit's timestamp, so an unexpired timestamp
-is always within about 25,600 ticks of a fresh one. An expired timestamp
-takes part in no comparison. The module units drop it or close its window,
-and the merge orders an expired record by its age alone (see Module units and
-Merge). A link, or the whole chip, can therefore stay quiet for any length of
-time. In the rules below, "within [x, y]" means neither older than x nor
-newer than y.
+T.
+
+In the receiver FIFO and the module units a count stops at 3, and a
+timestamp that has seen three pulses is expired. Its hit reached the FIFO more
+than 8,192 ticks ago, while for one that has not expired that was less than
+12,288 ticks ago. A hit's timestamp lies within about 2,560 ticks of the
+timebase, and a window end or horizon at most 8,190 ticks from a hit's
+timestamp, so an unexpired timestamp is always within about 25,600 ticks of a
+fresh one. The module units compare no expired timestamp. They drop it or
+close its window (see Module units).
+
+A window's count goes on past 3, and its record takes the count on through
+processing, the correction unit and the merge, up to 31. Two counts that
+differ by d place the two hits' arrivals less than (d + 1) x 4,096 ticks
+apart. The merge therefore compares two timestamps by their difference while
+their counts differ by at most 4: arrivals within 20,480 ticks, timestamps
+within 1,500 ticks of their arrival (as the conditions of use in the
+interface specification give them) and a horizon up to 8,190 ticks before its
+timestamp keep the difference within about 31,700 ticks. When the
+counts differ by 5 or more, the hits arrived at least 16,384 ticks apart, so
+their timestamps differ by more than 5,000 ticks, more than any coincidence
+window, and the merge orders them by the counts, which gives the same order.
+Records whose hits arrived close together keep close counts while they are
+held, by ``out_hold`` or behind a window on TIMEOUT, and are compared by
+timestamp however long they wait. A count saturates at 31 epochs (126,976
+ticks, 1.08 ms at TICK_DIVIDER 0). Two records whose hits reached the chip
+more than 20,480 ticks apart can therefore be misordered, and joined if their
+timestamps happen to fall in one window, once both have been held for more
+than 27 epochs (110,592 ticks), which only a hold-off of that length can
+cause. A link, or the whole chip, can stay quiet for any length of time. In
+the rules below, "within [x, y]" means neither older than x nor newer than y.
 
 Module units
 ------------
@@ -313,12 +332,6 @@ on, except that while it holds a cluster not yet taken by the merge it reports
 that cluster's ts as the horizon (the oldest, if it holds several) and idle
 low. A horizon carries the epoch count of the timestamp it comes from.
 
-The unit also reports a backlog when all four of its record slots are in use
-and at least four words wait in its FIFO behind the head register, as far as
-the synchronized write pointer shows them. With three slots left, the
-backlog is seen about 28 core cycles before the FIFO can overflow at the full
-link rate.
-
 Crossbar and gain banks
 -----------------------
 
@@ -406,32 +419,36 @@ module on a tie, once every other module k meets one of these conditions:
 * k's horizon is newer than h.ts
 * k's horizon equals h.ts and k > m
 
-An expired head counts as older than every head and horizon that has not
-expired, two expired heads go in module order, and an expired horizon holds
-back every head that has not expired.
+Where the two epoch counts differ by more than 4, the one with the larger
+count is the older (see Timebase and timestamps), head against head and head
+against horizon.
 
-The merge waits for horizons only while no module reports a backlog. While
-one does, the oldest head is taken as soon as the pick register is free,
-whatever the horizons. A module waits behind another's horizon when that
-module keeps a lone window open until its timeout, or when its front end
-delivers hits later than the others. A module can hold about 130 core cycles
-of a full link (four record slots, the processing stage, its window and eight
-FIFO words, at one record a word), and a window kept open by the reset
-TIMEOUT of 256 cycles takes longer than that to reach the merge. Without the
-backlog rule the waiting module would lose hits. With it, no hit is lost to
-the wait, and the lagging module's record can leave after newer records of
-other modules. Such a record joins the event in progress.
+The merge always waits for the horizons, and a waiting module buffers its
+link meanwhile. A module waits behind another when that module keeps a lone
+window open until its TIMEOUT, when the other's front end delivers hits later
+than its own, or while the other holds candidates, whose horizon NEWEST - P -
+W lags its hits. The wait lasts at most about TIMEOUT + 40 + (D + P + W) x
+(TICK_DIVIDER + 1) core cycles, where 40 covers the lone window's processing
+and D is the largest amount by which one front end's delay exceeds another's,
+in ticks. A waiting module holds 14 words of its link: eight in the receiver
+FIFO and, when every word makes a record of its own, one in its window, one
+in processing and four in its record slots. At the full link rate of a word
+every 80 ns (9.4 core cycles) that is 131 core cycles, and the interface
+specification bounds the wait to it (section Conditions of use). A sweep at
+TICK_DIVIDER 0, W 4 and P 2, with one link sending single-hit windows back to
+back and another a lone window on TIMEOUT 20 ticks ahead of it, lost no hit
+up to TIMEOUT 128 and lost hits from 136, where the bound allows 85.
 
 A record starts a new event (event start = 1, event number one higher) when it
 is the first record after a data-path reset or a ``tsync`` flush, when its
 ts is newer than FIRST + COINCIDENCE_WINDOW, where FIRST is the ts of the
-current event's first record, or when its ts or FIRST has expired. FIRST
-keeps the epoch count of its record. Otherwise the record joins the current
-event. The first event after the reset or flush has event number 0. Records
-leave in timestamp order, and a horizon holds back anything newer than a
-module's clusters in flight, so membership depends on timestamps alone,
-except after a backlog or an expiry has changed the order. When the output
-buffer is full, or either side of it is in reset, the merge stalls.
+current event's first record, or when its epoch count differs from FIRST's by
+5 or more. FIRST keeps the epoch count of its record. Otherwise the record
+joins the current event. The first event after the reset or flush has event
+number 0. Records leave in timestamp order, and a horizon holds back anything
+newer than a module's clusters in flight, so membership depends on timestamps
+alone. When the output buffer is full, or either side of it is in reset, the
+merge stalls.
 
 Output buffer and link
 ----------------------
@@ -447,9 +464,11 @@ records while the FPGA holds ``out_hold`` high. Each of the eighteen outputs
 at its pad, a rising-edge and a falling-edge flop with a ``sg13g2_mux2_1``
 selected by the clock. ``out_clk`` is ``out_refclk`` sent through the same
 structure with inputs 1 and 0. The rising-edge and falling-edge flops of
-``out_valid`` and ``out_data`` take the output domain's reset on RESET_B,
-which asserts without a clock edge, so these pads are 0 in reset even while
-``out_refclk`` stands. ``out_clk``'s two flops have RESET_B tied high and run
+``out_valid`` and ``out_data`` take the chip reset on RESET_B, through the
+output domain's reset synchronizer, which asserts with ``rst_n`` and without
+a clock edge, so these pads are 0 in chip reset even while ``out_refclk``
+stands. The output-link reset reaches them only through the pair register,
+at ``out_refclk`` edges (see Resets). ``out_clk``'s two flops have RESET_B tied high and run
 on through every reset, so before ``out_refclk``'s first rising and falling
 edges ``out_clk`` shows their power-up state. The reset is released just
 after a rising ``out_refclk`` edge, which gives the falling-edge flops half a
@@ -583,9 +602,12 @@ Resets
 ``rst_n`` asserts asynchronously in every domain and is released by the
 domain's ``evr_reset_sync`` after two rising edges of its clock. Inside
 ``core_clk`` a soft reset acts as a synchronous reset of the timed data logic,
-so it never cuts a gain-bank access short. In the ``fe<n>_clk`` and
-``out_refclk`` domains the reset is ``rst_n`` AND NOT the soft reset, through
-the domain's ``evr_reset_sync``. No soft reset touches the register file, the
+so it never cuts a gain-bank access short. In the ``fe<n>_clk`` domains the
+reset is ``rst_n`` AND NOT the soft reset, through the domain's
+``evr_reset_sync``. In ``out_refclk`` the output-link soft reset passes a
+two-flop synchronizer and is ANDed with the reset from ``evr_reset_sync``, so
+it asserts and releases just after a rising ``out_refclk`` edge, while
+``rst_n`` still asserts at once. No soft reset touches the register file, the
 ring, the timebase or the counters, and the ring with both ends of its
 handshake is reset by ``rst_n`` alone. We reload the gains after ``rst_n``
 because it asserts asynchronously in ``core_clk`` and can cut a bank access in
@@ -614,13 +636,19 @@ Output link
   count has crossed, and the records still held (written but not started)
   are added to RECORDS_DISCARDED and set ERROR bit 8. A record cut short, or
   one that left whole just before the reset, is therefore never among them.
-  The valid and data flops at the pads take the output domain's reset, so
-  the pads show 0 as soon as it asserts, with or without ``out_refclk``.
-  Both pointers then restart at 0, and the merge sees the buffer full until
-  both sides have left reset, so no record is written twice or lost after
-  release. The pulse and the release take about 20 core cycles, while a
-  receiver FIFO alone holds 8 hits, about 75 core cycles of a full-rate link,
-  so the stall costs no hits.
+  The reset asserts just after the second or third rising ``out_refclk``
+  edge of the pulse and clears the pair register there. The pads' flops take
+  the cleared values at the next falling and rising edges, so ``out_valid``
+  and ``out_data`` change only at ``out_clk`` edges and every beat on the
+  pads lasts its whole half period. A record whose first beat was loaded
+  before the reset edge shows that beat whole and counts as started at the
+  edge itself. One popped at the reset edge shows no beat, is not counted as
+  started and is therefore discarded. Only ``rst_n`` clears the pads' flops
+  directly. Both pointers then restart at 0, and the merge sees the buffer
+  full until both sides have left reset, so no record is written twice or
+  lost after release. The pulse and the release take about 25 core cycles,
+  while a receiver FIFO alone holds 8 hits, about 75 core cycles of a
+  full-rate link, so the stall costs no hits.
 
 Data path
   Everything above at once, and the merge restarts its event numbering.

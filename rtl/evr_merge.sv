@@ -43,6 +43,10 @@ module evr_merge
   logic [3:0]  horizon_clear [4];
   logic [AGE_WIDTH-1:0] head_age [4];
   logic [AGE_WIDTH-1:0] horizon_count [4];
+  logic [3:0]  head_far [4];
+  logic [3:0]  head_far_behind [4];
+  logic [3:0]  horizon_far [4];
+  logic [3:0]  horizon_far_behind [4];
 
   logic [15:0] head_time [4];
   logic [15:0] horizon_time [4];
@@ -68,6 +72,7 @@ module evr_merge
   logic [AGE_WIDTH-1:0] event_age;
   logic [15:0] past_limit;
   logic        event_start;
+  logic [1:0]  event_distance;
   logic [5:0]  record_number;
   logic [63:0] record;
   logic [7:0]  write_stamp;
@@ -78,6 +83,33 @@ module evr_merge
     assign horizon_time[m] = horizon[16 * m +: 16];
     assign head_age[m] = rec_age[AGE_WIDTH * m +: AGE_WIDTH];
     assign horizon_count[m] = horizon_age[AGE_WIDTH * m +: AGE_WIDTH];
+  end
+
+  // Epoch counts, one difference for each pair: far means older by more
+  // than AGE_NEAR, far_behind newer by more than AGE_NEAR
+  function automatic logic [1:0] age_distance(input logic [AGE_WIDTH-1:0] a, input logic [AGE_WIDTH-1:0] b);
+    logic [AGE_WIDTH:0] difference;
+    difference = {1'b0, a} - {1'b0, b};
+    return {!difference[AGE_WIDTH] && difference > (AGE_WIDTH + 1)'(AGE_NEAR),
+            difference[AGE_WIDTH] && difference < -(AGE_WIDTH + 1)'(AGE_NEAR)};
+  endfunction
+
+  for (genvar m = 0; m < 4; m++) begin : gen_ages
+    for (genvar k = 0; k < 4; k++) begin : gen_pair
+      if (k > m) begin : gen_heads
+        logic [1:0] distance;
+
+        assign distance = age_distance(head_age[m], head_age[k]);
+        assign {head_far[m][k], head_far_behind[m][k]} = distance;
+        assign {head_far_behind[k][m], head_far[k][m]} = distance;
+      end
+      if (k != m) begin : gen_horizon
+        assign {horizon_far[m][k], horizon_far_behind[m][k]} = age_distance(head_age[m], horizon_count[k]);
+      end else begin : gen_self
+        assign {head_far[m][k], head_far_behind[m][k]} = 2'b00;
+        assign {horizon_far[m][k], horizon_far_behind[m][k]} = 2'b00;
+      end
+    end
   end
 
   // Comparisons, with a older than b when a - b is negative
@@ -97,18 +129,18 @@ module evr_merge
       snapshot_idle <= idle | input_reset;
       for (int m = 0; m < 4; m++) begin
         for (int k = 0; k < 4; k++) begin
-          if (k != m && age_far(head_age[m], head_age[k])) begin
+          if (head_far[m][k]) begin
             head_first[m][k] <= 1'b1;
-          end else if (k != m && age_far(head_age[k], head_age[m])) begin
+          end else if (head_far_behind[m][k]) begin
             head_first[m][k] <= 1'b0;
           end else if (k < m) begin
             head_first[m][k] <= 16'(head_time[m] - head_time[k]) >= 16'h8000;
           end else if (k > m) begin
             head_first[m][k] <= 16'(head_time[k] - head_time[m]) < 16'h8000;
           end
-          if (k != m && age_far(head_age[m], horizon_count[k])) begin
+          if (horizon_far[m][k]) begin
             horizon_clear[m][k] <= 1'b1;
-          end else if (k != m && age_far(horizon_count[k], head_age[m])) begin
+          end else if (horizon_far_behind[m][k]) begin
             horizon_clear[m][k] <= 1'b0;
           end else if (k < m) begin
             horizon_clear[m][k] <= 16'(head_time[m] - horizon_time[k]) >= 16'h8000;
@@ -190,8 +222,8 @@ module evr_merge
   // first plus the window. A record whose epoch count is far from FIRST's
   // cannot fall in its window and opens a new event.
   assign past_limit = pick_data[63:48] - event_limit;
-  assign event_start = !event_open || age_far(pick_age, event_age) || age_far(event_age, pick_age) ||
-                       (past_limit != 16'd0 && past_limit < 16'h8000);
+  assign event_distance = age_distance(pick_age, event_age);
+  assign event_start = !event_open || |event_distance || (past_limit != 16'd0 && past_limit < 16'h8000);
 
   assign record_number = !event_start ? event_number : event_open ? event_number + 6'd1 : 6'd0;
   assign record = {pick_data[63:46], event_start, pick_data[44:26], record_number, pick_data[19:0]};

@@ -311,7 +311,7 @@ module evr_module
   // dropped. No hit is taken until that is done. A stored timestamp starts
   // from the count of the hit it comes from, which has counted since the hit
   // reached the FIFO, and LAST_END keeps the count of its window. The
-  // window's count goes on past three, up to 63, so that a window held
+  // window's count goes on past three, up to 31, so that a window held
   // through a long stall hands its true age to the record.
   assign newest_stale = newest_valid && newest_age == 2'd3;
   assign window_stale = (window_open || last_end_valid) && window_age >= AGE_WIDTH'(3);

@@ -7,18 +7,13 @@ package evr_pkg;
   // soft reset pulse length in core cycles
   parameter int SOFT_RESET_CYCLES = 16;
 
-  // Epoch count of a record's timestamp, saturating at 63, and the largest
+  // Epoch count of a record's timestamp, saturating at 31, and the largest
   // difference of two counts at which the timestamps are still compared
-  parameter int AGE_WIDTH = 6;
+  parameter int AGE_WIDTH = 5;
   parameter int AGE_NEAR = 4;
 
   function automatic logic [AGE_WIDTH-1:0] age_step(input logic [AGE_WIDTH-1:0] age, input logic epoch);
     return (epoch && age != '1) ? age + 1'b1 : age;
-  endfunction
-
-  // a arrived so much earlier than b that their timestamps are not compared
-  function automatic logic age_far(input logic [AGE_WIDTH-1:0] a, input logic [AGE_WIDTH-1:0] b);
-    return a > b && a - b > AGE_WIDTH'(AGE_NEAR);
   endfunction
 
 endpackage
