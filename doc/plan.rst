@@ -971,12 +971,17 @@ area over core area. The macro sizes come from the kit's LEF.
    * - height, 1.8 x 1,491
      - 2,685 um
 
-As built, the core is sized from the placed cells instead of the estimate.
-The synthesized netlist with scan flops in place covers about 0.82 mm2, so the
-core is (0.82 + 1.502) / 0.52 = 4.465 mm2, which the floorplan rounds to whole
-sites and rows as 1,575.4 x 2,835.0 um, and the die with its 355 um pad ring
-margin is 2,286 x 3,546 um (place-10). The derivations below keep the planned
-figures. The core as built is 84 um wider and 150 um taller. The macro script
+As built, the core was first sized from the synthesized cells instead of the
+estimate. The netlist with scan flops in place covered about 0.82 mm2, so the
+core was (0.82 + 1.502) / 0.52 = 4.465 mm2, which the floorplan rounded to
+whole sites and rows as 1,575.4 x 2,835.0 um (3,282 sites of 0.48 um by 750
+rows of 3.78 um), and the die with its 355 um pad ring margin came to
+2,286 x 3,546 um (place-10). That outline is now fixed in the flow settings,
+because a core sized from each synthesis grows with the RTL and takes the die
+past its goal. The floorplan reports the starting utilization, and the
+floorplan check holds it to 52 +- 1%. The netlist of 40,597 logic cells fills
+52.4% of the fixed core, so about 1,000 more cells of average size still fit
+under 53%. The derivations below keep the planned figures. The core as built is 84 um wider and 150 um taller. The macro script
 puts the bank column 380.2 um from the core's west edge, which leaves
 410.7 um for the east band.
 

@@ -46,11 +46,14 @@ export ABC_AREA = 1
 export ABC_CLOCK_PERIOD_IN_PS := $(shell python3 -c 'import json, sys; print(round(1000 * next(c["period_ns"] for c in json.load(open(sys.argv[1]))["clocks"] if c["port"] == "core_clk")))' $(DESIGN_JSON))
 
 # Floorplan
-# Standard cells and macros over the core, as flow/floorplan.tcl counts them.
+# The core outline is fixed at 3,282 sites by 750 rows, 1.8 times as tall as
+# wide, rather than sized from the synthesized area, so that the die keeps its
+# goal of 2,286 x 3,546 um when the RTL changes. flow/floorplan.tcl reports
+# the starting utilization, which the floorplan check holds to 52 +- 1%.
 # The die adds the seal ring offset, the bond pads, the pad cells and the
 # core supply ring with its straps to the pads (35 um) on every side.
-export CORE_UTILIZATION = 52
-export CORE_ASPECT_RATIO = 1.8
+export CORE_WIDTH = 1575.36
+export CORE_HEIGHT = 2835.00
 CORE_RING_SPACE = 35
 export CORE_MARGIN = $(shell echo $$(( $(IO_SEALRING_OFFSET) + $(IO_BONDPAD_SIZE) + $(IO_LENGTH) + $(CORE_RING_SPACE) )))
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan.tcl

@@ -4,11 +4,11 @@
 # placement, when the flops have locations.
 scan_replace
 
-# Core size
-# initialize_floorplan would count the 75 pad cells as core area, so the core
-# is sized here from standard cells and macros alone, and passed on as
-# DIE_AREA and CORE_AREA in place of CORE_UTILIZATION. The buffers from
-# synthesis are left out, since this stage removes them.
+# Core outline
+# initialize_floorplan would count the 75 pad cells as core area, so the
+# outline from CORE_WIDTH and CORE_HEIGHT is placed here and passed on as
+# DIE_AREA and CORE_AREA. The buffers from synthesis are left out of the
+# utilization, since this stage removes them.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set cell_area 0.0
@@ -32,10 +32,14 @@ foreach lib [[ord::get_db] getLibs] {
 }
 set site_width [expr { [$site getWidth] / double($dbu) }]
 set row_height [expr { [$site getHeight] / double($dbu) }]
-set core_area [expr { ($cell_area + $macro_area) / ($::env(CORE_UTILIZATION) / 100.0) }]
-set core_width [expr { sqrt($core_area / $::env(CORE_ASPECT_RATIO)) }]
-set core_width [expr { round($core_width / $site_width) * $site_width }]
-set core_height [expr { round($core_width * $::env(CORE_ASPECT_RATIO) / $row_height) * $row_height }]
+set core_width $::env(CORE_WIDTH)
+set core_height $::env(CORE_HEIGHT)
+set sites [expr { $core_width / $site_width }]
+set rows [expr { $core_height / $row_height }]
+if { abs($sites - round($sites)) > 1e-6 || abs($rows - round($rows)) > 1e-6 } {
+  utl::error FLW 903 [format "Core %.2f x %.2f um is not whole sites of %.2f um by rows of %.2f um." \
+    $core_width $core_height $site_width $row_height]
+}
 
 # Core origin on the site grid and the 0.42 um horizontal tracks, die on whole microns
 set core_x [expr { ceil($::env(CORE_MARGIN) / $site_width) * $site_width }]
@@ -45,8 +49,8 @@ set die_height [expr { ceil($core_y + $core_height + $::env(CORE_MARGIN)) }]
 
 set ::env(DIE_AREA) [list 0 0 $die_width $die_height]
 set ::env(CORE_AREA) [list $core_x $core_y [expr { $core_x + $core_width }] [expr { $core_y + $core_height }]]
-unset ::env(CORE_UTILIZATION)
-puts [format "Core %.2f x %.2f um for %.0f um2 of cells and %.0f um2 of macros at %.1f%%" \
-  $core_width $core_height $cell_area $macro_area \
+puts [format "Core %.2f x %.2f um (%d sites by %d rows) for %.0f um2 of cells and %.0f um2 of macros at %.1f%%" \
+  $core_width $core_height [expr { round($sites) }] [expr { round($rows) }] $cell_area $macro_area \
   [expr { 100.0 * ($cell_area + $macro_area) / ($core_width * $core_height) }]]
-puts [format "Die %.0f x %.0f um" $die_width $die_height]
+puts [format "Die %.0f x %.0f um, %.4f mm2" $die_width $die_height \
+  [expr { $die_width * $die_height / 1e6 }]]
