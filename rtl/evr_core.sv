@@ -68,7 +68,7 @@ module evr_core (
   logic [3:0]   hit_valid;
   logic [143:0] hit_word;
   logic [3:0]   hit_pop;
-  logic [7:0]   hit_age;
+  logic [4*evr_pkg::AGE_WIDTH-1:0] hit_age;
   logic [3:0]   hit_lost;
   logic [3:0]   framing_error;
 
@@ -320,7 +320,7 @@ module evr_core (
     .hit_valid     (hit_valid[0]),
     .hit_word      (hit_word[35:0]),
     .hit_pop       (hit_pop[0]),
-    .hit_age       (hit_age[1:0]),
+    .hit_age       (hit_age[evr_pkg::AGE_WIDTH*0 +: evr_pkg::AGE_WIDTH]),
     .timebase_epoch (timebase_epoch),
     .hit_lost      (hit_lost[0]),
     .framing_error (framing_error[0])
@@ -334,7 +334,7 @@ module evr_core (
     .hit_valid         (hit_valid[0]),
     .hit_word          (hit_word[35:0]),
     .hit_pop           (hit_pop[0]),
-    .hit_age           (hit_age[1:0]),
+    .hit_age           (hit_age[evr_pkg::AGE_WIDTH*0 +: evr_pkg::AGE_WIDTH]),
     .trigger_threshold (trigger_threshold),
     .window_length     (window_length),
     .pretrigger_length (pretrigger_length),
@@ -434,7 +434,7 @@ module evr_core (
     .hit_valid     (hit_valid[1]),
     .hit_word      (hit_word[71:36]),
     .hit_pop       (hit_pop[1]),
-    .hit_age       (hit_age[3:2]),
+    .hit_age       (hit_age[evr_pkg::AGE_WIDTH*1 +: evr_pkg::AGE_WIDTH]),
     .timebase_epoch (timebase_epoch),
     .hit_lost      (hit_lost[1]),
     .framing_error (framing_error[1])
@@ -448,7 +448,7 @@ module evr_core (
     .hit_valid         (hit_valid[1]),
     .hit_word          (hit_word[71:36]),
     .hit_pop           (hit_pop[1]),
-    .hit_age           (hit_age[3:2]),
+    .hit_age           (hit_age[evr_pkg::AGE_WIDTH*1 +: evr_pkg::AGE_WIDTH]),
     .trigger_threshold (trigger_threshold),
     .window_length     (window_length),
     .pretrigger_length (pretrigger_length),
@@ -548,7 +548,7 @@ module evr_core (
     .hit_valid     (hit_valid[2]),
     .hit_word      (hit_word[107:72]),
     .hit_pop       (hit_pop[2]),
-    .hit_age       (hit_age[5:4]),
+    .hit_age       (hit_age[evr_pkg::AGE_WIDTH*2 +: evr_pkg::AGE_WIDTH]),
     .timebase_epoch (timebase_epoch),
     .hit_lost      (hit_lost[2]),
     .framing_error (framing_error[2])
@@ -562,7 +562,7 @@ module evr_core (
     .hit_valid         (hit_valid[2]),
     .hit_word          (hit_word[107:72]),
     .hit_pop           (hit_pop[2]),
-    .hit_age           (hit_age[5:4]),
+    .hit_age           (hit_age[evr_pkg::AGE_WIDTH*2 +: evr_pkg::AGE_WIDTH]),
     .trigger_threshold (trigger_threshold),
     .window_length     (window_length),
     .pretrigger_length (pretrigger_length),
@@ -662,7 +662,7 @@ module evr_core (
     .hit_valid     (hit_valid[3]),
     .hit_word      (hit_word[143:108]),
     .hit_pop       (hit_pop[3]),
-    .hit_age       (hit_age[7:6]),
+    .hit_age       (hit_age[evr_pkg::AGE_WIDTH*3 +: evr_pkg::AGE_WIDTH]),
     .timebase_epoch (timebase_epoch),
     .hit_lost      (hit_lost[3]),
     .framing_error (framing_error[3])
@@ -676,7 +676,7 @@ module evr_core (
     .hit_valid         (hit_valid[3]),
     .hit_word          (hit_word[143:108]),
     .hit_pop           (hit_pop[3]),
-    .hit_age           (hit_age[7:6]),
+    .hit_age           (hit_age[evr_pkg::AGE_WIDTH*3 +: evr_pkg::AGE_WIDTH]),
     .trigger_threshold (trigger_threshold),
     .window_length     (window_length),
     .pretrigger_length (pretrigger_length),

@@ -6,7 +6,9 @@
 // cross through two-flop synchronizers. The codes of the binary counts 7 and 8
 // are skipped, and since they differ only in the top bit, every step, the
 // wrap included, still changes one bit.
-module evr_hit_fifo (
+module evr_hit_fifo
+  import evr_pkg::*;
+(
   input  logic        wr_clk,
   input  logic        wr_rst_n,
   input  logic        wr_valid,
@@ -21,7 +23,7 @@ module evr_hit_fifo (
   output logic [35:0] rd_data,
   input  logic        rd_pop,
   input  logic        rd_epoch,
-  output logic [1:0]  rd_age
+  output logic [AGE_WIDTH-1:0] rd_age
 );
 
   localparam int SLOTS = 7;
@@ -35,9 +37,9 @@ module evr_hit_fifo (
   logic [3:0]  read_sync_count;
   logic [3:0]  write_sync_count;
   logic [3:0]  write_seen;
-  logic [1:0]  slot_age [SLOTS];
+  logic [AGE_WIDTH-1:0] slot_age [SLOTS];
   logic [SLOTS-1:0] slot_seen;
-  logic [1:0]  head_age_next;
+  logic [AGE_WIDTH-1:0] head_age_next;
   logic        write_enable;
   logic        slots_ready;
   logic        head_load;
@@ -169,8 +171,8 @@ module evr_hit_fifo (
       for (int k = 0; k < SLOTS; k++) begin
         if (slot_seen[k]) begin
           slot_age[k] <= '0;
-        end else if (rd_epoch && slot_age[k] != 2'd3) begin
-          slot_age[k] <= slot_age[k] + 2'd1;
+        end else begin
+          slot_age[k] <= age_step(slot_age[k], rd_epoch);
         end
       end
     end
@@ -181,11 +183,9 @@ module evr_hit_fifo (
     head_age_next = '0;
     for (int k = 0; k < SLOTS; k++) begin
       slot_seen[k] = write_seen != write_sync_count && slot_match(write_seen, k);
-      head_age_next |= (slot_seen[k] ? 2'd0 : slot_age[k]) & {2{read_select[k]}};
+      head_age_next |= (slot_seen[k] ? '0 : slot_age[k]) & {AGE_WIDTH{read_select[k]}};
     end
-    if (rd_epoch && head_age_next != 2'd3) begin
-      head_age_next = head_age_next + 2'd1;
-    end
+    head_age_next = age_step(head_age_next, rd_epoch);
   end
 
   always_ff @(posedge rd_clk or negedge rd_rst_n) begin
@@ -193,8 +193,8 @@ module evr_hit_fifo (
       rd_age <= '0;
     end else if (head_load) begin
       rd_age <= head_age_next;
-    end else if (rd_epoch && rd_age != 2'd3) begin
-      rd_age <= rd_age + 2'd1;
+    end else begin
+      rd_age <= age_step(rd_age, rd_epoch);
     end
   end
 

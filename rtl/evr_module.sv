@@ -20,7 +20,7 @@ module evr_module
   input  logic         hit_valid,
   input  logic [35:0]  hit_word,
   output logic         hit_pop,
-  input  logic [1:0]   hit_age,
+  input  logic [AGE_WIDTH-1:0] hit_age,
 
   // configuration
   input  logic [11:0]  trigger_threshold,
@@ -311,7 +311,7 @@ module evr_module
   // dropped. No hit is taken until that is done. A stored timestamp starts
   // from the count of the hit it comes from, which has counted since the hit
   // reached the FIFO, and LAST_END keeps the count of its window. The
-  // window's count goes on past three, up to 31, so that a window held
+  // window's count goes on past three, up to 15, so that a window held
   // through a long stall hands its true age to the record.
   assign newest_stale = newest_valid && newest_age == 2'd3;
   assign window_stale = (window_open || last_end_valid) && window_age >= AGE_WIDTH'(3);
@@ -328,12 +328,12 @@ module evr_module
       processing_age <= '0;
     end else begin
       if (decide && decide_idle && !decide_late && (need_close || flag_newest)) begin
-        newest_age <= aged(hit_age, timebase_epoch);
+        newest_age <= aged(hit_age >= AGE_WIDTH'(3) ? 2'd3 : hit_age[1:0], timebase_epoch);
       end else begin
         newest_age <= aged(newest_age, timebase_epoch);
       end
       if (open_window) begin
-        window_age <= age_step(AGE_WIDTH'(hit_age), timebase_epoch);
+        window_age <= age_step(hit_age, timebase_epoch);
       end else begin
         window_age <= age_step(window_age, timebase_epoch);
       end
@@ -671,7 +671,7 @@ module evr_module
       horizon_age_next = window_age;
     end else begin
       horizon_next = (newest_valid ? newest : hit_ts) - {3'd0, span};
-      horizon_age_next = AGE_WIDTH'(newest_valid ? newest_age : hit_age);
+      horizon_age_next = newest_valid ? AGE_WIDTH'(newest_age) : hit_age;
     end
   end
 

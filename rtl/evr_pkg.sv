@@ -7,9 +7,10 @@ package evr_pkg;
   // soft reset pulse length in core cycles
   parameter int SOFT_RESET_CYCLES = 16;
 
-  // Epoch count of a record's timestamp, saturating at 31, and the largest
-  // difference of two counts at which the timestamps are still compared
-  parameter int AGE_WIDTH = 5;
+  // Epoch count of a hit's timestamp from its arrival in the FIFO,
+  // saturating at 15, and the largest difference of two counts at which the
+  // timestamps are still compared
+  parameter int AGE_WIDTH = 4;
   parameter int AGE_NEAR = 4;
 
   function automatic logic [AGE_WIDTH-1:0] age_step(input logic [AGE_WIDTH-1:0] age, input logic epoch);

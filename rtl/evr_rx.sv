@@ -24,7 +24,7 @@ module evr_rx #(
   output logic        hit_valid,
   output logic [35:0] hit_word,
   input  logic        hit_pop,
-  output logic [1:0]  hit_age,
+  output logic [evr_pkg::AGE_WIDTH-1:0] hit_age,
   input  logic        timebase_epoch,
   output logic        hit_lost,
   output logic        framing_error
