@@ -7,9 +7,13 @@ TS_MASK = 0xFFFF
 ID_VALUE = 0x45565201
 FIRST_EVENT_NUMBER = 0
 
-# a stored timestamp expires at the third epoch pulse after it was stored
+# A module unit's stored timestamp expires at the third epoch pulse after it was stored. A record's
+# timestamp counts pulses on, up to 63, and two of them are compared by their timestamps only while
+# their counts lie within 4 of each other.
 EPOCH_TICKS = 4096
 EPOCHS_TO_EXPIRE = 3
+RECORD_COUNT_LIMIT = 63
+COUNT_SPAN = 4
 
 # register map
 GAIN_LAST = 0x1FFF
@@ -392,6 +396,10 @@ class ModuleUnit:
             return (self.newest - self.config.pretrigger_length - self.config.window_length) & TS_MASK
         return None
 
+    def horizon_stored(self):
+        """When the timestamp that the horizon comes from was stored, for its epoch count."""
+        return self.window.opened if self.window is not None else self.newest_stored
+
     def horizon_certain(self):
         hits = self.window.hits if self.window is not None else self.candidates
         return all(hit.certain for hit in hits)
@@ -609,11 +617,33 @@ class Chip:
         room = self.send_starts[-self.BUFFER_RECORDS] if len(self.send_starts) >= self.BUFFER_RECORDS else 0.0
         return max(record.close_time, room)
 
-    def record_expired(self, record):
-        """A record's expiry is judged where the merge takes it, so records held behind a full buffer
-        through a long out_hold reach it expired."""
-        entered = self.merge_entry(record) if record.entered is None else record.entered
-        return self.expired(record.stored, entered)
+    def epoch_count(self, stored, time):
+        """Epoch pulses that a timestamp stored at stored has seen by time, as a record counts them."""
+        seen = bisect.bisect_right(self.epochs, time) - bisect.bisect_right(self.epochs, stored)
+        return min(max(seen, 0), RECORD_COUNT_LIMIT)
+
+    def count_apart(self, first, second, time):
+        """0 while two stored timestamps lie within COUNT_SPAN epochs of each other, else 1 when first has the
+        larger count and -1 when second has. An epoch pulse near either store makes the answer uncertain."""
+        answers = set()
+        for shift in (-ModuleUnit.EXPIRY_MARGIN, 0, ModuleUnit.EXPIRY_MARGIN):
+            difference = self.epoch_count(first + shift, time) - self.epoch_count(second, time)
+            answers.add(0 if abs(difference) <= COUNT_SPAN else (1 if difference > 0 else -1))
+            difference = self.epoch_count(first, time) - self.epoch_count(second + shift, time)
+            answers.add(0 if abs(difference) <= COUNT_SPAN else (1 if difference > 0 else -1))
+        if len(answers) != 1:
+            raise ScenarioError(f"timestamps stored at {first:.0f} and {second:.0f} lie near a change of their epoch distance")
+        return answers.pop()
+
+    def stored_older(self, ts, stored, other_ts, other_stored, time):
+        """ts is older than other_ts: by their values while their counts lie within COUNT_SPAN, else by the counts."""
+        apart = self.count_apart(stored, other_stored, time)
+        if apart == 0:
+            return is_older(ts, other_ts)
+        return apart > 0
+
+    def record_entry(self, record):
+        return self.merge_entry(record) if record.entered is None else record.entered
 
     def advance(self, time):
         for module in self.modules:
@@ -638,7 +668,7 @@ class Chip:
     # merge
 
     def merge_order(self, records):
-        """Oldest head first; an expired head goes ahead of every other, and two expired go in module order."""
+        """Oldest head first, by timestamp or, far apart in epochs, by epoch count; the lowest module on a tie."""
         queues = [[record for record in records if record.module == module] for module in range(4)]
         merged = []
         while any(queues):
@@ -651,23 +681,22 @@ class Chip:
                     best = module
                     continue
                 other = queues[best][0]
-                head_expired, other_expired = self.record_expired(head), self.record_expired(other)
-                if head_expired != other_expired:
-                    best = module if head_expired else best
-                elif not head_expired and is_older(head.ts, other.ts):
+                time = max(self.record_entry(head), self.record_entry(other))
+                if self.stored_older(head.ts, head.stored, other.ts, other.stored, time):
                     best = module
             merged.append(queues[best].pop(0))
         return merged
 
     def holder(self, record):
         """The module whose horizon keeps the record out of the merge, if any."""
-        if self.record_expired(record):
-            return None
         for module in self.modules:
             horizon = module.horizon()
             if module.index == record.module or horizon is None:
                 continue
-            if is_older(horizon, record.ts) or (horizon == record.ts and module.index < record.module):
+            stored = module.horizon_stored()
+            if self.stored_older(horizon, stored, record.ts, record.stored, self.time):
+                return module
+            if horizon == record.ts and module.index < record.module and self.count_apart(stored, record.stored, self.time) == 0:
                 return module
         return None
 
@@ -740,10 +769,13 @@ class Chip:
                 record.group = group or record.group or -1
 
     def number(self, record):
+        """A record starts an event when it is the first, lies 5 or more epochs from FIRST, or is newer than
+        FIRST + COINCIDENCE_WINDOW."""
         window = self.config.coincidence_window
-        fresh = (self.event_first is not None and not self.record_expired(record)
-                 and not self.expired(self.event_first_stored, record.entered))
-        if not fresh or is_newer(record.ts, (self.event_first + window) & TS_MASK):
+        start = (self.event_first is None
+                 or self.count_apart(record.stored, self.event_first_stored, record.entered) != 0
+                 or is_newer(record.ts, (self.event_first + window) & TS_MASK))
+        if start:
             self.event_number = FIRST_EVENT_NUMBER if self.event_number is None else (self.event_number + 1) & 63
             self.event_first = record.ts
             self.event_first_stored = record.stored
