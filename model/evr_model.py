@@ -126,7 +126,7 @@ class Config:
     trigger_threshold: int = 0x100
     window_length: int = 16
     pretrigger_length: int = 8
-    timeout: int = 256
+    timeout: int = 48
     coincidence_window: int = 8
     tick_divider: int = 0
     depth_thresholds: list = field(default_factory=lambda: [16 * (i + 1) for i in range(15)])
@@ -182,7 +182,6 @@ class Record:
     restart: bool = False
     lookups: tuple = ()
     stored: float = 0.0
-    free_order: bool = False
     entered: float = None
 
     def optional(self):
@@ -208,8 +207,6 @@ class Record:
             mask &= ~0xFFFFF
         if self.excluded is None:
             mask &= ~(1 << 42)
-        if self.free_order:
-            mask &= ~((1 << 45) | (0x3F << 20))
         return mask
 
 
@@ -514,7 +511,6 @@ class Chip:
         self.send_starts = []
         self.time = 0.0
         self.epochs = []
-        self.free_order = False
         self.config = Config()
         self.reset_chip(0.0)
         self.restart_next = False
@@ -740,7 +736,6 @@ class Chip:
                 record.lost_maybe = True
                 record.isolated = False
             self.number(record)
-            record.free_order = record.free_order or self.free_order
             if record.lost_maybe and record.isolated and not record.event_start:
                 raise ScenarioError(f"uncertain record {record} joins an event")
             self.output.append(record)

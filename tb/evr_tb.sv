@@ -113,7 +113,6 @@ module evr_tb;
   logic [63:0] expected [$];
   logic [63:0] expected_mask [$];
   logic [7:0]  expected_flags [$];
-  bit          expected_taken [$];
 
   // results
   logic [31:0] capture_data [SLOTS];
@@ -210,7 +209,6 @@ module evr_tb;
         expected.push_back(second);
         expected_mask.push_back('1);
         expected_flags.push_back(first[7:0]);
-        expected_taken.push_back(1'b0);
       end else if (stream == 4'(RECORD) && operation == 4'(RECORD_MASK)) begin
         expected_mask[expected_mask.size() - 1] = second;
       end else if (stream == 4'(META) && operation == 4'(META_CLOCK)) begin
@@ -452,7 +450,7 @@ module evr_tb;
         CONTROL_TEST_MODE: test_mode = entry[0];
         CONTROL_EPOCH: begin
           while (expect_index < expected.size() && !expected_flags[expect_index][2]) begin
-            if (!expected_flags[expect_index][0] && !expected_taken[expect_index]) begin
+            if (!expected_flags[expect_index][0]) begin
               fail($sformatf("record %0d missing before the reset: %s", expect_index, describe(expected[expect_index])));
             end
             records_skipped++;
@@ -570,9 +568,6 @@ module evr_tb;
     logic [7:0]  flags;
     records_received++;
     forever begin
-      while (expect_index < expected.size() && expected_taken[expect_index]) begin
-        expect_index++;
-      end
       if (expect_index >= expected.size()) begin
         fail($sformatf("record %0d not expected: %s", records_received, describe(record)));
         return;
@@ -591,18 +586,6 @@ module evr_tb;
         return;
       end
 
-      // records of a merge under pressure may come in any order among their run of entries
-      if (flags[3]) begin
-        for (int later = expect_index + 1; later < expected.size() && expected_flags[later][3]; later++) begin
-          if (!expected_taken[later] && ((record ^ expected[later]) & expected_mask[later]) == 64'h0) begin
-            if (expected_flags[later][0]) begin
-              group_received[expected_flags[later][7:4]]++;
-            end
-            expected_taken[later] = 1'b1;
-            return;
-          end
-        end
-      end
       if (!flags[0]) begin
         fail($sformatf("record %0d: got %s, expected %s", records_received, describe(record), describe(wanted)));
         expect_index++;
@@ -621,12 +604,12 @@ module evr_tb;
     int missing;
     missing = 0;
     while (expect_index < expected.size()) begin
-      if (!expected_flags[expect_index][0] && !expected_taken[expect_index]) begin
+      if (!expected_flags[expect_index][0]) begin
         missing++;
         if (missing == 1) begin
           fail($sformatf("record %0d missing: %s", expect_index, describe(expected[expect_index])));
         end
-      end else if (!expected_taken[expect_index]) begin
+      end else begin
         records_skipped++;
       end
       expect_index++;

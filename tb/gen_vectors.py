@@ -16,6 +16,16 @@ VECTORS = ROOT / "tb" / "vectors"
 CORE_PS = 8510
 GAIN_WRITES_MAX = 48
 
+# Provisional condition of use on the merge's wait: while a module unit waits behind another module it
+# holds WAIT_WORDS words of its link, and the wait lasts at most TIMEOUT + WAIT_MARGIN + (D + P + W) ticks,
+# with D the difference between two front ends' delays. The bound cases run at these delays.
+WAIT_WORDS = 12
+WAIT_MARGIN = 40
+BOUND_DELAYS = (0, 16)
+
+# TIMEOUT of cases that keep a window open across a pause
+LONG_TIMEOUT = 256
+
 # streams; links are streams 0 to 3
 RING = 4
 CONTROL = 5
@@ -105,6 +115,7 @@ class Run:
         self.figures = {}
         self.end_time = None
         self.gain_overrides = {}
+        self.own_events = []
 
     # time
 
@@ -418,7 +429,6 @@ class Run:
             yield self.entry(RING, RING_EXPECT, field, ((low & 0xFFFFFFFF) << 32) | (high & 0xFFFFFFFF))
         for record in self.chip.output:
             flags = int(record.optional()) | (int(record.lost_maybe) << 1) | (int(record.restart) << 2)
-            flags |= int(record.free_order) << 3
             flags |= (max(record.group, 0) & 0xF) << 4
             yield self.entry(RECORD, RECORD_EXPECT, flags, record.pack())
             if record.mask() != (1 << 64) - 1:
@@ -931,9 +941,10 @@ def intake_run(run):
     run.read_range(model.ERROR, 0, 0)
 
     # link 0 runs faster than a front end can, so the merge cases take links 1 and 2
-    merge_wait_cases(run, busy=1, lone=2)
+    merge_order_cases(run, busy=1, lone=2)
     backlog_cases(run)
     run.finish()
+    own_events(run)
 
 
 @bench_run("errors", seed=5)
@@ -1001,6 +1012,9 @@ def separate_pixels(count):
 @bench_run("holdoff", seed=6)
 def holdoff_run(run):
     time = run.power_on()
+
+    # a window below stays open for longer than the reset TIMEOUT
+    time = run.configure(timeout=LONG_TIMEOUT)
     depth = run.depth
     window = 16
     high = 0x300
@@ -1090,6 +1104,9 @@ def holdoff_run(run):
 @bench_run("tsync", seed=7)
 def tsync_run(run):
     time = run.power_on()
+
+    # a window at the second tsync stays open for longer than the reset TIMEOUT
+    time = run.configure(timeout=LONG_TIMEOUT)
     high, low = 0x300, 0x0C0
     window = 16
     settle = (256 + 300) * CORE_PS
@@ -1219,7 +1236,7 @@ def cluster_event(run, link, size=3):
 @bench_run("chip_reset", seed=8, gain_writes=24)
 def chip_reset_run(run):
     time = run.power_on()
-    time = run.configure(window_length=20, trigger_threshold=0x0F0)
+    time = run.configure(window_length=20, trigger_threshold=0x0F0, timeout=LONG_TIMEOUT)
     start = time + 500000
     low = start + 3000000 + 1357
     period = run.ring_period
@@ -1265,13 +1282,13 @@ def chip_reset_run(run):
     run.read(model.TRIGGER_THRESHOLD)
     run.read(model.WINDOW_LENGTH)
 
-    # traffic after the reset, with the gains written before it
+    # traffic after the reset, with the gains written before it; each window closes on the timeout
     at = max(run.link_free) + 3000000
     for index in range(12):
         base = traffic_ts(run, at)
         for link in range(4):
             run.send_event(link, cluster_event(run, link), base + 3 * link, at=at)
-        at = max(run.link_free) + 200000
+        at = max(run.link_free) + 1000000
     stop = max(run.link_free) + 500 * CORE_PS
     run.quiet(stop)
     run.ring_free = max(run.ring_free, stop)
@@ -1322,13 +1339,14 @@ def chip_reset_run(run):
     high = low + 300000
     run.chip_reset(low, high)
     run.control(low + 100000, CONTROL_TEST_MODE, 1)
+    timeout = model.Config().timeout
     at = high + 200000
     for link in range(4):
         first = run.edge(max(at, run.link_free[link]), CORE_PS // 2, CORE_PS)
         run.entries.append((link, LINK_WORD, first, model.hit_word(pixel_at(7, 4 + link), 0x080, 0x010, 0)))
         run.link_free[link] = first + 8 * CORE_PS
-        run.pin(first + 1000000, PIN_BUSY, 1)
-        run.pin(first + 8 * CORE_PS + (256 + 120) * CORE_PS, PIN_BUSY, 0)
+        run.pin(first + (8 + timeout // 2) * CORE_PS, PIN_BUSY, 1)
+        run.pin(first + (8 + timeout + 120) * CORE_PS, PIN_BUSY, 0)
         at = first + 4000000
     low = at
     high = low + 300000
@@ -1342,6 +1360,9 @@ def chip_reset_run(run):
 @bench_run("link_reset", seed=9)
 def link_reset_run(run):
     time = run.power_on()
+
+    # single hits through each reset come further apart than the reset TIMEOUT
+    time = run.configure(timeout=LONG_TIMEOUT)
     grid = Grid(run, 28, [0, 0, 0, 0])
     time += 1000000
     for target in range(4):
@@ -1388,6 +1409,9 @@ def link_reset_run(run):
 @bench_run("output_reset", seed=10)
 def output_reset_run(run):
     time = run.power_on()
+
+    # single hits of the data-path reset case come further apart than the reset TIMEOUT
+    time = run.configure(timeout=LONG_TIMEOUT)
     pixels = separate_pixels(6)
 
     def burst(start, words, offsets=(0, 1, 2, 3)):
@@ -1475,75 +1499,120 @@ def fresh_part(run, gain_writes):
     return run.next_part(gain_writes)
 
 
-def merge_wait_cases(run, busy, lone):
-    """Hits at the full link rate on link busy while the merge waits on a lone window or a late front end on link lone."""
+def merge_order_cases(run, busy, lone):
+    """Hits at the full link rate on link busy while the merge waits on lone windows on link lone, at the reset
+    settings and then at the bound of the merge's wait. Records must leave in (ts, module) order."""
     time = fresh_part(run, GAIN_WRITES_MAX)
-
-    # Under pressure the merge takes a head before a lagging module's horizon has passed it, so the
-    # order of records and their event fields follow cycle timing. These records are matched in any
-    # order with their event fields masked, and the counters are checked exactly.
-    def free_order():
-        run.chip.free_order = True
-
-    run.at(time, free_order)
-
-    def pairs(start, stop, lag=40):
-        """Back to back: a cathode and an anode of equal timestamp, each pair at least 17 ticks on."""
-        previous = None
-        at = start
-        while at < stop:
-            ts = run.tick(at) - lag
-            ts = ts if previous is None else max(ts, previous + 17)
-            run.send(busy, 0, 0x400, ts & 0xFFFF, cathode=1, at=at)
-            run.send(busy, 60, 0x800, ts & 0xFFFF)
-            previous = ts
-            at = run.link_free[busy]
-        return run.link_free[busy]
-
-    def lone_hits(start, count, spacing, lag=20):
-        for index in range(count):
-            at = start + index * spacing * CORE_PS
-            run.send(lone, 61, 0x800, traffic_ts(run, at, lag), at=at)
-
-    def check(stop):
-        run.quiet(stop)
-        run.ring_free = max(run.ring_free, stop)
-        for link in (busy, lone):
-            run.read_range(model.HITS_LOST + link, 0, 0)
-            run.read(model.HITS_ACCEPTED + link)
-        run.read_range(model.ERROR, 0, 0, mask=0x1FF)
-        run.read(model.RECORDS_WRITTEN)
-        return run.ring_free + 1000000
-
-    # a lone window while the busy link runs at the full link rate
-    start = time + 1000000
-    lone_hits(start + 500 * CORE_PS, 3, 2500)
-    stop = pairs(start, start + 6500 * CORE_PS)
-    time = check(stop + 600 * CORE_PS)
-
-    # the lone link's front end delivers 600 ticks late, one hit every 30 ticks on both links
-    start = time
-    for index in range(170):
-        at = start + index * 30 * CORE_PS
-        run.send(busy, 60, 0x800, traffic_ts(run, at, 20), at=at)
-        run.send(lone, 60, 0x800, traffic_ts(run, at, 600), at=at)
-    time = check(max(run.link_free) + 600 * CORE_PS)
-
-    # the lone windows close only on the next hit with TIMEOUT at 60,000, then on 256 once written back
+    defaults = model.Config()
     run.ring_free = max(run.ring_free, time)
-    start = run.configure(timeout=60000) + 500000
-    lone_hits(start + 500 * CORE_PS, 3, 2500)
-    stop = pairs(start, start + 6000 * CORE_PS)
-    run.ring_free = max(run.ring_free, stop + 300 * CORE_PS)
-    stop = run.configure(timeout=256)
-    check(stop + 600 * CORE_PS)
+    start = run.configure(window_length=defaults.window_length, pretrigger_length=defaults.pretrigger_length)
+
+    # A lone window while the busy link sends pairs of a cathode and an anode with equal timestamps. Each
+    # lone trigger lies 9 ticks past the busy pair before it, so that its record starts an event of its own.
+    start += 1000000
+    stamps = []
+    at = start
+    while at < start + 10500 * CORE_PS:
+        ts = run.tick(at) - 40
+        ts = ts if not stamps else max(ts, stamps[-1] + 17)
+        run.send(busy, 0, 0x400, ts & 0xFFFF, cathode=1, at=at)
+        run.send(busy, 60, 0x800, ts & 0xFFFF)
+        stamps.append(ts)
+        at = run.link_free[busy]
+    triggers = []
+    for index in range(4):
+        at = start + (500 + 2500 * index) * CORE_PS
+        wanted = run.tick(at) - 20
+        trigger = max(ts for ts in stamps if ts <= wanted) + 9
+        run.send(lone, 61, 0x800, trigger & 0xFFFF, at=at)
+        triggers.append(trigger & 0xFFFF)
+    run.own_events.append((lone, triggers))
+    merge_check(run, (busy, lone), max(run.link_free) + 600 * CORE_PS)
+
+    # at the bound, with the front ends' delays equal and then apart
+    for delay in BOUND_DELAYS:
+        bound_case(run, busy, lone, delay=delay)
+
+
+def bound_timeout(run, link, delay, pretrigger, window, divider=0):
+    """The largest TIMEOUT at which no link delivers more than WAIT_WORDS words in the longest wait."""
+    cycles = WAIT_WORDS * run.word_time(link) / CORE_PS
+    return math.floor(cycles) - WAIT_MARGIN - (delay + pretrigger + window) * (divider + 1)
+
+
+def bound_case(run, busy, lone, delay, timeout=None, span=0):
+    """Link busy sends single-hit windows back to back at the link rate while a window on link lone waits
+    on TIMEOUT. The lone trigger arrives delay ticks after the first busy hit newer than it, and span ticks
+    after it a neighbour extends its window. No hit may be lost, and order and events follow the
+    timestamps. Returns the TIMEOUT used."""
+    config = run.chip.config
+    if timeout is None:
+        timeout = bound_timeout(run, busy, delay, config.pretrigger_length, config.window_length)
+    run.ring_free = max(run.ring_free, run.link_free[busy], run.link_free[lone])
+    start = run.configure(timeout=timeout) + 500000
+
+    # enough words before the lone trigger to fill the pipeline, and after it to outlast the wait
+    wait = timeout + WAIT_MARGIN + delay + span + config.pretrigger_length + config.window_length
+    before = 8
+    after = math.ceil(wait * CORE_PS / run.word_time(busy)) + 12
+    first_ts = traffic_ts(run, start, 40)
+    edges = []
+    for index in range(before + after):
+        edges.append(run.send(busy, 60, 0x800, (first_ts + 17 * index) & 0xFFFF, at=start if index == 0 else None))
+
+    # Hits 17 ticks apart come faster than the timebase runs, and each must stay within 1,000 ticks of it.
+    lead = first_ts + 17 * (before + after - 1) - run.tick(edges[-1])
+    if lead > 1000:
+        raise model.ScenarioError(f"{run.name}: the burst runs {lead} ticks ahead of the timebase")
+
+    # The lone trigger falls 9 ticks after a busy hit, so the next busy hit joins its event. A link that is
+    # idle holds nothing back, so for a delay above about 12 ticks the busy hit newer than the trigger
+    # would reach the merge first. A cathode one word ahead of the trigger then keeps link lone busy.
+    trigger = first_ts + 17 * (before - 1) + 9
+    at = edges[before] + delay * CORE_PS
+    if delay > 12:
+        run.send(lone, 0, 0x200, (trigger - config.pretrigger_length) & 0xFFFF, cathode=1,
+                 at=at - run.word_time(lone))
+    run.send(lone, 61, 0x800, trigger & 0xFFFF, at=at)
+    if span:
+        run.send(lone, 62, 0x0C0, (trigger + span) & 0xFFFF, at=at + span * CORE_PS)
+    merge_check(run, (busy, lone), max(run.link_free) + (timeout + 600) * CORE_PS)
+    return timeout
+
+
+def bound_run(run, delay, timeout, span):
+    """The bound case alone after power-on, for tb/bound_sweep.py; it is no run of the bench."""
+    run.power_on()
+    bound_case(run, busy=1, lone=2, delay=delay, timeout=timeout, span=span)
+    run.finish()
+
+
+def merge_check(run, links, stop):
+    """No hit lost on the links, read once the records have left."""
+    run.quiet(stop)
+    run.ring_free = max(run.ring_free, stop)
+    for link in links:
+        run.read_range(model.HITS_LOST + link, 0, 0)
+        run.read(model.HITS_ACCEPTED + link)
+    run.read_range(model.ERROR, 0, 0, mask=0x1FF)
+    run.read(model.RECORDS_WRITTEN)
+    return run.ring_free
+
+
+def own_events(run):
+    """Each listed record must start an event, and so must the record after it."""
+    for link, stamps in run.own_events:
+        for ts in stamps:
+            position = next(index for index, record in enumerate(run.chip.output) if record.module == link and record.ts == ts)
+            following = run.chip.output[position + 1:position + 2]
+            if not run.chip.output[position].event_start or (following and not following[0].event_start):
+                raise model.ScenarioError(f"{run.name}: the record of module {link} at {ts} shares an event")
 
 
 def backlog_cases(run, counts=(9, 10), links=range(4)):
     """A busy module's records wait behind a lone window on another link while its FIFO holds a few words,
     at several FIFO pointer positions; records must leave in strict order."""
     time = fresh_part(run, 8)
-    run.at(time, lambda: setattr(run.chip, "free_order", False))
     first_word = list(run.words_sent)
     run.ring_free = max(run.ring_free, time)
     time = run.configure(timeout=160)
@@ -1568,7 +1637,7 @@ def backlog_cases(run, counts=(9, 10), links=range(4)):
                 start = max(run.link_free) + 420 * CORE_PS
                 run.quiet(start - 100 * CORE_PS)
     run.ring_free = max(run.ring_free, start)
-    run.configure(timeout=256)
+    run.configure(timeout=model.Config().timeout)
     for link in range(4):
         run.read_range(model.HITS_LOST + link, 0, 0)
     run.read(model.RECORDS_WRITTEN)
