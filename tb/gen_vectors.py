@@ -11,6 +11,7 @@ ROOT = Path(__file__).resolve().parent.parent
 sys.path.insert(0, str(ROOT))
 
 from model import evr_model as model  # noqa: E402
+from model.evr_model import TS_MASK  # noqa: E402
 
 VECTORS = ROOT / "tb" / "vectors"
 CORE_PS = 8510
@@ -116,6 +117,7 @@ class Run:
         self.end_time = None
         self.gain_overrides = {}
         self.own_events = []
+        self.joint_events = []
 
     # time
 
@@ -394,6 +396,21 @@ class Run:
         for module in self.chip.modules:
             if module.window is not None or module.candidates:
                 raise model.ScenarioError(f"{self.name}: module {module.index} still gathers at the end")
+        self.check_events()
+
+    def check_events(self):
+        """Records that a case places in events of their own, or together in one event."""
+        position = {(record.module, record.ts): index for index, record in enumerate(self.chip.output)}
+        for module, ts in self.own_events:
+            index = position[(module, ts & TS_MASK)]
+            following = self.chip.output[index + 1:index + 2]
+            if not self.chip.output[index].event_start or (following and not following[0].event_start):
+                raise model.ScenarioError(f"{self.name}: the record of module {module} at {ts & TS_MASK} shares an event")
+        for group in self.joint_events:
+            indices = sorted(position[(module, ts & TS_MASK)] for module, ts in group)
+            starts = [self.chip.output[index].event_start for index in range(indices[0], indices[-1] + 1)]
+            if indices != list(range(indices[0], indices[-1] + 1)) or starts[1:] != [0] * (len(starts) - 1):
+                raise model.ScenarioError(f"{self.name}: the records {group} do not form one event")
 
     def lookups(self, records):
         """Gain entries that the records read, most used first."""
@@ -944,7 +961,6 @@ def intake_run(run):
     merge_order_cases(run, busy=1, lone=2)
     backlog_cases(run)
     run.finish()
-    own_events(run)
 
 
 @bench_run("errors", seed=5)
@@ -1098,6 +1114,7 @@ def holdoff_run(run):
     run.read_range(model.STATUS, status_word(), status_word())
 
     long_hold_cases(run)
+    hold_event_cases(run)
     run.finish()
 
 
@@ -1519,14 +1536,12 @@ def merge_order_cases(run, busy, lone):
         run.send(busy, 60, 0x800, ts & 0xFFFF)
         stamps.append(ts)
         at = run.link_free[busy]
-    triggers = []
     for index in range(4):
         at = start + (500 + 2500 * index) * CORE_PS
         wanted = run.tick(at) - 20
         trigger = max(ts for ts in stamps if ts <= wanted) + 9
         run.send(lone, 61, 0x800, trigger & 0xFFFF, at=at)
-        triggers.append(trigger & 0xFFFF)
-    run.own_events.append((lone, triggers))
+        run.own_events.append((lone, trigger))
     merge_check(run, (busy, lone), max(run.link_free) + 600 * CORE_PS)
 
     # at the bound, with the front ends' delays equal and then apart
@@ -1597,16 +1612,6 @@ def merge_check(run, links, stop):
     run.read_range(model.ERROR, 0, 0, mask=0x1FF)
     run.read(model.RECORDS_WRITTEN)
     return run.ring_free
-
-
-def own_events(run):
-    """Each listed record must start an event, and so must the record after it."""
-    for link, stamps in run.own_events:
-        for ts in stamps:
-            position = next(index for index, record in enumerate(run.chip.output) if record.module == link and record.ts == ts)
-            following = run.chip.output[position + 1:position + 2]
-            if not run.chip.output[position].event_start or (following and not following[0].event_start):
-                raise model.ScenarioError(f"{run.name}: the record of module {link} at {ts} shares an event")
 
 
 def backlog_cases(run, counts=(9, 10), links=range(4)):
@@ -1685,18 +1690,24 @@ def expiry_cases(run):
         run.send(link, 60, 0x400, traffic_ts(run, at, 100), at=at)
     time = settle(max(run.link_free) + 600 * CORE_PS)
 
-    # with TIMEOUT at 60,000 a window must close on its expiry, not stay open for the fresh hits
+    # With TIMEOUT at 60,000 a window must close on its expiry, not stay open for the fresh hits. The two
+    # fresh windows, of equal timestamp, stay open until they expire together, and their records form
+    # one event.
     sync = time + 500000
     run.tsync(sync)
     run.ring_free = max(run.ring_free, sync + 200000)
     start = run.configure(timeout=60000) + 500000
     run.send(0, 60, 0x400, traffic_ts(run, start, 100), at=start)
-    fresh = start + 34000 * CORE_PS
+    fresh = start + 40000 * CORE_PS
+    ts = traffic_ts(run, fresh, 100)
     for link in (0, 2):
-        run.send(link, 60, 0x400, traffic_ts(run, fresh, 100), at=fresh)
+        run.send(link, 60, 0x400, ts, at=fresh)
+    run.joint_events.append([(0, ts), (2, ts)])
     run.ring_free = max(run.ring_free, fresh + 2000 * CORE_PS)
     run.read(model.RECORDS_WRITTEN)
-    stop = run.configure(timeout=256)
+    run.ring_free = max(run.ring_free, fresh + (3 * model.EPOCH_TICKS + 400) * CORE_PS)
+    run.read(model.RECORDS_WRITTEN)
+    stop = run.configure(timeout=LONG_TIMEOUT)
     settle(stop + 600 * CORE_PS)
 
     # The model merges what has closed at each flush. Records far apart in time would compare across
@@ -1748,6 +1759,53 @@ def long_hold_cases(run):
     run.read(model.HITS_LOST)
     run.read_difference(model.RECORDS_WRITTEN, 5, 0, 0)
     run.read(model.RECORDS_WRITTEN)
+
+
+def hold_event_cases(run):
+    """Coincident records of four modules, some written before the buffer fills under out_hold and the rest
+    held in the chip for over 12,288 ticks, at TICK_DIVIDER 0: each round of hits is one event."""
+    fresh_part(run, 8)
+    defaults = model.Config()
+    for link in range(4):
+        run.write(model.HITS_LOST + link, 0)
+        run.write(model.HITS_LATE + link, 0)
+    run.write(model.RECORDS_WRITTEN, 0)
+    start = run.configure(pretrigger_length=2, window_length=3, coincidence_window=2, timeout=defaults.timeout)
+
+    # Every link sends one trigger per round, 12 ticks apart, with the same timestamp on every link and the
+    # links' delays 20 to 50 ticks, which keeps the merge's wait within its bound. Links 2 and 3 start one
+    # round late, so the 512th record falls in the middle of a round, and 24 records wait beyond the
+    # buffer and the merge's two registers.
+    start += 1000000
+    run.hold(start - 500000, 1)
+    rounds = 135
+    lags = (20, 30, 40, 50)
+    first_ts = traffic_ts(run, start, max(lags))
+    for index in range(rounds):
+        ts = first_ts + 12 * index
+        group = []
+        for link in range(4):
+            if index == 0 and link >= 2:
+                continue
+            at = start + (12 * index + max(lags) - lags[link]) * CORE_PS
+            run.send(link, 60 + link, run.random.randrange(0x100, 0x1000), ts & TS_MASK, at=at)
+            group.append((link, ts))
+        run.joint_events.append(group)
+    last = max(run.link_free)
+
+    # held until every record still in the chip has seen three epoch pulses, then drained
+    release = last + (3 * model.EPOCH_TICKS + 400) * CORE_PS
+    run.hold(release, 0)
+    run.at(0, lambda: run.chip.hold(run.cycles(start - 500000), run.cycles(release)))
+    run.ring_free = max(run.ring_free, release - 2000000)
+    run.read_range(model.RECORDS_WRITTEN, 512, 512)
+    stop = release + 700 * 40000
+    run.quiet(stop)
+    run.ring_free = max(run.ring_free, stop)
+    for link in range(4):
+        run.read_range(model.HITS_LOST + link, 0, 0)
+        run.read_range(model.HITS_LATE + link, 0, 0)
+    run.read_range(model.RECORDS_WRITTEN, 4 * rounds - 2, 4 * rounds - 2)
 
 
 def discard_count_cases(run, groups):
