@@ -413,6 +413,7 @@ module evr_tb;
         fail($sformatf("%s: %0d discarded, %0d received whole and %0d cut, %0d to %0d written expected",
                        frame_text, data, group_received[rule[87:84]], partial_records - partial_counted, low, high));
       end
+      group_received[rule[87:84]] = 0;
       partial_counted = partial_records;
     end else if (kind == EXPECT_DIFFERENCE) begin
       value = longint'(16'(data - capture_data[rule[87:84]]));
@@ -525,6 +526,36 @@ module evr_tb;
 
   always @(negedge out_hold) begin
     starts_in_hold = 0;
+  end
+
+  // Every change of out_valid and out_data falls within 1.2 ns of an out_clk edge, outside chip reset and
+  // test mode. The check waits out the window after each change, so that an edge in the same time step or
+  // just after it counts.
+  localparam real EDGE_WINDOW_PS = 1200.0;
+  real         out_clk_edge = -1.0e12;
+
+  always @(posedge out_clk or negedge out_clk) begin
+    out_clk_edge = now_ps();
+  end
+
+  initial begin : pad_edges
+    real         changed;
+    logic        valid_now;
+    logic [15:0] data_now;
+    wait (loaded);
+    forever begin
+      @(out_valid or out_data);
+      changed = now_ps();
+      valid_now = out_valid;
+      data_now = out_data;
+      if (rst_n && !test_mode) begin
+        #(EDGE_WINDOW_PS);
+        if (rst_n && !test_mode && out_clk_edge < changed - EDGE_WINDOW_PS) begin
+          fail($sformatf("out_valid %b, out_data %04h at %0.3f us, %0.3f ns after an out_clk edge",
+                         valid_now, data_now, changed / 1e6, (changed - out_clk_edge) / 1e3));
+        end
+      end
+    end
   end
 
   // out_clk is forwarded from out_refclk and runs in every state outside test mode

@@ -265,8 +265,8 @@ class Run:
                                                           low, high, group), **options)
 
     def read_delivered(self, group, low, high, **options):
-        """Checks RECORDS_DISCARDED plus the records of group received whole plus the records cut since the last
-        discard read of either kind."""
+        """Checks RECORDS_DISCARDED plus the records of group received whole since the last such read of the
+        group plus the records cut since the last discard read of either kind."""
         return self.read(model.RECORDS_DISCARDED, expect=(EXPECT_DELIVERED, model.STATUS_READ_DONE, model.RECORDS_DISCARDED,
                                                           low, high, group), **options)
 
@@ -1490,7 +1490,7 @@ def output_reset_run(run):
     run.read_discard(3, 0, 0)
     third_item = run.ring_items[-1]
     run.read_range(model.STATUS, status_word(), status_word(), mask=0x1F7FFF)
-    trials = discard_count_cases(run, groups=(4, 5, 6, 7))
+    trials = discard_count_cases(run, group=4)
     run.finish()
     discard_count_groups(run, trials)
 
@@ -1808,16 +1808,19 @@ def hold_event_cases(run):
     run.read_range(model.RECORDS_WRITTEN, 4 * rounds - 2, 4 * rounds - 2)
 
 
-def discard_count_cases(run, groups):
+def discard_count_cases(run, group, count=24):
     """Output-link resets while held records stream out: whole, cut and discarded add up to the 40 written.
-    Returns the trials for discard_count_groups once the run is finished."""
+    Every trial counts its records in group. Returns the trials for discard_count_groups once the run is
+    finished."""
     fresh_part(run, 8)
     run.write(model.RECORDS_DISCARDED, 0)
     run.configure(pretrigger_length=2, window_length=3)
     trials = []
 
-    # 40 records wait under out_hold, which is released shortly before the output-link reset asserts
-    for group, lead in zip(groups, (200000, 500000, 800000, 1100000)):
+    # 40 records wait under out_hold, which is released 0.2 to 1.2 us before the output-link reset's
+    # frame ends, so that the reset meets the records at many points of their beats
+    for trial in range(count):
+        lead = 200000 + trial * 1000000 // (count - 1)
         start = run.ring_free + 500000
         run.hold(start - 200000, 1)
         base = traffic_ts(run, start)
