@@ -7,12 +7,12 @@ TS_MASK = 0xFFFF
 ID_VALUE = 0x45565201
 FIRST_EVENT_NUMBER = 0
 
-# A module unit's stored timestamp expires at the third epoch pulse after it was stored. A record's
-# timestamp counts pulses on, up to 63, and two of them are compared by their timestamps only while
-# their counts lie within 4 of each other.
+# A module unit's stored timestamp expires at the third epoch pulse after its hit reached the FIFO. A
+# record's timestamp counts the pulses since then, up to 31, and two of them are compared by their
+# timestamps only while their counts lie within 4 of each other.
 EPOCH_TICKS = 4096
 EPOCHS_TO_EXPIRE = 3
-RECORD_COUNT_LIMIT = 63
+RECORD_COUNT_LIMIT = 31
 COUNT_SPAN = 4
 
 # register map

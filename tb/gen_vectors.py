@@ -17,10 +17,11 @@ VECTORS = ROOT / "tb" / "vectors"
 CORE_PS = 8510
 GAIN_WRITES_MAX = 48
 
-# Provisional condition of use on the merge's wait: while a module unit waits behind another module it
-# holds WAIT_WORDS words of its link, and the wait lasts at most TIMEOUT + WAIT_MARGIN + (D + P + W) ticks,
-# with D the difference between two front ends' delays. The bound cases run at these delays.
-WAIT_WORDS = 12
+# Condition of use on the merge's wait: while a module unit waits behind another module it holds
+# WAIT_WORDS words of its link, and the wait lasts at most TIMEOUT + WAIT_MARGIN + (D + P + W) ticks,
+# with D the difference between two front ends' delays, itself at most W. The bound cases run at these
+# delays.
+WAIT_WORDS = 14
 WAIT_MARGIN = 40
 BOUND_DELAYS = (0, 16)
 
@@ -1524,13 +1525,14 @@ def merge_order_cases(run, busy, lone):
     run.ring_free = max(run.ring_free, time)
     start = run.configure(window_length=defaults.window_length, pretrigger_length=defaults.pretrigger_length)
 
-    # A lone window while the busy link sends pairs of a cathode and an anode with equal timestamps. Each
-    # lone trigger lies 9 ticks past the busy pair before it, so that its record starts an event of its own.
+    # A lone window while the busy link sends pairs of a cathode and an anode with equal timestamps, 36
+    # ticks behind the timebase against the lone link's 20, so D = W. Each lone trigger lies 9 ticks past
+    # the busy pair before it, so that its record starts an event of its own.
     start += 1000000
     stamps = []
     at = start
     while at < start + 10500 * CORE_PS:
-        ts = run.tick(at) - 40
+        ts = run.tick(at) - 36
         ts = ts if not stamps else max(ts, stamps[-1] + 17)
         run.send(busy, 0, 0x400, ts & 0xFFFF, cathode=1, at=at)
         run.send(busy, 60, 0x800, ts & 0xFFFF)
@@ -1773,13 +1775,12 @@ def hold_event_cases(run):
     start = run.configure(pretrigger_length=2, window_length=3, coincidence_window=2, timeout=defaults.timeout)
 
     # Every link sends one trigger per round, 12 ticks apart, with the same timestamp on every link and the
-    # links' delays 20 to 50 ticks, which keeps the merge's wait within its bound. Links 2 and 3 start one
-    # round late, so the 512th record falls in the middle of a round, and 24 records wait beyond the
-    # buffer and the merge's two registers.
+    # links' delays 20 to 23 ticks, so D = W. Links 2 and 3 start one round late, so the 512th record falls
+    # in the middle of a round, and 24 records wait beyond the buffer and the merge's two registers.
     start += 1000000
     run.hold(start - 500000, 1)
     rounds = 135
-    lags = (20, 30, 40, 50)
+    lags = (20, 21, 22, 23)
     first_ts = traffic_ts(run, start, max(lags))
     for index in range(rounds):
         ts = first_ts + 12 * index
