@@ -113,7 +113,6 @@ module evr_tb;
   logic [63:0] expected [$];
   logic [63:0] expected_mask [$];
   logic [7:0]  expected_flags [$];
-  bit          expected_taken [$];
 
   // results
   logic [31:0] capture_data [SLOTS];
@@ -210,7 +209,6 @@ module evr_tb;
         expected.push_back(second);
         expected_mask.push_back('1);
         expected_flags.push_back(first[7:0]);
-        expected_taken.push_back(1'b0);
       end else if (stream == 4'(RECORD) && operation == 4'(RECORD_MASK)) begin
         expected_mask[expected_mask.size() - 1] = second;
       end else if (stream == 4'(META) && operation == 4'(META_CLOCK)) begin
@@ -415,6 +413,7 @@ module evr_tb;
         fail($sformatf("%s: %0d discarded, %0d received whole and %0d cut, %0d to %0d written expected",
                        frame_text, data, group_received[rule[87:84]], partial_records - partial_counted, low, high));
       end
+      group_received[rule[87:84]] = 0;
       partial_counted = partial_records;
     end else if (kind == EXPECT_DIFFERENCE) begin
       value = longint'(16'(data - capture_data[rule[87:84]]));
@@ -452,7 +451,7 @@ module evr_tb;
         CONTROL_TEST_MODE: test_mode = entry[0];
         CONTROL_EPOCH: begin
           while (expect_index < expected.size() && !expected_flags[expect_index][2]) begin
-            if (!expected_flags[expect_index][0] && !expected_taken[expect_index]) begin
+            if (!expected_flags[expect_index][0]) begin
               fail($sformatf("record %0d missing before the reset: %s", expect_index, describe(expected[expect_index])));
             end
             records_skipped++;
@@ -529,6 +528,36 @@ module evr_tb;
     starts_in_hold = 0;
   end
 
+  // Every change of out_valid and out_data falls within 1.2 ns of an out_clk edge, outside chip reset and
+  // test mode. The check waits out the window after each change, so that an edge in the same time step or
+  // just after it counts.
+  localparam real EDGE_WINDOW_PS = 1200.0;
+  real         out_clk_edge = -1.0e12;
+
+  always @(posedge out_clk or negedge out_clk) begin
+    out_clk_edge = now_ps();
+  end
+
+  initial begin : pad_edges
+    real         changed;
+    logic        valid_now;
+    logic [15:0] data_now;
+    wait (loaded);
+    forever begin
+      @(out_valid or out_data);
+      changed = now_ps();
+      valid_now = out_valid;
+      data_now = out_data;
+      if (rst_n && !test_mode) begin
+        #(EDGE_WINDOW_PS);
+        if (rst_n && !test_mode && out_clk_edge < changed - EDGE_WINDOW_PS) begin
+          fail($sformatf("out_valid %b, out_data %04h at %0.3f us, %0.3f ns after an out_clk edge",
+                         valid_now, data_now, changed / 1e6, (changed - out_clk_edge) / 1e3));
+        end
+      end
+    end
+  end
+
   // out_clk is forwarded from out_refclk and runs in every state outside test mode
   always @(posedge out_refclk) begin
     if (!test_mode) begin
@@ -570,9 +599,6 @@ module evr_tb;
     logic [7:0]  flags;
     records_received++;
     forever begin
-      while (expect_index < expected.size() && expected_taken[expect_index]) begin
-        expect_index++;
-      end
       if (expect_index >= expected.size()) begin
         fail($sformatf("record %0d not expected: %s", records_received, describe(record)));
         return;
@@ -591,18 +617,6 @@ module evr_tb;
         return;
       end
 
-      // records of a merge under pressure may come in any order among their run of entries
-      if (flags[3]) begin
-        for (int later = expect_index + 1; later < expected.size() && expected_flags[later][3]; later++) begin
-          if (!expected_taken[later] && ((record ^ expected[later]) & expected_mask[later]) == 64'h0) begin
-            if (expected_flags[later][0]) begin
-              group_received[expected_flags[later][7:4]]++;
-            end
-            expected_taken[later] = 1'b1;
-            return;
-          end
-        end
-      end
       if (!flags[0]) begin
         fail($sformatf("record %0d: got %s, expected %s", records_received, describe(record), describe(wanted)));
         expect_index++;
@@ -621,12 +635,12 @@ module evr_tb;
     int missing;
     missing = 0;
     while (expect_index < expected.size()) begin
-      if (!expected_flags[expect_index][0] && !expected_taken[expect_index]) begin
+      if (!expected_flags[expect_index][0]) begin
         missing++;
         if (missing == 1) begin
           fail($sformatf("record %0d missing: %s", expect_index, describe(expected[expect_index])));
         end
-      end else if (!expected_taken[expect_index]) begin
+      end else begin
         records_skipped++;
       end
       expect_index++;

@@ -11,10 +11,22 @@ ROOT = Path(__file__).resolve().parent.parent
 sys.path.insert(0, str(ROOT))
 
 from model import evr_model as model  # noqa: E402
+from model.evr_model import TS_MASK  # noqa: E402
 
 VECTORS = ROOT / "tb" / "vectors"
 CORE_PS = 8510
 GAIN_WRITES_MAX = 48
+
+# Condition of use on the merge's wait: while a module unit waits behind another module it holds
+# WAIT_WORDS words of its link, and the wait lasts at most TIMEOUT + WAIT_MARGIN + (D + P + W) ticks,
+# with D the difference between two front ends' delays, itself at most W. The bound cases run at these
+# delays.
+WAIT_WORDS = 14
+WAIT_MARGIN = 40
+BOUND_DELAYS = (0, 16)
+
+# TIMEOUT of cases that keep a window open across a pause
+LONG_TIMEOUT = 256
 
 # streams; links are streams 0 to 3
 RING = 4
@@ -105,6 +117,8 @@ class Run:
         self.figures = {}
         self.end_time = None
         self.gain_overrides = {}
+        self.own_events = []
+        self.joint_events = []
 
     # time
 
@@ -252,8 +266,8 @@ class Run:
                                                           low, high, group), **options)
 
     def read_delivered(self, group, low, high, **options):
-        """Checks RECORDS_DISCARDED plus the records of group received whole plus the records cut since the last
-        discard read of either kind."""
+        """Checks RECORDS_DISCARDED plus the records of group received whole since the last such read of the
+        group plus the records cut since the last discard read of either kind."""
         return self.read(model.RECORDS_DISCARDED, expect=(EXPECT_DELIVERED, model.STATUS_READ_DONE, model.RECORDS_DISCARDED,
                                                           low, high, group), **options)
 
@@ -383,6 +397,21 @@ class Run:
         for module in self.chip.modules:
             if module.window is not None or module.candidates:
                 raise model.ScenarioError(f"{self.name}: module {module.index} still gathers at the end")
+        self.check_events()
+
+    def check_events(self):
+        """Records that a case places in events of their own, or together in one event."""
+        position = {(record.module, record.ts): index for index, record in enumerate(self.chip.output)}
+        for module, ts in self.own_events:
+            index = position[(module, ts & TS_MASK)]
+            following = self.chip.output[index + 1:index + 2]
+            if not self.chip.output[index].event_start or (following and not following[0].event_start):
+                raise model.ScenarioError(f"{self.name}: the record of module {module} at {ts & TS_MASK} shares an event")
+        for group in self.joint_events:
+            indices = sorted(position[(module, ts & TS_MASK)] for module, ts in group)
+            starts = [self.chip.output[index].event_start for index in range(indices[0], indices[-1] + 1)]
+            if indices != list(range(indices[0], indices[-1] + 1)) or starts[1:] != [0] * (len(starts) - 1):
+                raise model.ScenarioError(f"{self.name}: the records {group} do not form one event")
 
     def lookups(self, records):
         """Gain entries that the records read, most used first."""
@@ -418,7 +447,6 @@ class Run:
             yield self.entry(RING, RING_EXPECT, field, ((low & 0xFFFFFFFF) << 32) | (high & 0xFFFFFFFF))
         for record in self.chip.output:
             flags = int(record.optional()) | (int(record.lost_maybe) << 1) | (int(record.restart) << 2)
-            flags |= int(record.free_order) << 3
             flags |= (max(record.group, 0) & 0xF) << 4
             yield self.entry(RECORD, RECORD_EXPECT, flags, record.pack())
             if record.mask() != (1 << 64) - 1:
@@ -931,7 +959,7 @@ def intake_run(run):
     run.read_range(model.ERROR, 0, 0)
 
     # link 0 runs faster than a front end can, so the merge cases take links 1 and 2
-    merge_wait_cases(run, busy=1, lone=2)
+    merge_order_cases(run, busy=1, lone=2)
     backlog_cases(run)
     run.finish()
 
@@ -1001,6 +1029,9 @@ def separate_pixels(count):
 @bench_run("holdoff", seed=6)
 def holdoff_run(run):
     time = run.power_on()
+
+    # a window below stays open for longer than the reset TIMEOUT
+    time = run.configure(timeout=LONG_TIMEOUT)
     depth = run.depth
     window = 16
     high = 0x300
@@ -1084,12 +1115,16 @@ def holdoff_run(run):
     run.read_range(model.STATUS, status_word(), status_word())
 
     long_hold_cases(run)
+    hold_event_cases(run)
     run.finish()
 
 
 @bench_run("tsync", seed=7)
 def tsync_run(run):
     time = run.power_on()
+
+    # a window at the second tsync stays open for longer than the reset TIMEOUT
+    time = run.configure(timeout=LONG_TIMEOUT)
     high, low = 0x300, 0x0C0
     window = 16
     settle = (256 + 300) * CORE_PS
@@ -1219,7 +1254,7 @@ def cluster_event(run, link, size=3):
 @bench_run("chip_reset", seed=8, gain_writes=24)
 def chip_reset_run(run):
     time = run.power_on()
-    time = run.configure(window_length=20, trigger_threshold=0x0F0)
+    time = run.configure(window_length=20, trigger_threshold=0x0F0, timeout=LONG_TIMEOUT)
     start = time + 500000
     low = start + 3000000 + 1357
     period = run.ring_period
@@ -1265,13 +1300,13 @@ def chip_reset_run(run):
     run.read(model.TRIGGER_THRESHOLD)
     run.read(model.WINDOW_LENGTH)
 
-    # traffic after the reset, with the gains written before it
+    # traffic after the reset, with the gains written before it; each window closes on the timeout
     at = max(run.link_free) + 3000000
     for index in range(12):
         base = traffic_ts(run, at)
         for link in range(4):
             run.send_event(link, cluster_event(run, link), base + 3 * link, at=at)
-        at = max(run.link_free) + 200000
+        at = max(run.link_free) + 1000000
     stop = max(run.link_free) + 500 * CORE_PS
     run.quiet(stop)
     run.ring_free = max(run.ring_free, stop)
@@ -1322,13 +1357,14 @@ def chip_reset_run(run):
     high = low + 300000
     run.chip_reset(low, high)
     run.control(low + 100000, CONTROL_TEST_MODE, 1)
+    timeout = model.Config().timeout
     at = high + 200000
     for link in range(4):
         first = run.edge(max(at, run.link_free[link]), CORE_PS // 2, CORE_PS)
         run.entries.append((link, LINK_WORD, first, model.hit_word(pixel_at(7, 4 + link), 0x080, 0x010, 0)))
         run.link_free[link] = first + 8 * CORE_PS
-        run.pin(first + 1000000, PIN_BUSY, 1)
-        run.pin(first + 8 * CORE_PS + (256 + 120) * CORE_PS, PIN_BUSY, 0)
+        run.pin(first + (8 + timeout // 2) * CORE_PS, PIN_BUSY, 1)
+        run.pin(first + (8 + timeout + 120) * CORE_PS, PIN_BUSY, 0)
         at = first + 4000000
     low = at
     high = low + 300000
@@ -1342,6 +1378,9 @@ def chip_reset_run(run):
 @bench_run("link_reset", seed=9)
 def link_reset_run(run):
     time = run.power_on()
+
+    # single hits through each reset come further apart than the reset TIMEOUT
+    time = run.configure(timeout=LONG_TIMEOUT)
     grid = Grid(run, 28, [0, 0, 0, 0])
     time += 1000000
     for target in range(4):
@@ -1388,6 +1427,9 @@ def link_reset_run(run):
 @bench_run("output_reset", seed=10)
 def output_reset_run(run):
     time = run.power_on()
+
+    # single hits of the data-path reset case come further apart than the reset TIMEOUT
+    time = run.configure(timeout=LONG_TIMEOUT)
     pixels = separate_pixels(6)
 
     def burst(start, words, offsets=(0, 1, 2, 3)):
@@ -1449,7 +1491,7 @@ def output_reset_run(run):
     run.read_discard(3, 0, 0)
     third_item = run.ring_items[-1]
     run.read_range(model.STATUS, status_word(), status_word(), mask=0x1F7FFF)
-    trials = discard_count_cases(run, groups=(4, 5, 6, 7))
+    trials = discard_count_cases(run, group=4)
     run.finish()
     discard_count_groups(run, trials)
 
@@ -1475,75 +1517,109 @@ def fresh_part(run, gain_writes):
     return run.next_part(gain_writes)
 
 
-def merge_wait_cases(run, busy, lone):
-    """Hits at the full link rate on link busy while the merge waits on a lone window or a late front end on link lone."""
+def merge_order_cases(run, busy, lone):
+    """Hits at the full link rate on link busy while the merge waits on lone windows on link lone, at the reset
+    settings and then at the bound of the merge's wait. Records must leave in (ts, module) order."""
     time = fresh_part(run, GAIN_WRITES_MAX)
-
-    # Under pressure the merge takes a head before a lagging module's horizon has passed it, so the
-    # order of records and their event fields follow cycle timing. These records are matched in any
-    # order with their event fields masked, and the counters are checked exactly.
-    def free_order():
-        run.chip.free_order = True
-
-    run.at(time, free_order)
-
-    def pairs(start, stop, lag=40):
-        """Back to back: a cathode and an anode of equal timestamp, each pair at least 17 ticks on."""
-        previous = None
-        at = start
-        while at < stop:
-            ts = run.tick(at) - lag
-            ts = ts if previous is None else max(ts, previous + 17)
-            run.send(busy, 0, 0x400, ts & 0xFFFF, cathode=1, at=at)
-            run.send(busy, 60, 0x800, ts & 0xFFFF)
-            previous = ts
-            at = run.link_free[busy]
-        return run.link_free[busy]
-
-    def lone_hits(start, count, spacing, lag=20):
-        for index in range(count):
-            at = start + index * spacing * CORE_PS
-            run.send(lone, 61, 0x800, traffic_ts(run, at, lag), at=at)
-
-    def check(stop):
-        run.quiet(stop)
-        run.ring_free = max(run.ring_free, stop)
-        for link in (busy, lone):
-            run.read_range(model.HITS_LOST + link, 0, 0)
-            run.read(model.HITS_ACCEPTED + link)
-        run.read_range(model.ERROR, 0, 0, mask=0x1FF)
-        run.read(model.RECORDS_WRITTEN)
-        return run.ring_free + 1000000
-
-    # a lone window while the busy link runs at the full link rate
-    start = time + 1000000
-    lone_hits(start + 500 * CORE_PS, 3, 2500)
-    stop = pairs(start, start + 6500 * CORE_PS)
-    time = check(stop + 600 * CORE_PS)
-
-    # the lone link's front end delivers 600 ticks late, one hit every 30 ticks on both links
-    start = time
-    for index in range(170):
-        at = start + index * 30 * CORE_PS
-        run.send(busy, 60, 0x800, traffic_ts(run, at, 20), at=at)
-        run.send(lone, 60, 0x800, traffic_ts(run, at, 600), at=at)
-    time = check(max(run.link_free) + 600 * CORE_PS)
-
-    # the lone windows close only on the next hit with TIMEOUT at 60,000, then on 256 once written back
+    defaults = model.Config()
     run.ring_free = max(run.ring_free, time)
-    start = run.configure(timeout=60000) + 500000
-    lone_hits(start + 500 * CORE_PS, 3, 2500)
-    stop = pairs(start, start + 6000 * CORE_PS)
-    run.ring_free = max(run.ring_free, stop + 300 * CORE_PS)
-    stop = run.configure(timeout=256)
-    check(stop + 600 * CORE_PS)
+    start = run.configure(window_length=defaults.window_length, pretrigger_length=defaults.pretrigger_length)
+
+    # A lone window while the busy link sends pairs of a cathode and an anode with equal timestamps, 36
+    # ticks behind the timebase against the lone link's 20, so D = W. Each lone trigger lies 9 ticks past
+    # the busy pair before it, so that its record starts an event of its own.
+    start += 1000000
+    stamps = []
+    at = start
+    while at < start + 10500 * CORE_PS:
+        ts = run.tick(at) - 36
+        ts = ts if not stamps else max(ts, stamps[-1] + 17)
+        run.send(busy, 0, 0x400, ts & 0xFFFF, cathode=1, at=at)
+        run.send(busy, 60, 0x800, ts & 0xFFFF)
+        stamps.append(ts)
+        at = run.link_free[busy]
+    for index in range(4):
+        at = start + (500 + 2500 * index) * CORE_PS
+        wanted = run.tick(at) - 20
+        trigger = max(ts for ts in stamps if ts <= wanted) + 9
+        run.send(lone, 61, 0x800, trigger & 0xFFFF, at=at)
+        run.own_events.append((lone, trigger))
+    merge_check(run, (busy, lone), max(run.link_free) + 600 * CORE_PS)
+
+    # at the bound, with the front ends' delays equal and then apart
+    for delay in BOUND_DELAYS:
+        bound_case(run, busy, lone, delay=delay)
+
+
+def bound_timeout(run, link, delay, pretrigger, window, divider=0):
+    """The largest TIMEOUT at which no link delivers more than WAIT_WORDS words in the longest wait."""
+    cycles = WAIT_WORDS * run.word_time(link) / CORE_PS
+    return math.floor(cycles) - WAIT_MARGIN - (delay + pretrigger + window) * (divider + 1)
+
+
+def bound_case(run, busy, lone, delay, timeout=None, span=0):
+    """Link busy sends single-hit windows back to back at the link rate while a window on link lone waits
+    on TIMEOUT. The lone trigger arrives delay ticks after the first busy hit newer than it, and span ticks
+    after it a neighbour extends its window. No hit may be lost, and order and events follow the
+    timestamps. Returns the TIMEOUT used."""
+    config = run.chip.config
+    if timeout is None:
+        timeout = bound_timeout(run, busy, delay, config.pretrigger_length, config.window_length)
+    run.ring_free = max(run.ring_free, run.link_free[busy], run.link_free[lone])
+    start = run.configure(timeout=timeout) + 500000
+
+    # enough words before the lone trigger to fill the pipeline, and after it to outlast the wait
+    wait = timeout + WAIT_MARGIN + delay + span + config.pretrigger_length + config.window_length
+    before = 8
+    after = math.ceil(wait * CORE_PS / run.word_time(busy)) + 12
+    first_ts = traffic_ts(run, start, 40)
+    edges = []
+    for index in range(before + after):
+        edges.append(run.send(busy, 60, 0x800, (first_ts + 17 * index) & 0xFFFF, at=start if index == 0 else None))
+
+    # Hits 17 ticks apart come faster than the timebase runs, and each must stay within 1,000 ticks of it.
+    lead = first_ts + 17 * (before + after - 1) - run.tick(edges[-1])
+    if lead > 1000:
+        raise model.ScenarioError(f"{run.name}: the burst runs {lead} ticks ahead of the timebase")
+
+    # The lone trigger falls 9 ticks after a busy hit, so the next busy hit joins its event. A link that is
+    # idle holds nothing back, so for a delay above about 12 ticks the busy hit newer than the trigger
+    # would reach the merge first. A cathode one word ahead of the trigger then keeps link lone busy.
+    trigger = first_ts + 17 * (before - 1) + 9
+    at = edges[before] + delay * CORE_PS
+    if delay > 12:
+        run.send(lone, 0, 0x200, (trigger - config.pretrigger_length) & 0xFFFF, cathode=1,
+                 at=at - run.word_time(lone))
+    run.send(lone, 61, 0x800, trigger & 0xFFFF, at=at)
+    if span:
+        run.send(lone, 62, 0x0C0, (trigger + span) & 0xFFFF, at=at + span * CORE_PS)
+    merge_check(run, (busy, lone), max(run.link_free) + (timeout + 600) * CORE_PS)
+    return timeout
+
+
+def bound_run(run, delay, timeout, span):
+    """The bound case alone after power-on, for tb/bound_sweep.py; it is no run of the bench."""
+    run.power_on()
+    bound_case(run, busy=1, lone=2, delay=delay, timeout=timeout, span=span)
+    run.finish()
+
+
+def merge_check(run, links, stop):
+    """No hit lost on the links, read once the records have left."""
+    run.quiet(stop)
+    run.ring_free = max(run.ring_free, stop)
+    for link in links:
+        run.read_range(model.HITS_LOST + link, 0, 0)
+        run.read(model.HITS_ACCEPTED + link)
+    run.read_range(model.ERROR, 0, 0, mask=0x1FF)
+    run.read(model.RECORDS_WRITTEN)
+    return run.ring_free
 
 
 def backlog_cases(run, counts=(9, 10), links=range(4)):
     """A busy module's records wait behind a lone window on another link while its FIFO holds a few words,
     at several FIFO pointer positions; records must leave in strict order."""
     time = fresh_part(run, 8)
-    run.at(time, lambda: setattr(run.chip, "free_order", False))
     first_word = list(run.words_sent)
     run.ring_free = max(run.ring_free, time)
     time = run.configure(timeout=160)
@@ -1568,7 +1644,7 @@ def backlog_cases(run, counts=(9, 10), links=range(4)):
                 start = max(run.link_free) + 420 * CORE_PS
                 run.quiet(start - 100 * CORE_PS)
     run.ring_free = max(run.ring_free, start)
-    run.configure(timeout=256)
+    run.configure(timeout=model.Config().timeout)
     for link in range(4):
         run.read_range(model.HITS_LOST + link, 0, 0)
     run.read(model.RECORDS_WRITTEN)
@@ -1616,18 +1692,24 @@ def expiry_cases(run):
         run.send(link, 60, 0x400, traffic_ts(run, at, 100), at=at)
     time = settle(max(run.link_free) + 600 * CORE_PS)
 
-    # with TIMEOUT at 60,000 a window must close on its expiry, not stay open for the fresh hits
+    # With TIMEOUT at 60,000 a window must close on its expiry, not stay open for the fresh hits. The two
+    # fresh windows, of equal timestamp, stay open until they expire together, and their records form
+    # one event.
     sync = time + 500000
     run.tsync(sync)
     run.ring_free = max(run.ring_free, sync + 200000)
     start = run.configure(timeout=60000) + 500000
     run.send(0, 60, 0x400, traffic_ts(run, start, 100), at=start)
-    fresh = start + 34000 * CORE_PS
+    fresh = start + 40000 * CORE_PS
+    ts = traffic_ts(run, fresh, 100)
     for link in (0, 2):
-        run.send(link, 60, 0x400, traffic_ts(run, fresh, 100), at=fresh)
+        run.send(link, 60, 0x400, ts, at=fresh)
+    run.joint_events.append([(0, ts), (2, ts)])
     run.ring_free = max(run.ring_free, fresh + 2000 * CORE_PS)
     run.read(model.RECORDS_WRITTEN)
-    stop = run.configure(timeout=256)
+    run.ring_free = max(run.ring_free, fresh + (3 * model.EPOCH_TICKS + 400) * CORE_PS)
+    run.read(model.RECORDS_WRITTEN)
+    stop = run.configure(timeout=LONG_TIMEOUT)
     settle(stop + 600 * CORE_PS)
 
     # The model merges what has closed at each flush. Records far apart in time would compare across
@@ -1681,16 +1763,65 @@ def long_hold_cases(run):
     run.read(model.RECORDS_WRITTEN)
 
 
-def discard_count_cases(run, groups):
+def hold_event_cases(run):
+    """Coincident records of four modules, some written before the buffer fills under out_hold and the rest
+    held in the chip for over 12,288 ticks, at TICK_DIVIDER 0: each round of hits is one event."""
+    fresh_part(run, 8)
+    defaults = model.Config()
+    for link in range(4):
+        run.write(model.HITS_LOST + link, 0)
+        run.write(model.HITS_LATE + link, 0)
+    run.write(model.RECORDS_WRITTEN, 0)
+    start = run.configure(pretrigger_length=2, window_length=3, coincidence_window=2, timeout=defaults.timeout)
+
+    # Every link sends one trigger per round, 12 ticks apart, with the same timestamp on every link and the
+    # links' delays 20 to 23 ticks, so D = W. Links 2 and 3 start one round late, so the 512th record falls
+    # in the middle of a round, and 24 records wait beyond the buffer and the merge's two registers.
+    start += 1000000
+    run.hold(start - 500000, 1)
+    rounds = 135
+    lags = (20, 21, 22, 23)
+    first_ts = traffic_ts(run, start, max(lags))
+    for index in range(rounds):
+        ts = first_ts + 12 * index
+        group = []
+        for link in range(4):
+            if index == 0 and link >= 2:
+                continue
+            at = start + (12 * index + max(lags) - lags[link]) * CORE_PS
+            run.send(link, 60 + link, run.random.randrange(0x100, 0x1000), ts & TS_MASK, at=at)
+            group.append((link, ts))
+        run.joint_events.append(group)
+    last = max(run.link_free)
+
+    # held until every record still in the chip has seen three epoch pulses, then drained
+    release = last + (3 * model.EPOCH_TICKS + 400) * CORE_PS
+    run.hold(release, 0)
+    run.at(0, lambda: run.chip.hold(run.cycles(start - 500000), run.cycles(release)))
+    run.ring_free = max(run.ring_free, release - 2000000)
+    run.read_range(model.RECORDS_WRITTEN, 512, 512)
+    stop = release + 700 * 40000
+    run.quiet(stop)
+    run.ring_free = max(run.ring_free, stop)
+    for link in range(4):
+        run.read_range(model.HITS_LOST + link, 0, 0)
+        run.read_range(model.HITS_LATE + link, 0, 0)
+    run.read_range(model.RECORDS_WRITTEN, 4 * rounds - 2, 4 * rounds - 2)
+
+
+def discard_count_cases(run, group, count=24):
     """Output-link resets while held records stream out: whole, cut and discarded add up to the 40 written.
-    Returns the trials for discard_count_groups once the run is finished."""
+    Every trial counts its records in group. Returns the trials for discard_count_groups once the run is
+    finished."""
     fresh_part(run, 8)
     run.write(model.RECORDS_DISCARDED, 0)
     run.configure(pretrigger_length=2, window_length=3)
     trials = []
 
-    # 40 records wait under out_hold, which is released shortly before the output-link reset asserts
-    for group, lead in zip(groups, (200000, 500000, 800000, 1100000)):
+    # 40 records wait under out_hold, which is released 0.2 to 1.2 us before the output-link reset's
+    # frame ends, so that the reset meets the records at many points of their beats
+    for trial in range(count):
+        lead = 200000 + trial * 1000000 // (count - 1)
         start = run.ring_free + 500000
         run.hold(start - 200000, 1)
         base = traffic_ts(run, start)
