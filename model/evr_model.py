@@ -7,12 +7,12 @@ TS_MASK = 0xFFFF
 ID_VALUE = 0x45565201
 FIRST_EVENT_NUMBER = 0
 
-# A module unit's stored timestamp expires at the third epoch pulse after its hit reached the FIFO. A
-# record's timestamp counts the pulses since then, up to 31, and two of them are compared by their
+# A module unit's stored timestamp expires at the third epoch pulse after its hit reached the FIFO. Every
+# stored timestamp counts the pulses since then, up to 15, and the merge compares two of them by their
 # timestamps only while their counts lie within 4 of each other.
 EPOCH_TICKS = 4096
 EPOCHS_TO_EXPIRE = 3
-RECORD_COUNT_LIMIT = 31
+RECORD_COUNT_LIMIT = 15
 COUNT_SPAN = 4
 
 # register map
