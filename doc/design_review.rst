@@ -10,7 +10,8 @@ it, and rows L9 to L16 review later changes to the clock structure, the
 post-route repair and the lookup return in the same way. Rows L17 to L20 are
 defects found by driving the chip at its ports, and rows L21 to L24 come from
 the review of their fixes, which changed the merge, the timestamps and the
-output link. Bench runs are named
+output link. Rows L25 to L27 are defects found the same way in those fixes,
+and row L28 comes from the review of their mends. Bench runs are named
 by their ``+test`` argument. Sign-off figures come from signoff-13, the
 whole sign-off run of the release (layout eco-20), unless another run is
 named.
@@ -404,11 +405,12 @@ named.
        A, and A, which holds about 130 cycles of a full link, loses 82 of
        3,190 words. A front end 600 ticks late does the same.
      - serious
-     - A module reports a backlog when its record slots are full and its FIFO
-       holds five words, and while any does the merge takes the oldest head
-       without waiting for horizons (design specification, section Merge).
-     - ``+test=intake``, the merge-wait cases at full link rate with TIMEOUT
-       256 and 60,000 and a front end 600 ticks late: no hit lost
+     - The merge always waits for the horizons (L25). TIMEOUT resets to 48,
+       and the conditions of use bound the wait by the 14 words that a
+       waiting module holds (interface specification, section Conditions of
+       use).
+     - ``+test=intake``, the merge-wait cases at the reset settings and at
+       the bound: no hit lost, records in order
    * - L18
      - Link 0 is quiet for 47,000 ticks. Its LAST_END, NEWEST, an open
        window's T and the merge's FIRST are then more than 32,768 ticks old,
@@ -416,8 +418,9 @@ named.
        ticks older.
      - serious
      - An epoch pulse every 4,096 ticks. Every stored timestamp counts
-       epochs, and at three it is dropped, its window closes, or its record
-       goes first and starts an event (section Timebase and timestamps).
+       epochs. In a module unit one that has seen three is dropped or closes
+       its window, and the merge orders two records by their counts once
+       these differ by more than 4 (L26, section Timebase and timestamps).
      - ``+test=tsync``, the expiry cases after its own traffic
    * - L19
      - An output-link reset while records stream counts 41 of 40 records:
@@ -433,8 +436,9 @@ named.
        show their flops' power-up state, and ``out_valid`` can be 1 for one
        half period at the first edge.
      - minor
-     - The valid and data flops at the pads take the output domain's reset
-       on RESET_B, and ``out_clk``'s pair keeps a tie.
+     - The valid and data flops at the pads take the chip reset, through
+       the output domain's reset synchronizer, on RESET_B, and ``out_clk``'s
+       pair keeps a tie (L27).
      - four-state check, case ``refclk_late``
    * - L21
      - ``out_hold`` is held for 40,000 ticks at full link rate. The hits left
@@ -454,18 +458,79 @@ named.
      - the hold case of L21
    * - L23
      - Coincident records held through a hold-off of more than 12,288 ticks
-       expire, each start an event and leave in module order, and the
+       expired, each started an event and left in module order, and the
        interface did not say so.
      - minor
-     - The interface specification states it (section Hold-off).
+     - Records keep counting (L26), and the interface specification states
+       the one limit that remains (section Hold-off).
      - none, a statement of behaviour
    * - L24
      - The backlog figure of 28 cycles was said to include the head
        register, and the expiry was given as 8,192 ticks where it falls
        between 8,192 and 12,288.
      - minor
-     - Both sentences corrected.
+     - Both sentences corrected. The backlog flag has since gone (L25).
      - none, wording
+   * - L25
+     - Link A sends cathode and anode pairs back to back, 40 ticks behind
+       the timebase, and link B a lone anode every 2,500 core cycles. Under
+       the backlog rule A's records pass B's horizon, so B's record with ts
+       0x09B0 leaves after eight newer records of A and joins the event that
+       A's 0x0A42 started, 146 ticks away. A front end 600 ticks late does
+       the same.
+     - serious
+     - The backlog rule is removed and the merge always waits for the
+       horizons. The wait is bounded instead: TIMEOUT resets to 48, no front
+       end may lag another by more than W ticks, and no link may deliver
+       more than 14 words within TIMEOUT + 40 + (D + P + W) x (TICK_DIVIDER +
+       1) core cycles (interface specification, section Conditions of use).
+     - ``+test=intake``: the pairs case at the reset settings, each of B's
+       records starts an event of its own; the bound cases at D 0 (TIMEOUT
+       67) and D 16 (TIMEOUT 51), no hit lost and the order kept.
+       ``tb/bound_sweep.py`` (outside CI) measures the margin
+   * - L26
+     - With PRETRIGGER_LENGTH 2, WINDOW_LENGTH 3 and COINCIDENCE_WINDOW 2,
+       ``out_hold`` is held for about 12,600 ticks. Module 3's record with
+       ts 0x0CB2 waits in the merge through the hold and then starts event
+       5, while module 2's record of the same ts started event 4. Two
+       windows of equal ts kept open by TIMEOUT 60,000 expire together and
+       start two events. A count stopped at 3, after which the merge
+       compared nothing.
+     - serious
+     - Windows, records, the pick register and FIRST count epochs on, up
+       to 15. Two timestamps are compared by value while their counts differ
+       by at most 4 and by the counts otherwise, and a record opens an event
+       when its count lies 5 or more from FIRST's. Past 11 epochs of hold-off
+       for both, records whose hits arrived more than 20,480 ticks apart can
+       still be misordered (section Timebase and timestamps).
+     - ``+test=holdoff``, the coincident records held through a long
+       ``out_hold``; ``+test=tsync``, the two windows that expire together
+       on TIMEOUT 60,000: one event each
+   * - L27
+     - An output-link reset (RESET 0x10, or 0x20 amid traffic) cleared
+       ``out_valid`` and ``out_data`` 1.5 to 9.1 ns after an ``out_refclk``
+       edge, and in 3 of 24 trials within the first beat of a record that
+       the chip counted as started, so records whole, cut and discarded came
+       to 39 of 40 written.
+     - minor
+     - Only ``rst_n`` clears the pads' flops. The output-link reset is
+       synchronized into ``out_refclk`` and asserts just after a rising edge,
+       where it clears the pair register, so the pads change only at
+       ``out_clk`` edges and a record counted as started has shown its first
+       beat.
+     - every bench run checks each change of ``out_valid`` and ``out_data``
+       against the ``out_clk`` edges outside chip reset;
+       ``+test=output_reset``, 24 trials, each adding up to 40
+   * - L28
+     - A hit held in its receiver FIFO through a long hold-off stopped
+       counting at 3, so its record reached the merge with a count of 3 or 4
+       and was compared by value with records more than half the 16-bit
+       range older (in the long hold-off case of ``+test=holdoff`` it joined
+       an event whose first record was 36,965 ticks older).
+     - serious
+     - The FIFO's words and head register count to 15 as well, and the
+       module units take a count of 3 or more as expired.
+     - ``+test=holdoff``, the long hold-off case
 
 
 Mutants that no pin can show

@@ -543,8 +543,8 @@ more expires, and such hits each close their window at once, so that the hits
 that come after the release are judged against fresh timestamps only.
 Records held through the hold-off are still ordered and joined by their
 timestamps. Only once two records whose hits reached the chip more than
-20,480 ticks apart have both been held for more than 110,592 ticks (about
-0.94 ms at TICK_DIVIDER 0) can they be misordered (design specification,
+20,480 ticks apart have both been held for more than 45,056 ticks (about
+0.38 ms at TICK_DIVIDER 0) can they be misordered (design specification,
 section Timebase and timestamps).
 
 

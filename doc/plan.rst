@@ -188,35 +188,34 @@ in the FIFO through a long stall brings its age along, and a copy keeps the
 count of the value it copies, so a record carries the count of its window's
 T.
 
-In the receiver FIFO and the module units a count stops at 3, and a
-timestamp that has seen three pulses is expired. Its hit reached the FIFO more
-than 8,192 ticks ago, while for one that has not expired that was less than
-12,288 ticks ago. A hit's timestamp lies within about 2,560 ticks of the
-timebase, and a window end or horizon at most 8,190 ticks from a hit's
-timestamp, so an unexpired timestamp is always within about 25,600 ticks of a
-fresh one. The module units compare no expired timestamp. They drop it or
-close its window (see Module units).
+A count saturates at 15. In the module units a timestamp that has seen three
+pulses is expired. Its hit reached the FIFO more than 8,192 ticks ago, while
+for one that has not expired that was less than 12,288 ticks ago. A hit's
+timestamp lies within about 2,560 ticks of the timebase, and a window end or
+horizon at most 8,190 ticks from a hit's timestamp, so an unexpired timestamp
+is always within about 25,600 ticks of a fresh one. The module units compare
+no expired timestamp. They drop it or close its window (see Module units).
 
 A window's count goes on past 3, and its record takes the count on through
-processing, the correction unit and the merge, up to 31. Two counts that
-differ by d place the two hits' arrivals less than (d + 1) x 4,096 ticks
-apart. The merge therefore compares two timestamps by their difference while
-their counts differ by at most 4: arrivals within 20,480 ticks, timestamps
-within 1,500 ticks of their arrival (as the conditions of use in the
-interface specification give them) and a horizon up to 8,190 ticks before its
-timestamp keep the difference within about 31,700 ticks. When the
-counts differ by 5 or more, the hits arrived at least 16,384 ticks apart, so
-their timestamps differ by more than 5,000 ticks, more than any coincidence
-window, and the merge orders them by the counts, which gives the same order.
-Records whose hits arrived close together keep close counts while they are
-held, by ``out_hold`` or behind a window on TIMEOUT, and are compared by
-timestamp however long they wait. A count saturates at 31 epochs (126,976
-ticks, 1.08 ms at TICK_DIVIDER 0). Two records whose hits reached the chip
-more than 20,480 ticks apart can therefore be misordered, and joined if their
-timestamps happen to fall in one window, once both have been held for more
-than 27 epochs (110,592 ticks), which only a hold-off of that length can
-cause. A link, or the whole chip, can stay quiet for any length of time. In
-the rules below, "within [x, y]" means neither older than x nor newer than y.
+processing, the correction unit and the merge. Two counts that differ by d
+place the two hits' arrivals less than (d + 1) x 4,096 ticks apart. The merge
+therefore compares two timestamps by their difference while their counts
+differ by at most 4: arrivals within 20,480 ticks, timestamps within 1,500
+ticks of their arrival (as the conditions of use in the interface
+specification give them) and a horizon up to 8,190 ticks before its timestamp
+keep the difference within about 31,700 ticks. When the counts differ by 5 or
+more, the hits arrived at least 16,384 ticks apart, so their timestamps differ
+by more than 5,000 ticks, more than any coincidence window, and the merge
+orders them by the counts, which gives the same order. Records whose hits
+arrived close together keep close counts while they are held, by ``out_hold``
+or behind a window on TIMEOUT, and are compared by timestamp however long they
+wait. Since a count saturates at 15 epochs (61,440 ticks, 0.52 ms at
+TICK_DIVIDER 0), two records whose hits reached the chip more than 20,480
+ticks apart can be misordered, and joined if their timestamps happen to fall
+in one window, once both have been held for more than 11 epochs (45,056 ticks,
+0.38 ms at TICK_DIVIDER 0), which only a hold-off of that length can cause. A
+link, or the whole chip, can stay quiet for any length of time. In the rules
+below, "within [x, y]" means neither older than x nor newer than y.
 
 Module units
 ------------
@@ -434,10 +433,13 @@ in ticks. A waiting module holds 14 words of its link: eight in the receiver
 FIFO and, when every word makes a record of its own, one in its window, one
 in processing and four in its record slots. At the full link rate of a word
 every 80 ns (9.4 core cycles) that is 131 core cycles, and the interface
-specification bounds the wait to it (section Conditions of use). A sweep at
-TICK_DIVIDER 0, W 4 and P 2, with one link sending single-hit windows back to
-back and another a lone window on TIMEOUT 20 ticks ahead of it, lost no hit
-up to TIMEOUT 128 and lost hits from 136, where the bound allows 85.
+specification bounds the wait to it (section Conditions of use). The bound
+case of the bench has one link send single-hit windows back to back at the
+full rate while a lone trigger on another waits on TIMEOUT. At the reset P and
+W, ``tb/bound_sweep.py`` found no hit lost up to TIMEOUT 102 with the two
+front ends' delays equal and up to 85 with the lone link 16 ticks late, where
+the bound allows 67 and 51, and up to 83 and 67 with a second hit 16 ticks
+into the lone window (RTL of 3d7f652).
 
 A record starts a new event (event start = 1, event number one higher) when it
 is the first record after a data-path reset or a ``tsync`` flush, when its
