@@ -367,6 +367,19 @@ proc copy_clock_driver { net sinks } {
       lappend left $group
       continue
     }
+    # Nor may either wire of the copy run upright across a bank. In round 2
+    # of eco-28 the copy for three registers of u_correct1's slot 3 field
+    # clock below bank 7 went beside the bank's south edge, 230 um south of
+    # the parent's driver in the channel above it. The parent net
+    # (clknet_2_0_0 of that clock) then had to cross the bank, where only
+    # Metal5 is free, and the round's detailed route ended with 16 Metal5
+    # shorts and the first antenna round's with 28, all to the bank's straps.
+    if { [upright_across_macro {*}$parent_point {*}$point $boxes]
+         || [upright_across_macro {*}$point {*}$centre_point $boxes] } {
+      puts "eco: a group of [get_full_name $net] left: a copy there would have a wire upright across a macro"
+      lappend left $group
+      continue
+    }
     lassign $point x y
     # The copy is made as a buffer on the leaf net and then moved to the
     # parent net. Cells and nets that odb::dbInst_create makes before the
@@ -434,6 +447,10 @@ proc repair_clock_nets { } {
       }
       if { [lsearch -glob [lmap sink $group { get_full_name [lindex $sink 2] }] u_core/u_link_tx/*_flop/*] >= 0 } {
         puts "eco: a group of [get_full_name $net] holds DDR flops, left"
+        continue
+      }
+      if { [upright_across_macro $driver_x $driver_y [expr { $x * $dbu }] [expr { $y * $dbu }] [macro_boxes]] } {
+        puts "eco: a group of [get_full_name $net] left: a buffer there would take the net upright across a macro"
         continue
       }
       insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [lmap sink $group { lindex $sink 2 }] \
