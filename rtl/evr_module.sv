@@ -81,11 +81,6 @@ module evr_module
     return difference[15];
   endfunction
 
-  // Epochs counted since a timestamp was stored, up to 3 (expired)
-  function automatic logic [1:0] aged(input logic [1:0] age, input logic epoch);
-    return (epoch && age != 2'd3) ? age + 2'd1 : age;
-  endfunction
-
   function automatic logic [3:0] pixel_row(input logic [6:0] pixel);
     logic [3:0] row;
     row = '0;
@@ -132,7 +127,7 @@ module evr_module
   logic [15:0] newest;
   logic        newest_valid;
   logic [15:0] timeout_count;
-  logic [1:0]  newest_age;
+  logic [AGE_WIDTH-1:0] newest_age;
   logic [AGE_WIDTH-1:0] window_age;
   logic        newest_stale;
   logic        window_stale;
@@ -310,10 +305,11 @@ module evr_module
   // dropped with its candidates, an open window closes and LAST_END is
   // dropped. No hit is taken until that is done. A stored timestamp starts
   // from the count of the hit it comes from, which has counted since the hit
-  // reached the FIFO, and LAST_END keeps the count of its window. The
-  // window's count goes on past three, up to 15, so that a window held
-  // through a long stall hands its true age to the record.
-  assign newest_stale = newest_valid && newest_age == 2'd3;
+  // reached the FIFO, and LAST_END keeps the count of its window. Counts go
+  // on past three, up to 15, so that a window held through a long stall
+  // hands its true age to the record and a horizon taken from an expired
+  // NEWEST shows its true age to the merge.
+  assign newest_stale = newest_valid && newest_age >= AGE_WIDTH'(3);
   assign window_stale = (window_open || last_end_valid) && window_age >= AGE_WIDTH'(3);
   assign age_hold = newest_stale || window_stale;
 
@@ -328,9 +324,9 @@ module evr_module
       processing_age <= '0;
     end else begin
       if (decide && decide_idle && !decide_late && (need_close || flag_newest)) begin
-        newest_age <= aged(hit_age >= AGE_WIDTH'(3) ? 2'd3 : hit_age[1:0], timebase_epoch);
+        newest_age <= age_step(hit_age, timebase_epoch);
       end else begin
-        newest_age <= aged(newest_age, timebase_epoch);
+        newest_age <= age_step(newest_age, timebase_epoch);
       end
       if (open_window) begin
         window_age <= age_step(hit_age, timebase_epoch);
@@ -671,7 +667,7 @@ module evr_module
       horizon_age_next = window_age;
     end else begin
       horizon_next = (newest_valid ? newest : hit_ts) - {3'd0, span};
-      horizon_age_next = newest_valid ? AGE_WIDTH'(newest_age) : hit_age;
+      horizon_age_next = newest_valid ? newest_age : hit_age;
     end
   end
 
