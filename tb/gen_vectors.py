@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Writes the vectors of every bench run from the reference model."""
 
+import itertools
 import math
 import random
 import re
@@ -156,8 +157,9 @@ class Run:
 
     # links
 
-    def send(self, link, pixel, amplitude, ts, cathode=0, at=None, fate="hit", nibbles=8):
-        """One hit word; at None follows the previous word back to back. Returns the first edge."""
+    def send(self, link, pixel, amplitude, ts, cathode=0, at=None, fate="hit", nibbles=8, taken=None):
+        """One hit word; at None follows the previous word back to back, and taken is when its module unit
+        takes it from the FIFO, if later than its arrival. Returns the first edge."""
         period = self.fe_period[link]
         request = 0 if at is None else int(at)
         first = self.edge(max(request, self.link_free[link]), self.fe_phase[link], period)
@@ -176,8 +178,9 @@ class Run:
         arrival = first + 8 * period + 3 * CORE_PS
         if fate in ("hit", "maybe"):
             extended = self.extend(ts, arrival)
-            self.at(arrival, lambda: self.chip.hit(link, pixel, amplitude, extended, cathode,
-                                                   self.cycles(arrival), certain=fate == "hit"))
+            moment = arrival if taken is None else max(arrival, taken)
+            self.at(moment, lambda: self.chip.hit(link, pixel, amplitude, extended, cathode, self.cycles(arrival),
+                                                  certain=fate == "hit", taken=self.cycles(moment)))
         elif fate == "lost":
             self.at(arrival, lambda: self.chip.lost(link))
         return first
@@ -400,17 +403,28 @@ class Run:
         self.check_events()
 
     def check_events(self):
-        """Records that a case places in events of their own, or together in one event."""
-        position = {(record.module, record.ts): index for index, record in enumerate(self.chip.output)}
+        """Records that a case places in events of their own, or together in one event. A timestamp can recur
+        after a tsync, so some record of each module and timestamp must fit."""
+        output = self.chip.output
+        positions = {}
+        for index, record in enumerate(output):
+            positions.setdefault((record.module, record.ts), []).append(index)
+
+        def alone(index):
+            following = output[index + 1:index + 2]
+            return output[index].event_start and not (following and not following[0].event_start)
+
+        def joined(indices):
+            indices = sorted(indices)
+            starts = [output[index].event_start for index in range(indices[0], indices[-1] + 1)]
+            return indices == list(range(indices[0], indices[-1] + 1)) and starts[1:] == [0] * (len(starts) - 1)
+
         for module, ts in self.own_events:
-            index = position[(module, ts & TS_MASK)]
-            following = self.chip.output[index + 1:index + 2]
-            if not self.chip.output[index].event_start or (following and not following[0].event_start):
+            if not any(alone(index) for index in positions[(module, ts & TS_MASK)]):
                 raise model.ScenarioError(f"{self.name}: the record of module {module} at {ts & TS_MASK} shares an event")
         for group in self.joint_events:
-            indices = sorted(position[(module, ts & TS_MASK)] for module, ts in group)
-            starts = [self.chip.output[index].event_start for index in range(indices[0], indices[-1] + 1)]
-            if indices != list(range(indices[0], indices[-1] + 1)) or starts[1:] != [0] * (len(starts) - 1):
+            choices = [positions[(module, ts & TS_MASK)] for module, ts in group]
+            if not any(joined(indices) for indices in itertools.product(*choices)):
                 raise model.ScenarioError(f"{self.name}: the records {group} do not form one event")
 
     def lookups(self, records):
