@@ -1130,6 +1130,7 @@ def holdoff_run(run):
 
     long_hold_cases(run)
     hold_event_cases(run)
+    held_fifo_cases(run)
     run.finish()
 
 
@@ -1821,6 +1822,124 @@ def hold_event_cases(run):
         run.read_range(model.HITS_LOST + link, 0, 0)
         run.read_range(model.HITS_LATE + link, 0, 0)
     run.read_range(model.RECORDS_WRITTEN, 4 * rounds - 2, 4 * rounds - 2)
+
+
+# Words 7 to 14 of a link whose module unit is stalled stay in the receiver FIFO: a lone trigger, three pairs of
+# touching triggers one tick apart and a lone trigger, with (pixel, ts offset) each. A pair whose first word is
+# still fresh when taken forms one window and one record of size 2, and an expired pair two records of size 1.
+HELD_WORDS = ((pixel_at(2, 2), 0), (pixel_at(4, 2), 6), (pixel_at(4, 3), 7), (pixel_at(6, 2), 13),
+              (pixel_at(6, 3), 14), (pixel_at(8, 2), 20), (pixel_at(8, 3), 21), (pixel_at(10, 2), 27))
+
+# A fill of the output buffer on link 0 under out_hold: 512 records in the buffer, two in the merge and four
+# in link 0's record slots, so that every word sent afterwards on another link waits behind them.
+FILL_WORDS = 518
+
+
+def epoch_pulses(run, start, count):
+    """The next count epoch pulses after start, in ps."""
+    if run.divider != 0:
+        raise model.ScenarioError(f"{run.name}: the held FIFO cases assume TICK_DIVIDER 0")
+    end = start + (count + 1) * model.EPOCH_TICKS * CORE_PS
+    return [cycle * CORE_PS for cycle in run.epoch_times(end) if cycle * CORE_PS > start][:count]
+
+
+def quiet_span(run, start, length, margin=2000000):
+    """The first time from start at which length ps pass without an epoch pulse, with margin on both sides."""
+    pulses = epoch_pulses(run, start - margin, 3)
+    for pulse in pulses:
+        if start + length + margin < pulse:
+            return start, pulse
+        start = max(start, pulse + margin)
+    raise model.ScenarioError(f"{run.name}: no quiet span after {start}")
+
+
+def fill_buffer(run, start):
+    for index in range(FILL_WORDS):
+        moment = start if index == 0 else run.link_free[0]
+        run.send(0, 60, 0x800, traffic_ts(run, moment, 40), at=start if index == 0 else None)
+    return run.link_free[0] + 3000000
+
+
+def stall_module(run, link, start, last_gap=None):
+    """Six words 1.5 us apart, each a trigger that closes its own window: four records fill the record slots,
+    the fifth window waits in processing and the sixth stays open. last_gap sets the sixth timestamp that many
+    ticks after the fifth. Returns the timestamps."""
+    stamps = []
+    for index in range(6):
+        at = start + index * 1500000
+        ts = traffic_ts(run, at, 40)
+        if index == 5 and last_gap is not None:
+            ts = (stamps[-1] + last_gap) & TS_MASK
+        run.send(link, 70 + 2 * index, 0x600, ts, at=at)
+        stamps.append(ts)
+    return stamps
+
+
+def send_held(run, link, at, taken):
+    """Words 7 to 14 back to back; the model takes them from taken on, 0.3 us apart. Returns the first edge."""
+    base = traffic_ts(run, at, 40)
+    first = None
+    for index, (pixel, offset) in enumerate(HELD_WORDS):
+        edge = run.send(link, pixel, 0x700, (base + offset) & TS_MASK, at=at if index == 0 else None,
+                        taken=taken + index * 300000)
+        first = edge if first is None else first
+    return first
+
+
+def held_check(run, stop):
+    run.quiet(stop)
+    run.ring_free = max(run.ring_free, stop)
+    for link in range(4):
+        run.read_range(model.HITS_LOST + link, 0, 0)
+        run.read_range(model.HITS_LATE + link, 0, 0)
+        run.read(model.HITS_ACCEPTED + link)
+    run.read(model.RECORDS_WRITTEN)
+    return run.ring_free
+
+
+def held_fifo_cases(run):
+    """Words that wait in the receiver FIFOs while out_hold stalls the merge and the module units, at TICK_DIVIDER 0.
+    Held through three epoch pulses on link 3 and through seventeen on link 2, they are expired when taken, and
+    every one closes its own window. A window of link 1 held open through the seventeen pulses closes with its
+    count at 15, and its record joins the event of the window before it."""
+    time = fresh_part(run, 8)
+    for link in range(4):
+        run.write(model.HITS_LOST + link, 0)
+        run.write(model.HITS_LATE + link, 0)
+    time = run.configure(window_length=4, pretrigger_length=2, coincidence_window=8, timeout=model.Config().timeout)
+
+    # Three pulses on link 3. The tsync has emptied its FIFO, so word 12, the first of the last pair, sits in
+    # slot 4.
+    hold = time + 500000
+    run.hold(hold, 1)
+    ready = fill_buffer(run, hold + 500000)
+    start, pulse = quiet_span(run, ready, 6 * 1500000 + 9 * run.word_time(3))
+    stall_module(run, 3, start)
+    held = run.link_free[3] + 500000
+    release = epoch_pulses(run, pulse - 1, 3)[2] + 5000000
+    send_held(run, 3, held, release + 3000000)
+    run.hold(release, 0)
+    run.at(0, lambda: run.chip.hold(run.cycles(hold), run.cycles(release)))
+    time = held_check(run, release + (FILL_WORDS + 60) * 40000 + 4000000)
+
+    # Seventeen pulses on links 1 and 2. Link 1 sends only its six words, and its sixth window, 6 ticks after
+    # the fifth, stays open. Link 2's words sit in the FIFO slots long enough for a count of four bits to
+    # pass 15.
+    hold = time + 500000
+    run.hold(hold, 1)
+    ready = fill_buffer(run, hold + 500000)
+    start, pulse = quiet_span(run, ready, 12 * 1500000 + 9 * run.word_time(2))
+    stamps = stall_module(run, 1, start, last_gap=6)
+    run.joint_events.append([(1, stamps[4]), (1, stamps[5])])
+    stall_module(run, 2, start + 6 * 1500000 + 1000000)
+    held = run.link_free[2] + 500000
+    release = epoch_pulses(run, pulse - 1, 17)[16] + 5000000
+    send_held(run, 2, held, release + 3000000)
+    if run.link_free[2] + 2000000 > pulse:
+        raise model.ScenarioError(f"{run.name}: link 2's words reach the next epoch pulse")
+    run.hold(release, 0)
+    run.at(0, lambda: run.chip.hold(run.cycles(hold), run.cycles(release)))
+    held_check(run, release + (FILL_WORDS + 60) * 40000 + 4000000)
 
 
 def discard_count_cases(run, group, count=24):
