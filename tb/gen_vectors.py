@@ -1875,15 +1875,15 @@ def stall_module(run, link, start, last_gap=None):
     return stamps
 
 
-def send_held(run, link, at, taken):
-    """Words 7 to 14 back to back; the model takes them from taken on, 0.3 us apart. Returns the first edge."""
+def send_held(run, link, at, taken, pulse):
+    """Words 7 to 14 back to back, all before the epoch pulse at pulse; the model takes them from taken on,
+    0.3 us apart."""
     base = traffic_ts(run, at, 40)
-    first = None
     for index, (pixel, offset) in enumerate(HELD_WORDS):
-        edge = run.send(link, pixel, 0x700, (base + offset) & TS_MASK, at=at if index == 0 else None,
-                        taken=taken + index * 300000)
-        first = edge if first is None else first
-    return first
+        run.send(link, pixel, 0x700, (base + offset) & TS_MASK, at=at if index == 0 else None,
+                 taken=taken + index * 300000)
+    if run.link_free[link] + 2000000 > pulse:
+        raise model.ScenarioError(f"{run.name}: link {link}'s held words reach the epoch pulse at {pulse}")
 
 
 def held_check(run, stop):
@@ -1901,8 +1901,10 @@ def held_fifo_cases(run):
     """Words that wait in the receiver FIFOs while out_hold stalls the merge and the module units, at TICK_DIVIDER 0.
     Held through three epoch pulses on link 3 and through seventeen on link 2, they are expired when taken, and
     every one closes its own window. A window of link 1 held open through the seventeen pulses closes with its
-    count at 15, and its record joins the event of the window before it."""
+    count at 15, and its record joins the event of the window before it. A record held through ten pulses
+    leaves after records of 15 whose timestamps, read as 16-bit differences, lie after its own."""
     time = fresh_part(run, 8)
+    since = run.cycles(time)
     for link in range(4):
         run.write(model.HITS_LOST + link, 0)
         run.write(model.HITS_LATE + link, 0)
@@ -1917,29 +1919,48 @@ def held_fifo_cases(run):
     stall_module(run, 3, start)
     held = run.link_free[3] + 500000
     release = epoch_pulses(run, pulse - 1, 3)[2] + 5000000
-    send_held(run, 3, held, release + 3000000)
+    send_held(run, 3, held, release + 3000000, pulse)
     run.hold(release, 0)
     run.at(0, lambda: run.chip.hold(run.cycles(hold), run.cycles(release)))
     time = held_check(run, release + (FILL_WORDS + 60) * 40000 + 4000000)
 
-    # Seventeen pulses on links 1 and 2. Link 1 sends only its six words, and its sixth window, 6 ticks after
-    # the fifth, stays open. Link 2's words sit in the FIFO slots long enough for a count of four bits to
-    # pass 15.
+    # Seventeen pulses on links 1 and 2, which start two pulses after the fill. Link 1 sends only its six words,
+    # and its sixth window, 6 ticks after the fifth, stays open. Link 2's words sit in the FIFO slots long
+    # enough for a count of four bits to pass 15.
     hold = time + 500000
     run.hold(hold, 1)
     ready = fill_buffer(run, hold + 500000)
-    start, pulse = quiet_span(run, ready, 12 * 1500000 + 9 * run.word_time(2))
+    filled = run.tick(ready)
+    pulses = epoch_pulses(run, ready, 19)
+    start, pulse = quiet_span(run, pulses[1] + 3000000, 12 * 1500000 + 9 * run.word_time(2))
+    if pulse != pulses[2]:
+        raise model.ScenarioError(f"{run.name}: links 1 and 2 miss their epoch")
     stamps = stall_module(run, 1, start, last_gap=6)
     run.joint_events.append([(1, stamps[4]), (1, stamps[5])])
     stall_module(run, 2, start + 6 * 1500000 + 1000000)
-    held = run.link_free[2] + 500000
-    release = epoch_pulses(run, pulse - 1, 17)[16] + 5000000
-    send_held(run, 2, held, release + 3000000)
-    if run.link_free[2] + 2000000 > pulse:
-        raise model.ScenarioError(f"{run.name}: link 2's words reach the next epoch pulse")
+    release = pulses[18] + 5000000
+    send_held(run, 2, run.link_free[2] + 500000, release + 3000000, pulse)
+
+    # One trigger on link 3 ten pulses before the release. Module 3 has made 14 records since the tsync, so
+    # this one takes record slot 2, and it reaches the merge with a count of 10 against 15 for the fill's
+    # last records, whose hits came more than 32,768 ticks before it. The merge must order them by the
+    # counts, which puts it last.
+    at = pulses[8] + 10000000
+    run.send(3, 61, 0x600, traffic_ts(run, at, 40), at=at)
+    if not 32768 + 1000 < run.tick(at) - filled < 65536 - 1000:
+        raise model.ScenarioError(f"{run.name}: the fill and the link 3 trigger lie {run.tick(at) - filled} ticks apart")
+    run.at(at, lambda: record_slot_check(run, 3, since, 2))
+
     run.hold(release, 0)
     run.at(0, lambda: run.chip.hold(run.cycles(hold), run.cycles(release)))
     held_check(run, release + (FILL_WORDS + 60) * 40000 + 4000000)
+
+
+def record_slot_check(run, module, since, slot):
+    """The module's next record takes the given record slot, which the slots take in turn from a tsync."""
+    made = sum(1 for record in run.chip.output + run.chip.pending if record.module == module and record.close_time > since)
+    if made % 4 != slot:
+        raise model.ScenarioError(f"{run.name}: module {module} has made {made} records, so its next takes slot {made % 4}")
 
 
 def discard_count_cases(run, group, count=24):
