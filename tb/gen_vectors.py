@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Writes the vectors of every bench run from the reference model."""
 
+import itertools
 import math
 import random
 import re
@@ -156,8 +157,9 @@ class Run:
 
     # links
 
-    def send(self, link, pixel, amplitude, ts, cathode=0, at=None, fate="hit", nibbles=8):
-        """One hit word; at None follows the previous word back to back. Returns the first edge."""
+    def send(self, link, pixel, amplitude, ts, cathode=0, at=None, fate="hit", nibbles=8, taken=None):
+        """One hit word; at None follows the previous word back to back, and taken is when its module unit
+        takes it from the FIFO, if later than its arrival. Returns the first edge."""
         period = self.fe_period[link]
         request = 0 if at is None else int(at)
         first = self.edge(max(request, self.link_free[link]), self.fe_phase[link], period)
@@ -176,8 +178,9 @@ class Run:
         arrival = first + 8 * period + 3 * CORE_PS
         if fate in ("hit", "maybe"):
             extended = self.extend(ts, arrival)
-            self.at(arrival, lambda: self.chip.hit(link, pixel, amplitude, extended, cathode,
-                                                   self.cycles(arrival), certain=fate == "hit"))
+            moment = arrival if taken is None else max(arrival, taken)
+            self.at(moment, lambda: self.chip.hit(link, pixel, amplitude, extended, cathode, self.cycles(arrival),
+                                                  certain=fate == "hit", taken=self.cycles(moment)))
         elif fate == "lost":
             self.at(arrival, lambda: self.chip.lost(link))
         return first
@@ -400,17 +403,28 @@ class Run:
         self.check_events()
 
     def check_events(self):
-        """Records that a case places in events of their own, or together in one event."""
-        position = {(record.module, record.ts): index for index, record in enumerate(self.chip.output)}
+        """Records that a case places in events of their own, or together in one event. A timestamp can recur
+        after a tsync, so some record of each module and timestamp must fit."""
+        output = self.chip.output
+        positions = {}
+        for index, record in enumerate(output):
+            positions.setdefault((record.module, record.ts), []).append(index)
+
+        def alone(index):
+            following = output[index + 1:index + 2]
+            return output[index].event_start and not (following and not following[0].event_start)
+
+        def joined(indices):
+            indices = sorted(indices)
+            starts = [output[index].event_start for index in range(indices[0], indices[-1] + 1)]
+            return indices == list(range(indices[0], indices[-1] + 1)) and starts[1:] == [0] * (len(starts) - 1)
+
         for module, ts in self.own_events:
-            index = position[(module, ts & TS_MASK)]
-            following = self.chip.output[index + 1:index + 2]
-            if not self.chip.output[index].event_start or (following and not following[0].event_start):
+            if not any(alone(index) for index in positions[(module, ts & TS_MASK)]):
                 raise model.ScenarioError(f"{self.name}: the record of module {module} at {ts & TS_MASK} shares an event")
         for group in self.joint_events:
-            indices = sorted(position[(module, ts & TS_MASK)] for module, ts in group)
-            starts = [self.chip.output[index].event_start for index in range(indices[0], indices[-1] + 1)]
-            if indices != list(range(indices[0], indices[-1] + 1)) or starts[1:] != [0] * (len(starts) - 1):
+            choices = [positions[(module, ts & TS_MASK)] for module, ts in group]
+            if not any(joined(indices) for indices in itertools.product(*choices)):
                 raise model.ScenarioError(f"{self.name}: the records {group} do not form one event")
 
     def lookups(self, records):
@@ -1116,6 +1130,7 @@ def holdoff_run(run):
 
     long_hold_cases(run)
     hold_event_cases(run)
+    held_fifo_cases(run)
     run.finish()
 
 
@@ -1807,6 +1822,145 @@ def hold_event_cases(run):
         run.read_range(model.HITS_LOST + link, 0, 0)
         run.read_range(model.HITS_LATE + link, 0, 0)
     run.read_range(model.RECORDS_WRITTEN, 4 * rounds - 2, 4 * rounds - 2)
+
+
+# Words 7 to 14 of a link whose module unit is stalled stay in the receiver FIFO: a lone trigger, three pairs of
+# touching triggers one tick apart and a lone trigger, with (pixel, ts offset) each. A pair whose first word is
+# still fresh when taken forms one window and one record of size 2, and an expired pair two records of size 1.
+HELD_WORDS = ((pixel_at(2, 2), 0), (pixel_at(4, 2), 6), (pixel_at(4, 3), 7), (pixel_at(6, 2), 13),
+              (pixel_at(6, 3), 14), (pixel_at(8, 2), 20), (pixel_at(8, 3), 21), (pixel_at(10, 2), 27))
+
+# A fill of the output buffer on link 0 under out_hold: 512 records in the buffer, two in the merge and four
+# in link 0's record slots, so that every word sent afterwards on another link waits behind them.
+FILL_WORDS = 518
+
+
+def epoch_pulses(run, start, count):
+    """The next count epoch pulses after start, in ps."""
+    if run.divider != 0:
+        raise model.ScenarioError(f"{run.name}: the held FIFO cases assume TICK_DIVIDER 0")
+    end = start + (count + 1) * model.EPOCH_TICKS * CORE_PS
+    return [cycle * CORE_PS for cycle in run.epoch_times(end) if cycle * CORE_PS > start][:count]
+
+
+def quiet_span(run, start, length, margin=2000000):
+    """The first time from start at which length ps pass without an epoch pulse, with margin on both sides."""
+    pulses = epoch_pulses(run, start - margin, 3)
+    for pulse in pulses:
+        if start + length + margin < pulse:
+            return start, pulse
+        start = max(start, pulse + margin)
+    raise model.ScenarioError(f"{run.name}: no quiet span after {start}")
+
+
+def fill_buffer(run, start):
+    for index in range(FILL_WORDS):
+        moment = start if index == 0 else run.link_free[0]
+        run.send(0, 60, 0x800, traffic_ts(run, moment, 40), at=start if index == 0 else None)
+    return run.link_free[0] + 3000000
+
+
+def stall_module(run, link, start, last_gap=None):
+    """Six words 1.5 us apart, each a trigger that closes its own window: four records fill the record slots,
+    the fifth window waits in processing and the sixth stays open. last_gap sets the sixth timestamp that many
+    ticks after the fifth. Returns the timestamps."""
+    stamps = []
+    for index in range(6):
+        at = start + index * 1500000
+        ts = traffic_ts(run, at, 40)
+        if index == 5 and last_gap is not None:
+            ts = (stamps[-1] + last_gap) & TS_MASK
+        run.send(link, 70 + 2 * index, 0x600, ts, at=at)
+        stamps.append(ts)
+    return stamps
+
+
+def send_held(run, link, at, taken, pulse):
+    """Words 7 to 14 back to back, all before the epoch pulse at pulse; the model takes them from taken on,
+    0.3 us apart."""
+    base = traffic_ts(run, at, 40)
+    for index, (pixel, offset) in enumerate(HELD_WORDS):
+        run.send(link, pixel, 0x700, (base + offset) & TS_MASK, at=at if index == 0 else None,
+                 taken=taken + index * 300000)
+    if run.link_free[link] + 2000000 > pulse:
+        raise model.ScenarioError(f"{run.name}: link {link}'s held words reach the epoch pulse at {pulse}")
+
+
+def held_check(run, stop):
+    run.quiet(stop)
+    run.ring_free = max(run.ring_free, stop)
+    for link in range(4):
+        run.read_range(model.HITS_LOST + link, 0, 0)
+        run.read_range(model.HITS_LATE + link, 0, 0)
+        run.read(model.HITS_ACCEPTED + link)
+    run.read(model.RECORDS_WRITTEN)
+    return run.ring_free
+
+
+def held_fifo_cases(run):
+    """Words that wait in the receiver FIFOs while out_hold stalls the merge and the module units, at TICK_DIVIDER 0.
+    Held through three epoch pulses on link 3 and through seventeen on link 2, they are expired when taken, and
+    every one closes its own window. A window of link 1 held open through the seventeen pulses closes with its
+    count at 15, and its record joins the event of the window before it. A record held through ten pulses
+    leaves after records of 15 whose timestamps, read as 16-bit differences, lie after its own."""
+    time = fresh_part(run, 8)
+    since = run.cycles(time)
+    for link in range(4):
+        run.write(model.HITS_LOST + link, 0)
+        run.write(model.HITS_LATE + link, 0)
+    time = run.configure(window_length=4, pretrigger_length=2, coincidence_window=8, timeout=model.Config().timeout)
+
+    # Three pulses on link 3. The tsync has emptied its FIFO, so word 12, the first of the last pair, sits in
+    # slot 4.
+    hold = time + 500000
+    run.hold(hold, 1)
+    ready = fill_buffer(run, hold + 500000)
+    start, pulse = quiet_span(run, ready, 6 * 1500000 + 9 * run.word_time(3))
+    stall_module(run, 3, start)
+    held = run.link_free[3] + 500000
+    release = epoch_pulses(run, pulse - 1, 3)[2] + 5000000
+    send_held(run, 3, held, release + 3000000, pulse)
+    run.hold(release, 0)
+    run.at(0, lambda: run.chip.hold(run.cycles(hold), run.cycles(release)))
+    time = held_check(run, release + (FILL_WORDS + 60) * 40000 + 4000000)
+
+    # Seventeen pulses on links 1 and 2, which start two pulses after the fill. Link 1 sends only its six words,
+    # and its sixth window, 6 ticks after the fifth, stays open. Link 2's words sit in the FIFO slots long
+    # enough for a count of four bits to pass 15.
+    hold = time + 500000
+    run.hold(hold, 1)
+    ready = fill_buffer(run, hold + 500000)
+    filled = run.tick(ready)
+    pulses = epoch_pulses(run, ready, 19)
+    start, pulse = quiet_span(run, pulses[1] + 3000000, 12 * 1500000 + 9 * run.word_time(2))
+    if pulse != pulses[2]:
+        raise model.ScenarioError(f"{run.name}: links 1 and 2 miss their epoch")
+    stamps = stall_module(run, 1, start, last_gap=6)
+    run.joint_events.append([(1, stamps[4]), (1, stamps[5])])
+    stall_module(run, 2, start + 6 * 1500000 + 1000000)
+    release = pulses[18] + 5000000
+    send_held(run, 2, run.link_free[2] + 500000, release + 3000000, pulse)
+
+    # One trigger on link 3 ten pulses before the release. Module 3 has made 14 records since the tsync, so
+    # this one takes record slot 2, and it reaches the merge with a count of 10 against 15 for the fill's
+    # last records, whose hits came more than 32,768 ticks before it. The merge must order them by the
+    # counts, which puts it last.
+    at = pulses[8] + 10000000
+    run.send(3, 61, 0x600, traffic_ts(run, at, 40), at=at)
+    if not 32768 + 1000 < run.tick(at) - filled < 65536 - 1000:
+        raise model.ScenarioError(f"{run.name}: the fill and the link 3 trigger lie {run.tick(at) - filled} ticks apart")
+    run.at(at, lambda: record_slot_check(run, 3, since, 2))
+
+    run.hold(release, 0)
+    run.at(0, lambda: run.chip.hold(run.cycles(hold), run.cycles(release)))
+    held_check(run, release + (FILL_WORDS + 60) * 40000 + 4000000)
+
+
+def record_slot_check(run, module, since, slot):
+    """The module's next record takes the given record slot, which the slots take in turn from a tsync."""
+    made = sum(1 for record in run.chip.output + run.chip.pending if record.module == module and record.close_time > since)
+    if made % 4 != slot:
+        raise model.ScenarioError(f"{run.name}: module {module} has made {made} records, so its next takes slot {made % 4}")
 
 
 def discard_count_cases(run, group, count=24):
