@@ -1131,6 +1131,7 @@ def holdoff_run(run):
     long_hold_cases(run)
     hold_event_cases(run)
     held_fifo_cases(run)
+    held_newest_case(run)
     run.finish()
 
 
@@ -1951,6 +1952,31 @@ def held_fifo_cases(run):
         raise model.ScenarioError(f"{run.name}: the fill and the link 3 trigger lie {run.tick(at) - filled} ticks apart")
     run.at(at, lambda: record_slot_check(run, 3, since, 2))
 
+    run.hold(release, 0)
+    run.at(0, lambda: run.chip.hold(run.cycles(hold), run.cycles(release)))
+    held_check(run, release + (FILL_WORDS + 60) * 40000 + 4000000)
+
+
+def held_newest_case(run, pulses=9):
+    """Link 2's FIFO holds four words that are no triggers and then four triggers through nine epoch pulses,
+    while link 1's module holds records as long. Each expired word that is no trigger sets NEWEST when taken,
+    so for a few cycles module 2's horizon comes from an expired NEWEST. It must show the word's own count,
+    about nine, so that the merge compares timestamps and holds back link 1's newer records."""
+    time = fresh_part(run, 8)
+    time = run.configure(window_length=4, pretrigger_length=2, coincidence_window=8, timeout=model.Config().timeout)
+    hold = time + 500000
+    run.hold(hold, 1)
+    ready = fill_buffer(run, hold + 500000)
+    start, pulse = quiet_span(run, ready, 12 * 1500000 + 9 * run.word_time(2))
+    stall_module(run, 2, start)
+    held = run.link_free[2] + 500000
+    release = epoch_pulses(run, pulse - 1, pulses)[pulses - 1] + 5000000
+    base = traffic_ts(run, held, 40)
+    for index in range(8):
+        amplitude = 0x080 if index < 4 else 0x700
+        run.send(2, pixel_at(2 * (index % 5), 2 * (index // 5)), amplitude, (base + 6 * index) & TS_MASK,
+                 at=held if index == 0 else None, taken=release + 3000000 + index * 300000)
+    stall_module(run, 1, run.link_free[2] + 1000000)
     run.hold(release, 0)
     run.at(0, lambda: run.chip.hold(run.cycles(hold), run.cycles(release)))
     held_check(run, release + (FILL_WORDS + 60) * 40000 + 4000000)
