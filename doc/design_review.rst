@@ -11,7 +11,7 @@ post-route repair and the lookup return in the same way. Rows L17 to L20 are
 defects found by driving the chip at its ports, and rows L21 to L24 come from
 the review of their fixes, which changed the merge, the timestamps and the
 output link. Rows L25 to L27 are defects found the same way in those fixes,
-and row L28 comes from the review of their mends. Bench runs are named
+and rows L28 and L29 come from the review of their mends. Bench runs are named
 by their ``+test`` argument. Sign-off figures come from signoff-13, the
 whole sign-off run of the release (layout eco-20), unless another run is
 named.
@@ -531,6 +531,18 @@ named.
      - The FIFO's words and head register count to 15 as well, and the
        module units take a count of 3 or more as expired.
      - ``+test=holdoff``, the long hold-off case
+   * - L29
+     - After a hold-off of 9 or 17 epochs, an expired word that is no
+       trigger sets NEWEST, whose count stopped at 3, so for two or three
+       cycles module 2's horizon showed 3 where its hit's count was about 9.
+       The merge ordered module 1's long-held head against it by count and
+       wrote module 1's record with ts 9529 before module 2's with ts 9360,
+       although their hits arrived about 1,200 ticks apart.
+     - serious
+     - NEWEST counts to 15 like the other stored timestamps, and the module
+       units take a count of 3 or more as expired.
+     - ``+test=holdoff``, the case of expired words that are no triggers
+       held through nine epoch pulses
 
 
 Mutants that no pin can show
