@@ -548,11 +548,11 @@ named.
 Mutants that no pin can show
 ============================
 
-Four mutants of the sign-off draw and one of its control draw survive every
+Three mutants of the sign-off draw and one of its control draw survive every
 bench run because no sequence of inputs that the specification allows makes
-them change a pin.
-They are left as survivors within the mutant bars, and the reasons below
-stand in for a test.
+them change a pin. They are left as survivors within the mutant bars, and
+the reasons below stand in for a test. Numbers are those of the draw on the
+RTL of 1dc83be (func-4: 27 of 30 and 18 of 20 caught).
 
 .. list-table::
    :header-rows: 1
@@ -561,15 +561,7 @@ stand in for a test.
    * - mutant
      - change
      - why no pin shows it
-   * - 1
-     - The output link's ``pair_valid`` loses its reset.
-     - In reset the read side offers no record, so the register's next value
-       is 0, and it takes that value at every ``out_refclk`` edge of the
-       reset. The release comes two edges after the reset ends, so the
-       register is 0 by then, and the pad flops that it feeds are held at 0
-       by their own reset until the release. Its value before the first
-       edge reaches no pin.
-   * - 8
+   * - 9
      - Bank 0 keeps a return for lane 1 while lane 1 is in reset (bit 1 of
        ``~lane_reset`` stuck at 1 in ``issued_lane & ~lane_reset``).
      - A lane reset lasts at least 16 cycles, because every RESET bit and
@@ -580,7 +572,7 @@ stand in for a test.
        cycle, where the return mux still masks ``ret_valid`` with the same
        lane reset, and the correction unit takes return data only with
        ``ret_valid``.
-   * - 10
+   * - 11
      - The depth register of module 2's ``evr_depth`` loses its ``rst_n``
        reset.
      - The register is read in two places, as ``bin_now`` when a hit is
@@ -591,14 +583,14 @@ stand in for a test.
        ``bin_now`` shows the bin itself and no hit is picked until the
        division ends and the register is loaded. The value held before the
        first close after ``rst_n`` therefore never reaches a record.
-   * - 21
+   * - 22
      - Bit 3 of bank 0's address is inverted at the macro's ``A_ADDR`` pins.
      - Lookups and register-file reads and writes all pass the same pins, so
        the mutant only stores each word in another row, one row for each
        address. The gains are undefined after power-up and are written
        before they are used (design specification, section Resets), so no
        access can tell the two layouts apart.
-   * - 94 (control draw)
+   * - 93 (control draw)
      - Module 3's processing-stage epoch count takes 1 instead of 0 on a
        link soft reset.
      - The count is read only as the horizon's count while the processing
@@ -607,11 +599,9 @@ stand in for a test.
        the count from the window's, so the value left by the soft reset is
        never read.
 
-One mutant of the control draw survives without a test. Mutant 93 lets
-module 3's window epoch count wrap from 3 to 0 instead of holding at 3. It
-shows only when an expired window stays open for a further full epoch of
-4,096 ticks, which happens only while the window cannot close because the
-processing stage is stalled behind a long hold-off. Its record then reaches
-the merge as not expired, and only its order against a fresh head of another
-module in the same cycle can differ. No bench case was found that shows this
-reliably, so it stays a listed weakness of the bench.
+One mutant of the control draw survives without a test. Mutant 98 stops
+module 1's window count from saturating where the window opens, so a trigger
+whose FIFO count is 15 would open its window with a count of 0 if an epoch
+pulse fell in that very cycle. The bench cannot place a window's opening on
+the cycle of an epoch pulse from the ports, so no case shows it reliably, and
+it stays a listed weakness of the bench.
