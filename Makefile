@@ -99,6 +99,17 @@ $(STAMPS)/eco.done: $(STAMPS)/eco.sum
 	  SHIFT_SDC=$(CURDIR)/flow/constraints/evr_chip_shift.sdc
 	cp $< $@
 
+# One more repair round on the stage's routed result, working to 0.30 ns of
+# functional setup, since the last reroute of eco-29 lost 0.29 ns against
+# the round's estimates. Not part of the build: it rewrites 5_route.odb in
+# place, and finish does not follow it.
+.PHONY: eco-extra
+eco-extra: $(STAMPS)/eco.done
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_5_eco_extra \
+	  ECO_INPUT=$(BUILD)/5_route.odb ECO_ROUNDS=1 ECO_SETUP_MARGIN=0.30 \
+	  FUNCTIONAL_SDC=$(CURDIR)/flow/constraints/evr_chip_func.sdc \
+	  SHIFT_SDC=$(CURDIR)/flow/constraints/evr_chip_shift.sdc
+
 # Final reports and the GDS, with the seal ring and fill added to the
 # flow's merged layout
 $(STAMPS)/finish.done: $(STAMPS)/finish.sum

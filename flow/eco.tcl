@@ -1050,9 +1050,10 @@ set shift_hold_margin 0.03
 # The last reroute moves the worst setup paths by up to 0.1 ns: from the
 # round's estimates to the routed result, u_merge's event_limit paths went
 # from +0.060 to +0.007 ns in eco-10 and from +0.027 to -0.074 ns in eco-14.
-# Functional setup repair therefore works to 0.10 ns. Hold repair keeps the
-# flow's setup margin, so that the margin does not bar hold buffers.
-set setup_margin 0.10
+# Functional setup repair therefore works to 0.10 ns, or to ECO_SETUP_MARGIN.
+# Hold repair keeps the flow's setup margin, so that the margin does not bar
+# hold buffers.
+set setup_margin [expr { [env_var_exists_and_non_empty ECO_SETUP_MARGIN] ? $::env(ECO_SETUP_MARGIN) : 0.10 }]
 proc repair_functional_setup { } {
   set saved $::env(SETUP_SLACK_MARGIN)
   set ::env(SETUP_SLACK_MARGIN) $::setup_margin
