@@ -303,6 +303,7 @@ def check_scan(block):
     complete = 0
     lengths = []
     first_stages = []
+    before_lockups = []
     for chain in range(SCAN_CHAINS):
         mux = driver(pad_of(block, f"out_data[{chain}]").findITerm("c2p").getNet())
         # the DDR cell's OR pad driver sits between the test mux and the pad
@@ -325,6 +326,9 @@ def check_scan(block):
                 net = cell.findITerm("SCD").getNet()
             elif master == "sg13g2_dllrq_1":
                 net = cell.findITerm("D").getNet()
+                feeder = driver(net) if net else None
+                if feeder is not None and re.search(r"/(stage(\[\d+\])?|hold\[0\])\$", unescape(feeder.getName())):
+                    before_lockups.append(unescape(feeder.getName()))
             elif master.startswith("sg13g2_IOPadIn"):
                 break
             elif master.startswith("sg13g2_buf") or master.startswith("sg13g2_dlygate"):
@@ -339,8 +343,10 @@ def check_scan(block):
             lengths.append(length)
     detail = (f"{complete} complete chains (target {SCAN_CHAINS})"
               + (f", {min(lengths)} to {max(lengths)} flops" if lengths else ""))
-    report(complete == SCAN_CHAINS and not first_stages, "scan chains",
-           detail + f", {len(first_stages)} end on a synchronizer's first stage")
+    report(complete == SCAN_CHAINS and not first_stages and not before_lockups, "scan chains",
+           detail + f", {len(first_stages)} end on a synchronizer's first stage"
+           + f", {len(before_lockups)} feed a lockup latch from one"
+           + (f" ({', '.join(before_lockups[:3])})" if before_lockups else ""))
 
 
 def main():

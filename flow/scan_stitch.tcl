@@ -60,8 +60,11 @@ proc snake { flops } {
 }
 
 # A falling-edge flop cannot launch into or capture from a lockup latch, and
-# a chain must not end on a synchronizer's first stage. Such a flop trades
-# places with the nearest one inside its segment.
+# a synchronizer's first stage must not end a segment, since a lockup latch
+# or the chain's end follows every segment. Such a flop trades places with
+# the nearest one inside its segment. In route-20, with only the chain's
+# last segment so guarded, three first stages fed lockup latches and the
+# sign-off's crossing check failed on them.
 proc movable { inst at_end } {
   if { [dict exists $::scan_falling $inst] } {
     return 1
@@ -69,9 +72,9 @@ proc movable { inst at_end } {
   return [expr { $at_end && [regexp {/(stage(\[[0-9]+\])?|hold\[0\])\$} [plain_name $inst]] }]
 }
 
-proc settle_ends { segment last } {
+proc settle_ends { segment } {
   set count [llength $segment]
-  foreach {end step at_end} [list 0 1 0 [expr { $count - 1 }] -1 $last] {
+  foreach {end step at_end} [list 0 1 0 [expr { $count - 1 }] -1 1] {
     if { $count < 2 || ![movable [lindex $segment $end] $at_end] } {
       continue
     }
@@ -171,7 +174,7 @@ for { set chain 0 } { $chain < $chain_count } { incr chain } {
   set length 0
   set last [expr { [llength $segments($chain)] - 1 }]
   for { set index 0 } { $index <= $last } { incr index } {
-    set segment [settle_ends [lindex $segments($chain) $index] [expr { $index == $last }]]
+    set segment [settle_ends [lindex $segments($chain) $index]]
     if { $previous != {} } {
       set name scan_lockup_${chain}_$latch_count
       lassign [$previous getLocation] x y
