@@ -1276,6 +1276,87 @@ give the cause and the fix of each step.
      - 
      - 
 
+   * - func-4
+     - 8bd0147, signoff run --only lock,design,bench,mutants,coverage
+     - function checks of RTL 1dc83be: pass; twelve bench runs, 27 of 30 and 18 of 20 mutants, lines 100%, branches 99.75%
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - route-20a
+     - 5ee8e40, make route
+     - stopped at the tree stage for the FIFO count change (52.8% at the floorplan)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 41,832 logic cells at synthesis
+     - 
+   * - route-20b
+     - 3d7f652, make route
+     - stopped in the route stage's antenna rounds for the NEWEST count change
+     - +0.076 (after the tree)
+     - 0
+     - +0.030
+     - 
+     - 
+     - 
+     - 
+   * - eco-28t
+     - route-19, b2a8ca6 (a variant of 626ddfc that still makes buffers across a bank), make eco
+     - trial of the clock-copy rule, stopped in the second antenna round: round 2 and the first antenna round routed with no violation, where eco-28 left 16 and 28 Metal5 shorts
+     - +0.117 (functional, round 2's estimates); shift +0.325 slow, +0.077 fast
+     - 0
+     - +0.050
+     - 
+     - 0
+     - 
+     - 
+   * - route-20
+     - clean clone of 1dc83be, release run 1.3
+     - synthesis to route at 7 threads, fixed core outline
+     - +0.067 (after the tree); shift -0.015
+     - 0
+     - +0.030
+     - 0
+     - 0
+     - 41,873 logic cells at synthesis, 52.9% at the floorplan
+     - 
+   * - eco-29
+     - route-20, 626ddfc
+     - post-route repair, release run 1.3: every detailed route without violation; 104 fall delay cells; 11 clock nets left over the touch-up's bound
+     - -0.219 (functional, final extraction); shift +0.039 slow, +0.266 fast
+     - -0.468
+     - +0.091 (functional); +0.068 (shift)
+     - 
+     - 0
+     - 
+     - 
+   * - eco-30
+     - eco-29, 0096f4c, make eco-extra
+     - one more round at a 0.30 ns setup margin: stopped by RSZ-0074 in its first repair (guides of moved nets)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - place-21t
+     - route-20's synthesis and floorplan, 59d212c, make place
+     - scan stitch with first stages off every segment's end: check-floorplan met every target, no first stage feeds a lockup latch
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+
 Runs cts-1 to cts-3 are timed with propagated clocks, each corner in a
 session of its own, and their cell counts are of standard cells. The
 records of the runs from place-8 on are in the page on routing, except
