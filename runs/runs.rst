@@ -1356,6 +1356,26 @@ give the cause and the fix of each step.
      - 
      - 
      - 
+   * - signoff-15
+     - eco-29, make signoff-record (clean clone of 1dc83be, repair of 626ddfc)
+     - sign-off, whole: FAIL, 23 checks pass; functional setup -0.219 ns at slow, one slew pin, 28 clock-slew pins, shift port skew at slow and typical, four crossings; die area met. Own checks: core_clk skew 1.147 ns, insertion 4.208 ns, fe2_clk skew 0.462 ns, bank 4 request, bond wire
+     - -0.219 (functional, slow)
+     - -0.468
+     - +0.055
+     - 
+     - DRC clean; LVS 25 of 25
+     - 44,564 cells at synthesis (sign-off's count)
+     - 1.165
+   * - strict-12
+     - GDS of eco-29, make antenna-strict
+     - stricter antenna reading: no gate flagged
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
 
 Runs cts-1 to cts-3 are timed with propagated clocks, each corner in a
 session of its own, and their cell counts are of standard cells. The
