@@ -1376,6 +1376,16 @@ give the cause and the fix of each step.
      - 
      - 
      - 
+   * - handoff-6
+     - eco-29, make handoff
+     - hand-off views of the new RTL's layout, which is not signed off: every view written
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
 
 Runs cts-1 to cts-3 are timed with propagated clocks, each corner in a
 session of its own, and their cell counts are of standard cells. The

@@ -9,52 +9,67 @@ streams in timestamp order and sends 64-bit records to the acquisition FPGA on
 a 16-bit DDR link. It is built flat as `evr_chip` in IHP SG13G2 with a 117.5 MHz
 core clock, ten SRAM macros and a 75-pad ring.
 
-![routed evr_chip, eco-24 (RTL b2c015b, not signed off)](runs/evr_chip_routed.png)
+![routed evr_chip, eco-29 (RTL 1dc83be, not signed off)](runs/evr_chip_routed.png)
 
 This is `evr_chip` after release 1.1 (tag `v1.1`, RTL 85efc9b). It is **not
-signed off**. The RTL now stands at commit b2c015b, which mends four defects
-found at the ports: hits lost while the merge waited behind another module,
-stored timestamps kept past half the 16-bit range, an output-link reset that
-counted one record too many, and output pad flops without a reset
-(`runs/route.rst`, section Release run 1.2, and the design review, rows L17
-to L24). The function checks pass on it: `signoff run --only
-lock,design,bench,mutants,coverage` (func-3, commit 3cb84c1) passes the
-twelve bench runs with the figures below, 26 of 30 and 18 of 20 mutants,
-100% of lines and 99.5% of branches, and CI passed on a clean clone of
-22523fd.
+signed off**. The RTL now stands at commit 1dc83be. Release run 1.2 mended
+four defects found at the ports (b2c015b), and driving the chip at its
+ports then found faults in those mends, which commits 34ae8cf to 1dc83be
+mend: records that left out of timestamp order and joined the wrong event
+while a module reported a backlog, records held long that were split from
+their events because an epoch count stopped at 3, output pads that an
+output-link reset cleared within a beat, and two more counts (hits in the
+receiver FIFO and NEWEST) that stopped at 3 (`runs/route.rst`, sections
+Release run 1.2 and 1.3, and the design review, rows L17 to L29). The merge
+now always waits for the horizons, so the chip relies on a new condition of
+use that bounds the wait by what a waiting module buffers, and TIMEOUT
+resets to 48 core cycles instead of 256 (interface specification, section
+Conditions of use). The function checks pass on it: `signoff run --only
+lock,design,bench,mutants,coverage` (func-4, commit 8bd0147) passes the
+twelve bench runs with the figures below, 27 of 30 and 18 of 20 mutants,
+100% of lines and 99.75% of branches, and CI passed on a clean clone of
+784b037.
 
-**The mended RTL is laid out but not signed off.** Its release run in a
-clean clone (route-19 at b2c015b, then the post-route repair at the
-commits named in `runs/route.rst`, section Release run 1.2, continued)
-gave a finished database and GDS with eco-24 (commit 81359cc). Sign-off
-of that layout, signoff-14, gave **SIGNOFF FAIL**: 23 checks pass, DRC is
-clean, LVS matches 25 of 25 cells, functional setup is +0.105 ns at slow
-and hold +0.077 ns at fast, and the stricter antenna reading flags no gate
-(strict-11). It fails on:
+**The new RTL's layout is finished but not signed off.** Release run 1.3
+ran synthesis to the finished GDS in a clean clone of 1dc83be (route-20,
+then the post-route repair eco-29 at 626ddfc), with the core outline fixed
+at 1,575.4 x 2,835.0 um, so the die is 2,286 x 3,546 um and meets its goal
+of 8.1062 mm2. Every detailed route of the repair ended without a
+violation. Sign-off of that layout, signoff-15, gave **SIGNOFF FAIL**: 23
+checks pass, DRC is clean, LVS matches 25 of 25 cells, hold is met at every
+corner in both modes (+0.055 ns worst), shift setup is met, and the
+stricter antenna reading flags no gate (strict-12). It fails on:
 
-- shift-mode setup at fast, -0.011 ns from `scan_en` into the output
-  buffer's falling-edge register `write_data_fall[60]` (10 endpoints);
-- 9 pins over the slew limit, the worst 3.6 ns against 2.5 ns on a
-  crossbar address gate driving one load 290 um away, and SRAM data inputs
-  just over their limits at typical and fast;
-- clock slew of 184 ps at typical on three pins of `u_module3/u_depth`'s
-  divided clock;
-- shift-mode port skew over 1.2 ns at every corner (2.495 ns at slow);
-- one clock-domain crossing without an entry (a bit that synthesis shares
-  between the started count and its Gray code);
-- die area, 8.153 mm2 against the goal of 8.106 mm2, since the mended RTL's
-  larger cell count sized a larger core (listed in `signoff/pending`).
+- functional setup at slow, -0.219 ns on 4 endpoints (lane 2's request
+  into bank 4's `A_ADDR[0]`, and the falling-edge write data into bank 6's
+  `A_DIN[18]`), which the repair's estimates had at +0.074 ns before its
+  last reroute;
+- one pin over its slew limit (bank 3's `A_DIN[31]`, 0.609 ns against
+  0.595 ns at slow);
+- clock slew at typical, 269 ps against 150 ps on 28 pins of the
+  correction units' slot field clocks and the output clock's registers,
+  whose driver copies the repair's rule against wires across a macro left
+  out;
+- shift-mode port skew, 1.776 ns at slow and 1.410 ns at typical, worse
+  than release 1.1's 1.351 ns, since the repair gave 104 falling-edge
+  registers a delay cell for shift setup;
+- four crossings, where the scan stitch had put three synchronizer first
+  stages in front of lockup latches (mended in the stitch at 59d212c and
+  checked on a placement, place-21t, but not yet laid out).
 
-The ECO has been changed for each of the first five (commits 55de453 to
-7ca6c5d), but both runs of it since, eco-27 and eco-28, stopped in their
-first antenna round with 23 and 28 shorts between one clock net of
-`u_correct1` and the supply straps over a bank, so eco-24 stays the last
-finished layout, and the fixes after 81359cc have not been signed off. The layout picture is eco-24's.
+The project's own checks on eco-29 pass the four-state check, the scan
+shift through all 16 chains, the pads (but the bond wire), the current
+density and the signal layers. They fail on bank 4's request path (-0.219
+ns, the setup miss above) and on the `core_clk` tree: skew 1.147 ns at slow
+and insertion 4.208 ns against 0.5 and 4.0 ns, where the 46 latest
+registers hang on one slot field clock of `u_correct0` with 233 ps of slew,
+and `fe2_clk` skew 0.462 ns against 0.4 ns. The causes and next
+steps are in `runs/route.rst`, section Release run 1.3.
+
 The table below is of release 1.1, whose layout is of RTL 85efc9b:
 signoff-13 on eco-20 (`runs/signoff.csv` holds the figures of
-signoff-14). The bench
-figures of the table are the same on the new RTL (func-3 and the bench of
-signoff-14).
+signoff-15). The bench figures of the table are the same on the new RTL
+(func-4 and the bench of signoff-15).
 
 For release 1.1, signoff-13 gave **SIGNOFF OPEN** (not signed off): 27 checks passed, and the
 clocks check fails only on an item listed in `signoff/pending`.
@@ -82,11 +97,11 @@ and `runs/cts.rst`:
 | die | core, pad ring, seal ring and fill | 2,286 x 3,546 um with the seal ring and fill | signoff-13 |
 | pads | 75: west 28, east 24, north 14, south 9 | 75, with sides, order and supplies as the package (`make pads`, `doc/pads.rst`). The longest bond wire is **4.71 mm** against an assumed 4.5 mm, with the die centred in the cavity | own checks of signoff-13 |
 | scan | full scan, 16 chains | 16 chains, each shifting as traced on the routed database (`make scan-shift-final`) | own checks of signoff-13 |
-| farthest-bank lookup | at most 6 core cycles | 5 (`FIGURE lookup_cycles`) on the RTL of b2c015b; on the synthesized and final netlists of release 1.1 | func-3; signoff-13 bench and gate-level simulation |
-| window close to buffer write | at most 40 core cycles | 27 (`FIGURE window_to_buffer_cycles`) on the RTL of b2c015b; on the synthesized and final netlists of release 1.1 | func-3; signoff-13 bench and gate-level simulation |
-| sustained hits | at least 49.5 per us, none lost | 49.99 per us, 0 lost; and no hit lost at the full link rate while another module holds the merge back | func-3 bench `+test=workload` and `+test=intake` |
-| module intake | one hit every 4 core cycles (at most 4.05) | 4.000 | func-3 bench `+test=intake` |
-| output records | 25 M records/s (at least 24.9 per us) | 25.00 per us | func-3 bench `+test=saturate` |
+| farthest-bank lookup | at most 6 core cycles | 5 (`FIGURE lookup_cycles`) on the RTL of 1dc83be; on the synthesized and final netlists of release 1.1 | func-4; signoff-13 bench and gate-level simulation |
+| window close to buffer write | at most 40 core cycles | 27 (`FIGURE window_to_buffer_cycles`) on the RTL of 1dc83be; on the synthesized and final netlists of release 1.1 | func-4; signoff-13 bench and gate-level simulation |
+| sustained hits | at least 49.5 per us, none lost | 49.99 per us, 0 lost; and no hit lost, with records in order, at the full link rate at the bound of the merge's wait | func-4 bench `+test=workload` and `+test=intake` |
+| module intake | one hit every 4 core cycles (at most 4.05) | 4.000 | func-4 bench `+test=intake` |
+| output records | 25 M records/s (at least 24.9 per us) | 25.00 per us | func-4 bench `+test=saturate` |
 | bank lookup slack (floorplan deliverable) | request, read and return paths of each bank | every path meets. Setup at slow: request +0.105 to +1.420 ns, read +0.207 to +0.826 ns, return +0.917 to +2.361 ns. Hold at fast: request +0.135 ns and up, read +2.072 ns and up, return +0.184 ns and up | own checks of signoff-13 (`make lookup-slack`) |
 | DDR output | within 1.2 ns of the forwarded edges into 10 pF | every beat meets setup and hold. Output setup +0.046 ns at slow, +0.155 ns at typical and +0.260 ns at fast, output hold +0.178 ns at slow and +0.395 ns at typical | signoff-13 |
 | clock trees | `core_clk` skew 0.5 ns, insertion 4.0 ns; others 0.4 and 2.5 ns | `core_clk` skew **0.648 ns** at slow (3.088 to 3.736 ns) and 0.443 ns at fast, insertion 3.736 ns. The other clocks meet their bounds (`fe<n>_clk` bound 4.0 ns, the capture delay) | own checks of signoff-13 (`make clock-targets`) |
@@ -100,29 +115,32 @@ and `runs/cts.rst`:
 
 ## Closed and open
 
-Closed on the RTL of b2c015b (func-3 and CI): the specification, interface
+Closed on the RTL of 1dc83be (func-4 and CI): the specification, interface
 and design review (`doc/`), with the integration notes for the board
 (`doc/integration.rst`); the reference model (`model/`); the RTL (`rtl/`),
-whose twelve bench runs pass with 26 of 30 and 18 of 20 mutants caught
-and 100% line and 99.5% branch coverage; the four-state reset check with
+whose twelve bench runs pass with 27 of 30 and 18 of 20 mutants caught
+and 100% line and 99.75% branch coverage; the four-state reset check with
 its case of `out_refclk` starting late; constraints for the `func` and
-`shift` modes. The four defects at the ports are mended, each with a bench
-case that fails on the RTL before the mend (design review, rows L17 to
-L20): no hit is lost while the merge waits behind another module, no
-stored timestamp is compared once it has expired (more than 8,192 ticks),
-RECORDS_DISCARDED counts exactly the records neither sent nor cut, and the
-output pads are 0 in reset without an `out_refclk` edge. The pending row
-for port skew now names its one item,
-`port_skew/shift/slow_1p08V_125C/core_clk`.
+`shift` modes. The defects at the ports and the faults in their mends are
+mended, each with a bench case that fails on the RTL before its mend
+(design review, rows L17 to L29): no hit is lost and records stay in
+timestamp order at the full link rate within the conditions of use,
+records are ordered and joined by timestamp however long they are held
+within the limit that the design specification gives (section Timebase
+and timestamps), RECORDS_DISCARDED counts exactly the records neither sent
+nor cut, and `out_valid` and `out_data` change only at `out_clk` edges
+except in chip reset, where they are 0 without an `out_refclk` edge. The
+core outline is fixed, so the die keeps its goal.
 
-Passed on eco-24, the layout of the new RTL that is not signed off
-(signoff-14 and its own checks, clean clone of 81359cc): DRC, LVS (25 of
-25), equivalence, the RTL check, gate-level simulation, power and IR drop,
-routing, antennas (also in the stricter reading, strict-11), placement,
-grid, macros, constraints and exceptions, the bench with every goal but
-the die area, functional setup and hold at every corner, the four-state
-check, the scan shift through all 16 chains on the routed database, every
-bank's lookup paths, the DC current density and the signal layers.
+Passed on eco-29, the layout of the new RTL that is not signed off
+(signoff-15 and its own checks, clean clone of 1dc83be with the repair of
+626ddfc): DRC, LVS (25 of 25), equivalence, the RTL check, gate-level
+simulation, power and IR drop, routing, antennas (also in the stricter
+reading, strict-12), placement, grid, macros, constraints and exceptions,
+the bench and every goal including the die area, hold at every corner in
+both modes, shift setup, the four-state check, the scan shift through all
+16 chains on the routed database, the lookup paths of every bank but bank
+4's request, the DC current density and the signal layers.
 
 Closed for release 1.1 only (RTL 85efc9b, signoff-13 and its own checks):
 the layout signed off as far as the pending items allow, with timing in
@@ -131,25 +149,25 @@ the DDR window; the hand-off views (handoff-5).
 
 Open:
 
-- sign-off of the new RTL's layout: signoff-14 on eco-24 fails on the
-  items listed at the top. The unrouted net of eco-21 (a touch-up repeater
-  made before the incremental global route opened) and the shift recovery
-  behind a hold delay cell on `rst_n` are mended in the ECO (shift recovery +0.124 ns at slow and
-  +0.152 ns at fast in signoff-14), and so is the crossing entry (`signoff
-  run --only crossings` on eco-24 with it passes); the other fixes have not yet given a finished database,
-  since eco-27 and eco-28 rerouted a clock net of `u_correct1` across a
-  bank and left shorts to its straps (`runs/route.rst`, release run 1.2,
-  continued);
-- the die area over its goal, which needs the core outline fixed in the
-  floorplan and a run from the floorplan on;
-- the three items of release 1.1 above: `core_clk` skew (0.819 ns in the
-  own checks of signoff-14, against 0.648 ns in release 1.1, with the delay
-  cells behind the falling-edge registers), shift-mode port skew and the
-  bond wire (4.71 mm), each after three or more attempts recorded in
-  `runs/route.rst` and `runs/cts.rst`; `out_refclk` skew read 0.418 ns
-  against 0.4 ns in the own checks of signoff-14, from delay cells that
-  the ECO no longer gives the read side;
-- control-draw mutant 93 (the window's epoch count wrapping) survives
+- sign-off of the new RTL's layout: signoff-15 on eco-29 fails on the
+  items listed at the top. Their causes are found: the repair loses about
+  0.3 ns of setup on the bank SRAM paths in its last reroute, its rule
+  against wires across a macro leaves slot field clocks with high slew and
+  late arrival, its falling-edge delay cells push the shift-mode port skew
+  up, and the scan stitch (mended at 59d212c, which needs a run from
+  placement on) fed lockup latches from synchronizer first stages;
+- the three items of release 1.1 above, now worse on eco-29: `core_clk`
+  skew (1.147 ns against release 1.1's 0.648 ns), shift-mode port skew
+  (1.776 ns at slow against 1.351 ns, and over 1.2 ns at typical too), and
+  the bond wire (4.71 mm, unchanged), each with its attempts in
+  `runs/route.rst` and `runs/cts.rst`; `fe2_clk` skew 0.462 ns against
+  0.4 ns;
+- records whose hits reached the chip more than 20,480 ticks apart can be
+  misordered once both have been held more than 11 epochs (45,056 ticks,
+  0.38 ms at TICK_DIVIDER 0), since the counts saturate at 15 to keep the
+  starting utilization within its target (design specification, section
+  Timebase and timestamps);
+- control-draw mutant 98 (the window count at its opening) survives
   without a bench case, listed in the design review;
 - the documents' layout figures (design specification, integration notes,
   design review, pad list) are those of release 1.1;
@@ -159,8 +177,8 @@ Open:
 
 `make handoff` writes these views from the release database into
 `build/evr_chip/handoff`, one OpenROAD session per corner. On the new
-RTL they were written once, from eco-24, which is not signed off, and
-`make handoff` checked only that every view is there. The integration
+RTL they were written from eco-29 (handoff-6), which is not signed off,
+and only the presence of every view was checked. The integration
 notes (`doc/integration.rst`, section Hand-off views) give the corners'
 libraries and what the Liberty model leaves out.
 
@@ -192,7 +210,7 @@ check, `signoff run signoff/evr_chip.toml --only lock,design,bench,mutants,cover
 (coverage included), the flow through placement, the floorplan and scan
 check (`flow/check_floorplan.py`) and `signoff run --early` on the placed
 database. CI on a clean clone with an empty HOME passed all 6 steps on
-commit 22523fd (and before on 2e472cd and 010dc7c); the commits after it
+commit 784b037 (and before on 575400f and 22523fd); the commits after it
 change only the records and this README.
 
 ## Building
@@ -219,6 +237,10 @@ behind its clock inverter, where its functional slack allows
 (`flow/fall_clock.tcl`). A touch-up after the last round extracts again
 and mends what is left over a limit. `make
 finish` ends with the GDS, seal ring and fill (`flow/seal_fill.py`).
+`make eco-extra` runs one more round on the stage's routed result with a
+functional setup margin of 0.30 ns (`ECO_SETUP_MARGIN`). It rewrites
+`5_route.odb` in place and is not part of the build, so `make finish` does
+not follow it (eco-30 in `runs/route.rst`).
 
 `make signoff` runs the sign-off command on the finished design and then
 the project's own checks (`make own-checks`). These are the four-state
