@@ -240,7 +240,9 @@ finish` ends with the GDS, seal ring and fill (`flow/seal_fill.py`).
 `make eco-extra` runs one more round on the stage's routed result with a
 functional setup margin of 0.30 ns (`ECO_SETUP_MARGIN`). It rewrites
 `5_route.odb` in place and is not part of the build, so `make finish` does
-not follow it (eco-30 in `runs/route.rst`).
+not follow it. Run at commit 0096f4c on eco-29's result (eco-30 in
+`runs/route.rst`), it stopped with RSZ-0074 in its first repair, since the
+routed result's guides no longer match the nets that the ECO moved.
 
 `make signoff` runs the sign-off command on the finished design and then
 the project's own checks (`make own-checks`). These are the four-state
