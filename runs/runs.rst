@@ -1386,6 +1386,16 @@ give the cause and the fix of each step.
      - 
      - 
      - 
+   * - eco-31
+     - route-20, trial commit a1707ec in its clone (b2a8ca6's copy rule, 0.30 ns setup margin), make eco
+     - stopped by RSZ-0074 in round 2's repair design (u_xbar/net8714, a moved pin off its guides); round 1: 39 copies and 28 buffers
+     - -0.407 (functional, round 1 routed)
+     - -2.131
+     - -0.008 (functional, fast)
+     - 
+     - 0
+     - 
+     - 
 
 Runs cts-1 to cts-3 are timed with propagated clocks, each corner in a
 session of its own, and their cell counts are of standard cells. The
