@@ -63,12 +63,12 @@ density and the signal layers. They fail on bank 4's request path (-0.219
 ns, the setup miss above) and on the `core_clk` tree: skew 1.147 ns at slow
 and insertion 4.208 ns against 0.5 and 4.0 ns, where the 46 latest
 registers hang on one slot field clock of `u_correct0` with 233 ps of slew,
-and `fe2_clk` skew 0.462 ns against 0.4 ns. Two further repair trials
-did not finish: one more round on eco-29's result (eco-30) and the whole
-repair with more clock copies and a 0.30 ns setup margin (eco-31) both
-stopped with RSZ-0074 on a net whose moved pin had left its global-route
-guides, eco-31 after its first round had read -0.407 ns. The causes and next
-steps are in `runs/route.rst`, section Release run 1.3.
+and `fe2_clk` skew 0.462 ns against 0.4 ns. Two further repair trials did
+not finish: one more round on eco-29's result (eco-30) and the whole repair
+with more clock copies and a 0.30 ns setup margin (eco-31) both stopped
+with RSZ-0074 on a net whose moved pin had left its global-route guides,
+eco-31 after its first round had read -0.407 ns. The causes and next steps
+are in `runs/route.rst`, section Release run 1.3.
 
 The table below is of release 1.1, whose layout is of RTL 85efc9b:
 signoff-13 on eco-20 (`runs/signoff.csv` holds the figures of
