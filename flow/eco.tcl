@@ -367,16 +367,17 @@ proc copy_clock_driver { net sinks } {
       lappend left $group
       continue
     }
-    # Nor may either wire of the copy run upright across a bank. In round 2
-    # of eco-28 the copy for three registers of u_correct1's slot 3 field
-    # clock below bank 7 went beside the bank's south edge, 230 um south of
-    # the parent's driver in the channel above it. The parent net
-    # (clknet_2_0_0 of that clock) then had to cross the bank, where only
-    # Metal5 is free, and the round's detailed route ended with 16 Metal5
-    # shorts and the first antenna round's with 28, all to the bank's straps.
-    if { [upright_across_macro {*}$parent_point {*}$point $boxes]
-         || [upright_across_macro {*}$point {*}$centre_point $boxes] } {
-      puts "eco: a group of [get_full_name $net] left: a copy there would have a wire upright across a macro"
+    # The copy's input wire may not run upright across a macro either: the
+    # group gets a buffer below the driver instead. The copy joins the
+    # parent net through the database, out of the resizer's sight, and in
+    # round 2 of eco-28 the incremental global route then kept the parent's
+    # old guides. There the copy for three registers of u_correct1's slot 3
+    # field clock went beside bank 7's south edge, 230 um from the parent's
+    # driver in the channel above the bank, and the router reached its pin
+    # straight across the bank on Metal5 (16 Metal5 shorts after the round's
+    # detailed route, and 28 to the straps after the first antenna round's).
+    if { [upright_across_macro {*}$parent_point {*}$point $boxes] } {
+      puts "eco: a group of [get_full_name $net] gets a buffer: a copy's input wire would run upright across a macro"
       lappend left $group
       continue
     }
@@ -447,10 +448,6 @@ proc repair_clock_nets { } {
       }
       if { [lsearch -glob [lmap sink $group { get_full_name [lindex $sink 2] }] u_core/u_link_tx/*_flop/*] >= 0 } {
         puts "eco: a group of [get_full_name $net] holds DDR flops, left"
-        continue
-      }
-      if { [upright_across_macro $driver_x $driver_y [expr { $x * $dbu }] [expr { $y * $dbu }] [macro_boxes]] } {
-        puts "eco: a group of [get_full_name $net] left: a buffer there would take the net upright across a macro"
         continue
       }
       insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [lmap sink $group { lindex $sink 2 }] \
@@ -857,7 +854,9 @@ step "remove fillers" {
 # every net that it holds.
 proc refresh_parasitics { } {
   log_cmd estimate_parasitics -placement
-  log_cmd estimate_parasitics -global_routing
+  if { $::estimate_source eq "global_routing" } {
+    log_cmd estimate_parasitics -global_routing
+  }
   read_round_parasitics
 }
 
@@ -874,36 +873,17 @@ set fall_delay_margin 0.10
 source $flow_dir/clock_layers.tcl
 
 # Estimates of the nets that a round touches
-# Every net that the repair touches is judged on its incremental global
-# route until it is routed again, with the platform's layer RC, which is
-# nominal at every corner and was fitted on small blocks. The extraction
-# that sign-off reads scales capacitance by 1.12 at the slow corner, and on
-# this design it reads long nets above their estimates besides: for the 80
-# longest nets that the first repair of eco-2 made, nominal extracted wire
-# capacitance summed to 1.14 times the estimates (1.27 at slow), and
-# net14354, estimated at 0.22 pF of wire, was routed over 1,963 um and
-# extracted at 0.44 pF at slow. A buf_1 sized on the estimate drove it, with
-# 1.9 ns of delay on the worst setup path. For repair of design rules and
-# setup, the layer RC of Metal2 to Metal5 is therefore scaled (capacitance
-# and resistance, ECO_ESTIMATE_SCALE); nets that keep their wires keep
-# their extracted parasitics.
+# Every net that the repair touches is judged on estimates until it is
+# routed again. On this design extraction reads long nets above the
+# platform's nominal layer RC: net14354, estimated at 0.22 pF of wire in
+# the first repair of eco-2, was routed over 1,963 um and extracted at
+# 0.44 pF at slow, and a buf_1 sized on the estimate drove it, with 1.9 ns
+# of delay on the worst setup path. For repair of design rules and setup
+# the RC is therefore scaled (flow/layer_rc.tcl, ECO_ESTIMATE_SCALE); nets
+# that keep their wires keep their extracted parasitics.
+source $flow_dir/layer_rc.tcl
 set estimate_scale [expr { [env_var_exists_and_non_empty ECO_ESTIMATE_SCALE] ?
   $::env(ECO_ESTIMATE_SCALE) : {1.3 1.1} }]
-proc scale_layer_rc { cap_scale res_scale } {
-  set channel [open $::env(PLATFORM_DIR)/setRC.tcl]
-  set scaled 0
-  while { [gets $channel line] >= 0 } {
-    if { [regexp {^set_layer_rc -layer (Metal[2-5]) -resistance (\S+) -capacitance (\S+)$} $line - layer res cap] } {
-      set_layer_rc -layer $layer -resistance [expr { $res * $res_scale }] -capacitance [expr { $cap * $cap_scale }]
-      incr scaled
-    }
-  }
-  close $channel
-  if { $scaled != 4 } {
-    utl::error FLW 974 "Expected the layer RC of Metal2 to Metal5 in setRC.tcl, found $scaled."
-  }
-  puts "eco: layer RC of Metal2 to Metal5 at $cap_scale times (capacitance) and $res_scale times (resistance)"
-}
 
 # Hold repair runs on the platform's layer RC, since wires estimated long
 # would hide hold misses.
@@ -1050,10 +1030,11 @@ set shift_hold_margin 0.03
 # The last reroute moves the worst setup paths by up to 0.1 ns: from the
 # round's estimates to the routed result, u_merge's event_limit paths went
 # from +0.060 to +0.007 ns in eco-10 and from +0.027 to -0.074 ns in eco-14.
-# Functional setup repair therefore works to 0.10 ns, or to ECO_SETUP_MARGIN.
-# Hold repair keeps the flow's setup margin, so that the margin does not bar
-# hold buffers.
-set setup_margin [expr { [env_var_exists_and_non_empty ECO_SETUP_MARGIN] ? $::env(ECO_SETUP_MARGIN) : 0.10 }]
+# In eco-29 the last reroute cost 0.29 ns against the round's estimates, on
+# paths into the banks' SRAM pins. Functional setup repair therefore works
+# to 0.30 ns, or to ECO_SETUP_MARGIN. Hold repair keeps the flow's setup
+# margin, so that the margin does not bar hold buffers.
+set setup_margin [expr { [env_var_exists_and_non_empty ECO_SETUP_MARGIN] ? $::env(ECO_SETUP_MARGIN) : 0.30 }]
 proc repair_functional_setup { } {
   set saved $::env(SETUP_SLACK_MARGIN)
   set ::env(SETUP_SLACK_MARGIN) $::setup_margin
@@ -1213,6 +1194,42 @@ proc detoured_clock_nets { database } {
   return $nets
 }
 
+# Unrouted nets with a pin more than guide_distance_limit um from their
+# guides, with that pin
+# Cells that legalization moved leave their pins up to 3.4 um outside the
+# guides of their nets (round 2 of eco-28), which the router bridges.
+set guide_distance_limit 20
+proc nets_off_their_guides { } {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set limit [expr { $::guide_distance_limit * $dbu }]
+  set found {}
+  foreach net [[ord::get_db_block] getNets] {
+    if { [$net isSpecial] || [$net getTermCount] < 2 || [$net getWire] ne "NULL" } {
+      continue
+    }
+    set boxes [lmap guide [$net getGuides] { $guide getBox }]
+    foreach iterm [$net getITerms] {
+      lassign [$iterm getAvgXY] placed x y
+      if { !$placed } {
+        continue
+      }
+      set nearest ""
+      foreach box $boxes {
+        set distance [expr { max([$box xMin] - $x, 0, $x - [$box xMax]) + max([$box yMin] - $y, 0, $y - [$box yMax]) }]
+        if { $nearest eq "" || $distance < $nearest } {
+          set nearest $distance
+        }
+      }
+      if { $nearest eq "" || $nearest > $limit } {
+        set where [expr { $nearest eq "" ? "no guides" : [format "%.1f um from its guides" [expr { $nearest / $dbu }]] }]
+        lappend found [list $net "[$net getName] at [[$iterm getInst] getName]/[[$iterm getMTerm] getName], $where"]
+        break
+      }
+    }
+  }
+  return $found
+}
+
 # Legalization and routing of what a round changed
 # Cells that repair left alone are locked, so that only new, moved and
 # resized cells move. Every net whose pins changed, or whose cells moved or changed
@@ -1282,6 +1299,36 @@ proc reroute { before last database { started 0 } } {
   }
   foreach inst $locked {
     $inst setPlacementStatus PLACED
+  }
+
+  # A pin far from its net's guides is reached off them, across whatever
+  # lies between, as the parent net of a driver copy was across bank 7 in
+  # eco-28 (252 um). Such a net joined a new pin through the database,
+  # outside the incremental global route, which kept its old guides. Each
+  # is routed globally again: one of its pins is taken off and put back
+  # while the incremental route is open, which marks the net as changed.
+  # The stage stops if a pin is still far from its guides after that,
+  # rather than after the detailed route.
+  set off_guides [nets_off_their_guides]
+  if { [llength $off_guides] > 0 } {
+    puts "eco: [llength $off_guides] nets to route have a pin far from their global route, routed globally again"
+    foreach entry $off_guides {
+      puts "eco:   [lindex $entry 1]"
+    }
+    log_cmd global_route -start_incremental
+    foreach entry $off_guides {
+      set net [lindex $entry 0]
+      set iterm [lindex [$net getITerms] 0]
+      $iterm disconnect
+      $iterm connect $net
+    }
+    log_cmd global_route -end_incremental -allow_congestion \
+      -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_guides.rpt
+    set off_guides [nets_off_their_guides]
+    if { [llength $off_guides] > 0 } {
+      utl::error FLW 981 "[llength $off_guides] nets to route have a pin far from their global route,\
+        first [lindex $off_guides 0 1]."
+    }
   }
 
   step "detailed route" {
@@ -1487,12 +1534,23 @@ set route_args [concat [list -output_drc $route_report \
 # estimates and -1.87 ns once routed and extracted.
 # The global route of the input is loaded first, so that the estimates of
 # touched nets come from their new global routes.
+# From the second round on, the nets that a round touches are estimated on
+# placement instead. The first round's legalization moves cells whose nets
+# keep their routes, and a later repair_design that reached such a net
+# stopped with RSZ-0074 (no tree from the global routes: u_xbar/net8714 in
+# round 2 of eco-31, u_xbar/bank1/net8764 in eco-30), as the touch-up
+# below had before.
+set estimate_source global_routing
 step "global-route estimates" {
   log_cmd estimate_parasitics -global_routing
 }
 set round_input $eco_input
 for { set round 1 } { $round <= $eco_rounds } { incr round } {
   set last [expr { $round == $eco_rounds }]
+  if { $round > 1 || [env_var_exists_and_non_empty ECO_INPUT] } {
+    set estimate_source placement
+    log_cmd estimate_parasitics -placement
+  }
   step "extraction $round" {
     read_extracted_parasitics $round_input
   }

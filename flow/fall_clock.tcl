@@ -105,26 +105,32 @@ proc fall_crosses_macro { first second } {
   return 0
 }
 
-proc advance_fall_registers { half_period limit margin } {
-  set rising {}
-  foreach pin [all_registers -rise_clock core_clk -clock_pins] {
-    if { ![get_property [get_cells -of_objects $pin] is_memory] } {
-      lappend rising $pin
-    }
-  }
-  set falling {}
-  foreach pin [all_registers -fall_clock core_clk -clock_pins] {
-    if { ![get_property [get_cells -of_objects $pin] is_memory] } {
-      lappend falling $pin
-    }
-  }
-  if { [llength $rising] == 0 || [llength $falling] == 0 } {
-    utl::error FLW 960 "No rising or no falling core_clk registers for the port skew step."
-  }
+# Mean clock arrival of the port registers in shift mode, and the bound
+# that keeps a register within limit - margin of it
+proc port_skew_bound { rising falling half_period limit margin } {
   set arrivals [concat [lmap pin $rising { get_property $pin arrival_max_rise }] \
     [lmap pin $falling { fall_register_arrival $pin $half_period }]]
   set mean [expr { [tcl::mathop::+ {*}$arrivals] / [llength $arrivals] }]
-  set bound [expr { $mean + $limit - $margin }]
+  return [list $mean [expr { $mean + $limit - $margin }]]
+}
+
+proc core_clock_pins { edge } {
+  set pins {}
+  foreach pin [all_registers -${edge}_clock core_clk -clock_pins] {
+    if { ![get_property [get_cells -of_objects $pin] is_memory] } {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+
+proc advance_fall_registers { half_period limit margin } {
+  set rising [core_clock_pins rise]
+  set falling [core_clock_pins fall]
+  if { [llength $rising] == 0 || [llength $falling] == 0 } {
+    utl::error FLW 960 "No rising or no falling core_clk registers for the port skew step."
+  }
+  lassign [port_skew_bound $rising $falling $half_period $limit $margin] mean bound
   puts [format "eco: port skew: %d rising and %d falling registers, mean arrival %.3f ns, bound %.3f ns" \
     [llength $rising] [llength $falling] $mean $bound]
 
@@ -226,6 +232,11 @@ proc advance_fall_registers { half_period limit margin } {
 # sg13g2_dlygate4sd2_1 read -0.007 ns at fast after the last reroute, on a
 # branch of the scan enable tree 0.17 ns slower than the one it had been
 # judged on. The delays are Liberty's at one register's load.
+# No cell may take a register's clock past the port skew bound of the
+# step above: in eco-29 the step gave 104 of 108 falling-edge registers a
+# cell, and the shift-mode port skew at slow rose from 1.351 ns
+# (signoff-13) to 1.776 ns (signoff-15). The cell's slow delay counts
+# against the bound, with the same margin.
 set fall_delay_cells {
   sg13g2_buf_1          0.040 0.090
   sg13g2_dlygate4sd1_1  0.085 0.195
@@ -270,6 +281,17 @@ proc delay_fall_registers { margin } {
     return 0
   }
 
+  # Clock arrivals against the port skew bound, read in shift mode
+  set half_period [expr { [get_property [get_clocks core_clk] period] / 2 }]
+  lassign [port_skew_bound [core_clock_pins rise] [core_clock_pins fall] $half_period \
+    $::port_skew_limit $::port_skew_margin] mean bound
+  set arrivals {}
+  foreach candidate $candidates {
+    set register [lindex $candidate 0]
+    dict set arrivals $register [fall_register_arrival [get_pins $register/CLK] $half_period]
+  }
+  puts [format "eco: fall delay: mean shift-mode arrival %.3f ns, port skew bound %.3f ns" $mean $bound]
+
   # The smallest cell that covers the shortfall, or else the largest that
   # the functional slack through Q allows
   use_mode func
@@ -291,7 +313,8 @@ proc delay_fall_registers { margin } {
         }
         continue
       }
-      if { $output_slack < $slow - $slow_now + $::fall_delay_margin } {
+      if { $output_slack < $slow - $slow_now + $::fall_delay_margin
+           || [dict get $arrivals $register] + $slow - $slow_now > $bound } {
         break
       }
       set pick [list $cell $fast $slow]
@@ -300,7 +323,8 @@ proc delay_fall_registers { margin } {
       }
     }
     if { $pick eq "" } {
-      puts [format "eco: fall delay: %s at %.3f ns, functional slack through Q %.3f ns, left" $register $slack $output_slack]
+      puts [format "eco: fall delay: %s at %.3f ns, functional slack through Q %.3f ns, clock at %.3f ns, left" \
+        $register $slack $output_slack [dict get $arrivals $register]]
       continue
     }
     lappend chosen [list $register $slack $delay_cell {*}$pick]

@@ -67,6 +67,31 @@ source [file dirname [info script]]/clock_layers.tcl
 # two-corner session the gated subtrees read up to 1.63 ns of hold miss at
 # the fast corner where a session with the fast corner alone read 0.51 ns
 # (grt-x3), and repair chased the difference for 15 minutes.
+# Both repairs work on the RC that the ECO stage uses for its estimates
+# (flow/layer_rc.tcl, 1.3 times the capacitance and 1.1 times the
+# resistance): route-20's repair here ended at +0.104 ns of setup on the
+# platform's RC, and its routed and extracted result read -1.359 ns, with
+# 152 slew and 86 capacitance misses, most of it on long nets into the
+# banks' SRAM pins that the ECO then had to mend on the routed design.
+source [file dirname [info script]]/layer_rc.tcl
+set ::grt_estimate_scale {1.3 1.1}
+proc grt_scaled { command args } {
+  scale_layer_rc {*}$::grt_estimate_scale
+  estimate_parasitics -global_routing
+  set status [catch { $command {*}$args } result]
+  scale_layer_rc 1 1
+  estimate_parasitics -global_routing
+  if { $status } {
+    error $result
+  }
+  return $result
+}
+if { [info commands ::flow_repair_design] eq "" } {
+  rename ::repair_design ::flow_repair_design
+  proc ::repair_design { args } {
+    return [grt_scaled ::flow_repair_design {*}$args]
+  }
+}
 if { [info commands ::flow_repair_timing] eq "" } {
   rename ::repair_timing ::flow_repair_timing
   proc ::repair_timing { args } {
@@ -78,7 +103,7 @@ if { [info commands ::flow_repair_timing] eq "" } {
       }
     }
     lappend args -setup -setup_margin 0.1
-    set status [catch { ::flow_repair_timing {*}$args } result]
+    set status [catch { grt_scaled ::flow_repair_timing {*}$args } result]
     unset_path_exceptions -to [get_clocks out_clk]
     if { $status } {
       error $result

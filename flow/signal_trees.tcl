@@ -194,6 +194,40 @@ foreach modinst [$block getModInsts] {
     }
   }
 }
+# A reset made by logic outside the synchronizers is a root as well. The
+# output link's reset (output_rst_n: rst_n in test mode, else the
+# synchronized chip and soft resets) leaves a nand2_1 in evr_core for 112
+# reset pins, which placement reached through 17 buffers: in signoff-15 a
+# sg13g2_buf_1 on it drove 0.23 pF with a 1.45 ns edge, and the recovery of
+# the output buffer's falling-edge read registers in shift mode, a
+# half-period path from the tester, was left to delay cells on their clocks
+# (eco-29), which broke the shift-mode port skew. A net is taken when its
+# driver is neither a buffer nor a tie cell and its buffers reach at least
+# tree_fanout reset pins; tie cells hold the reset pins of registers
+# without a reset.
+foreach net [$block getNets] {
+  if { [$net isSpecial] || [dict exists $roots [$net getName]] } {
+    continue
+  }
+  set driver [$net getFirstOutput]
+  if { $driver eq "NULL" } {
+    continue
+  }
+  set master [[[$driver getInst] getMaster] getName]
+  if { [string match sg13g2_buf_* $master] || [string match sg13g2_tie* $master]
+       || [string match sg13g2_IOPad* $master] } {
+    continue
+  }
+  set resets 0
+  foreach load [lindex [buffer_tree $net] 2] {
+    if { [[$load getMTerm] getName] eq "RESET_B" } {
+      incr resets
+    }
+  }
+  if { $resets >= $::tree_fanout } {
+    dict set roots [$net getName] $net
+  }
+}
 if { [dict size $roots] == 0 } {
   utl::error FLW 980 "No scan enable or reset net is found."
 }
