@@ -854,9 +854,7 @@ step "remove fillers" {
 # every net that it holds.
 proc refresh_parasitics { } {
   log_cmd estimate_parasitics -placement
-  if { $::estimate_source eq "global_routing" } {
-    log_cmd estimate_parasitics -global_routing
-  }
+  log_cmd estimate_parasitics -global_routing
   read_round_parasitics
 }
 
@@ -1534,13 +1532,13 @@ set route_args [concat [list -output_drc $route_report \
 # estimates and -1.87 ns once routed and extracted.
 # The global route of the input is loaded first, so that the estimates of
 # touched nets come from their new global routes.
-# From the second round on, the nets that a round touches are estimated on
-# placement instead. The first round's legalization moves cells whose nets
-# keep their routes, and a later repair_design that reached such a net
-# stopped with RSZ-0074 (no tree from the global routes: u_xbar/net8714 in
-# round 2 of eco-31, u_xbar/bank1/net8764 in eco-30), as the touch-up
-# below had before.
-set estimate_source global_routing
+# From the second round on, and on an ECO_INPUT, the whole design is routed
+# globally again before the round's estimates. A later repair_design that
+# reached a net whose global route had lost one of its pins stopped with
+# RSZ-0074 (no tree from the global routes: u_xbar/net8714 in round 2 of
+# eco-31, u_xbar/bank1/net8764 at the start of eco-30 on the routed
+# result). A fresh route of every net, which the detailed wires outlast,
+# gives the estimates routes that reach every pin.
 step "global-route estimates" {
   log_cmd estimate_parasitics -global_routing
 }
@@ -1548,8 +1546,11 @@ set round_input $eco_input
 for { set round 1 } { $round <= $eco_rounds } { incr round } {
   set last [expr { $round == $eco_rounds }]
   if { $round > 1 || [env_var_exists_and_non_empty ECO_INPUT] } {
-    set estimate_source placement
-    log_cmd estimate_parasitics -placement
+    step "global route again $round" {
+      log_cmd global_route -allow_congestion \
+        -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_round$round.rpt
+      log_cmd estimate_parasitics -global_routing
+    }
   }
   step "extraction $round" {
     read_extracted_parasitics $round_input
