@@ -826,7 +826,7 @@ proc read_round_parasitics { } {
 # Design
 set eco_input [expr { [env_var_exists_and_non_empty ECO_INPUT] ?
   $::env(ECO_INPUT) : "$::env(RESULTS_DIR)/5_3_fillcell.odb" }]
-set eco_rounds [expr { [env_var_exists_and_non_empty ECO_ROUNDS] ? $::env(ECO_ROUNDS) : 2 }]
+set eco_rounds [expr { [env_var_exists_and_non_empty ECO_ROUNDS] ? $::env(ECO_ROUNDS) : 1 }]
 set antenna_rounds [expr { [env_var_exists_and_non_empty ECO_ANTENNA_ROUNDS] ? $::env(ECO_ANTENNA_ROUNDS) : 3 }]
 step load {
   source_env_var_if_exists PLATFORM_TCL
@@ -1538,7 +1538,11 @@ set route_args [concat [list -output_drc $route_report \
 # RSZ-0074 (no tree from the global routes: u_xbar/net8714 in round 2 of
 # eco-31, u_xbar/bank1/net8764 at the start of eco-30 on the routed
 # result). A fresh route of every net, which the detailed wires outlast,
-# gives the estimates routes that reach every pin.
+# was meant to give the estimates routes that reach every pin, but round 2
+# of eco-32 stopped the same way after it (u_xbar/bank7/net8670, a route to
+# 3 of 4 pins). Its round 1 had already routed at +0.281 ns of functional
+# setup at slow and +0.068 ns of hold at fast, so the stage runs one round
+# by default (ECO_ROUNDS), followed by its antenna rounds and touch-up.
 step "global-route estimates" {
   log_cmd estimate_parasitics -global_routing
 }

@@ -236,7 +236,12 @@ proc advance_fall_registers { half_period limit margin } {
 # step above: in eco-29 the step gave 104 of 108 falling-edge registers a
 # cell, and the shift-mode port skew at slow rose from 1.351 ns
 # (signoff-13) to 1.776 ns (signoff-15). The cell's slow delay counts
-# against the bound, with the same margin.
+# against the bound, with the same margin, or against the latest port
+# register's arrival where that is later: in eco-32 the output buffer's
+# read side came at 5.13 ns against a mean of 3.25 ns before any cell, with
+# no net above it to take its inverters, and the write side's registers at
+# 4.26 to 4.39 ns missed shift setup at fast by up to 0.11 ns. A cell that
+# keeps a register within the latest arrival leaves the skew as it is.
 set fall_delay_cells {
   sg13g2_buf_1          0.040 0.090
   sg13g2_dlygate4sd1_1  0.085 0.195
@@ -283,14 +288,18 @@ proc delay_fall_registers { margin } {
 
   # Clock arrivals against the port skew bound, read in shift mode
   set half_period [expr { [get_property [get_clocks core_clk] period] / 2 }]
-  lassign [port_skew_bound [core_clock_pins rise] [core_clock_pins fall] $half_period \
-    $::port_skew_limit $::port_skew_margin] mean bound
+  set rising [core_clock_pins rise]
+  set falling [core_clock_pins fall]
+  lassign [port_skew_bound $rising $falling $half_period $::port_skew_limit $::port_skew_margin] mean bound
+  set latest [tcl::mathfunc::max {*}[lmap pin $rising { get_property $pin arrival_max_rise }] \
+    {*}[lmap pin $falling { fall_register_arrival $pin $half_period }]]
+  set bound [expr { max($bound, $latest) }]
   set arrivals {}
   foreach candidate $candidates {
     set register [lindex $candidate 0]
     dict set arrivals $register [fall_register_arrival [get_pins $register/CLK] $half_period]
   }
-  puts [format "eco: fall delay: mean shift-mode arrival %.3f ns, port skew bound %.3f ns" $mean $bound]
+  puts [format "eco: fall delay: mean shift-mode arrival %.3f ns, latest %.3f ns, bound %.3f ns" $mean $latest $bound]
 
   # The smallest cell that covers the shortfall, or else the largest that
   # the functional slack through Q allows
