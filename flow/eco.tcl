@@ -59,8 +59,15 @@ proc use_mode { mode } {
 
 # The pin of a name as reports print it, or nothing for the few cells whose
 # names hold a plain slash (the tree builder's clones of clock gates)
+# The brackets of a cell's name must be escaped, but a macro's bus pin is
+# found only by its plain name: u_core/u_xbar/bank3/memory/macro/A_DIN\[31\]
+# matched no pin, so bank 3's A_DIN[31] was over its slew limit at the end
+# of eco-29 and eco-33 while the SRAM input step passed over it.
 proc pin_named { name } {
   set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+  if { [llength $pin] != 1 } {
+    set pin [get_pins -quiet $name]
+  }
   if { [llength $pin] != 1 } {
     return ""
   }
@@ -307,20 +314,35 @@ proc copy_clock_driver { net sinks } {
     # Metal5 straps in each of the ECO's five detailed routes (80 at the
     # end, FLW-0978). The copy on u_correct3/net13762 went beside bank 7
     # from a parent's driver east of the bank and routed clean.
+    # Those shorts came from guides that no longer reached a moved pin
+    # (found on eco-28), which the reroute now routes globally again (see
+    # nets_off_their_guides). A driver therefore also moves beside a macro
+    # whose far side its input wire must reach, where its output wire to the
+    # sinks touches no macro: eco-33 left three clock nets over the
+    # touch-up's bound for want of that (two leaves of the output clock's
+    # registers, whose drivers stand north of obuf_lo and whose registers
+    # lie in the channel south of it, 0.184 and 0.234 ns at slow, and
+    # u_correct1's slot 2 field clock across bank 7, 0.189 ns). Every other
+    # leaf of the output clock's registers already crosses obuf_lo in the
+    # same way from the tree stage and routed clean.
+    set across 0
     if { $beside && [upright_across_macro [expr { $parent_x * $dbu }] [expr { $parent_y * $dbu }] \
                        $x $y $boxes] } {
-      puts "eco: [$inst getName] left: its input wire would run upright across a macro"
-      return {}
+      if { [box_on_macro $x $y [expr { $centre_x * $dbu }] [expr { $centre_y * $dbu }] $boxes] } {
+        puts "eco: [$inst getName] left: its input wire would run upright across a macro and its output wire would touch one"
+        return {}
+      }
+      set across 1
     }
     if { [off_macros $x $y $boxes [expr { 15 * $dbu }]]
-         && ![box_on_macro [expr { $parent_x * $dbu }] [expr { $parent_y * $dbu }] $x $y $buffer_boxes]
+         && ($across || ![box_on_macro [expr { $parent_x * $dbu }] [expr { $parent_y * $dbu }] $x $y $buffer_boxes])
          && ![box_on_macro $x $y [expr { $centre_x * $dbu }] [expr { $centre_y * $dbu }] $buffer_boxes] } {
       set place [row_place $x $y [[$inst getMaster] getWidth]]
       if { $place ne "" } {
         lassign $place x y orient
         $inst setOrient $orient
         $inst setLocation $x $y
-        puts "eco: [$inst getName] moved towards its sinks"
+        puts "eco: [$inst getName] moved towards its sinks[expr { $across ? ", its input wire across a macro" : "" }]"
         return {}
       }
     }
@@ -601,6 +623,45 @@ proc beside_macro_towards { x y to_x to_y boxes margin } {
   return [lrange $best 1 2]
 }
 
+# One sg13g2_buf_4 halfway to the loads of a driver's net that lie more than
+# 200 um from it, moved off any macro; 1 if it was added
+proc long_net_repeater { pin } {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set margin [expr { 15 * $dbu }]
+  set boxes [macro_boxes]
+  set net [get_nets -quiet -of_objects $pin]
+  if { $net eq "" || [[sta::sta_to_db_net $net] getSigType] eq "CLOCK" } {
+    return 0
+  }
+  lassign [[sta::sta_to_db_pin $pin] getAvgXY] - driver_x driver_y
+  set far {}
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach load [get_pins -of_objects $net -filter "direction == input"] {
+    lassign [[sta::sta_to_db_pin $load] getAvgXY] - x y
+    if { abs($x - $driver_x) + abs($y - $driver_y) > 200 * $dbu } {
+      lappend far $load
+      set sum_x [expr { $sum_x + $x }]
+      set sum_y [expr { $sum_y + $y }]
+    }
+  }
+  if { [llength $far] == 0 } {
+    puts "eco: [get_full_name $net] is over a limit with no load beyond 200 um, left"
+    return 0
+  }
+  set centre_x [expr { $sum_x / [llength $far] }]
+  set centre_y [expr { $sum_y / [llength $far] }]
+  set point [halfway_off_macros $driver_x $driver_y $centre_x $centre_y $boxes $margin]
+  if { $point eq "" } {
+    puts "eco: [get_full_name $net] has no point beside the macros for a repeater, left"
+    return 0
+  }
+  lassign $point x y
+  insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $far \
+    -location [list [expr { $x / double($dbu) }] [expr { $y / double($dbu) }]] -buffer_name eco_repeater
+  return 1
+}
+
 proc repair_long_nets { } {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set margin [expr { 15 * $dbu }]
@@ -629,37 +690,7 @@ proc repair_long_nets { } {
     dict set drivers [get_full_name $pin] $pin
   }
   dict for {name pin} $drivers {
-    set net [get_nets -quiet -of_objects $pin]
-    if { $net eq "" || [[sta::sta_to_db_net $net] getSigType] eq "CLOCK" } {
-      continue
-    }
-    lassign [[sta::sta_to_db_pin $pin] getAvgXY] - driver_x driver_y
-    set far {}
-    set sum_x 0.0
-    set sum_y 0.0
-    foreach load [get_pins -of_objects $net -filter "direction == input"] {
-      lassign [[sta::sta_to_db_pin $load] getAvgXY] - x y
-      if { abs($x - $driver_x) + abs($y - $driver_y) > 200 * $dbu } {
-        lappend far $load
-        set sum_x [expr { $sum_x + $x }]
-        set sum_y [expr { $sum_y + $y }]
-      }
-    }
-    if { [llength $far] == 0 } {
-      puts "eco: [get_full_name $net] is over a limit with no load beyond 200 um, left"
-      continue
-    }
-    set centre_x [expr { $sum_x / [llength $far] }]
-    set centre_y [expr { $sum_y / [llength $far] }]
-    set point [halfway_off_macros $driver_x $driver_y $centre_x $centre_y $boxes $margin]
-    if { $point eq "" } {
-      puts "eco: [get_full_name $net] has no point beside the macros for a repeater, left"
-      continue
-    }
-    lassign $point x y
-    insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $far \
-      -location [list [expr { $x / double($dbu) }] [expr { $y / double($dbu) }]] -buffer_name eco_repeater
-    incr repeaters
+    incr repeaters [long_net_repeater $pin]
   }
   puts "eco: $repeaters long nets over the capacitance or slew limit, a repeater each"
 }
@@ -747,7 +778,18 @@ proc repair_macro_input_slew { } {
       set upstream [[$input getNet] getFirstOutput]
       if { $upstream ne "NULL" && ![[[$upstream getInst] getMaster] isBlock]
            && ![[[$upstream getInst] getMaster] isPad] && [[$input getNet] getSigType] ne "CLOCK" } {
-        incr sized [upsize_cell [$upstream getInst]]
+        # A driver at its family's largest size gets a repeater on its
+        # net instead: at the end of eco-33 bank 1's A_ADDR[7] read
+        # 0.625 ns at sign-off behind a sg13g2_nand2_1 whose input took
+        # 1.70 ns of slew from a sg13g2_a21oi_2 driving 0.263 pF.
+        if { [upsize_cell [$upstream getInst]] } {
+          incr sized
+        } else {
+          set upstream_pin [pin_named "[[$upstream getInst] getName]/[[$upstream getMTerm] getName]"]
+          if { $upstream_pin ne "" } {
+            incr sized [long_net_repeater $upstream_pin]
+          }
+        }
       }
     }
     incr sized [upsize_cell $gate]
@@ -1220,7 +1262,7 @@ proc nets_off_their_guides { } {
       }
       if { $nearest eq "" || $nearest > $limit } {
         set where [expr { $nearest eq "" ? "no guides" : [format "%.1f um from its guides" [expr { $nearest / $dbu }]] }]
-        lappend found [list $net "[$net getName] at [[$iterm getInst] getName]/[[$iterm getMTerm] getName], $where"]
+        lappend found [list $net "[$net getName] at [[$iterm getInst] getName]/[[$iterm getMTerm] getName], $where" [$iterm getInst]]
         break
       }
     }
@@ -1301,12 +1343,14 @@ proc reroute { before last database { started 0 } } {
 
   # A pin far from its net's guides is reached off them, across whatever
   # lies between, as the parent net of a driver copy was across bank 7 in
-  # eco-28 (252 um). Such a net joined a new pin through the database,
-  # outside the incremental global route, which kept its old guides. Each
-  # is routed globally again: one of its pins is taken off and put back
-  # while the incremental route is open, which marks the net as changed.
-  # The stage stops if a pin is still far from its guides after that,
-  # rather than after the detailed route.
+  # eco-28 (252 um). Such a net joined a new pin, or its cell moved,
+  # through the database outside the incremental global route, which kept
+  # its old guides. Each is routed globally again: the cell of the far pin
+  # moves one site and back while the incremental route is open, which
+  # marks its nets as changed. Taking a pin off and putting it back did not
+  # (eco-34's first trial: the same two nets were still 284 and 22 um from
+  # their guides). The stage stops if a pin is still far from its guides
+  # after that, rather than after the detailed route.
   set off_guides [nets_off_their_guides]
   if { [llength $off_guides] > 0 } {
     puts "eco: [llength $off_guides] nets to route have a pin far from their global route, routed globally again"
@@ -1315,10 +1359,11 @@ proc reroute { before last database { started 0 } } {
     }
     log_cmd global_route -start_incremental
     foreach entry $off_guides {
-      set net [lindex $entry 0]
-      set iterm [lindex [$net getITerms] 0]
-      $iterm disconnect
-      $iterm connect $net
+      set inst [lindex $entry 2]
+      set site [[lindex [$block getRows] 0] getSite]
+      lassign [$inst getLocation] x y
+      $inst setLocation [expr { $x + [$site getWidth] }] $y
+      $inst setLocation $x $y
     }
     log_cmd global_route -end_incremental -allow_congestion \
       -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_guides.rpt
