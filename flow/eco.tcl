@@ -314,35 +314,20 @@ proc copy_clock_driver { net sinks } {
     # Metal5 straps in each of the ECO's five detailed routes (80 at the
     # end, FLW-0978). The copy on u_correct3/net13762 went beside bank 7
     # from a parent's driver east of the bank and routed clean.
-    # Those shorts came from guides that no longer reached a moved pin
-    # (found on eco-28), which the reroute now routes globally again (see
-    # nets_off_their_guides). A driver therefore also moves beside a macro
-    # whose far side its input wire must reach, where its output wire to the
-    # sinks touches no macro: eco-33 left three clock nets over the
-    # touch-up's bound for want of that (two leaves of the output clock's
-    # registers, whose drivers stand north of obuf_lo and whose registers
-    # lie in the channel south of it, 0.184 and 0.234 ns at slow, and
-    # u_correct1's slot 2 field clock across bank 7, 0.189 ns). Every other
-    # leaf of the output clock's registers already crosses obuf_lo in the
-    # same way from the tree stage and routed clean.
-    set across 0
     if { $beside && [upright_across_macro [expr { $parent_x * $dbu }] [expr { $parent_y * $dbu }] \
                        $x $y $boxes] } {
-      if { [box_on_macro $x $y [expr { $centre_x * $dbu }] [expr { $centre_y * $dbu }] $boxes] } {
-        puts "eco: [$inst getName] left: its input wire would run upright across a macro and its output wire would touch one"
-        return {}
-      }
-      set across 1
+      puts "eco: [$inst getName] left: its input wire would run upright across a macro"
+      return {}
     }
     if { [off_macros $x $y $boxes [expr { 15 * $dbu }]]
-         && ($across || ![box_on_macro [expr { $parent_x * $dbu }] [expr { $parent_y * $dbu }] $x $y $buffer_boxes])
+         && ![box_on_macro [expr { $parent_x * $dbu }] [expr { $parent_y * $dbu }] $x $y $buffer_boxes]
          && ![box_on_macro $x $y [expr { $centre_x * $dbu }] [expr { $centre_y * $dbu }] $buffer_boxes] } {
       set place [row_place $x $y [[$inst getMaster] getWidth]]
       if { $place ne "" } {
         lassign $place x y orient
         $inst setOrient $orient
         $inst setLocation $x $y
-        puts "eco: [$inst getName] moved towards its sinks[expr { $across ? ", its input wire across a macro" : "" }]"
+        puts "eco: [$inst getName] moved towards its sinks"
         return {}
       }
     }

@@ -1396,6 +1396,36 @@ give the cause and the fix of each step.
      - 0
      - 
      - 
+   * - route-21
+     - place-21t (route-20's synthesis and floorplan, placement of 59d212c), clone of 4709cf8, make route at 8 threads
+     - tree and route: a reset tree for output_rst_n (112 loads, 0.447 ns at slow), global-route repair on the ECO's scaled RC (-0.221 ns on 3 endpoints there); routed and extracted -0.436 ns with 65 slew and 34 capacitance misses (route-20: -1.359 ns, 152 and 86)
+     - +0.187 (after the tree); shift +0.001
+     - 0
+     - +0.030
+     - 0
+     - 0
+     - 
+     - 
+   * - eco-32
+     - route-21, 4923249, make eco
+     - post-route repair: round 1 routed at +0.281 ns; stopped by RSZ-0074 in round 2's repair design after a fresh global route of the whole design (u_xbar/bank7/net8670, a route to 3 of 4 pins)
+     - +0.281 (functional, round 1 routed)
+     - 0
+     - +0.068 (functional, fast)
+     - 
+     - 0
+     - 
+     - 
+   * - eco-33
+     - route-21, cc97280, make eco at 12 threads (28 minutes)
+     - post-route repair, release run 1.4: one round, 37 driver copies and 31 buffers on 26 clock nets, 74 falling-edge delay cells within the latest port register's arrival, 135 diodes, two touch-ups; every detailed route without violation; 3 clock nets left over the touch-up's bound
+     - +0.254 (functional, final extraction); shift +0.020 slow, +0.033 fast
+     - 0
+     - +0.068 (functional); +0.031 (shift)
+     - 
+     - 0
+     - 
+     - 
 
 Runs cts-1 to cts-3 are timed with propagated clocks, each corner in a
 session of its own, and their cell counts are of standard cells. The
