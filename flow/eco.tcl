@@ -1330,12 +1330,12 @@ proc reroute { before last database { started 0 } } {
   # lies between, as the parent net of a driver copy was across bank 7 in
   # eco-28 (252 um). Such a net joined a new pin, or its cell moved,
   # through the database outside the incremental global route, which kept
-  # its old guides. Each is routed globally again: the cell of the far pin
-  # moves one site and back while the incremental route is open, which
-  # marks its nets as changed. Taking a pin off and putting it back did not
-  # (eco-34's first trial: the same two nets were still 284 and 22 um from
-  # their guides). The stage stops if a pin is still far from its guides
-  # after that, rather than after the detailed route.
+  # its old guides. The cell of the far pin moves one site and back while
+  # an incremental route is open, so that its nets are routed again. In the
+  # trials of eco-34 neither that nor taking a pin off and putting it back
+  # gave the two nets of a moved leaf driver new guides (still 284 and
+  # 22 um from them), so the cause is not found. The stage stops if a pin
+  # is still far from its guides, rather than after the detailed route.
   set off_guides [nets_off_their_guides]
   if { [llength $off_guides] > 0 } {
     puts "eco: [llength $off_guides] nets to route have a pin far from their global route, routed globally again"
