@@ -1426,6 +1426,46 @@ give the cause and the fix of each step.
      - 0
      - 
      - 
+   * - signoff-16
+     - eco-33, make signoff-record (clone of cc97280 on route-21)
+     - sign-off, whole: FAIL, 26 checks pass; timing met in both modes at every corner and crossings pass; fails on two SRAM input slew pins, clock slew (2 pins, 189.6 ps at typical) and shift port skew at slow (1.663 ns, pending) and typical (1.339 ns). Own checks: core_clk skew 1.209 ns and insertion 4.263 ns, fe2_clk skew 0.455 ns, bond wire
+     - +0.254 (functional, slow); shift +0.068 slow, +0.021 fast
+     - 0
+     - +0.024 (shift, fast); +0.068 (functional, fast)
+     - 
+     - DRC clean; LVS 25 of 25
+     - 44,564 cells at synthesis (sign-off's count)
+     - 1.166
+   * - strict-13
+     - GDS of eco-33, make antenna-strict
+     - stricter antenna reading: no gate flagged
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - handoff-7
+     - eco-33, make handoff
+     - hand-off views of eco-33, which is not signed off: every view written
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - eco-34t
+     - route-21, trial commits 57ffe49 to 6c1d420 in their clone (leaf drivers moved beside a macro across it; far pins' nets routed globally again), make eco, twice
+     - stopped twice by the stage's own check (FLW-0981): after the driver of an output-clock leaf moved south of obuf_lo, its input and output nets kept guides 284 and 22 um from its pins, whether a pin was taken off and put back or the cell moved one site and back inside an incremental route
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
 
 Runs cts-1 to cts-3 are timed with propagated clocks, each corner in a
 session of its own, and their cell counts are of standard cells. The
