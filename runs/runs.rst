@@ -1466,6 +1466,56 @@ give the cause and the fix of each step.
      - 
      - 
      - 
+   * - eco-34
+     - route-21, d031438, make eco at 8 threads (37 minutes)
+     - post-route repair, release run 1.4: as eco-33, with the SRAM bus pins found (six cells raised, one repeater); every detailed route without violation; no slew, capacitance or fanout miss in either mode; 3 clock nets left over the touch-up's bound
+     - +0.276 (functional, final extraction); shift +0.017 slow, +0.031 fast
+     - 0
+     - +0.068 (functional); +0.030 (shift)
+     - 
+     - 0
+     - 
+     - 
+   * - signoff-17
+     - eco-34, make signoff-record (clone of d031438 on route-21), release run 1.4
+     - sign-off, whole: FAIL, 27 checks pass, clocks fail only: clock slew (2 pins, 189.7 ps at typical) and shift port skew at slow (1.664 ns, then the only pending item) and typical (1.340 ns). Own checks: core_clk skew 1.238 ns and insertion 4.291 ns, fe2_clk skew 0.455 ns, bond wire
+     - +0.276 (functional, slow); shift +0.064 slow, +0.020 fast
+     - 0
+     - +0.068 (functional, fast); +0.023 (shift, fast)
+     - 
+     - DRC clean; LVS 25 of 25
+     - 44,564 cells at synthesis (sign-off's count)
+     - 1.166
+   * - signoff-17c
+     - eco-34, signoff run --only clocks at 3577b56 (the three other items added to signoff/pending)
+     - the clocks check alone: OPEN, its four failing items all listed as pending
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - strict-14
+     - GDS of eco-34, make antenna-strict
+     - stricter antenna reading: no gate flagged
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - handoff-8
+     - eco-34, make handoff
+     - hand-off views of eco-34, which is not signed off: every view written
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
 
 Runs cts-1 to cts-3 are timed with propagated clocks, each corner in a
 session of its own, and their cell counts are of standard cells. The

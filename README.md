@@ -9,7 +9,7 @@ streams in timestamp order and sends 64-bit records to the acquisition FPGA on
 a 16-bit DDR link. It is built flat as `evr_chip` in IHP SG13G2 with a 117.5 MHz
 core clock, ten SRAM macros and a 75-pad ring.
 
-![routed evr_chip, eco-29 (RTL 1dc83be, not signed off)](runs/evr_chip_routed.png)
+![routed evr_chip, eco-34 (RTL 1dc83be, not signed off)](runs/evr_chip_routed.png)
 
 This is `evr_chip` after release 1.1 (tag `v1.1`, RTL 85efc9b). It is **not
 signed off**. The RTL now stands at commit 1dc83be. Release run 1.2 mended
@@ -27,53 +27,76 @@ resets to 48 core cycles instead of 256 (interface specification, section
 Conditions of use). The function checks pass on it: `signoff run --only
 lock,design,bench,mutants,coverage` (func-4, commit 8bd0147) passes the
 twelve bench runs with the figures below, 27 of 30 and 18 of 20 mutants,
-100% of lines and 99.75% of branches, and CI passed on a clean clone of
-784b037.
+100% of lines and 99.75% of branches; the bench, mutants and coverage
+passed again inside signoff-17.
 
-**The new RTL's layout is finished but not signed off.** Release run 1.3
-ran synthesis to the finished GDS in a clean clone of 1dc83be (route-20,
-then the post-route repair eco-29 at 626ddfc), with the core outline fixed
-at 1,575.4 x 2,835.0 um, so the die is 2,286 x 3,546 um and meets its goal
-of 8.1062 mm2. Every detailed route of the repair ended without a
-violation. Sign-off of that layout, signoff-15, gave **SIGNOFF FAIL**: 23
-checks pass, DRC is clean, LVS matches 25 of 25 cells, hold is met at every
-corner in both modes (+0.055 ns worst), shift setup is met, and the
-stricter antenna reading flags no gate (strict-12). It fails on:
+**The new RTL's layout is finished but not signed off.** Release run 1.4
+(`runs/route.rst`, section Release run 1.4) laid it out from placement:
+place-21t (the placement of 59d212c, whose scan stitch keeps synchronizer
+first stages off the lockup latches, on route-20's synthesis and
+floorplan), then the tree stage and routing of route-21 and the post-route
+repair eco-34 at commit d031438. The stage stamps of synthesis, floorplan
+and placement match those of the committed flow, so `make` rebuilds the
+same stages. The die is 2,286 x 3,546 um and meets its goal of
+8.1062 mm2. Sign-off of eco-34, signoff-17, passes 27 checks: DRC is
+clean, LVS matches 25 of 25 cells, setup, hold, recovery and removal are
+met in both modes at every corner, the crossings, the electrical limits,
+the DDR window, equivalence, gate-level simulation, power, IR drop and every
+goal pass, and the stricter antenna reading flags no gate (strict-14). The
+clocks check fails on two figures, each in both modes or at two corners:
 
-- functional setup at slow, -0.219 ns on 4 endpoints (lane 2's request
-  into bank 4's `A_ADDR[0]`, and the falling-edge write data into bank 6's
-  `A_DIN[18]`), which the repair's estimates had at +0.074 ns before its
-  last reroute;
-- one pin over its slew limit (bank 3's `A_DIN[31]`, 0.609 ns against
-  0.595 ns at slow);
-- clock slew at typical, 269 ps against 150 ps on 28 pins of the
-  correction units' slot field clocks and the output clock's registers,
-  whose driver copies the repair's rule against wires across a macro left
-  out;
-- shift-mode port skew, 1.776 ns at slow and 1.410 ns at typical, worse
-  than release 1.1's 1.351 ns, since the repair gave 104 falling-edge
-  registers a delay cell for shift setup;
-- four crossings, where the scan stitch had put three synchronizer first
-  stages in front of lockup latches (mended in the stitch at 59d212c and
-  checked on a placement, place-21t, but not yet laid out).
+- clock slew at typical, 189.7 ps against 150 ps on 2 of 8,781 clock
+  pins (`u_outbuf/fetch_pointer[3]` and `[4]`), on a leaf of the output
+  clock whose driver stands north of `obuf_lo` while its registers lie in
+  the channel south of it;
+- shift-mode port skew, 1.664 ns at slow and 1.340 ns at typical against
+  1.2 ns, since the output buffer's read-side falling-edge registers come
+  at the far end of the output clock's tree (release 1.1 read 1.351 ns at
+  slow).
 
-The project's own checks on eco-29 pass the four-state check, the scan
-shift through all 16 chains, the pads (but the bond wire), the current
-density and the signal layers. They fail on bank 4's request path (-0.219
-ns, the setup miss above) and on the `core_clk` tree: skew 1.147 ns at slow
-and insertion 4.208 ns against 0.5 and 4.0 ns, where the 46 latest
-registers hang on one slot field clock of `u_correct0` with 233 ps of slew,
-and `fe2_clk` skew 0.462 ns against 0.4 ns. Two further repair trials did
-not finish: one more round on eco-29's result (eco-30) and the whole repair
-with more clock copies and a 0.30 ns setup margin (eco-31) both stopped
-with RSZ-0074 on a net whose moved pin had left its global-route guides,
-eco-31 after its first round had read -0.407 ns. The causes and next steps
-are in `runs/route.rst`, section Release run 1.3.
+signoff-17 ran with only the slow-corner port skew in `signoff/pending`,
+so it gave **SIGNOFF FAIL**. The three other items are now listed there
+with their figures and attempts, and the clocks check run again alone on
+the same layout with that list (signoff-17c) is OPEN. These items
+are open, not met.
+
+The project's own checks on eco-34 pass the four-state check, the scan
+shift through all 16 chains on the routed database, the lookup paths of
+every bank, the pads but the bond wire, the current density and the signal
+layers. They fail on the `core_clk` tree, skew 1.238 ns at slow (3.053 to
+4.291 ns) and insertion 4.291 ns against 0.5 and 4.0 ns, where 37 of the
+41 latest registers hang on `u_correct0`'s slot 3 field clock; on
+`fe2_clk` skew, 0.455 ns against 0.4 ns; and on the bond wire, 4.71 mm
+against the 4.5 mm assumed for the leadframe. The `core_clk` skew and the
+bond wire have rows in `signoff/pending`; the `core_clk` insertion and the
+`fe2_clk` skew have none and stay open as misses.
+
+Release run 1.3 (eco-29, signoff-15) had failed on functional setup, slew,
+clock slew, port skew and crossings. Mended since: the output link's reset,
+made by logic outside the synchronizers, now gets a buffer tree; repair at
+global route works on scaled RC, so the routed design read -0.436 ns
+instead of -1.359 ns before the post-route repair; the repair makes more
+clock copies and buffers, keeps its delay cells within the latest port
+register's arrival, and finds the SRAMs' bus pins (4709cf8 to d031438);
+and the scan stitch keeps synchronizer first stages off the lockup
+latches (59d212c). The clock slew on two pins and the port skew remain, as
+above.
+
+| figure (new RTL, release run 1.4) | measured | run |
+|---|---|---|
+| functional setup, slow | **+0.276 ns** (`u_module0/desc_valid` into a slot field clock gate of `u_correct0`); +1.069 ns at typical, +1.437 ns at fast | signoff-17 |
+| functional hold, fast | +0.068 ns; +0.089 ns at slow | signoff-17 |
+| shift setup and hold | setup and recovery +0.064 ns at slow and +0.020 ns at fast (`scan_en` into the scan enable of `u_xbar/write_data_fall[12]`, a half-period path); hold +0.023 ns at fast | signoff-17 |
+| DDR output | every beat meets: output setup +0.037 ns at slow and +0.260 ns at fast, output hold +0.179 ns at slow | signoff-17 |
+| bank lookup paths | every path meets: setup at slow +0.287 ns and up (bank 2 read), hold at fast +0.148 ns and up (bank 6 request) | own checks of signoff-17 |
+| clock trees | `core_clk` skew **1.238 ns** at slow and 0.440 ns at fast, insertion **4.291 ns**; `fe2_clk` skew **0.455 ns**; the other clocks meet their bounds | own checks of signoff-17 |
+| cells and area | 41,873 logic cells at synthesis (44,564 with buffers and ties), 1.166 mm2 of cells routed, 59.7% utilization | signoff-17 and its own checks |
+| power and IR drop | 64.6 mW on the workload at typical; IR drop 0.27% on VSS and 0.21% on VDD | signoff-17 |
 
 The table below is of release 1.1, whose layout is of RTL 85efc9b:
 signoff-13 on eco-20 (`runs/signoff.csv` holds the figures of
-signoff-15). The bench figures of the table are the same on the new RTL
-(func-4 and the bench of signoff-15).
+signoff-17). The bench figures of the table are the same on the new RTL
+(func-4 and the bench of signoff-17).
 
 For release 1.1, signoff-13 gave **SIGNOFF OPEN** (not signed off): 27 checks passed, and the
 clocks check fails only on an item listed in `signoff/pending`.
@@ -136,15 +159,16 @@ nor cut, and `out_valid` and `out_data` change only at `out_clk` edges
 except in chip reset, where they are 0 without an `out_refclk` edge. The
 core outline is fixed, so the die keeps its goal.
 
-Passed on eco-29, the layout of the new RTL that is not signed off
-(signoff-15 and its own checks, clean clone of 1dc83be with the repair of
-626ddfc): DRC, LVS (25 of 25), equivalence, the RTL check, gate-level
-simulation, power and IR drop, routing, antennas (also in the stricter
-reading, strict-12), placement, grid, macros, constraints and exceptions,
-the bench and every goal including the die area, hold at every corner in
-both modes, shift setup, the four-state check, the scan shift through all
-16 chains on the routed database, the lookup paths of every bank but bank
-4's request, the DC current density and the signal layers.
+Passed on eco-34, the layout of the new RTL that is not signed off
+(signoff-17 and its own checks, release run 1.4 at d031438): DRC, LVS (25
+of 25), equivalence, the RTL check, gate-level simulation, power and IR
+drop, routing, antennas (also in the stricter reading, strict-14),
+placement, grid, macros, constraints and exceptions, crossings, the
+electrical limits, the bench and every goal including the die area, setup,
+hold, recovery and removal at every corner in both modes, the DDR window,
+the four-state check, the scan shift through all 16 chains on the routed
+database, the lookup paths of every bank, the DC current density and the
+signal layers.
 
 Closed for release 1.1 only (RTL 85efc9b, signoff-13 and its own checks):
 the layout signed off as far as the pending items allow, with timing in
@@ -153,19 +177,21 @@ the DDR window; the hand-off views (handoff-5).
 
 Open:
 
-- sign-off of the new RTL's layout: signoff-15 on eco-29 fails on the
-  items listed at the top. Their causes are found: the repair loses about
-  0.3 ns of setup on the bank SRAM paths in its last reroute, its rule
-  against wires across a macro leaves slot field clocks with high slew and
-  late arrival, its falling-edge delay cells push the shift-mode port skew
-  up, and the scan stitch (mended at 59d212c, which needs a run from
-  placement on) fed lockup latches from synchronizer first stages;
-- the three items of release 1.1 above, now worse on eco-29: `core_clk`
-  skew (1.147 ns against release 1.1's 0.648 ns), shift-mode port skew
-  (1.776 ns at slow against 1.351 ns, and over 1.2 ns at typical too), and
-  the bond wire (4.71 mm, unchanged), each with its attempts in
-  `runs/route.rst` and `runs/cts.rst`; `fe2_clk` skew 0.462 ns against
-  0.4 ns;
+- sign-off of the new RTL's layout: signoff-17 on eco-34 fails only in
+  the clocks check, on clock slew at typical (2 pins of the output clock,
+  189.7 ps against 150 ps) and the shift-mode port skew (1.664 ns at slow,
+  1.340 ns at typical, against 1.2 ns), all listed in `signoff/pending`
+  with their causes and attempts. Both come from the output clock's tree,
+  whose leaf drivers stand north of `obuf_lo` while its registers lie south
+  of it, which the post-route repair cannot move without a wire across the
+  macro (`runs/route.rst`, section Release run 1.4);
+- the own checks' misses on eco-34: `core_clk` skew 1.238 ns (release 1.1:
+  0.648 ns) and insertion 4.291 ns, set by `u_correct0`'s slot 3 field
+  clock; `fe2_clk` skew 0.455 ns against 0.4 ns; the bond wire, 4.71 mm;
+- the post-route repair's second round stops with RSZ-0074 even after a
+  fresh global route, so the repair runs one round; and its incremental
+  global route did not renew the guides of a leaf driver moved across a
+  macro (eco-34t); neither cause is found;
 - records whose hits reached the chip more than 20,480 ticks apart can be
   misordered once both have been held more than 11 epochs (45,056 ticks,
   0.38 ms at TICK_DIVIDER 0), since the counts saturate at 15 to keep the
@@ -181,7 +207,7 @@ Open:
 
 `make handoff` writes these views from the release database into
 `build/evr_chip/handoff`, one OpenROAD session per corner. On the new
-RTL they were written from eco-29 (handoff-6), which is not signed off,
+RTL they were written from eco-34 (handoff-8), which is not signed off,
 and only the presence of every view was checked. The integration
 notes (`doc/integration.rst`, section Hand-off views) give the corners'
 libraries and what the Liberty model leaves out.
@@ -214,7 +240,7 @@ check, `signoff run signoff/evr_chip.toml --only lock,design,bench,mutants,cover
 (coverage included), the flow through placement, the floorplan and scan
 check (`flow/check_floorplan.py`) and `signoff run --early` on the placed
 database. CI on a clean clone with an empty HOME passed all 6 steps on
-commit 784b037 (and before on 575400f and 22523fd); the commits after it
+commit 3577b56 (and before on 784b037 and 575400f); the commits after it
 change only the records and this README.
 
 ## Building
@@ -225,28 +251,35 @@ files. Each stage reruns only when the content of its inputs changes
 (`flow/stamp.py`). Files that the flow itself writes into the results
 folder are named in a stamp but not read.
 
-`make eco` is the post-route repair between `make route` and `make finish`
-(`flow/eco.tcl`). It works in two rounds, each on the extraction of the
-routed database that the round before left. A round repairs design rules,
-setup at the slow corner and hold at the fast one in both modes, legalizes,
-and routes what it changed again. The last round adds antenna diodes where
-the reroute needs them, judged at a cumulative area ratio of 190 against
-the kit's 200, since the router's reading of a net can lie up to 1% below
-the kit's stricter one. Until they are routed, the nets that a round
-touches are judged on global-route estimates with scaled layer RC. In
-shift mode, a hold delay cell on a missed setup path becomes a buffer where
-hold keeps its margin, and each falling-edge register that `scan_en` or
-`rst_n` reaches too late from the tester's 20 ns window gets a delay cell
-behind its clock inverter, where its functional slack allows
-(`flow/fall_clock.tcl`). A touch-up after the last round extracts again
-and mends what is left over a limit. `make
+`make route` repairs design rules and setup at global route on the same
+scaled RC that the ECO uses for its estimates (`flow/layer_rc.tcl`), and
+the tree stage builds a buffer tree for every reset net with eight or more
+reset pins, whether a synchronizer or other logic drives it
+(`flow/signal_trees.tcl`). `make eco` is the post-route repair between
+`make route` and `make finish` (`flow/eco.tcl`). It works in one round by
+default (`ECO_ROUNDS` sets more; a second round stopped with RSZ-0074 in
+eco-32), on the extraction of the routed database. The round repairs
+design rules, setup at the slow corner and hold at the fast one in both
+modes, legalizes, and routes what it changed again; the nets it touches
+are judged on global-route estimates with scaled layer RC until they are
+routed. A net to route with a pin more than 20 um from its global-route
+guides stops the stage before detailed routing. Antenna diodes follow the
+reroute, judged at a cumulative area ratio of 190 against the kit's 200,
+since the router's reading of a net can lie up to 1% below the kit's
+stricter one. In shift mode, a hold delay cell on a missed setup path
+becomes a buffer where hold keeps its margin, and each falling-edge
+register that `scan_en` or `rst_n` reaches too late from the tester's
+20 ns window gets a delay cell behind its clock inverter, where its
+functional slack allows and its clock stays within the port skew bound or
+the latest port register's arrival (`flow/fall_clock.tcl`). A touch-up
+after the round extracts again and mends what is left over a limit. `make
 finish` ends with the GDS, seal ring and fill (`flow/seal_fill.py`).
 `make eco-extra` runs one more round on the stage's routed result with a
 functional setup margin of 0.30 ns (`ECO_SETUP_MARGIN`). It rewrites
 `5_route.odb` in place and is not part of the build, so `make finish` does
 not follow it. Run at commit 0096f4c on eco-29's result (eco-30 in
-`runs/route.rst`), it stopped with RSZ-0074 in its first repair, since the
-routed result's guides no longer match the nets that the ECO moved.
+`runs/route.rst`), it stopped with RSZ-0074 in its first repair; it has
+not been run since.
 
 `make signoff` runs the sign-off command on the finished design and then
 the project's own checks (`make own-checks`). These are the four-state
