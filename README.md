@@ -240,8 +240,8 @@ check, `signoff run signoff/evr_chip.toml --only lock,design,bench,mutants,cover
 (coverage included), the flow through placement, the floorplan and scan
 check (`flow/check_floorplan.py`) and `signoff run --early` on the placed
 database. CI on a clean clone with an empty HOME passed all 6 steps on
-commit 3577b56 (and before on 784b037 and 575400f); the commits after it
-change only the records and this README.
+commit 4e943b3 (and before on 3577b56 and 784b037); the commits after it
+change only this README.
 
 ## Building
 
