@@ -62,6 +62,12 @@ module evr_core (
   logic [11:0]  coincidence_window;
   logic [5:0]   timebase_gray;
   logic         timebase_epoch;
+  logic [15:0]  tick_divider;
+  logic         intake_held;
+  logic [3:0]   fifo_aged;
+  logic [3:0]   module_aged;
+  logic [3:0]   correct_aged;
+  logic         merge_aged;
   logic [7:0]   cycle_count;
 
   // receivers to modules
@@ -263,6 +269,9 @@ module evr_core (
     .timebase_gray      (timebase_gray),
     .timebase_epoch     (timebase_epoch),
     .cycle_count        (cycle_count),
+    .tick_divider       (tick_divider),
+    .stamp_aged         (|{fifo_aged, module_aged, correct_aged, merge_aged}),
+    .intake_held        (intake_held),
     .buffer_level       (buffer_level),
     .module_idle        (idle),
     .read_in_reset      (read_in_reset),
@@ -322,6 +331,8 @@ module evr_core (
     .hit_pop       (hit_pop[0]),
     .hit_age       (hit_age[evr_pkg::AGE_WIDTH*0 +: evr_pkg::AGE_WIDTH]),
     .timebase_epoch (timebase_epoch),
+    .intake_held   (intake_held),
+    .stamp_aged    (fifo_aged[0]),
     .hit_lost      (hit_lost[0]),
     .framing_error (framing_error[0])
   );
@@ -339,6 +350,7 @@ module evr_core (
     .window_length     (window_length),
     .pretrigger_length (pretrigger_length),
     .timeout           (timeout),
+    .tick_divider      (tick_divider),
     .depth_thresholds  (depth_thresholds),
     .cycle_count       (cycle_count),
     .timebase_epoch    (timebase_epoch),
@@ -363,6 +375,7 @@ module evr_core (
     .horizon           (module_horizon[15:0]),
     .horizon_age       (module_horizon_age[evr_pkg::AGE_WIDTH*0 +: evr_pkg::AGE_WIDTH]),
     .idle              (module_idle[0]),
+    .stamp_aged        (module_aged[0]),
     .hit_accepted      (hit_accepted[0]),
     .hit_truncated     (hit_truncated[0]),
     .hit_late          (hit_late[0])
@@ -401,6 +414,7 @@ module evr_core (
     .horizon          (horizon[15:0]),
     .horizon_age      (horizon_age[evr_pkg::AGE_WIDTH*0 +: evr_pkg::AGE_WIDTH]),
     .idle             (idle[0]),
+    .stamp_aged       (correct_aged[0]),
     .lookup_done      (lookup_done[0]),
     .lookup_cycles    (lookup_cycles[3:0])
   );
@@ -436,6 +450,8 @@ module evr_core (
     .hit_pop       (hit_pop[1]),
     .hit_age       (hit_age[evr_pkg::AGE_WIDTH*1 +: evr_pkg::AGE_WIDTH]),
     .timebase_epoch (timebase_epoch),
+    .intake_held   (intake_held),
+    .stamp_aged    (fifo_aged[1]),
     .hit_lost      (hit_lost[1]),
     .framing_error (framing_error[1])
   );
@@ -453,6 +469,7 @@ module evr_core (
     .window_length     (window_length),
     .pretrigger_length (pretrigger_length),
     .timeout           (timeout),
+    .tick_divider      (tick_divider),
     .depth_thresholds  (depth_thresholds),
     .cycle_count       (cycle_count),
     .timebase_epoch    (timebase_epoch),
@@ -477,6 +494,7 @@ module evr_core (
     .horizon           (module_horizon[31:16]),
     .horizon_age       (module_horizon_age[evr_pkg::AGE_WIDTH*1 +: evr_pkg::AGE_WIDTH]),
     .idle              (module_idle[1]),
+    .stamp_aged        (module_aged[1]),
     .hit_accepted      (hit_accepted[1]),
     .hit_truncated     (hit_truncated[1]),
     .hit_late          (hit_late[1])
@@ -515,6 +533,7 @@ module evr_core (
     .horizon          (horizon[31:16]),
     .horizon_age      (horizon_age[evr_pkg::AGE_WIDTH*1 +: evr_pkg::AGE_WIDTH]),
     .idle             (idle[1]),
+    .stamp_aged       (correct_aged[1]),
     .lookup_done      (lookup_done[1]),
     .lookup_cycles    (lookup_cycles[7:4])
   );
@@ -550,6 +569,8 @@ module evr_core (
     .hit_pop       (hit_pop[2]),
     .hit_age       (hit_age[evr_pkg::AGE_WIDTH*2 +: evr_pkg::AGE_WIDTH]),
     .timebase_epoch (timebase_epoch),
+    .intake_held   (intake_held),
+    .stamp_aged    (fifo_aged[2]),
     .hit_lost      (hit_lost[2]),
     .framing_error (framing_error[2])
   );
@@ -567,6 +588,7 @@ module evr_core (
     .window_length     (window_length),
     .pretrigger_length (pretrigger_length),
     .timeout           (timeout),
+    .tick_divider      (tick_divider),
     .depth_thresholds  (depth_thresholds),
     .cycle_count       (cycle_count),
     .timebase_epoch    (timebase_epoch),
@@ -591,6 +613,7 @@ module evr_core (
     .horizon           (module_horizon[47:32]),
     .horizon_age       (module_horizon_age[evr_pkg::AGE_WIDTH*2 +: evr_pkg::AGE_WIDTH]),
     .idle              (module_idle[2]),
+    .stamp_aged        (module_aged[2]),
     .hit_accepted      (hit_accepted[2]),
     .hit_truncated     (hit_truncated[2]),
     .hit_late          (hit_late[2])
@@ -629,6 +652,7 @@ module evr_core (
     .horizon          (horizon[47:32]),
     .horizon_age      (horizon_age[evr_pkg::AGE_WIDTH*2 +: evr_pkg::AGE_WIDTH]),
     .idle             (idle[2]),
+    .stamp_aged       (correct_aged[2]),
     .lookup_done      (lookup_done[2]),
     .lookup_cycles    (lookup_cycles[11:8])
   );
@@ -664,6 +688,8 @@ module evr_core (
     .hit_pop       (hit_pop[3]),
     .hit_age       (hit_age[evr_pkg::AGE_WIDTH*3 +: evr_pkg::AGE_WIDTH]),
     .timebase_epoch (timebase_epoch),
+    .intake_held   (intake_held),
+    .stamp_aged    (fifo_aged[3]),
     .hit_lost      (hit_lost[3]),
     .framing_error (framing_error[3])
   );
@@ -681,6 +707,7 @@ module evr_core (
     .window_length     (window_length),
     .pretrigger_length (pretrigger_length),
     .timeout           (timeout),
+    .tick_divider      (tick_divider),
     .depth_thresholds  (depth_thresholds),
     .cycle_count       (cycle_count),
     .timebase_epoch    (timebase_epoch),
@@ -705,6 +732,7 @@ module evr_core (
     .horizon           (module_horizon[63:48]),
     .horizon_age       (module_horizon_age[evr_pkg::AGE_WIDTH*3 +: evr_pkg::AGE_WIDTH]),
     .idle              (module_idle[3]),
+    .stamp_aged        (module_aged[3]),
     .hit_accepted      (hit_accepted[3]),
     .hit_truncated     (hit_truncated[3]),
     .hit_late          (hit_late[3])
@@ -743,6 +771,7 @@ module evr_core (
     .horizon          (horizon[63:48]),
     .horizon_age      (horizon_age[evr_pkg::AGE_WIDTH*3 +: evr_pkg::AGE_WIDTH]),
     .idle             (idle[3]),
+    .stamp_aged       (correct_aged[3]),
     .lookup_done      (lookup_done[3]),
     .lookup_cycles    (lookup_cycles[15:12])
   );
@@ -787,6 +816,7 @@ module evr_core (
     .timebase_epoch     (timebase_epoch),
     .coincidence_window (coincidence_window),
     .cycle_count        (cycle_count),
+    .stamp_aged         (merge_aged),
     .wr_valid           (wr_valid),
     .wr_data            (wr_data),
     .wr_ready           (wr_ready),

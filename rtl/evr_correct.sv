@@ -53,6 +53,7 @@ module evr_correct
   output logic [15:0]  horizon,
   output logic [AGE_WIDTH-1:0] horizon_age,
   output logic         idle,
+  output logic         stamp_aged,
 
   // lookup latency monitor
   output logic         lookup_done,
@@ -397,5 +398,8 @@ module evr_correct
   assign horizon_age = slots_used != 3'd0 ? slot_age[slot_head] : module_horizon_age;
   assign idle = module_idle && slots_used == 3'd0 && !descriptor_pending &&
                 !return_valid && !second && !term_valid;
+
+  // The head slot holds the oldest record
+  assign stamp_aged = slots_used != 3'd0 && age_held(slot_age[slot_head]);
 
 endmodule

@@ -1,11 +1,11 @@
-// Eight-word hit FIFO from a link clock into core_clk
+// Hit FIFO from a link clock into core_clk
 //
-// Seven words sit in clock-gated flops written on wr_clk, and the eighth place
-// is the head register on rd_clk, which takes the oldest word as soon as it is
-// free. Both pointers step through 14 codes of the 4-bit Gray sequence and
-// cross through two-flop synchronizers. The codes of the binary counts 7 and 8
-// are skipped, and since they differ only in the top bit, every step, the
-// wrap included, still changes one bit.
+// HIT_FIFO_DEPTH - 1 words sit in clock-gated flops written on wr_clk, and the
+// last place is the head register on rd_clk, which takes the oldest word as
+// soon as it is free. Both pointers step through 2 x (HIT_FIFO_DEPTH - 1)
+// codes of a Gray sequence and cross through two-flop synchronizers. The two
+// codes around the middle of the sequence are skipped, and since they differ
+// only in the top bit, every step, the wrap included, still changes one bit.
 module evr_hit_fifo
   import evr_pkg::*;
 (
@@ -23,20 +23,22 @@ module evr_hit_fifo
   output logic [35:0] rd_data,
   input  logic        rd_pop,
   input  logic        rd_epoch,
-  output logic [AGE_WIDTH-1:0] rd_age
+  output logic [AGE_WIDTH-1:0] rd_age,
+  output logic        rd_aged
 );
 
-  localparam int SLOTS = 7;
+  localparam int SLOTS = HIT_FIFO_DEPTH - 1;
+  localparam int BITS = $clog2(HIT_FIFO_DEPTH) + 1;
 
-  logic [3:0]  write_gray;
-  logic [3:0]  write_count;
-  logic [3:0]  write_gray_sync;
-  logic [3:0]  read_gray;
-  logic [3:0]  read_count;
-  logic [3:0]  read_gray_sync;
-  logic [3:0]  read_sync_count;
-  logic [3:0]  write_sync_count;
-  logic [3:0]  write_seen;
+  logic [BITS-1:0] write_gray;
+  logic [BITS-1:0] write_count;
+  logic [BITS-1:0] write_gray_sync;
+  logic [BITS-1:0] read_gray;
+  logic [BITS-1:0] read_count;
+  logic [BITS-1:0] read_gray_sync;
+  logic [BITS-1:0] read_sync_count;
+  logic [BITS-1:0] write_sync_count;
+  logic [BITS-1:0] write_seen;
   logic [AGE_WIDTH-1:0] slot_age [SLOTS];
   logic [SLOTS-1:0] slot_seen;
   logic [AGE_WIDTH-1:0] head_age_next;
@@ -49,36 +51,37 @@ module evr_hit_fifo
   logic [35:0] slot [SLOTS];
   logic [35:0] head_next;
 
-  function automatic logic [3:0] gray_to_count(input logic [3:0] gray);
-    gray_to_count[3] = gray[3];
-    for (int i = 2; i >= 0; i--) begin
+  function automatic logic [BITS-1:0] gray_to_count(input logic [BITS-1:0] gray);
+    gray_to_count[BITS-1] = gray[BITS-1];
+    for (int i = BITS - 2; i >= 0; i--) begin
       gray_to_count[i] = gray_to_count[i + 1] ^ gray[i];
     end
   endfunction
 
-  function automatic logic [3:0] step_gray(input logic [3:0] count);
-    logic [3:0] next;
-    if (count == 4'd6) begin
-      next = 4'd9;
-    end else if (count == 4'd15) begin
-      next = 4'd0;
+  function automatic logic [BITS-1:0] step_gray(input logic [BITS-1:0] count);
+    logic [BITS-1:0] next;
+    if (count == BITS'(SLOTS - 1)) begin
+      next = BITS'(SLOTS + 2);
+    end else if (count == '1) begin
+      next = '0;
     end else begin
-      next = count + 4'd1;
+      next = count + 1'b1;
     end
     step_gray = next ^ (next >> 1);
   endfunction
 
-  // Counts 0 to 6 and 9 to 15 address slots 0 to 6 on successive laps.
-  function automatic logic slot_match(input logic [3:0] count, input int k);
-    slot_match = count == 4'(k) || count == 4'(k + 9);
+  // Counts 0 to SLOTS - 1 and SLOTS + 2 upwards address the slots on
+  // successive laps
+  function automatic logic slot_match(input logic [BITS-1:0] count, input int k);
+    slot_match = count == BITS'(k) || count == BITS'(k + SLOTS + 2);
   endfunction
 
   // Write side
-  // The FIFO is full when the write pointer is seven steps ahead of the
-  // synchronized read pointer, since the head then holds the eighth word.
+  // The FIFO is full when the write pointer is SLOTS steps ahead of the
+  // synchronized read pointer, since the head then holds the last word.
   assign write_count = gray_to_count(write_gray);
   assign read_sync_count = gray_to_count(read_gray_sync);
-  assign wr_full = write_count == (read_sync_count[3] ? read_sync_count + 4'd7 : read_sync_count + 4'd9);
+  assign wr_full = write_count == (read_sync_count[BITS-1] ? read_sync_count + BITS'(SLOTS) : read_sync_count + BITS'(SLOTS + 2));
   assign write_enable = wr_valid && !wr_full;
 
   always_ff @(posedge wr_clk or negedge wr_rst_n) begin
@@ -89,7 +92,7 @@ module evr_hit_fifo
     end
   end
 
-  evr_sync #(.WIDTH(4)) u_read_gray_sync (
+  evr_sync #(.WIDTH(BITS)) u_read_gray_sync (
     .clk   (wr_clk),
     .rst_n (wr_rst_n),
     .d     (read_gray),
@@ -121,7 +124,7 @@ module evr_hit_fifo
   end
 
   // Read side
-  evr_sync #(.WIDTH(4)) u_write_gray_sync (
+  evr_sync #(.WIDTH(BITS)) u_write_gray_sync (
     .clk   (rd_clk),
     .rst_n (rd_rst_n),
     .d     (write_gray),
@@ -197,6 +200,9 @@ module evr_hit_fifo
       rd_age <= age_step(rd_age, rd_epoch);
     end
   end
+
+  // The head holds the oldest word
+  assign rd_aged = rd_valid && age_held(rd_age);
 
   // Head register
   // A slot is read only once the synchronized write pointer shows it full,

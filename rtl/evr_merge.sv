@@ -28,6 +28,8 @@ module evr_merge
   input  logic [11:0]  coincidence_window,
   input  logic [7:0]   cycle_count,
 
+  output logic         stamp_aged,
+
   output logic         wr_valid,
   output logic [63:0]  wr_data,
   input  logic         wr_ready,
@@ -70,6 +72,7 @@ module evr_merge
   logic [5:0]  event_number;
   logic [15:0] event_limit;
   logic [AGE_WIDTH-1:0] event_age;
+  logic        event_far;
   logic [15:0] past_limit;
   logic        event_start;
   logic [1:0]  event_distance;
@@ -220,10 +223,12 @@ module evr_merge
 
   // A record opens an event when it is the first or is newer than the event's
   // first plus the window. A record whose epoch count is far from FIRST's
-  // cannot fall in its window and opens a new event.
+  // cannot fall in its window and opens a new event. FIRST is not a stored
+  // count that holds the epoch steps, so once its count has passed the top of
+  // the range it is marked far from every later record.
   assign past_limit = pick_data[63:48] - event_limit;
   assign event_distance = age_distance(pick_age, event_age);
-  assign event_start = !event_open || |event_distance || (past_limit != 16'd0 && past_limit < 16'h8000);
+  assign event_start = !event_open || event_far || |event_distance || (past_limit != 16'd0 && past_limit < 16'h8000);
 
   assign record_number = !event_start ? event_number : event_open ? event_number + 6'd1 : 6'd0;
   assign record = {pick_data[63:46], event_start, pick_data[44:26], record_number, pick_data[19:0]};
@@ -249,14 +254,21 @@ module evr_merge
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       event_age <= '0;
+      event_far <= 1'b0;
     end else if (soft_reset) begin
       event_age <= '0;
+      event_far <= 1'b0;
     end else if (move && event_start) begin
       event_age <= age_step(pick_age, timebase_epoch);
+      event_far <= timebase_epoch && pick_age == '1;
     end else begin
       event_age <= age_step(event_age, timebase_epoch);
+      event_far <= event_far || (timebase_epoch && event_age == '1);
     end
   end
+
+  // The pick register holds a stored count
+  assign stamp_aged = pick_valid && age_held(pick_age);
 
   // Write register
   always_ff @(posedge clk or negedge rst_n) begin

@@ -27,6 +27,7 @@ module evr_module
   input  logic [11:0]  window_length,
   input  logic [11:0]  pretrigger_length,
   input  logic [15:0]  timeout,
+  input  logic [15:0]  tick_divider,
   input  logic [119:0] depth_thresholds,
   input  logic [7:0]   cycle_count,
   input  logic         timebase_epoch,
@@ -57,6 +58,7 @@ module evr_module
   output logic [15:0]  horizon,
   output logic [AGE_WIDTH-1:0] horizon_age,
   output logic         idle,
+  output logic         stamp_aged,
 
   // counter events
   output logic         hit_accepted,
@@ -132,6 +134,7 @@ module evr_module
   logic        newest_stale;
   logic        window_stale;
   logic        age_hold;
+  logic        span_done;
 
   // Intake decisions
   logic        close_ok;
@@ -295,8 +298,8 @@ module evr_module
   // can close.
   assign quiet = state == WAIT && !hit_valid;
   assign stalled = cluster_ready && depth_ready && record_credits == 3'd0;
-  assign timeout_hold = expired && (window_open || |valid);
-  assign close = (decide && need_close) || (state == WAIT && (expired || window_stale) && window_open && close_ok);
+  assign timeout_hold = expired && (window_open ? span_done : |valid);
+  assign close = (decide && need_close) || (state == WAIT && ((expired && span_done) || window_stale) && window_open && close_ok);
   assign flush = state == WAIT && (expired || newest_stale) && !window_open && |valid;
 
   // Timestamp expiry
@@ -306,7 +309,7 @@ module evr_module
   // dropped. No hit is taken until that is done. A stored timestamp starts
   // from the count of the hit it comes from, which has counted since the hit
   // reached the FIFO, and LAST_END keeps the count of its window. Counts go
-  // on past three, up to 15, so that a window held through a long stall
+  // on past three so that a window held through a long stall
   // hands its true age to the record and a horizon taken from an expired
   // NEWEST shows its true age to the merge.
   assign newest_stale = newest_valid && newest_age >= AGE_WIDTH'(3);
@@ -365,6 +368,37 @@ module evr_module
     end else begin
       timeout_count <= timeout_next;
       expired <= timeout_next >= timeout;
+    end
+  end
+
+  // Window span
+  // A window closes on the timeout only once W ticks have passed since its
+  // trigger was stored. An older hit from a front end up to W ticks slower
+  // then reaches an idle module before this window's record can leave.
+  logic [15:0] span_prescaler;
+  logic [11:0] span_ticks;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      span_prescaler <= '0;
+      span_ticks <= '0;
+      span_done <= 1'b1;
+    end else if (soft_reset) begin
+      span_prescaler <= '0;
+      span_ticks <= '0;
+      span_done <= 1'b1;
+    end else if (open_window) begin
+      span_prescaler <= '0;
+      span_ticks <= '0;
+      span_done <= window_length == 12'd0;
+    end else if (!span_done) begin
+      if (span_prescaler >= tick_divider) begin
+        span_prescaler <= '0;
+        span_ticks <= span_ticks + 12'd1;
+        span_done <= span_ticks + 12'd1 >= window_length;
+      end else begin
+        span_prescaler <= span_prescaler + 16'd1;
+      end
     end
   end
 
@@ -687,5 +721,10 @@ module evr_module
               !emit_valid && !desc_valid && !lane_req_valid;
     end
   end
+
+  // Stored counts at the held limit
+  assign stamp_aged = (newest_valid && age_held(newest_age)) ||
+                      ((window_open || last_end_valid) && age_held(window_age)) ||
+                      ((desc_valid || emit_valid || cluster_busy || lane_req_valid) && age_held(processing_age));
 
 endmodule

@@ -37,6 +37,9 @@ module evr_regs (
   output logic [5:0]   timebase_gray,
   output logic         timebase_epoch,
   output logic [7:0]   cycle_count,
+  output logic [15:0]  tick_divider,
+  input  logic         stamp_aged,
+  output logic         intake_held,
 
   input  logic [9:0]   buffer_level,
   input  logic [3:0]   module_idle,
@@ -341,7 +344,8 @@ module evr_regs (
   );
 
   assign tsync_edge = tsync_sync && !tsync_previous;
-  assign tick = prescaler >= config_word[5][15:0];
+  assign tick_divider = config_word[5][15:0];
+  assign tick = prescaler >= tick_divider;
 
   always_comb begin
     timebase_next = timebase;
@@ -358,7 +362,6 @@ module evr_regs (
       prescaler <= '0;
       timebase <= '0;
       timebase_gray <= '0;
-      timebase_epoch <= 1'b0;
     end else begin
       tsync_previous <= tsync_sync;
       if (tsync_edge || tick) begin
@@ -368,7 +371,43 @@ module evr_regs (
       end
       timebase <= timebase_next;
       timebase_gray <= timebase_next[15:10] ^ (timebase_next[15:10] >> 1);
-      timebase_epoch <= !tsync_edge && tick && timebase[11:0] == 12'hFFF;
+    end
+  end
+
+  // Epoch steps
+  // Stored counts step on each epoch pulse. While one of them is at its held
+  // limit, the pulses wait, up to AGE_NEAR + 1 of them, and every link counts
+  // its words as lost. Once that value has left, the waiting steps follow one
+  // a cycle, and only then are words taken again.
+  localparam logic [2:0] PENDING_MAX = 3'(evr_pkg::AGE_NEAR + 1);
+
+  logic       epoch_pulse;
+  logic       epoch_step;
+  logic       pending_add;
+  logic       stamp_held;
+  logic [2:0] epoch_pending;
+
+  assign epoch_pulse = !tsync_edge && tick && timebase[11:0] == 12'hFFF;
+  assign epoch_step = !stamp_held && (epoch_pulse || epoch_pending != 3'd0);
+  assign pending_add = epoch_pulse && (stamp_held || epoch_pending != 3'd0);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stamp_held <= 1'b0;
+      epoch_pending <= '0;
+      timebase_epoch <= 1'b0;
+      intake_held <= 1'b0;
+    end else begin
+      stamp_held <= stamp_aged;
+      if (datapath_reset) begin
+        epoch_pending <= '0;
+      end else if (pending_add && !epoch_step && epoch_pending != PENDING_MAX) begin
+        epoch_pending <= epoch_pending + 3'd1;
+      end else if (!pending_add && epoch_step && epoch_pending != 3'd0) begin
+        epoch_pending <= epoch_pending - 3'd1;
+      end
+      timebase_epoch <= epoch_step;
+      intake_held <= stamp_held || epoch_pending != 3'd0;
     end
   end
 

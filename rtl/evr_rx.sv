@@ -26,6 +26,8 @@ module evr_rx #(
   input  logic        hit_pop,
   output logic [evr_pkg::AGE_WIDTH-1:0] hit_age,
   input  logic        timebase_epoch,
+  input  logic        intake_held,
+  output logic        stamp_aged,
   output logic        hit_lost,
   output logic        framing_error
 );
@@ -36,6 +38,8 @@ module evr_rx #(
   logic [2:0]  nibble_count;
   logic        word_done;
   logic        fifo_full;
+  logic        held_sync;
+  logic        refused;
   logic        lost_toggle;
   logic        framing_toggle;
   logic [5:0]  timebase_gray_sync;
@@ -78,9 +82,21 @@ module evr_rx #(
         in_word <= nibble_count != 3'd7;
         nibble_count <= nibble_count + 3'd1;
       end
-      lost_toggle <= lost_toggle ^ (word_done && fifo_full);
+      lost_toggle <= lost_toggle ^ (word_done && refused);
     end
   end
+
+  // Held state from the core
+  // While a stored count is at its limit, every word is counted as lost as
+  // if the FIFO were full.
+  evr_sync #(.WIDTH(1)) u_held_sync (
+    .clk   (fe_clk),
+    .rst_n (fe_rst_n),
+    .d     (intake_held),
+    .q     (held_sync)
+  );
+
+  assign refused = fifo_full || held_sync;
 
   // Timebase bits 15:10 from the core
   evr_sync #(.WIDTH(6)) u_timebase_sync (
@@ -128,7 +144,7 @@ module evr_rx #(
   evr_hit_fifo u_fifo (
     .wr_clk        (fe_clk),
     .wr_rst_n      (fe_rst_n),
-    .wr_valid      (word_done),
+    .wr_valid      (word_done && !held_sync),
     .wr_data       (fifo_word),
     .wr_full       (fifo_full),
     .rd_clk        (clk),
@@ -139,7 +155,8 @@ module evr_rx #(
     .rd_data       (hit_word),
     .rd_pop        (hit_pop),
     .rd_epoch      (timebase_epoch),
-    .rd_age        (hit_age)
+    .rd_age        (hit_age),
+    .rd_aged       (stamp_aged)
   );
 
   // Event pulses in core_clk
