@@ -376,6 +376,7 @@ balance_clock_regions
 source [file join [file dirname [info script]] clock_taps.tcl]
 # The taps load the regions' nets, so the regions are balanced once more
 balance_clock_regions
+source [file join [file dirname [info script]] clock_trim.tcl]
 
 # Capture delay of the front-end links
 # In shift mode the receivers of each link run on core_clk, which reaches

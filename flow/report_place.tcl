@@ -38,7 +38,10 @@ foreach net {VDD VSS} {
 }
 
 # Congestion estimate, with fewer rounds than the routing stage spends on overflow
-global_route -congestion_iterations 10 -allow_congestion -verbose \
+# The clock nets are still single nets here, core_clk_in with over 3,000
+# pins, and the tree stage replaces them. Left in, core_clk_in stopped the
+# estimate of place-22 with GRT-0228 on a gcell of obuf_hi's pin row.
+global_route -congestion_iterations 10 -allow_congestion -verbose -skip_large_fanout_nets 1000 \
   -congestion_report_file $::env(REPORTS_DIR)/3_place_congestion.rpt
 
 # Picture of cells and macros, supply wires and rows left out
