@@ -372,8 +372,9 @@ module evr_module
   end
 
   // Window span
-  // A window closes on the timeout only once W ticks have passed since its
-  // trigger was stored. An older hit from a front end up to W ticks slower
+  // A window closes on the timeout only once W + 1 ticks have passed since
+  // its trigger was stored. A hit of a front end up to W ticks slower, as
+  // the timebase counts them, can arrive up to W + 1 ticks later, and it
   // then reaches an idle module before this window's record can leave.
   logic [15:0] span_prescaler;
   logic [11:0] span_ticks;
@@ -390,12 +391,12 @@ module evr_module
     end else if (open_window) begin
       span_prescaler <= '0;
       span_ticks <= '0;
-      span_done <= window_length == 12'd0;
+      span_done <= 1'b0;
     end else if (!span_done) begin
       if (span_prescaler >= tick_divider) begin
         span_prescaler <= '0;
         span_ticks <= span_ticks + 12'd1;
-        span_done <= span_ticks + 12'd1 >= window_length;
+        span_done <= span_ticks >= window_length;
       end else begin
         span_prescaler <= span_prescaler + 16'd1;
       end
