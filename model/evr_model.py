@@ -7,13 +7,17 @@ TS_MASK = 0xFFFF
 ID_VALUE = 0x45565201
 FIRST_EVENT_NUMBER = 0
 
-# A module unit's stored timestamp expires at the third epoch pulse after its hit reached the FIFO. Every
-# stored timestamp counts the pulses since then, up to 15, and the merge compares two of them by their
-# timestamps only while their counts lie within 4 of each other.
+# A module unit's stored timestamp expires at the third epoch step after its hit reached the FIFO. Every
+# stored timestamp counts the steps since then, and the merge compares two of them by their timestamps only
+# while their counts lie within 4 of each other. A count of 59 holds the epoch pulses back as pending steps,
+# five at most, and the receivers drop every new word until they are passed on, so no stored count reaches
+# 63. FIRST alone stops at 63 and turns far on the next step.
 EPOCH_TICKS = 4096
 EPOCHS_TO_EXPIRE = 3
-RECORD_COUNT_LIMIT = 15
+RECORD_COUNT_LIMIT = 63
 COUNT_SPAN = 4
+HELD_COUNT = 59
+PENDING_STEPS = 5
 
 # register map
 GAIN_LAST = 0x1FFF
@@ -217,6 +221,7 @@ class Window:
     truncated: bool = False
     close_time: float = 0.0
     opened: float = 0.0
+    triggered: float = 0.0
 
 
 # depth bin, clusters, energy
@@ -311,6 +316,9 @@ class ModuleUnit:
     TIMEOUT_MARGIN = 24
     EXPIRY_MARGIN = 24
 
+    # cycles from taking a trigger to storing it
+    STORE_CYCLES = 3
+
     def __init__(self, index, chip):
         self.index = index
         self.chip = chip
@@ -345,7 +353,13 @@ class ModuleUnit:
                 break
             remaining -= max(0.0, start - due)
             due = max(due, end)
-        return due + remaining + 2
+        due += remaining + 2
+
+        # a window held open by TIMEOUT stays open for W ticks' worth of cycles at least
+        if self.window is not None:
+            shortest = self.config.window_length * (self.config.tick_divider + 1)
+            due = max(due, self.window.triggered + self.STORE_CYCLES + shortest)
+        return due
 
     def expiries(self):
         """(time, action) of the stored timestamps that will expire, the timeout among them."""
@@ -427,9 +441,15 @@ class ModuleUnit:
             if early != late and early is not None and early - self.EXPIRY_MARGIN <= time <= (late or float("inf")) + self.EXPIRY_MARGIN:
                 raise ScenarioError(f"module {self.index}: {action} stored at {moment:.0f} near an epoch, hit at {time:.0f}")
 
+    def closes_anyway(self, hit):
+        """A hit past the end of the open window leaves the same state whether the timeout closed it just before."""
+        if self.window is None:
+            return False
+        return is_newer(hit.ts, (self.window.trigger_ts + self.config.window_length) & TS_MASK)
+
     def take(self, hit, time):
         due = self.timeout_due()
-        if due is not None and abs(time - due) < self.TIMEOUT_MARGIN:
+        if due is not None and abs(time - due) < self.TIMEOUT_MARGIN and not self.closes_anyway(hit):
             raise ScenarioError(f"module {self.index}: hit at {time:.0f} too close to the timeout at {due:.0f}")
         self.check_expiry(time)
         self.advance(time)
@@ -479,7 +499,7 @@ class ModuleUnit:
             claimed = [other for other in self.candidates
                        if not is_older(other.ts, start) and not is_newer(other.ts, end)]
             self.candidates = []
-            self.window = Window(trigger_ts=hit.ts, hits=claimed + [hit], opened=hit.arrival)
+            self.window = Window(trigger_ts=hit.ts, hits=claimed + [hit], opened=hit.arrival, triggered=time)
             if self.chip.expired(hit.arrival, time):
                 self.close(time)
             return
@@ -511,6 +531,7 @@ class Chip:
         self.send_starts = []
         self.time = 0.0
         self.epochs = []
+        self.held_spans = []
         self.config = Config()
         self.reset_chip(0.0)
         self.restart_next = False
@@ -599,6 +620,29 @@ class Chip:
 
     # timestamp expiry
 
+    def held_state(self, start, end):
+        """A stored count reaches HELD_COUNT at start and the last such count leaves at end."""
+        self.held_spans.append((start, end))
+
+    def epoch_steps(self, pulses):
+        """Steps that the stored counts take from the register file's epoch pulses: pulses of a held span wait
+        until its end, five at most, and leave one a cycle."""
+        steps = []
+        for pulse in sorted(pulses):
+            span = next(((start, end) for start, end in self.held_spans if start < pulse <= end), None)
+            if span is None:
+                steps.append(pulse)
+                continue
+            waiting = [step for step in steps if step > span[1]]
+            if len(waiting) < PENDING_STEPS:
+                steps.append(span[1] + 1 + len(waiting))
+        return sorted(steps)
+
+    def held_start(self, stored):
+        """The step at which a count stored at stored reaches HELD_COUNT, None if beyond the run."""
+        index = bisect.bisect_right(self.epochs, stored) + HELD_COUNT - 1
+        return self.epochs[index] if index < len(self.epochs) else None
+
     def expiry(self, stored):
         """The time of the epoch pulse at which a timestamp stored at stored expires, None if beyond the run."""
         index = bisect.bisect_right(self.epochs, stored) + EPOCHS_TO_EXPIRE - 1
@@ -613,10 +657,12 @@ class Chip:
         room = self.send_starts[-self.BUFFER_RECORDS] if len(self.send_starts) >= self.BUFFER_RECORDS else 0.0
         return max(record.close_time, room)
 
+    def epoch_steps_seen(self, stored, time):
+        return max(bisect.bisect_right(self.epochs, time) - bisect.bisect_right(self.epochs, stored), 0)
+
     def epoch_count(self, stored, time):
-        """Epoch pulses that a timestamp stored at stored has seen by time, as a record counts them."""
-        seen = bisect.bisect_right(self.epochs, time) - bisect.bisect_right(self.epochs, stored)
-        return min(max(seen, 0), RECORD_COUNT_LIMIT)
+        """Epoch steps that a timestamp stored at stored has seen by time, as a record counts them."""
+        return min(self.epoch_steps_seen(stored, time), RECORD_COUNT_LIMIT)
 
     def count_apart(self, first, second, time):
         """0 while two stored timestamps lie within COUNT_SPAN epochs of each other, else 1 when first has the
@@ -729,6 +775,7 @@ class Chip:
         cut = False
         for record in merged:
             record.entered = self.merge_entry(record)
+            self.check_held(record)
             self.estimate_output(record)
             if final and record.optional():
                 cut = True
@@ -745,6 +792,15 @@ class Chip:
         for previous, following in zip(self.output, self.output[1:]):
             if previous.lost_maybe and previous.isolated and not following.event_start:
                 raise ScenarioError(f"record {following} joins an uncertain event")
+
+    def check_held(self, record):
+        """A record whose count reaches HELD_COUNT before the merge takes it starts a held span of its own."""
+        if self.epoch_steps_seen(record.stored, record.entered) < HELD_COUNT:
+            return
+        start = self.held_start(record.stored)
+        if not any(low - ModuleUnit.EXPIRY_MARGIN <= start <= low + ModuleUnit.EXPIRY_MARGIN or low <= start <= high
+                   for low, high in self.held_spans):
+            raise ScenarioError(f"record {record} reaches the held state at {start:.0f} outside every held span")
 
     def estimate_output(self, record):
         """Rough buffer write and link times, to find the records that an output reset can discard."""
@@ -764,10 +820,11 @@ class Chip:
                 record.group = group or record.group or -1
 
     def number(self, record):
-        """A record starts an event when it is the first, lies 5 or more epochs from FIRST, or is newer than
-        FIRST + COINCIDENCE_WINDOW."""
+        """A record starts an event when it is the first, lies 5 or more epochs from FIRST, finds FIRST far, or is
+        newer than FIRST + COINCIDENCE_WINDOW."""
         window = self.config.coincidence_window
         start = (self.event_first is None
+                 or self.epoch_steps_seen(self.event_first_stored, record.entered) > RECORD_COUNT_LIMIT
                  or self.count_apart(record.stored, self.event_first_stored, record.entered) != 0
                  or is_newer(record.ts, (self.event_first + window) & TS_MASK))
         if start:

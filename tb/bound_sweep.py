@@ -54,11 +54,11 @@ def build(out, checkout):
     return out / "obj" / "Vevr_tb"
 
 
-def trial(program, out, timeout, delay, span):
+def trial(program, out, timeout, delay, span, interaction):
     """(hits lost on the two links, mismatches of records and ring responses, passed) at one TIMEOUT."""
     name = f"bound_{timeout}"
     try:
-        case = vectors.build(lambda run: vectors.bound_run(run, delay, timeout, span), name, 1, 8, 20000)
+        case = vectors.build(lambda run: vectors.bound_run(run, delay, timeout, span, interaction), name, 1, 8, 20000)
     except model.ScenarioError as error:
         print(f"TIMEOUT {timeout:5}: no case ({error})")
         return None
@@ -82,6 +82,8 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--delay", type=int, default=0, help="ticks by which the lone link's trigger comes late")
     parser.add_argument("--span", type=int, default=0, help="ticks from the lone trigger to a neighbour in its window")
+    parser.add_argument("--interaction", action="store_true",
+                        help="the lone link sends an interaction of nine words back to back instead of one trigger")
     parser.add_argument("--start", type=int, help="first TIMEOUT tried, by default the bound's")
     parser.add_argument("--rtl", default=str(ROOT), help="checkout whose design files are simulated")
     parser.add_argument("--out", default=str(ROOT / "build" / "bound_sweep"), help="work folder")
@@ -97,13 +99,14 @@ def main():
     # Double from the start until a hit is lost or the case runs out, then halve the interval. A TIMEOUT
     # that loses no hit but fails the bench is reported, since order and events must hold as well.
     config = model.Config()
+    words = len(vectors.INTERACTION) if args.interaction else 1
     bound = vectors.bound_timeout(vectors.Run("bound", 1), BUSY, args.delay, config.pretrigger_length,
-                                  config.window_length)
+                                  config.window_length, words=words)
     outcomes = {}
 
     def lossless(timeout):
         if timeout not in outcomes:
-            outcomes[timeout] = trial(program, out, timeout, args.delay, args.span)
+            outcomes[timeout] = trial(program, out, timeout, args.delay, args.span, args.interaction)
             if outcomes[timeout] is not None:
                 lost, mismatches, passed = outcomes[timeout]
                 print(f"TIMEOUT {timeout:5}: {lost} hits lost, {mismatches} mismatches, bench {'PASS' if passed else 'FAIL'}")
@@ -124,7 +127,7 @@ def main():
         else:
             high = middle
 
-    print(f"delay {args.delay} ticks, span {args.span} ticks, bound TIMEOUT {bound}")
+    print(f"delay {args.delay} ticks, span {args.span} ticks, {words} words on the lone link, bound TIMEOUT {bound}")
     if low is None:
         print(f"RESULT: no TIMEOUT from {first} to {high} without a lost hit")
     elif outcomes[high] is None:

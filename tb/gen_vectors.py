@@ -19,12 +19,22 @@ CORE_PS = 8510
 GAIN_WRITES_MAX = 48
 
 # Condition of use on the merge's wait: while a module unit waits behind another module it holds
-# WAIT_WORDS words of its link, and the wait lasts at most TIMEOUT + WAIT_MARGIN + (D + P + W) ticks,
-# with D the difference between two front ends' delays, itself at most W. The bound cases run at these
-# delays.
-WAIT_WORDS = 14
+# WAIT_WORDS words of its link, and the wait lasts at most TIMEOUT + WAIT_MARGIN + (D + P + W) ticks plus
+# the link time of all but the first word of the longest interaction on the other link, with D the
+# difference between two front ends' delays, itself at most W. The bound cases run at these delays, with a
+# lone trigger and with an interaction of eight touching anodes and a cathode.
+WAIT_WORDS = 22
 WAIT_MARGIN = 40
 BOUND_DELAYS = (0, 16)
+INTERACTION = ((24, 0x800), (25, 0x300), (26, 0x300), (35, 0x300), (36, 0x300), (37, 0x300), (46, 0x300),
+               (47, 0x300), (0, 0x600))
+
+# receiver FIFO: gated slots in the link clock, plus the head register
+FIFO_SLOTS = 15
+FIFO_WORDS = FIFO_SLOTS + 1
+
+# the held state of the epoch counts begins once a stored count reaches this many steps
+HELD_EPOCHS = model.HELD_COUNT
 
 # TIMEOUT of cases that keep a window open across a pause
 LONG_TIMEOUT = 256
@@ -120,6 +130,7 @@ class Run:
         self.gain_overrides = {}
         self.own_events = []
         self.joint_events = []
+        self.orders = []
 
     # time
 
@@ -147,6 +158,12 @@ class Run:
                 times.append(self.cycles(start + count * step))
                 count += model.EPOCH_TICKS
         return times
+
+    def tick_time(self, tick):
+        """The middle of the given tick on the latest timebase segment, in ps."""
+        start, first, divider = max(self.timebase, key=lambda segment: segment[0])
+        step = CORE_PS * (divider + 1)
+        return start + (tick - first) * step + step // 2
 
     def restart_timebase(self, time):
         self.timebase.append((time, 0, self.divider))
@@ -394,7 +411,7 @@ class Run:
         self.end_time = end
         self.at(end - 1000000, lambda: self.chip.flush(self.cycles(end - 1000000)))
         self.control(end, CONTROL_END)
-        self.chip.epochs = self.epoch_times(end)
+        self.chip.epochs = self.chip.epoch_steps(self.epoch_times(end))
         for time, order, action in sorted(self.actions, key=lambda item: (item[0], item[1])):
             action()
         for module in self.chip.modules:
@@ -426,6 +443,12 @@ class Run:
             choices = [positions[(module, ts & TS_MASK)] for module, ts in group]
             if not any(joined(indices) for indices in itertools.product(*choices)):
                 raise model.ScenarioError(f"{self.name}: the records {group} do not form one event")
+        for (module, ts), (later_module, later_ts) in self.orders:
+            first = positions[(module, ts & TS_MASK)]
+            second = positions[(later_module, later_ts & TS_MASK)]
+            if not any(0 < after - before < 3 for before in first for after in second):
+                raise model.ScenarioError(f"{self.name}: the record of module {module} at {ts & TS_MASK} does not "
+                                          f"shortly precede that of module {later_module} at {later_ts & TS_MASK}")
 
     def lookups(self, records):
         """Gain entries that the records read, most used first."""
@@ -760,6 +783,7 @@ def windows_run(run):
             run.read(base + link)
     run.read(model.RECORDS_WRITTEN)
     run.read_range(model.STATUS, status_word(), status_word())
+    idle_late_cases(run)
     run.finish()
 
 
@@ -881,6 +905,8 @@ def saturate_run(run):
         run.read(model.HITS_LOST + link)
     run.read(model.RECORDS_WRITTEN)
     run.read_range(model.STATUS, status_word(), status_word())
+    for apart in (40000, 65530):
+        far_hold_case(run, apart)
     run.finish()
 
 
@@ -975,6 +1001,7 @@ def intake_run(run):
     # link 0 runs faster than a front end can, so the merge cases take links 1 and 2
     merge_order_cases(run, busy=1, lone=2)
     backlog_cases(run)
+    interaction_load_case(run, busy=1, lone=2)
     run.finish()
 
 
@@ -1020,6 +1047,7 @@ def errors_run(run):
     run.write(model.FRAMING_ERRORS + 3, 0)
     run.read(model.FRAMING_ERRORS + 3)
     run.read_range(model.STATUS, status_word(), status_word())
+    held_state_case(run)
     run.finish()
 
 
@@ -1096,14 +1124,14 @@ def holdoff_run(run):
     at = run.link_free[0]
     while run.tick(at) < wrap - 120:
         at += 1000000
-    for index in range(16):
-        fate = "hit" if index < 8 else "maybe"
+    for index in range(FIFO_WORDS + 8):
+        fate = "hit" if index < FIFO_WORDS else "maybe"
         run.send(0, pixel_at(9, index % 11), high, wrap + 40 * index, at=at if index == 0 else None, fate=fate)
     run.send_event(3, [(pixel_at(10, 10), high, 0, 0)], wrap + 2, at=at)
 
     # the other FIFOs fill up as well; whatever does not fit is lost
     for link in (1, 2, 3):
-        for index in range(12):
+        for index in range(FIFO_WORDS + 4):
             run.send(link, pixel_at(index % 11, 9), high, wrap + 10 * link + 40 * index, at=at if index == 0 and link != 3 else None,
                      fate="maybe")
     release = max(run.link_free) + 2000000
@@ -1533,6 +1561,69 @@ def fresh_part(run, gain_writes):
     return run.next_part(gain_writes)
 
 
+def arriving(run, link, arrival):
+    """The first edge of a word that reaches the FIFO of link at about arrival."""
+    first = arrival - run.word_time(link) - 3 * CORE_PS
+    return run.edge(first, run.fe_phase[link], run.fe_period[link])
+
+
+def idle_late_cases(run):
+    """A lone window that closes on TIMEOUT while an older hit of an idle module is still on its way, with
+    D <= W. The window stays open for W ticks' worth of cycles, so the older hit reaches its module first, its
+    record leaves first and the newer record follows it."""
+    time = fresh_part(run, 8)
+    defaults = model.Config()
+
+    # One hit on module 0 that arrives 2 ticks after its timestamp T, and one on module 2 stamped T - 1 to
+    # T - 3 whose front end is delay ticks slower. The coincidence window of 50 joins the two records.
+    early, late = 0, 2
+    settings = ((117, 16, 48, 14), (7, 16, 48, 14), (0, 40, 10, 37))
+    for divider, window, timeout, delay in settings:
+        run.ring_free = max(run.ring_free, time)
+        run.write_divider(divider)
+        time = run.configure(window_length=window, timeout=timeout, coincidence_window=50)
+        for older in (1, 2, 3):
+            first = run.edge(time + 500000, run.fe_phase[early], run.fe_period[early])
+            arrival = first + run.word_time(early) + 3 * CORE_PS
+            ts = run.tick(arrival) - 2
+            run.send(early, 60, 0x400, ts & TS_MASK, at=first)
+            late_arrival = run.tick_time(ts - older + 2 + delay)
+            run.send(late, 60, 0x400, (ts - older) & TS_MASK, at=arriving(run, late, late_arrival))
+            run.joint_events.append([(late, ts - older), (early, ts)])
+            run.orders.append(((late, ts - older), (early, ts)))
+            time = late_arrival + (2 * window * (divider + 1) + timeout + 600) * CORE_PS
+            run.quiet(time)
+
+            # the next pair lies beyond the coincidence window
+            time = max(time, run.tick_time(ts + 120))
+
+    # One hit on module 1 stamped T and 100 ticks late, and one on module 0 stamped T - 10 that arrives 54 to
+    # 130 cycles later (D = 64 to 140, W = 140). Module 0's record leaves first, and module 1's starts an
+    # event of its own at COINCIDENCE_WINDOW 0.
+    newer, older = 1, 0
+    run.ring_free = max(run.ring_free, time)
+    run.write_divider(0)
+    time = run.configure(timeout=40, window_length=140, coincidence_window=0)
+    for later in (54, 90, 130):
+        first = run.edge(time + 500000, run.fe_phase[newer], run.fe_period[newer])
+        arrival = first + run.word_time(newer) + 3 * CORE_PS
+        ts = run.tick(arrival) - 100
+        run.send(newer, 60, 0x400, ts & TS_MASK, at=first)
+        run.send(older, 60, 0x400, (ts - 10) & TS_MASK, at=arriving(run, older, arrival + later * CORE_PS))
+        run.own_events.extend([(older, ts - 10), (newer, ts)])
+        run.orders.append(((older, ts - 10), (newer, ts)))
+        time = arrival + (later + 2 * 140 + 40 + 600) * CORE_PS
+        run.quiet(time)
+
+    run.ring_free = max(run.ring_free, time)
+    run.configure(window_length=defaults.window_length, timeout=defaults.timeout,
+                  coincidence_window=defaults.coincidence_window)
+    for link in range(4):
+        run.read(model.HITS_ACCEPTED + link)
+        run.read(model.HITS_LATE + link)
+    run.read(model.RECORDS_WRITTEN)
+
+
 def merge_order_cases(run, busy, lone):
     """Hits at the full link rate on link busy while the merge waits on lone windows on link lone, at the reset
     settings and then at the bound of the merge's wait. Records must leave in (ts, module) order."""
@@ -1562,30 +1653,36 @@ def merge_order_cases(run, busy, lone):
         run.own_events.append((lone, trigger))
     merge_check(run, (busy, lone), max(run.link_free) + 600 * CORE_PS)
 
-    # at the bound, with the front ends' delays equal and then apart
+    # at the bound, with the front ends' delays equal and then apart, for a lone trigger and for an
+    # interaction of nine words
     for delay in BOUND_DELAYS:
         bound_case(run, busy, lone, delay=delay)
+        bound_case(run, busy, lone, delay=delay, interaction=True)
 
 
-def bound_timeout(run, link, delay, pretrigger, window, divider=0):
-    """The largest TIMEOUT at which no link delivers more than WAIT_WORDS words in the longest wait."""
-    cycles = WAIT_WORDS * run.word_time(link) / CORE_PS
+def bound_timeout(run, link, delay, pretrigger, window, divider=0, words=1):
+    """The largest TIMEOUT at which no link delivers more than WAIT_WORDS words in the longest wait, when the
+    other link sends interactions of up to words words back to back."""
+    cycles = (WAIT_WORDS - (words - 1)) * run.word_time(link) / CORE_PS
     return math.floor(cycles) - WAIT_MARGIN - (delay + pretrigger + window) * (divider + 1)
 
 
-def bound_case(run, busy, lone, delay, timeout=None, span=0):
+def bound_case(run, busy, lone, delay, timeout=None, span=0, interaction=False):
     """Link busy sends single-hit windows back to back at the link rate while a window on link lone waits
     on TIMEOUT. The lone trigger arrives delay ticks after the first busy hit newer than it, and span ticks
-    after it a neighbour extends its window. No hit may be lost, and order and events follow the
-    timestamps. Returns the TIMEOUT used."""
+    after it a neighbour extends its window. With interaction, the lone link sends a cathode and eight
+    touching anodes of one timestamp back to back instead, the trigger second. No hit may be lost, and order
+    and events follow the timestamps. Returns the TIMEOUT used."""
     config = run.chip.config
+    words = len(INTERACTION) if interaction else 1
     if timeout is None:
-        timeout = bound_timeout(run, busy, delay, config.pretrigger_length, config.window_length)
+        timeout = bound_timeout(run, busy, delay, config.pretrigger_length, config.window_length, words=words)
     run.ring_free = max(run.ring_free, run.link_free[busy], run.link_free[lone])
     start = run.configure(timeout=timeout) + 500000
 
     # enough words before the lone trigger to fill the pipeline, and after it to outlast the wait
     wait = timeout + WAIT_MARGIN + delay + span + config.pretrigger_length + config.window_length
+    wait += math.ceil((words - 1) * run.word_time(lone) / CORE_PS)
     before = 8
     after = math.ceil(wait * CORE_PS / run.word_time(busy)) + 12
     first_ts = traffic_ts(run, start, 40)
@@ -1603,21 +1700,70 @@ def bound_case(run, busy, lone, delay, timeout=None, span=0):
     # would reach the merge first. A cathode one word ahead of the trigger then keeps link lone busy.
     trigger = first_ts + 17 * (before - 1) + 9
     at = edges[before] + delay * CORE_PS
-    if delay > 12:
+    if interaction:
+        cathode = INTERACTION[-1]
+        run.send(lone, cathode[0], cathode[1], trigger & 0xFFFF, cathode=1, at=at - run.word_time(lone))
+        for pixel, amplitude in INTERACTION[:-1]:
+            run.send(lone, pixel, amplitude, trigger & 0xFFFF)
+    elif delay > 12:
         run.send(lone, 0, 0x200, (trigger - config.pretrigger_length) & 0xFFFF, cathode=1,
                  at=at - run.word_time(lone))
-    run.send(lone, 61, 0x800, trigger & 0xFFFF, at=at)
+    if not interaction:
+        run.send(lone, 61, 0x800, trigger & 0xFFFF, at=at)
     if span:
         run.send(lone, 62, 0x0C0, (trigger + span) & 0xFFFF, at=at + span * CORE_PS)
     merge_check(run, (busy, lone), max(run.link_free) + (timeout + 600) * CORE_PS)
     return timeout
 
 
-def bound_run(run, delay, timeout, span):
+def bound_run(run, delay, timeout, span, interaction=False):
     """The bound case alone after power-on, for tb/bound_sweep.py; it is no run of the bench."""
     run.power_on()
-    bound_case(run, busy=1, lone=2, delay=delay, timeout=timeout, span=span)
+    bound_case(run, busy=1, lone=2, delay=delay, timeout=timeout, span=span, interaction=interaction)
     run.finish()
+
+
+def interaction_load_case(run, busy, lone, length=30000, every=2500):
+    """Link busy sends single-hit windows back to back for length core cycles while link lone sends an
+    interaction of nine words back to back every so many cycles, at P 4, W 8 and TIMEOUT 79, the bound of
+    the merge's wait with both front ends 20 ticks behind. Every busy record that is newer than an
+    interaction waits for its window, and no hit may be lost."""
+    time = fresh_part(run, GAIN_WRITES_MAX)
+    pretrigger, window, timeout = 4, 8, 79
+    words = len(INTERACTION)
+    if bound_timeout(run, busy, 0, pretrigger, window, words=words) != timeout:
+        raise model.ScenarioError(f"{run.name}: TIMEOUT {timeout} is not the bound for P {pretrigger} and W {window}")
+    run.ring_free = max(run.ring_free, time)
+    run.configure(pretrigger_length=pretrigger, window_length=window, timeout=timeout)
+    start = run.write(model.WINDOW_TO_BUFFER_MAX + busy, 0) + 500000
+    stop = start + length * CORE_PS
+
+    # each word stamped 20 ticks before it arrives
+    def arrival_ts(first):
+        return traffic_ts(run, first + run.word_time(busy) + 3 * CORE_PS, 20)
+
+    at = start
+    while at < stop:
+        first = run.edge(max(at, run.link_free[busy]), run.fe_phase[busy], run.fe_period[busy])
+        run.send(busy, 60, 0x800, arrival_ts(first), at=first)
+        at = run.link_free[busy]
+    for index in range(1, length // every):
+        at = start + index * every * CORE_PS
+        first = run.edge(at, run.fe_phase[lone], run.fe_period[lone])
+        ts = arrival_ts(first)
+        for number, (pixel, amplitude) in enumerate(INTERACTION):
+            run.send(lone, pixel, amplitude, ts, cathode=int(pixel == 0), at=first if number == 0 else None)
+
+    # The model merges what has closed at each flush, so it flushes as often as the merge would take
+    # records.
+    for moment in range(start, stop, 1000 * CORE_PS):
+        run.quiet(moment)
+    stop = merge_check(run, (busy, lone), max(run.link_free) + (timeout + 600) * CORE_PS)
+
+    # the longest wait of a busy record lies within the bound
+    longest = timeout + WAIT_MARGIN + pretrigger + window + math.ceil((words - 1) * run.word_time(lone) / CORE_PS)
+    run.read_range(model.WINDOW_TO_BUFFER_MAX + busy, 1, longest)
+    return stop
 
 
 def merge_check(run, links, stop):
@@ -1640,14 +1786,15 @@ def backlog_cases(run, counts=(9, 10), links=range(4)):
     run.ring_free = max(run.ring_free, time)
     time = run.configure(timeout=160)
 
-    # The FIFO counts 0 to 6 and 9 to 15 on its two laps, and the stall meets the lap crossing when the
-    # read count is on the lower lap and the write count on the upper.
+    # The FIFO pointers take every slot once on each of their two laps, and the stall meets the wrap of the
+    # pointers when the read count is on the second lap and the write count back on the first.
     start = time + 500000
+    lap = 2 * FIFO_SLOTS
     for words in counts:
-        for position in (11, 12, 13, 0, 1, 2):
+        for position in (lap - 3, lap - 2, lap - 1, 0, 1, 2):
             for busy in links:
                 lone = (busy + 2) % 4
-                pads = (position - (run.words_sent[busy] - first_word[busy])) % 14
+                pads = (position - (run.words_sent[busy] - first_word[busy])) % lap
                 for index in range(pads):
                     moment = start if index == 0 else run.link_free[busy]
                     run.send(busy, 62, 0x800, traffic_ts(run, moment, 40), at=start if index == 0 else None)
@@ -1746,10 +1893,10 @@ def long_hold_cases(run):
     run.at(0, lambda: run.chip.hold(run.cycles(start), run.cycles(release)))
 
     # Back to back until the buffer, the record slots and the FIFO are full. The chip holds 512
-    # records in the buffer and about 16 hits or records in the merge, the correction unit, the
-    # module and the FIFO, and the word that first finds the FIFO full depends on when each stage
+    # records in the buffer, about 8 hits or records in the merge, the correction unit and the module,
+    # and FIFO_WORDS in the FIFO. The word that first finds the FIFO full depends on when each stage
     # fills, so the words around that count may be taken or lost.
-    held = 528
+    held = 512 + 8 + FIFO_WORDS
     at = start + 200000
     for index in range(held + 40):
         if index < held - 6:
@@ -1902,8 +2049,8 @@ def held_fifo_cases(run):
     """Words that wait in the receiver FIFOs while out_hold stalls the merge and the module units, at TICK_DIVIDER 0.
     Held through three epoch pulses on link 3 and through seventeen on link 2, they are expired when taken, and
     every one closes its own window. A window of link 1 held open through the seventeen pulses closes with its
-    count at 15, and its record joins the event of the window before it. A record held through ten pulses
-    leaves after records of 15 whose timestamps, read as 16-bit differences, lie after its own."""
+    count at 17, and its record joins the event of the window before it. A record held through ten pulses
+    leaves after records of 19 whose timestamps, read as 16-bit differences, lie after its own."""
     time = fresh_part(run, 8)
     since = run.cycles(time)
     for link in range(4):
@@ -1911,8 +2058,7 @@ def held_fifo_cases(run):
         run.write(model.HITS_LATE + link, 0)
     time = run.configure(window_length=4, pretrigger_length=2, coincidence_window=8, timeout=model.Config().timeout)
 
-    # Three pulses on link 3. The tsync has emptied its FIFO, so word 12, the first of the last pair, sits in
-    # slot 4.
+    # Three pulses on link 3. The tsync has emptied its FIFO, so its words fill the slots from the first.
     hold = time + 500000
     run.hold(hold, 1)
     ready = fill_buffer(run, hold + 500000)
@@ -1927,7 +2073,7 @@ def held_fifo_cases(run):
 
     # Seventeen pulses on links 1 and 2, which start two pulses after the fill. Link 1 sends only its six words,
     # and its sixth window, 6 ticks after the fifth, stays open. Link 2's words sit in the FIFO slots long
-    # enough for a count of four bits to pass 15.
+    # enough for their counts to pass 15.
     hold = time + 500000
     run.hold(hold, 1)
     ready = fill_buffer(run, hold + 500000)
@@ -1943,7 +2089,7 @@ def held_fifo_cases(run):
     send_held(run, 2, run.link_free[2] + 500000, release + 3000000, pulse)
 
     # One trigger on link 3 ten pulses before the release. Module 3 has made 14 records since the tsync, so
-    # this one takes record slot 2, and it reaches the merge with a count of 10 against 15 for the fill's
+    # this one takes record slot 2, and it reaches the merge with a count of 10 against 19 for the fill's
     # last records, whose hits came more than 32,768 ticks before it. The merge must order them by the
     # counts, which puts it last.
     at = pulses[8] + 10000000
@@ -1980,6 +2126,125 @@ def held_newest_case(run, pulses=9):
     run.hold(release, 0)
     run.at(0, lambda: run.chip.hold(run.cycles(hold), run.cycles(release)))
     held_check(run, release + (FILL_WORDS + 60) * 40000 + 4000000)
+
+
+def spaced_fill(run, start, rounds=130, idle=30):
+    """Every link sends rounds anode hits, each after idle link cycles and stamped 20 ticks before it
+    arrives: 512 records fill the output buffer under out_hold and the rest wait in the chip. Returns the
+    (arrival, timestamp) of every word by round."""
+    words = [[] for _ in range(rounds)]
+    for link in range(4):
+        at = start
+        for index in range(rounds):
+            first = run.edge(max(at, run.link_free[link]) + idle * run.fe_period[link], run.fe_phase[link],
+                             run.fe_period[link])
+            arrival = first + run.word_time(link) + 3 * CORE_PS
+            ts = traffic_ts(run, arrival, 20)
+            run.send(link, 60, 0x400, ts, at=first)
+            words[index].append((arrival, ts))
+            at = run.link_free[link]
+    return words
+
+
+def clear_of_epochs(ticks, margin=400):
+    """Every tick lies at least margin ticks from a multiple of the epoch."""
+    return all(margin <= tick % model.EPOCH_TICKS <= model.EPOCH_TICKS - margin for tick in ticks)
+
+
+def far_hold_case(run, apart, early=0, late=2):
+    """Records held by out_hold for up to about 28 epochs, at TICK_DIVIDER 0. A hit on module early arrives
+    once the buffer is full, one on module late apart ticks later, and out_hold falls twelve epochs after
+    that. The two counts lie 9 or more apart, so the early record leaves first and each record starts an
+    event of its own, whatever their 16-bit timestamps say."""
+    time = fresh_part(run, 8)
+    for link in range(4):
+        run.write(model.HITS_LOST + link, 0)
+    start = run.configure(pretrigger_length=2, window_length=3) + 500000
+    run.hold(start, 1)
+    filled = max(arrival for words in spaced_fill(run, start + 200000) for arrival, _ in words)
+
+    # both hits and the release away from the epoch pulses
+    tick = run.tick(filled) + 2000
+    while not clear_of_epochs((tick, tick + apart)):
+        tick += 16
+    ts = tick - 20
+    run.send(early, 60, 0x400, ts & TS_MASK, at=arriving(run, early, run.tick_time(tick)))
+    run.send(late, 60, 0x400, (ts + apart) & TS_MASK, at=arriving(run, late, run.tick_time(tick + apart)))
+    release = run.tick_time(tick + apart + 12 * model.EPOCH_TICKS)
+    run.hold(release, 0)
+    run.at(0, lambda: run.chip.hold(run.cycles(start), run.cycles(release)))
+    run.own_events.extend([(early, ts), (late, ts + apart)])
+    run.orders.append(((early, ts), (late, ts + apart)))
+
+    stop = release + 600 * 40000 + 4000000
+    run.quiet(stop)
+    run.ring_free = max(run.ring_free, stop)
+    for link in range(4):
+        run.read_range(model.HITS_LOST + link, 0, 0)
+        run.read(model.HITS_ACCEPTED + link)
+    run.read(model.RECORDS_WRITTEN)
+    run.read_range(model.STATUS, status_word(), status_word())
+
+
+def held_state_case(run, lost_link=1, late_link=3):
+    """out_hold keeps records in the chip until their counts reach HELD_EPOCHS, at TICK_DIVIDER 0. From then on
+    the epoch pulses wait and every new word is lost, until the release has let those records into the
+    buffer. A hit on link lost_link meanwhile is lost. One on link late_link afterwards, whose timestamp falls
+    4 ticks after FIRST of the last held event, is far from it and starts an event of its own."""
+    time = fresh_part(run, 8)
+    run.write(model.ERROR, 0x1FF)
+    for link in range(4):
+        run.write(model.HITS_LOST + link, 0)
+    start = run.configure(pretrigger_length=2, window_length=3) + 500000
+
+    # The rounds beyond the 512 records of the buffer wait in the chip, and they must arrive away from an
+    # epoch pulse. A round takes 38 link cycles.
+    first = 512 // 4
+    while True:
+        oldest = run.edge(start + 200000 + 30 * run.fe_period[0], run.fe_phase[0], run.fe_period[0])
+        oldest += first * 38 * run.fe_period[0] + run.word_time(0) + 3 * CORE_PS
+        if clear_of_epochs((run.tick(oldest), run.tick(oldest + 2 * 38 * run.fe_period[0]))):
+            break
+        start += 1000000
+    run.hold(start, 1)
+    rounds = spaced_fill(run, start + 200000)
+    waiting = rounds[first:]
+    oldest = min(arrival for arrival, _ in waiting[0])
+    newest = max(arrival for arrival, _ in waiting[-1])
+    if not clear_of_epochs((run.tick(oldest), run.tick(newest))):
+        raise model.ScenarioError(f"{run.name}: the waiting records arrive near an epoch pulse")
+    pulses = epoch_pulses(run, oldest, HELD_EPOCHS + 2)
+    held = pulses[HELD_EPOCHS - 1]
+
+    # a word in the held state, and the release two pulses on
+    at = held + 1500 * CORE_PS
+    run.send(lost_link, 60, 0x400, traffic_ts(run, at, 20), at=arriving(run, lost_link, at), fate="lost")
+    release = pulses[HELD_EPOCHS + 1] + 2000 * CORE_PS
+    run.hold(release, 0)
+    drained = release + 600000
+    run.at(0, lambda: run.chip.hold(run.cycles(start), run.cycles(release)))
+    run.at(0, lambda: run.chip.held_state(run.cycles(held), run.cycles(drained)))
+
+    # the timestamp of FIRST plus 4, whole turns of the 16-bit timebase later
+    first = min(ts for _, ts in waiting[-1])
+    tick = first + 24
+    while tick < run.tick(drained) + 1500:
+        tick += 1 << 16
+    if not clear_of_epochs((tick,)):
+        raise model.ScenarioError(f"{run.name}: the late hit arrives near an epoch pulse")
+    run.send(late_link, 60, 0x400, (first + 4) & TS_MASK, at=arriving(run, late_link, run.tick_time(tick)))
+    run.own_events.append((late_link, first + 4))
+
+    stop = run.tick_time(tick) + 4000000
+    run.quiet(stop)
+    run.ring_free = max(run.ring_free, stop)
+    for link in range(4):
+        run.read(model.HITS_LOST + link)
+        run.read(model.HITS_ACCEPTED + link)
+    run.read(model.RECORDS_WRITTEN)
+    run.read(model.ERROR)
+    run.write(model.ERROR, 0x1FF)
+    run.read_range(model.STATUS, status_word(), status_word())
 
 
 def record_slot_check(run, module, since, slot):
