@@ -11,7 +11,8 @@ post-route repair and the lookup return in the same way. Rows L17 to L20 are
 defects found by driving the chip at its ports, and rows L21 to L24 come from
 the review of their fixes, which changed the merge, the timestamps and the
 output link. Rows L25 to L27 are defects found the same way in those fixes,
-and rows L28 and L29 come from the review of their mends. Bench runs are named
+rows L28 and L29 come from the review of their mends, and rows L30 to L32
+are defects found at the ports in those mends. Bench runs are named
 by their ``+test`` argument. Sign-off figures come from signoff-13, the
 whole sign-off run of the release (layout eco-20), unless another run is
 named.
@@ -543,6 +544,51 @@ named.
        units take a count of 3 or more as expired.
      - ``+test=holdoff``, the case of expired words that are no triggers
        held through nine epoch pulses
+   * - L30
+     - With P 4, W 8 and TIMEOUT 79 (the bound for D = 0), link A sends
+       single-hit windows at the full link rate while link B sends an
+       interaction of eight touching anodes and a cathode back to back every
+       2,500 core cycles. B's window stays open while its nine words arrive,
+       then for TIMEOUT, so A waits about 75 cycles longer than the bound
+       allowed, and HITS_LOST[A] counts about 70 of 3,189 words (34 at the
+       reset TIMEOUT of 48).
+     - serious
+     - The hit FIFO holds 16 words, so a waiting module buffers 22 words of
+       its link. D is counted to an interaction's first word, and the bound
+       of the conditions of use adds 9.4 core cycles for each later word of
+       the longest interaction (interface specification, section Conditions
+       of use). For nine-word interactions at the full rate it still reads
+       TIMEOUT + (D + P + W) x (TICK_DIVIDER + 1) <= 91.
+     - COVERL30
+   * - L31
+     - A lone hit on module a stamped T closes its window on TIMEOUT about 60
+       cycles after it arrives (TICK_DIVIDER 117, W 16). Module c, idle,
+       gets a hit stamped T - 2 from a front end 14 ticks slower, about
+       1,440 cycles later. a's record has left by then with event start 1,
+       and c's follows with event start 0 in the same event.
+     - serious
+     - A window closes on TIMEOUT only once (W + 1) x (TICK_DIVIDER + 1)
+       core cycles have passed since its trigger was stored, so a hit of the
+       same or an older timestamp from a front end up to W ticks slower, as
+       the timebase counts them, reaches its module before the record can
+       reach the merge (design specification, section Module units). A
+       first mend of W ticks failed a probe with equal timestamps at D = W.
+     - COVERL31
+   * - L32
+     - With ``out_hold`` raised and the buffer full, module a gets a hit
+       stamped T and module c one stamped T + 40,000 ticks later. Both counts
+       stop at 15 before ``out_hold`` falls, so the merge compares the two
+       timestamps by value, and c's record leaves first and joins the held
+       records' event.
+     - serious
+     - Counts are six bits. While any stored count is 59 or more, the epoch
+       steps wait and every link counts its words as lost; the missed steps,
+       up to five, follow once that value has left. No stored count
+       saturates, so records are ordered and joined by timestamp however
+       long ``out_hold`` is held, and far records by their arrival (section
+       Timebase and timestamps). FIRST is marked far once its count passes
+       63.
+     - COVERL32
 
 
 Mutants that no pin can show

@@ -409,9 +409,12 @@ Five settings depend on the front ends. PRETRIGGER_LENGTH must be at least
 the largest timestamp disorder on one link, because a hit more than that many
 ticks older than the newest hit of its link is dropped as late.
 WINDOW_LENGTH must be at least D, the largest amount by which one front end
-delivers a hit later after its timestamp than another. TIMEOUT must keep the
-merge's wait within what a module buffers of a busy link. At the full link
-rate, TIMEOUT + (D + P + W) x (TICK_DIVIDER + 1) must not exceed 91 core
+delivers a hit later after its timestamp than another, in ticks, counted to
+the first word that carries a timestamp; the later words of one interaction
+may follow it back to back at the link rate. TIMEOUT must keep the merge's
+wait within what a module buffers of a busy link. At the full link rate, with
+interactions of up to nine words (eight anodes and a cathode) on the other
+links, TIMEOUT + (D + P + W) x (TICK_DIVIDER + 1) must not exceed 91 core
 cycles, and the reset TIMEOUT of 48 meets it for D up to 19 ticks (interface
 specification, section Conditions of use). TICK_DIVIDER
 is the number of core cycles per front-end tick less 1, and it must match
@@ -480,7 +483,11 @@ records start after ``out_hold`` rises, so the FPGA raises it while it still
 has room for the rest of the current record and two more. Records resume once
 the synchronizer sees ``out_hold`` low. While it is held, the output buffer
 fills to 512 records, then the chip stalls, and further hits are lost and
-flagged on ``error``.
+flagged on ``error``. Records held through a hold-off of any length keep
+their timestamp order. A hold-off of more than about 2 ms at TICK_DIVIDER 0
+(59 epochs) puts the chip in a held state in which every arriving word is
+counted as lost, even on a link whose FIFO has room, until the oldest held
+record has left (interface specification, section Hold-off).
 
 
 tsync, busy and error

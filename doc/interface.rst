@@ -144,24 +144,42 @@ The chip relies on the board and the front ends for five things:
 * No front end delivers a hit more than W ticks later after its timestamp
   than another front end delivers one (D <= W, where D is the largest amount
   by which one front end's delay from timestamp to arrival exceeds
-  another's, in ticks).
-* No link delivers more than 14 words within TIMEOUT + 40 + (D + P + W) x
-  (TICK_DIVIDER + 1) core cycles.
+  another's, in ticks, counted to the first word that carries a timestamp;
+  the later words of one interaction may follow it back to back at the link
+  rate).
+* No link delivers more than 22 words within 40 + (D + P + W) x
+  (TICK_DIVIDER + 1) core cycles plus the larger of TIMEOUT + 9.4 x (L - 1)
+  and (W + 1) x (TICK_DIVIDER + 1) core cycles, where L is the number of
+  words in the longest interaction that another front end sends back to
+  back at the link rate.
 
 The merge writes records in timestamp order, so a module waits until every
-other module's horizon has passed its oldest record. The last condition
-bounds that wait by what a waiting module buffers, 14 words of its link
+other module's horizon has passed its oldest record. A module that takes in
+an interaction of L words keeps its window open while the later words arrive,
+9.4 core cycles apart at the link rate, then for TIMEOUT, and at least W + 1
+ticks after its trigger was taken. The last condition
+bounds that wait by what a waiting module buffers, 22 words of its link
 (design specification, section Merge). At the full link rate of one word
-every 80 ns it reads TIMEOUT + (D + P + W) x (TICK_DIVIDER + 1) <= 91 core
-cycles, which the reset settings (TIMEOUT 48, P 8, W 16, TICK_DIVIDER 0) meet
-for D up to 19 ticks. A link that carries fewer words allows a longer wait.
-A word that finds the FIFO full is lost and counted in HITS_LOST. With D <=
-W a hit reaches an idle module before the merge can write a newer record of
-another module, since that record waits for a hit more than W ticks newer.
+every 80 ns, and with interactions of up to nine words (eight anodes and a
+cathode), and with TIMEOUT + 75 at least (W + 1) x (TICK_DIVIDER + 1), it
+reads TIMEOUT + (D + P + W) x (TICK_DIVIDER + 1) <= 91 core cycles, which
+the reset settings (TIMEOUT 48, P 8, W 16, TICK_DIVIDER 0) meet
+for D up to 19 ticks. A link that carries fewer words, or shorter
+interactions on the other links, allow a longer wait. A word that finds the
+FIFO full is lost and counted in HITS_LOST.
+
+With D <= W a hit reaches an idle module before the merge can write a newer
+record of another module. A window that a newer hit closes waits for a hit
+more than W ticks newer, and a window that closes on TIMEOUT stays open until
+(W + 1) x (TICK_DIVIDER + 1) core cycles have passed since its trigger was
+taken. The extra tick covers delays counted in whole ticks of the timebase,
+since a hit W ticks later by that count can arrive up to W + 1 ticks later
+(design specification, section Module units).
 
 A link, and the whole chip, may stay quiet for any time. A module unit stops
 comparing a timestamp once its hit reached the chip 8,192 to 12,288 ticks
-earlier (design specification, section Timebase and timestamps), so a quiet
+earlier, or later in the held state of section Hold-off (design
+specification, section Timebase and timestamps), so a quiet
 module unit forgets its last window and its newest hit, and a window kept
 open that long by TIMEOUT closes. Its record is still ordered and joined by
 its timestamp.
@@ -228,8 +246,8 @@ pixel field 0) is 0x007D0023, and pixel 40 with amplitude 200 at 0x011 is
 If the frame rises while a word is in progress (fewer than eight nibbles
 taken), the partial word is dropped, FRAMING_ERRORS[n] counts it, ERROR bit
 4 + n is set, and the new frame starts a new word. A complete word that finds
-the receiver's eight-word FIFO full is dropped, HITS_LOST[n] counts it, and
-ERROR bit n is set.
+the receiver's 16-word FIFO full, or that arrives in the held state of
+section Hold-off, is dropped, HITS_LOST[n] counts it, and ERROR bit n is set.
 
 
 Register ring
@@ -368,8 +386,9 @@ Unmapped addresses answer 11.
      - TIMEOUT
      - rw
      - 48
-     - [15:0], core cycles. 0 closes each window with its trigger alone and
-       keeps no candidate. Conditions of use bound it by the links' load.
+     - [15:0], core cycles. With 0 a window closes as soon as its minimum
+       time of W + 1 ticks has passed, and no candidate is kept. Conditions
+       of use bound it by the links' load.
    * - 0x2006
      - COINCIDENCE_WINDOW
      - rw
@@ -542,10 +561,19 @@ lost. A hit or window held in a module unit for 8,192 to 12,288 ticks or
 more expires, and such hits each close their window at once, so that the hits
 that come after the release are judged against fresh timestamps only.
 Records held through the hold-off are still ordered and joined by their
-timestamps. Only once two records whose hits reached the chip more than
-20,480 ticks apart have both been held for more than 45,056 ticks (about
-0.38 ms at TICK_DIVIDER 0) can they be misordered (design specification,
-section Timebase and timestamps).
+timestamps, however long ``out_hold`` is held. Two records whose epoch
+counts differ by five or more, so whose hits reached the chip more than
+16,384 ticks apart, leave in the order of their arrival and never join one
+event, since their 16-bit timestamps may have turned over.
+
+A hold of more than about 2 ms at TICK_DIVIDER 0 reaches the held state.
+Once a stored hit or record has been in the chip for 59 epochs (237,568 to
+241,664 ticks), the epoch counts of all stored timestamps stop, and every
+word that arrives on any link is counted as lost in HITS_LOST, with its ERROR
+bit, as if the FIFO were full. Once that value has left, the epochs missed
+meanwhile, up to five, are counted, and words are taken again. The held state
+keeps the order of the stored records exact (design specification, section
+Timebase and timestamps).
 
 
 Resets at the ports

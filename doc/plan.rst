@@ -145,15 +145,18 @@ The link may idle with the frame low for any number of cycles between words.
 When the frame rises again before eight nibbles are in, we drop the partial
 word and count a framing error, and the new frame starts a new word.
 
-A complete word gets its extended timestamp and goes into an eight-word flop
-FIFO that crosses into ``core_clk``. Seven words sit in clock-gated slots
-written on ``fe<n>_clk``, and the eighth is the head register on
-``core_clk``, which takes the oldest word as soon as it is free. Both pointers
-step through 14 codes of the 4-bit Gray sequence and cross through two-flop
-synchronizers. The codes of the counts 7 and 8 are skipped, and since they
-differ only in the top bit, every step, the wrap included, still changes one
-bit. A word that finds the FIFO full is dropped and counted as lost, which
-also raises ``error``. Lost hits and framing errors are made in the link
+A complete word gets its extended timestamp and goes into a 16-word flop
+FIFO that crosses into ``core_clk`` (``HIT_FIFO_DEPTH`` in ``evr_pkg``).
+Fifteen words sit in clock-gated slots written on ``fe<n>_clk``, and the
+sixteenth is the head register on ``core_clk``, which takes the oldest word as
+soon as it is free. Both pointers step through 30 codes of the 5-bit Gray
+sequence and cross through two-flop synchronizers. The codes of the counts 15
+and 16 are skipped, and since they differ only in the top bit, every step, the
+wrap included, still changes one bit. The depth was doubled from the eight
+words of the first plan so that a module waiting on another module's
+interaction of nine words holds a full link (see Merge). A word that finds the
+FIFO full, or that arrives in the held state (see Timebase and timestamps),
+is dropped and counted as lost, which also raises ``error``. Lost hits and framing errors are made in the link
 domain and reach the core counters as one toggle per event.
 
 Timebase and timestamps
@@ -180,16 +183,16 @@ Every timestamp comparison in the chip uses the signed 16-bit difference. We
 say a is older than b when (a - b) mod 2^16, read as signed, is negative. This
 is right only while the two lie within 32,767 ticks of each other, so every
 stored timestamp also counts how long it has been in the chip. The register
-file sends an epoch pulse each time the timebase steps onto a multiple of
-4,096 (the clear at ``tsync`` is not a step). Every stored timestamp counts
-these pulses from the moment its hit was first seen in the receiver FIFO. A
+file makes an epoch pulse each time the timebase steps onto a multiple of
+4,096 (the clear at ``tsync`` is not a step) and passes it on as an epoch step,
+except in the held state below. Every stored timestamp counts these steps,
+six bits wide, from the moment its hit was first seen in the receiver FIFO. A
 stored timestamp starts from the count of the hit it comes from, so a hit held
 in the FIFO through a long stall brings its age along, and a copy keeps the
 count of the value it copies, so a record carries the count of its window's
 T.
 
-A count saturates at 15. In the module units a timestamp that has seen three
-pulses is expired. Its hit reached the FIFO more than 8,192 ticks ago, while
+In the module units a timestamp that has seen three steps is expired. Its hit reached the FIFO more than 8,192 ticks ago, while
 for one that has not expired that was less than 12,288 ticks ago. A hit's
 timestamp lies within about 2,560 ticks of the timebase, and a window end or
 horizon at most 8,190 ticks from a hit's timestamp, so an unexpired timestamp
@@ -206,15 +209,36 @@ specification give them) and a horizon up to 8,190 ticks before its timestamp
 keep the difference within about 31,700 ticks. When the counts differ by 5 or
 more, the hits arrived at least 16,384 ticks apart, so their timestamps differ
 by more than 5,000 ticks, more than any coincidence window, and the merge
-orders them by the counts, which gives the same order. Records whose hits
-arrived close together keep close counts while they are held, by ``out_hold``
-or behind a window on TIMEOUT, and are compared by timestamp however long they
-wait. Since a count saturates at 15 epochs (61,440 ticks, 0.52 ms at
-TICK_DIVIDER 0), two records whose hits reached the chip more than 20,480
-ticks apart can be misordered, and joined if their timestamps happen to fall
-in one window, once both have been held for more than 11 epochs (45,056 ticks,
-0.38 ms at TICK_DIVIDER 0), which only a hold-off of that length can cause. A
-link, or the whole chip, can stay quiet for any length of time. In the rules
+orders them by the counts, which gives the same order. Such records never
+join one event. Records whose hits arrived close together keep close counts
+while they are held, by ``out_hold`` or behind a window on TIMEOUT, and are
+compared by timestamp however long they wait.
+
+This needs every count difference up to 4 to be exact and every larger one to
+stay above 4, so no stored count may saturate. The stored counts are those of
+the FIFO words, NEWEST, the window's T and LAST_END, the processing stage,
+the correction units' record slots and the merge's pick register. Each unit
+flags a valid count of 59 (``AGE_HELD``) or more, and while any flag is up the
+chip is in the held state. The register file then passes on no epoch step.
+It keeps the pulses that come meanwhile, up to five, and every receiver
+counts its new words as lost, through a two-flop synchronizer into its link
+clock. When the flags have dropped, the kept pulses follow as steps, one per
+core cycle, and only then are words taken again. No stored count passes 63,
+since at most five steps follow a count of at most 58.
+
+The held state keeps the counts right. While it lasts no word arrives, so
+every stored value arrived before it, and the stored counts keep their
+differences. The kept steps then add the epochs that passed in the held
+state to every stored count, exactly up to four and five for any longer
+time, so a word that arrives afterwards is compared with the stored values
+as if no step had been held back. Only a
+hold of ``out_hold`` for 59 epochs (about 2.0 ms at TICK_DIVIDER 0) reaches
+the held state, and the words lost meanwhile are counted in HITS_LOST.
+
+The event's FIRST (see Merge) is no stored count, since it stays after its
+record has left, and its count saturates at 63. An epoch step while it reads
+63 marks FIRST far, so the next record starts a new event. A link, or the
+whole chip, can stay quiet for any length of time. In the rules
 below, "within [x, y]" means neither older than x nor newer than y.
 
 Module units
@@ -274,6 +298,17 @@ NEWEST keeps its value when a window closes on the timeout. A window whose T
 has expired closes in the same way, whatever the count. The unit takes no hit
 from its FIFO while an expired NEWEST, window or LAST_END is still held, so
 every hit is judged against timestamps that have not expired.
+
+A window closes on the timeout only once (W + 1) x (TICK_DIVIDER + 1) core
+cycles have passed since its trigger was stored, and until then it keeps
+taking hits. A front end may deliver a hit of the same or an older
+timestamp up to W ticks later than the trigger's front end (D <= W in the
+interface specification's conditions of use), counted in whole ticks of
+the timebase, so up to W + 1 ticks of time later. That hit then reaches its
+module, even an idle one, before this window's record can reach the merge. A window that a newer hit closes needs no such
+wait, since that hit is more than W ticks newer. At the reset settings the
+timeout (48 cycles) is longer than the window (17 ticks at TICK_DIVIDER 0),
+so the wait shows only with long ticks or short timeouts.
 
 A closing window moves to the processing stage. If that stage is still busy,
 the close waits, the unit stalls, and the hit that caused the close stays in
@@ -423,29 +458,35 @@ count is the older (see Timebase and timestamps), head against head and head
 against horizon.
 
 The merge always waits for the horizons, and a waiting module buffers its
-link meanwhile. A module waits behind another when that module keeps a lone
-window open until its TIMEOUT, when the other's front end delivers hits later
-than its own, or while the other holds candidates, whose horizon NEWEST - P -
-W lags its hits. The wait lasts at most about TIMEOUT + 40 + (D + P + W) x
-(TICK_DIVIDER + 1) core cycles, where 40 covers the lone window's processing
-and D is the largest amount by which one front end's delay exceeds another's,
-in ticks. A waiting module holds 14 words of its link: eight in the receiver
-FIFO and, when every word makes a record of its own, one in its window, one
-in processing and four in its record slots. At the full link rate of a word
-every 80 ns (9.4 core cycles) that is 131 core cycles, and the interface
-specification bounds the wait to it (section Conditions of use). The bound
-case of the bench has one link send single-hit windows back to back at the
-full rate while a lone trigger on another waits on TIMEOUT. At the reset P and
-W, ``tb/bound_sweep.py`` found no hit lost up to TIMEOUT 102 with the two
-front ends' delays equal and up to 85 with the lone link 16 ticks late, where
-the bound allows 67 and 51, and up to 83 and 67 with a second hit 16 ticks
-into the lone window (RTL of 3d7f652).
+link meanwhile. A module waits behind another when that module keeps a
+window open while the later words of its interaction arrive and then until
+its TIMEOUT, when the other's front end delivers hits later than its own, or
+while the other holds candidates, whose horizon NEWEST - P - W lags its hits.
+The wait lasts at most about 40 + (D + P + W) x (TICK_DIVIDER + 1) core
+cycles plus the larger of TIMEOUT + 9.4 x (L - 1) and (W + 1) x
+(TICK_DIVIDER + 1). Here 40 covers the processing of a window of up to nine
+hits (4N cycles), D is the largest amount by which one front end's delay to
+the first word of an interaction exceeds another's, in ticks, 9.4 x (L - 1)
+is the time the other link takes to deliver the later words of an
+interaction of L words at the link rate, and (W + 1) x (TICK_DIVIDER + 1) is
+the minimum time of a window closed on TIMEOUT (see Module units). A waiting module
+holds 22 words of its link: 16 in the receiver FIFO and, when every word makes
+a record of its own, one in its window, one in processing and four in its
+record slots. At the full link rate of a word every 80 ns (9.4 core cycles)
+that is 206 core cycles, and the interface specification bounds the wait to
+it (section Conditions of use). For interactions of nine words (eight anodes
+and a cathode) this leaves TIMEOUT + (D + P + W) x (TICK_DIVIDER + 1) <= 91,
+as the eight-word FIFO left for single-word interactions. The bound case of
+the bench has one link send single-hit windows back to back at the full rate
+while an interaction of nine words on another waits on TIMEOUT.
+BOUNDSWEEP
 
 A record starts a new event (event start = 1, event number one higher) when it
 is the first record after a data-path reset or a ``tsync`` flush, when its
 ts is newer than FIRST + COINCIDENCE_WINDOW, where FIRST is the ts of the
-current event's first record, or when its epoch count differs from FIRST's by
-5 or more. FIRST keeps the epoch count of its record. Otherwise the record
+current event's first record, when its epoch count differs from FIRST's by
+5 or more, or when FIRST has been marked far (see Timebase and timestamps).
+FIRST keeps the epoch count of its record. Otherwise the record
 joins the current event. The first event after the reset or flush has event
 number 0. Records leave in timestamp order, and a horizon holds back anything
 newer than a module's clusters in flight, so membership depends on timestamps
@@ -717,7 +758,7 @@ same ports. Clock gates (``evr_clock_gate`` over ``sg13g2_slgcp_1``) take
      - scheme
    * - ``fe<n>_clk`` to ``core_clk``
      - hit words
-     - eight-word flop FIFO (seven gated slots and a head register), 14-code
+     - 16-word flop FIFO (15 gated slots and a head register), 30-code
        Gray pointers through two-flop synchronizers
    * - ``fe<n>_clk`` to ``core_clk``
      - lost hit, framing error
@@ -725,6 +766,9 @@ same ports. Clock gates (``evr_clock_gate`` over ``sg13g2_slgcp_1``) take
    * - ``core_clk`` to ``fe<n>_clk``
      - timebase [15:10]
      - Gray code, two flops per bit
+   * - ``core_clk`` to ``fe<n>_clk``
+     - held state
+     - a level, two-flop synchronizer
    * - ``core_clk`` to ``out_refclk``
      - records
      - output-buffer macros, Gray pointers through two-flop synchronizers in

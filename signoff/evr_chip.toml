@@ -115,6 +115,11 @@ reason = "Framing-error and lost-word events cross as one toggle per event."
 
 [[crossing]]
 scheme = "synchroniser"
+from = ["*u_regs*intake_held*"]
+reason = "Held state of the epoch counts, a level in core_clk, two-flop synchronized in each link clock, where it turns arriving words away as lost."
+
+[[crossing]]
+scheme = "synchroniser"
 from = ["*u_regs*timebase*"]
 reason = "Timebase bits 15 to 10 in Gray code, one bit changing per step, into each link clock. Synthesis may share the top bit with the binary count."
 
