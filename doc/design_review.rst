@@ -559,7 +559,10 @@ named.
        the longest interaction (interface specification, section Conditions
        of use). For nine-word interactions at the full rate it still reads
        TIMEOUT + (D + P + W) x (TICK_DIVIDER + 1) <= 91.
-     - COVERL30
+     - ``+test=intake``: link 1 at the full rate for 30,000 cycles against
+       link 2's nine-word interaction every 2,500 cycles at P 4, W 8,
+       TIMEOUT 79, no hit lost; the bound cases at D 0 and 16 with a
+       nine-word interaction on the module waited for
    * - L31
      - A lone hit on module a stamped T closes its window on TIMEOUT about 60
        cycles after it arrives (TICK_DIVIDER 117, W 16). Module c, idle,
@@ -573,7 +576,9 @@ named.
        the timebase counts them, reaches its module before the record can
        reach the merge (design specification, section Module units). A
        first mend of W ticks failed a probe with equal timestamps at D = W.
-     - COVERL31
+     - ``+test=windows``: the late hit on an idle module at TICK_DIVIDER 117
+       and 7 (D 14) and at 0 (W 40, TIMEOUT 10, D 37), and the idle module
+       A behind B at W 140 (D 64 to 140); the equal timestamps at D = W
    * - L32
      - With ``out_hold`` raised and the buffer full, module a gets a hit
        stamped T and module c one stamped T + 40,000 ticks later. Both counts
@@ -588,7 +593,10 @@ named.
        long ``out_hold`` is held, and far records by their arrival (section
        Timebase and timestamps). FIRST is marked far once its count passes
        63.
-     - COVERL32
+     - ``+test=saturate``: hits 40,000 and 65,530 ticks apart held through
+       a long hold-off, each record an event of its own; ``+test=errors``:
+       a word during the held state counted lost and one after it ordered
+       as a far record
 
 
 Mutants that no pin can show
