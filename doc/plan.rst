@@ -465,8 +465,10 @@ while the other holds candidates, whose horizon NEWEST - P - W lags its hits.
 The wait lasts at most about 40 + (D + P + W) x (TICK_DIVIDER + 1) core
 cycles plus the larger of TIMEOUT + 9.4 x (L - 1) and (W + 1) x
 (TICK_DIVIDER + 1). Here 40 covers the processing of a window of up to nine
-hits (4N cycles), D is the largest amount by which one front end's delay to
-the first word of an interaction exceeds another's, in ticks, 9.4 x (L - 1)
+hits (4N cycles), D is the largest amount by which one front end's delay
+from timestamp to arrival exceeds another's, in ticks, counted to the first
+word that carries a timestamp (the later words of one interaction may follow
+it back to back at the link rate), 9.4 x (L - 1)
 is the time the other link takes to deliver the later words of an
 interaction of L words at the link rate, and (W + 1) x (TICK_DIVIDER + 1) is
 the minimum time of a window closed on TIMEOUT (see Module units). A waiting module

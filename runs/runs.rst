@@ -1516,6 +1516,66 @@ give the cause and the fix of each step.
      - 
      - 
      - 
+   * - place-22
+     - RTL 54ef72b, flow before 248c52b, make place
+     - placement of the mended RTL: stopped in the placement report's global route by GRT-0228, on the pin row of obuf_hi with the unbuilt core_clk_in net routed
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - place-23
+     - RTL 54ef72b, flow 248c52b, make place
+     - placement of the mended RTL, the report's global route skipping nets of over 1,000 pins: 48,855 logic cells at synthesis (41,873 before), starting utilization 56.2% against 52%
+     - 
+     - 
+     - 
+     - 1,035
+     - 
+     - 48,855 logic
+     - 
+   * - cts-22
+     - place-23, flow 248c52b, make cts
+     - stopped in the clock trim: a variable of the hook script was read outside the procedure that ORFS sources it in
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - cts-23
+     - place-23, clock trim of core_clk alone
+     - tree stage with the trim on core_clk's early leaves; replaced by cts-24 before its figures were written down
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - cts-24
+     - place-23, flow 3c74981 (trim on core_clk and fe0_clk to fe3_clk), make cts report-clocks
+     - core_clk 3.617 to 4.143 ns at slow (skew 0.526 ns, insertion over 4.0 ns), link clocks' skew 0.352 to 0.391 ns; 63,756 instances
+     - +0.005
+     - 
+     - +0.030
+     - 
+     - 
+     - 63,756 instances
+     - 
+   * - route-22
+     - cts-24, make route
+     - stopped in global route (overflow 34 at the stop; core_clk arrivals 3.014 to 3.631 ns in its balance report) when commit 6deb227 changed the RTL
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
 
 Runs cts-1 to cts-3 are timed with propagated clocks, each corner in a
 session of its own, and their cell counts are of standard cells. The
