@@ -33,6 +33,18 @@ proc trim_leaves { clock } {
   return $leaves
 }
 
+proc register_leaf { net } {
+  foreach iterm [$net getITerms] {
+    if { ![$iterm isInputSignal] } {
+      continue
+    }
+    if { ![$iterm isClocked] || [string match sg13g2_*lgcp_* [[[$iterm getInst] getMaster] getName]] } {
+      return 0
+    }
+  }
+  return 1
+}
+
 # Cells for a delay, the longest first, at most three
 proc trim_chain { delay } {
   set chain {}
@@ -61,6 +73,13 @@ for { set round 0 } { $round < $trim_rounds } { incr round } {
       set latest [lindex $sorted end]
       set earliest [lindex $sorted 0]
       if { $latest >= $floor } {
+        continue
+      }
+      # Only nets of registers alone: on a net that also feeds buffers or
+      # gates, the cells would delay a whole subtree that is trimmed on its
+      # own leaves as well (the first tree of 6deb227 took core_clk's late
+      # end from 4.3 to 5.2 ns that way).
+      if { ![register_leaf $net] } {
         continue
       }
       set driver [$net getFirstOutput]

@@ -337,6 +337,77 @@ foreach entry $::sram_clock_pins {
   utl::info FLW 962 "$pin_name joins [$leaf getName]."
 }
 
+# Clock gates beside their subtrees
+# A gate placed at its registers' median can stand hundreds of microns from
+# the root buffers that the tree builder put below it, and its weak output
+# then drives that wire alone. On the first tree of 6deb227 nine gates stood
+# 73 to 676 um from their loads and took 0.56 to 1.16 ns from CLK to GCLK,
+# against about 0.25 ns beside them, and their subtrees made core_clk's late
+# end. Such a gate moves to the centre of its loads, and where the loads
+# span more than gate_span um a buffer at its output drives the wire. The
+# tap step below then feeds the gate from the trunk's strong buffers.
+set gate_distance 40.0
+set gate_span 100.0
+set dbu_per_um [$block getDbUnitsPerMicron]
+set gates_moved 0
+set gate_buffers 0
+foreach inst [$block getInsts] {
+  if { ![string match sg13g2_*lgcp_* [[$inst getMaster] getName]] } {
+    continue
+  }
+  set net [[$inst findITerm GCLK] getNet]
+  if { $net eq "NULL" } {
+    continue
+  }
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if { [$iterm isInputSignal] } {
+      lappend loads $iterm
+    }
+  }
+  if { [llength $loads] == 0 } {
+    continue
+  }
+  set xs {}
+  set ys {}
+  foreach iterm $loads {
+    lassign [location $iterm] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set low_x [tcl::mathfunc::min {*}$xs]
+  set high_x [tcl::mathfunc::max {*}$xs]
+  set low_y [tcl::mathfunc::min {*}$ys]
+  set high_y [tcl::mathfunc::max {*}$ys]
+  set centre_x [expr { round(($low_x + $high_x) / 2.0) }]
+  set centre_y [expr { round(($low_y + $high_y) / 2.0) }]
+  lassign [$inst getLocation] gate_x gate_y
+  set distance [expr { double(abs($centre_x - $gate_x) + abs($centre_y - $gate_y)) / $dbu_per_um }]
+  if { $distance <= $gate_distance } {
+    continue
+  }
+  $inst setLocation $centre_x $centre_y
+  incr gates_moved
+  set span [expr { double($high_x - $low_x + $high_y - $low_y) / $dbu_per_um }]
+  if { $span <= $gate_span } {
+    continue
+  }
+  set name "clock_gate_drive_$gate_buffers"
+  set buffer [odb::dbInst_create $block $split_master $name]
+  set branch [odb::dbNet_create $block ${name}_net]
+  $branch setSigType CLOCK
+  $buffer setLocation $centre_x $centre_y
+  $buffer setPlacementStatus PLACED
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $branch
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $branch
+  incr gate_buffers
+}
+utl::info FLW 996 "Clock gates: $gates_moved moved beside their loads, $gate_buffers of them with a buffer at the output."
+
 # Constraints with the tree
 # SDC_FILE is no longer set in this stage, so the Makefile passes the
 # functional constraints as FUNCTIONAL_SDC. The clocks read with the placed
