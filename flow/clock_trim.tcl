@@ -35,7 +35,8 @@ proc trim_leaves { clock } {
 
 proc register_leaf { net } {
   foreach iterm [$net getITerms] {
-    if { ![$iterm isInputSignal] } {
+    # the tree builder's dummy loads (clkload*) carry no registers
+    if { ![$iterm isInputSignal] || [string match clkload* [[$iterm getInst] getName]] } {
       continue
     }
     if { ![$iterm isClocked] || [string match sg13g2_*lgcp_* [[[$iterm getInst] getMaster] getName]] } {
