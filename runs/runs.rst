@@ -1576,6 +1576,46 @@ give the cause and the fix of each step.
      - 
      - 
      - 
+   * - place-24
+     - RTL 6deb227, flow ea23e82, make place at 12 threads in a fresh clone (release run 1.5)
+     - placement of the RTL with the (W + 1)-tick minimum time: 48,790 logic cells at synthesis, starting utilization 56.2% (listed miss); worst path the span timer's reset into u_module3's prescaler, before repair
+     - -0.683
+     - -12.975
+     - +0.066
+     - 1,340
+     - 
+     - 56,570 placed
+     - 
+   * - cts-25
+     - place-24, flow ea23e82, make cts report-clocks
+     - core_clk 4.115 to 5.166 ns at slow (skew 1.051 ns, insertion 5.166 ns): before the trim nine clock gates 73 to 676 um from their subtrees' root buffers set a late end of 4.31 ns (99.8th percentile); the trim then delayed nets that fed both registers and buffers, so whole subtrees twice (1,631 and 1,575 leaves with 4,114 cells). Route stopped at once
+     - +0.003
+     - 0
+     - +0.030
+     - 
+     - 
+     - 66,913 instances
+     - 
+   * - cts-26
+     - place-24, 3872707 (gates moved beside their loads, trim on register-only leaves), make cts report-clocks
+     - core_clk 2.797 to 3.732 ns at slow (skew 0.935 ns, insertion 3.732 ns); 15 gates moved, 10 with a buffer; the leaf test turned away nets that carry a clkload cell, so early gated leaves kept their 2.80 ns; link clocks' skew 0.358 to 0.561 ns
+     - +0.024
+     - 0
+     - +0.030
+     - 
+     - 
+     - 62,587 instances
+     - 
+   * - cts-27
+     - place-24, the trim's leaf test passing over clkload cells, make cts report-clocks
+     - core_clk 3.094 to 3.728 ns at slow (skew 0.634 ns, insertion 3.728 ns), 0.544 ns at fast; link clocks' skew 0.358 to 0.392 ns at slow; 470 trim cells on core_clk, 52 on the link clocks
+     - +0.027
+     - 0
+     - +0.030
+     - 
+     - 
+     - 62,669 instances
+     - 
 
 Runs cts-1 to cts-3 are timed with propagated clocks, each corner in a
 session of its own, and their cell counts are of standard cells. The
