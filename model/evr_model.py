@@ -355,10 +355,12 @@ class ModuleUnit:
             due = max(due, end)
         due += remaining + 2
 
-        # a window held open by TIMEOUT stays open for W ticks' worth of cycles at least
+        # A window held open by TIMEOUT stays open for (W + 1) x (TICK_DIVIDER + 1) cycles at least. The span
+        # timer counts ticks of its own from the cycle after the store, not the timebase's, so the close
+        # falls that many cycles after it whatever the timebase's phase.
         if self.window is not None:
-            shortest = self.config.window_length * (self.config.tick_divider + 1)
-            due = max(due, self.window.triggered + self.STORE_CYCLES + shortest)
+            shortest = (self.config.window_length + 1) * (self.config.tick_divider + 1)
+            due = max(due, self.window.triggered + self.STORE_CYCLES + 1 + shortest)
         return due
 
     def expiries(self):

@@ -784,6 +784,7 @@ def windows_run(run):
     run.read(model.RECORDS_WRITTEN)
     run.read_range(model.STATUS, status_word(), status_word())
     idle_late_cases(run)
+    window_minimum_cases(run)
     run.finish()
 
 
@@ -1569,8 +1570,8 @@ def arriving(run, link, arrival):
 
 def idle_late_cases(run):
     """A lone window that closes on TIMEOUT while an older hit of an idle module is still on its way, with
-    D <= W. The window stays open for W ticks' worth of cycles, so the older hit reaches its module first, its
-    record leaves first and the newer record follows it."""
+    D <= W. The window stays open for W + 1 ticks' worth of cycles, so the older hit reaches its module first,
+    its record leaves first and the newer record follows it."""
     time = fresh_part(run, 8)
     defaults = model.Config()
 
@@ -1618,6 +1619,89 @@ def idle_late_cases(run):
     run.ring_free = max(run.ring_free, time)
     run.configure(window_length=defaults.window_length, timeout=defaults.timeout,
                   coincidence_window=defaults.coincidence_window)
+    for link in range(4):
+        run.read(model.HITS_ACCEPTED + link)
+        run.read(model.HITS_LATE + link)
+    run.read(model.RECORDS_WRITTEN)
+
+
+def tick_start(run, tick):
+    """The first core edge of the given tick on the latest timebase segment, in ps."""
+    start, first, divider = max(run.timebase, key=lambda segment: segment[0])
+    return start + (tick - first) * CORE_PS * (divider + 1)
+
+
+def send_pair(run, prompt, late, offset, delay, at, margin=30):
+    """An anode hit stamped T on link prompt that arrives in tick T + 1, and one stamped T + offset on link
+    late whose front end is delay ticks slower. With long ticks the prompt hit arrives margin cycles into its
+    tick and the late one margin cycles before the end of its own, so the two lie nearly delay + 1 ticks
+    apart. The records must form one event in (ts, module) order. Returns the late hit's arrival in ps."""
+    edge_margin = margin * CORE_PS if run.divider > 0 else 0
+    late_word = run.word_time(late) + 3 * CORE_PS
+
+    # At TICK_DIVIDER 0 a tick is shorter than a link cycle, so some ticks take no arrival and the pair moves on
+    for attempt in range(8):
+        tick = run.tick(at) + 1 + attempt
+        first = arriving(run, prompt, tick_start(run, tick) + edge_margin)
+        arrival = first + run.word_time(prompt) + 3 * CORE_PS
+        ts = run.tick(arrival) - 1
+        target = ts + offset + 1 + delay
+        limit = tick_start(run, target + 1) - edge_margin - 1
+        late_first = run.edge(limit - late_word - run.fe_period[late] + 1, run.fe_phase[late], run.fe_period[late])
+        late_arrival = late_first + late_word
+        if run.tick(late_arrival) == target:
+            break
+    else:
+        raise model.ScenarioError(f"{run.name}: no link edge lets a hit arrive in tick {target}")
+
+    run.send(prompt, 60, 0x400, ts & TS_MASK, at=first)
+    run.send(late, 61, 0x400, (ts + offset) & TS_MASK, at=late_first)
+    pair = sorted([(prompt, ts), (late, ts + offset)], key=lambda item: (item[1], item[0]))
+    run.joint_events.append(pair)
+    run.orders.append(tuple(pair))
+    return late_arrival
+
+
+def window_minimum_cases(run):
+    """Windows closed on TIMEOUT while a hit of the same interaction is still on its way to another module from
+    a slower front end, at D = W with long ticks and at TIMEOUT 0. Both records form one event in (ts, module)
+    order."""
+    defaults = model.Config()
+
+    # Equal timestamps at D = W and TICK_DIVIDER 117, the rest at reset. The two hits arrive nearly W + 1 ticks
+    # apart, module 0's first and then module 2's first. In the second order module 2's window must stay open
+    # until module 0's hit has arrived, because equal timestamps leave by module. The tsync after the divider
+    # write starts the ticks at a known cycle.
+    divider = 117
+    run.ring_free = max(run.ring_free, max(run.link_free))
+    run.write_divider(divider)
+    time = fresh_part(run, 8)
+    run.ring_free = max(run.ring_free, time)
+    time = run.configure(window_length=defaults.window_length, pretrigger_length=defaults.pretrigger_length,
+                         timeout=defaults.timeout, coincidence_window=defaults.coincidence_window)
+    window = defaults.window_length
+    for prompt, late in ((0, 2), (2, 0)):
+        time = send_pair(run, prompt, late, 0, window, time + 500000)
+        time += (3 * (window + 1) * (divider + 1) + 600) * CORE_PS
+        run.quiet(time)
+
+    # TIMEOUT 0 at TICK_DIVIDER 0 keeps a window open for its minimum time alone. A trigger on module 1 has a
+    # neighbour on another module from a front end W - 1 ticks slower. The tick's phase after a tsync is known
+    # only to about a cycle, and one tick below W keeps D within W. The neighbour is stamped the same or a tick
+    # older on module 0, or two ticks newer on module 3.
+    window = 64
+    run.ring_free = max(run.ring_free, time)
+    run.write_divider(0)
+    time = fresh_part(run, 8)
+    run.ring_free = max(run.ring_free, time)
+    time = run.configure(window_length=window, timeout=0)
+    for late, offset in ((0, 0), (0, -1), (3, 2)):
+        time = send_pair(run, 1, late, offset, window - 1, time + 500000)
+        time += (3 * (window + 1) + 600) * CORE_PS
+        run.quiet(time)
+
+    run.ring_free = max(run.ring_free, time)
+    run.configure(window_length=defaults.window_length, timeout=defaults.timeout)
     for link in range(4):
         run.read(model.HITS_ACCEPTED + link)
         run.read(model.HITS_LATE + link)

@@ -66,6 +66,22 @@ class WindowMinimum(unittest.TestCase):
         self.assertEqual([record.size for record in chip.output], [2])
         self.assertEqual(chip.counters[0]["late"].low, 0)
 
+    def test_close_after_w_plus_one_ticks(self):
+        # span timer from the cycle after the store, three cycles after the take
+        chip = self.chip(117)
+        chip.hit(0, 60, 0x400, 500, 0, 100)
+        chip.flush(10000)
+        self.assertEqual([record.close_time for record in chip.output], [100 + 4 + 17 * 118])
+
+    def test_neighbour_in_the_last_tick_joins(self):
+        # 16 ticks of 118 cycles have passed, but not 17
+        chip = self.chip(117)
+        chip.hit(0, 60, 0x400, 500, 0, 100)
+        chip.hit(0, 61, 0x200, 500, 0, 2050)
+        chip.flush(10000)
+        self.assertEqual([record.size for record in chip.output], [2])
+        self.assertEqual(chip.counters[0]["late"].low, 0)
+
     def test_older_hit_of_an_idle_module_leaves_first(self):
         chip = self.chip(117)
         chip.hit(0, 60, 0x400, 500, 0, 100)
