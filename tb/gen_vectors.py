@@ -1257,6 +1257,7 @@ def tsync_run(run):
     run.read(model.RECORDS_WRITTEN)
     run.read_range(model.STATUS, status_word(), status_word())
     expiry_cases(run)
+    quiet_link_case(run)
     run.finish()
 
     # the outcome of every tsync must be certain, and the flushed windows must not leave
@@ -1631,13 +1632,18 @@ def tick_start(run, tick):
     return start + (tick - first) * CORE_PS * (divider + 1)
 
 
+def arriving_by(run, link, limit):
+    """The first edge of the last word that reaches the FIFO of link no later than limit."""
+    word = run.word_time(link) + 3 * CORE_PS
+    return run.edge(limit - word - run.fe_period[link] + 1, run.fe_phase[link], run.fe_period[link])
+
+
 def send_pair(run, prompt, late, offset, delay, at, margin=30):
     """An anode hit stamped T on link prompt that arrives in tick T + 1, and one stamped T + offset on link
     late whose front end is delay ticks slower. With long ticks the prompt hit arrives margin cycles into its
     tick and the late one margin cycles before the end of its own, so the two lie nearly delay + 1 ticks
     apart. The records must form one event in (ts, module) order. Returns the late hit's arrival in ps."""
     edge_margin = margin * CORE_PS if run.divider > 0 else 0
-    late_word = run.word_time(late) + 3 * CORE_PS
 
     # At TICK_DIVIDER 0 a tick is shorter than a link cycle, so some ticks take no arrival and the pair moves on
     for attempt in range(8):
@@ -1646,9 +1652,8 @@ def send_pair(run, prompt, late, offset, delay, at, margin=30):
         arrival = first + run.word_time(prompt) + 3 * CORE_PS
         ts = run.tick(arrival) - 1
         target = ts + offset + 1 + delay
-        limit = tick_start(run, target + 1) - edge_margin - 1
-        late_first = run.edge(limit - late_word - run.fe_period[late] + 1, run.fe_phase[late], run.fe_period[late])
-        late_arrival = late_first + late_word
+        late_first = arriving_by(run, late, tick_start(run, target + 1) - edge_margin - 1)
+        late_arrival = late_first + run.word_time(late) + 3 * CORE_PS
         if run.tick(late_arrival) == target:
             break
     else:
@@ -1675,7 +1680,7 @@ def window_minimum_cases(run):
     divider = 117
     run.ring_free = max(run.ring_free, max(run.link_free))
     run.write_divider(divider)
-    time = fresh_part(run, 8)
+    time = fresh_part(run, 16)
     run.ring_free = max(run.ring_free, time)
     time = run.configure(window_length=defaults.window_length, pretrigger_length=defaults.pretrigger_length,
                          timeout=defaults.timeout, coincidence_window=defaults.coincidence_window)
@@ -1685,6 +1690,18 @@ def window_minimum_cases(run):
         time += (3 * (window + 1) * (divider + 1) + 600) * CORE_PS
         run.quiet(time)
 
+    # On every module, a neighbour stamped T + 1 that arrives in the last tick before the minimum time ends
+    # joins the window of its trigger, about 1,945 cycles after it and 65 cycles before the close
+    tick = run.tick(time + 500000) + 1
+    for link in range(4):
+        run.send(link, pixel_at(4, 4), 0x400, (tick - 1) & TS_MASK,
+                 at=arriving(run, link, tick_start(run, tick) + 30 * CORE_PS))
+        run.send(link, pixel_at(4, 5), 0x0C0, tick & TS_MASK,
+                 at=arriving_by(run, link, tick_start(run, tick + window + 1) - 30 * CORE_PS - 1))
+    run.joint_events.append([(link, tick - 1) for link in range(4)])
+    time = max(run.link_free) + (2 * (window + 1) * (divider + 1) + 600) * CORE_PS
+    run.quiet(time)
+
     # TIMEOUT 0 at TICK_DIVIDER 0 keeps a window open for its minimum time alone. A trigger on module 1 has a
     # neighbour on another module from a front end W - 1 ticks slower. The tick's phase after a tsync is known
     # only to about a cycle, and one tick below W keeps D within W. The neighbour is stamped the same or a tick
@@ -1692,13 +1709,26 @@ def window_minimum_cases(run):
     window = 64
     run.ring_free = max(run.ring_free, time)
     run.write_divider(0)
-    time = fresh_part(run, 8)
+    time = fresh_part(run, 16)
     run.ring_free = max(run.ring_free, time)
     time = run.configure(window_length=window, timeout=0)
     for late, offset in ((0, 0), (0, -1), (3, 2)):
         time = send_pair(run, 1, late, offset, window - 1, time + 500000)
         time += (3 * (window + 1) + 600) * CORE_PS
         run.quiet(time)
+
+    # A window of 1,100 ticks closes 1,105 cycles after its trigger, so the span counts past 1,023. A
+    # neighbour 1,200 cycles after the trigger is late on every module.
+    window = 1100
+    run.ring_free = max(run.ring_free, time)
+    start = run.configure(window_length=window) + 500000
+    ts = traffic_ts(run, start)
+    for link in range(4):
+        first = run.send(link, pixel_at(4, 4), 0x400, ts, at=start)
+        run.send(link, pixel_at(4, 5), 0x0C0, ts + 2, at=first + 1200 * CORE_PS)
+    run.joint_events.append([(link, ts) for link in range(4)])
+    time = max(run.link_free) + (window + 600) * CORE_PS
+    run.quiet(time)
 
     run.ring_free = max(run.ring_free, time)
     run.configure(window_length=defaults.window_length, timeout=defaults.timeout)
@@ -1963,6 +1993,24 @@ def expiry_cases(run):
     # the 16-bit turnover in one flush, so it flushes often, as the merge takes them in turn.
     for moment in range(first, run.ring_free, 1000 * CORE_PS):
         run.quiet(moment)
+
+
+def quiet_link_case(run, link=3):
+    """A trigger and its neighbour on a link that has been quiet since the last tsync for 16 epochs and a half.
+    Every empty slot of its FIFO has counted those epochs, and each word must still start from an age of 0,
+    so the two form one window."""
+    start, first_tick, divider = max(run.timebase, key=lambda segment: segment[0])
+    if divider != 0 or run.link_free[link] > start:
+        raise model.ScenarioError(f"{run.name}: link {link} is not quiet at TICK_DIVIDER 0 since the last tsync")
+    at = tick_start(run, first_tick + 16 * model.EPOCH_TICKS + model.EPOCH_TICKS // 2)
+    ts = traffic_ts(run, at)
+    run.send(link, pixel_at(6, 6), 0x400, ts, at=at)
+    run.send(link, pixel_at(6, 7), 0x0C0, ts + 1)
+    stop = max(run.link_free) + 600 * CORE_PS
+    run.quiet(stop)
+    run.ring_free = max(run.ring_free, stop)
+    run.read(model.HITS_LATE + link)
+    run.read(model.RECORDS_WRITTEN)
 
 
 def long_hold_cases(run):
