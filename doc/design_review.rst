@@ -606,7 +606,8 @@ Three mutants of the sign-off draw and one of its control draw survive every
 bench run because no sequence of inputs that the specification allows makes
 them change a pin. They are left as survivors within the mutant bars, and
 the reasons below stand in for a test. Numbers are those of the draw on the
-RTL of 1dc83be (func-4: 27 of 30 and 18 of 20 caught).
+RTL of 6deb227 (func-5: 26 of 30 and 19 of 20 caught, two of the control
+draw proved equivalent).
 
 .. list-table::
    :header-rows: 1
@@ -615,7 +616,7 @@ RTL of 1dc83be (func-4: 27 of 30 and 18 of 20 caught).
    * - mutant
      - change
      - why no pin shows it
-   * - 9
+   * - 8
      - Bank 0 keeps a return for lane 1 while lane 1 is in reset (bit 1 of
        ``~lane_reset`` stuck at 1 in ``issued_lane & ~lane_reset``).
      - A lane reset lasts at least 16 cycles, because every RESET bit and
@@ -653,9 +654,10 @@ RTL of 1dc83be (func-4: 27 of 30 and 18 of 20 caught).
        the count from the window's, so the value left by the soft reset is
        never read.
 
-One mutant of the control draw survives without a test. Mutant 98 stops
-module 1's window count from saturating where the window opens, so a trigger
-whose FIFO count is 15 would open its window with a count of 0 if an epoch
-pulse fell in that very cycle. The bench cannot place a window's opening on
-the cycle of an epoch pulse from the ports, so no case shows it reliably, and
-it stays a listed weakness of the bench.
+One mutant of the sign-off draw survives without a test. Mutant 10 stops
+the epoch count of the slots of link 2's hit FIFO from stepping, so a word
+that waits behind the head through epoch pulses reaches the head with too
+small a count. Read from the RTL, a pin can show it: with ``out_hold`` stalling module 2 for
+more than eight epochs, such a word and a hit on another link that arrives
+over 32,768 ticks later would be compared by their turned-over 16-bit
+difference. The bench has no such case, and it stays a listed weakness.

@@ -481,7 +481,11 @@ and a cathode) this leaves TIMEOUT + (D + P + W) x (TICK_DIVIDER + 1) <= 91,
 as the eight-word FIFO left for single-word interactions. The bound case of
 the bench has one link send single-hit windows back to back at the full rate
 while an interaction of nine words on another waits on TIMEOUT.
-BOUNDSWEEP
+On the RTL of 6deb227, with an interaction of nine words on the link that
+is waited for and the reset PRETRIGGER_LENGTH and WINDOW_LENGTH at
+TICK_DIVIDER 0, no hit is lost up to TIMEOUT 100 at D = 0 and up to 83 at
+D = 16, where the bound allows 67 and 51 (sweep-1 and sweep-2,
+``tb/bound_sweep.py --interaction``).
 
 A record starts a new event (event start = 1, event number one higher) when it
 is the first record after a data-path reset or a ``tsync`` flush, when its

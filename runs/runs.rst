@@ -1616,6 +1616,26 @@ give the cause and the fix of each step.
      - 
      - 62,669 instances
      - 
+   * - sweep-1
+     - RTL 6deb227, tb/bound_sweep.py --interaction, D 0, reset P and W, TICK_DIVIDER 0
+     - bound case with nine words on the waited-for link: no hit lost up to TIMEOUT 100, first loss at 101; the bound allows 67
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - sweep-2
+     - as sweep-1 at D 16
+     - no hit lost up to TIMEOUT 83, first loss at 84; the bound allows 51
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
 
 Runs cts-1 to cts-3 are timed with propagated clocks, each corner in a
 session of its own, and their cell counts are of standard cells. The
