@@ -2110,6 +2110,9 @@ def hold_event_cases(run):
 HELD_WORDS = ((pixel_at(2, 2), 0), (pixel_at(4, 2), 6), (pixel_at(4, 3), 7), (pixel_at(6, 2), 13),
               (pixel_at(6, 3), 14), (pixel_at(8, 2), 20), (pixel_at(8, 3), 21), (pixel_at(10, 2), 27))
 
+# words that move a FIFO's pointers on before a held case
+SHIFT_WORDS = 8
+
 # A fill of the output buffer on link 0 under out_hold: 512 records in the buffer, two in the merge and four
 # in link 0's record slots, so that every word sent afterwards on another link waits behind them.
 FILL_WORDS = 518
@@ -2166,6 +2169,18 @@ def send_held(run, link, at, taken, pulse):
         raise model.ScenarioError(f"{run.name}: link {link}'s held words reach the epoch pulse at {pulse}")
 
 
+def shift_fifo(run, link, start):
+    """SHIFT_WORDS lone triggers 1.5 us apart, each a record of its own, that move the link's FIFO pointers
+    on. Returns when they have left the chip."""
+    for index in range(SHIFT_WORDS):
+        at = start + index * 1500000
+        run.send(link, pixel_at(1 + index % 10, 5), 0x600, traffic_ts(run, at, 40), at=at)
+    stop = run.link_free[link] + 4000000
+    run.quiet(stop)
+    run.ring_free = max(run.ring_free, stop)
+    return stop
+
+
 def held_check(run, stop):
     run.quiet(stop)
     run.ring_free = max(run.ring_free, stop)
@@ -2182,7 +2197,9 @@ def held_fifo_cases(run):
     Held through three epoch pulses on link 3 and through seventeen on link 2, they are expired when taken, and
     every one closes its own window. A window of link 1 held open through the seventeen pulses closes with its
     count at 17, and its record joins the event of the window before it. A record held through ten pulses
-    leaves after records of 19 whose timestamps, read as 16-bit differences, lie after its own."""
+    leaves after records of 19 whose timestamps, read as 16-bit differences, lie after its own. Link 2's held
+    words sit in FIFO slots 0 to 6 and held_newest_case's in slots 7 to 13, so every slot but the last
+    counts epochs for a word that waits behind the head."""
     time = fresh_part(run, 8)
     since = run.cycles(time)
     for link in range(4):
@@ -2202,6 +2219,10 @@ def held_fifo_cases(run):
     run.hold(release, 0)
     run.at(0, lambda: run.chip.hold(run.cycles(hold), run.cycles(release)))
     time = held_check(run, release + (FILL_WORDS + 60) * 40000 + 4000000)
+
+    # Link 2's pointers move on by SHIFT_WORDS first. Its words 1 to 7 below then pass through slots 8 to 14,
+    # and the held words 8 to 14 wait in slots 0 to 6 rather than in held_newest_case's slots 7 to 13.
+    time = shift_fifo(run, 2, time + 500000)
 
     # Seventeen pulses on links 1 and 2, which start two pulses after the fill. Link 1 sends only its six words,
     # and its sixth window, 6 ticks after the fifth, stays open. Link 2's words sit in the FIFO slots long
