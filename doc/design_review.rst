@@ -606,7 +606,7 @@ Three mutants of the sign-off draw and one of its control draw survive every
 bench run because no sequence of inputs that the specification allows makes
 them change a pin. They are left as survivors within the mutant bars, and
 the reasons below stand in for a test. Numbers are those of the draw on the
-RTL of 6deb227 (func-5: 26 of 30 and 19 of 20 caught, two of the control
+RTL of 6deb227 (func-5: 27 of 30 and 19 of 20 caught, two of the control
 draw proved equivalent).
 
 .. list-table::
@@ -653,11 +653,3 @@ draw proved equivalent).
        descriptor fills a slot. Both follow a close, and every close loads
        the count from the window's, so the value left by the soft reset is
        never read.
-
-One mutant of the sign-off draw survives without a test. Mutant 10 stops
-the epoch count of the slots of link 2's hit FIFO from stepping, so a word
-that waits behind the head through epoch pulses reaches the head with too
-small a count. Read from the RTL, a pin can show it: with ``out_hold`` stalling module 2 for
-more than eight epochs, such a word and a hit on another link that arrives
-over 32,768 ticks later would be compared by their turned-over 16-bit
-difference. The bench has no such case, and it stays a listed weakness.
