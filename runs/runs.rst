@@ -1636,6 +1636,16 @@ give the cause and the fix of each step.
      - 
      - 
      - 
+   * - func-5
+     - 11b5e14 (RTL 6deb227 with the bench of the mends), make function at 3 threads
+     - function checks: lock, design, bench (12 runs, 21 items), coverage (100% of lines, 99.76% of branches, rtl/evr_module.sv:443 else not reached) and mutants (27 of 30, control 19 of 20 with 2 proved equivalent) pass; bench figures unchanged (lookup 5, window to buffer 27, 49.99 hits per us with none lost, intake 4.000, 25.00 records per us)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
 
 Runs cts-1 to cts-3 are timed with propagated clocks, each corner in a
 session of its own, and their cell counts are of standard cells. The
