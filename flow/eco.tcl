@@ -993,6 +993,12 @@ proc relieve_hold_cells { } {
   }
   use_mode shift
   estimates_for setup
+  # replace_cell outside the resizer leaves its nets' parasitics marked
+  # invalid, and the next insert_buffer or repair then stops with EST-0104
+  # (eco-35t, two hold cells swapped ahead of the fall delays). The
+  # estimates and the round's extraction are read again, as after the port
+  # skew step.
+  refresh_parasitics
   dict for {name master} $cells {
     puts "eco: $name ($master) is now sg13g2_buf_1"
   }
