@@ -1646,6 +1646,26 @@ give the cause and the fix of each step.
      - 
      - 
      - 
+   * - route-23
+     - cts-27, make route at 12 threads
+     - global route without overflow; core_clk balanced at global route from 2.725-3.676 ns to 2.963-3.456 ns (0.493 ns); repair ended at -0.343 ns on the scaled RC (bank 4's issued_half); detailed route 2 h 18 min, clean after four antenna passes
+     - -0.343 (scaled RC, global route)
+     - 
+     - 
+     - 0
+     - 0
+     - 
+     - 
+   * - eco-35t
+     - route-23, 3a475d0 flow, make eco
+     - stopped in round 1 with EST-0104 at the fall delay step's first insert_buffer, after two hold cells on missed shift setup paths were swapped by replace_cell outside the resizer
+     - -0.626 (routed, first extraction)
+     - -2.822
+     - -0.200 (slow)
+     - 
+     - 
+     - 
+     - 
 
 Runs cts-1 to cts-3 are timed with propagated clocks, each corner in a
 session of its own, and their cell counts are of standard cells. The
