@@ -1661,7 +1661,7 @@ give the cause and the fix of each step.
      - stopped in round 1 with EST-0104 at the fall delay step's first insert_buffer, after two hold cells on missed shift setup paths were swapped by replace_cell outside the resizer
      - -0.626 (routed, first extraction)
      - -2.822
-     - -0.200 (slow)
+     - -0.054
      - 
      - 
      - 
