@@ -9,94 +9,111 @@ streams in timestamp order and sends 64-bit records to the acquisition FPGA on
 a 16-bit DDR link. It is built flat as `evr_chip` in IHP SG13G2 with a 117.5 MHz
 core clock, ten SRAM macros and a 75-pad ring.
 
-![routed evr_chip, eco-34 (RTL 1dc83be, not signed off)](runs/evr_chip_routed.png)
+![routed evr_chip, eco-35 (RTL 6deb227, not signed off)](runs/evr_chip_routed.png)
 
 This is `evr_chip` after release 1.1 (tag `v1.1`, RTL 85efc9b). It is **not
-signed off**. The RTL now stands at commit 1dc83be. Release run 1.2 mended
-four defects found at the ports (b2c015b), and driving the chip at its
-ports then found faults in those mends, which commits 34ae8cf to 1dc83be
-mend: records that left out of timestamp order and joined the wrong event
-while a module reported a backlog, records held long that were split from
-their events because an epoch count stopped at 3, output pads that an
-output-link reset cleared within a beat, and two more counts (hits in the
-receiver FIFO and NEWEST) that stopped at 3 (`runs/route.rst`, sections
-Release run 1.2 and 1.3, and the design review, rows L17 to L29). The merge
-now always waits for the horizons, so the chip relies on a new condition of
-use that bounds the wait by what a waiting module buffers, and TIMEOUT
-resets to 48 core cycles instead of 256 (interface specification, section
-Conditions of use). The function checks pass on it: `signoff run --only
-lock,design,bench,mutants,coverage` (func-4, commit 8bd0147) passes the
-twelve bench runs with the figures below, 27 of 30 and 18 of 20 mutants,
-100% of lines and 99.75% of branches; the bench, mutants and coverage
-passed again inside signoff-17.
+signed off**. The RTL now stands at commit 6deb227. Release runs 1.2 to
+1.4 mended the defects found at the ports and the faults in their mends
+(commits b2c015b to 1dc83be; `runs/route.rst`, sections Release run 1.2 to
+1.4, and the design review, rows L17 to L29). Three more faults found the
+same way are mended in 54ef72b and 6deb227 (design review, rows L30 to
+L32):
 
-**The new RTL's layout is finished but not signed off.** Release run 1.4
-(`runs/route.rst`, section Release run 1.4) laid it out from placement:
-place-21t (the placement of 59d212c, whose scan stitch keeps synchronizer
-first stages off the lockup latches, on route-20's synthesis and
-floorplan), then the tree stage and routing of route-21 and the post-route
-repair eco-34 at commit d031438. The stage stamps of synthesis, floorplan
-and placement match those of the committed flow, so `make` rebuilds the
-same stages. The die is 2,286 x 3,546 um and meets its goal of
-8.1062 mm2. Sign-off of eco-34, signoff-17, passes 27 checks: DRC is
-clean, LVS matches 25 of 25 cells, setup, hold, recovery and removal are
-met in both modes at every corner, the crossings, the electrical limits,
-the DDR window, equivalence, gate-level simulation, power, IR drop and every
-goal pass, and the stricter antenna reading flags no gate (strict-14). The
-clocks check fails on two figures, each in both modes or at two corners:
+- a full link lost hits at the bound of the merge's wait while another
+  module took in an interaction of several words. Each receiver's hit FIFO
+  now holds 16 words, and the condition of use that bounds the wait counts
+  the later words of an interaction (interface specification, section
+  Conditions of use);
+- a record of an idle module could leave after a newer record whose window
+  closed on TIMEOUT. Such a window now stays open for at least
+  (W + 1) x (TICK_DIVIDER + 1) core cycles after its trigger, so a hit from
+  a front end up to W ticks later reaches its module first;
+- records held past the saturated epoch counts left out of order and
+  joined wrong events. The counts now have six bits, and while a stored
+  count is at 59 the epoch steps stop and the links' words are refused and
+  counted in HITS_LOST, so every count that is read still bounds how far
+  apart two hits arrived. That held state begins after about 2 ms of
+  `out_hold` at TICK_DIVIDER 0 (interface specification, section Hold-off).
 
-- clock slew at typical, 189.7 ps against 150 ps on 2 of 8,781 clock
-  pins (`u_outbuf/fetch_pointer[3]` and `[4]`), on a leaf of the output
-  clock whose driver stands north of `obuf_lo` while its registers lie in
-  the channel south of it;
-- shift-mode port skew, 1.664 ns at slow and 1.340 ns at typical against
-  1.2 ns, since the output buffer's read-side falling-edge registers come
-  at the far end of the output clock's tree (release 1.1 read 1.351 ns at
-  slow).
+The documents count D, the delay by which one front end lags another, to
+an interaction's first word. The function checks pass on the new RTL:
+func-5 (`make function` at commit 11b5e14) passes the twelve bench runs
+with the figures below, 27 of 30 and 19 of 20 mutants (two more of the
+control draw proved equivalent), 100% of lines and 99.76% of branches
+(the one branch not reached is an `else` in `rtl/evr_module.sv`, line
+443). The bound sweep of the merge's wait with an interaction of nine
+words on the waited-for link loses no hit up to TIMEOUT 100 at D = 0 and
+83 at D = 16, where the bound allows 67 and 51 (sweep-1 and sweep-2).
 
-signoff-17 ran with only the slow-corner port skew in `signoff/pending`,
-so it gave **SIGNOFF FAIL**. The three other items are now listed there
-with their figures and attempts, and the clocks check run again alone on
-the same layout with that list (signoff-17c) is OPEN. These items
-are open, not met.
+**The new RTL's layout is finished but not signed off, and it misses
+timing.** Release run 1.5 (`runs/route.rst`, section Release run 1.5)
+laid out RTL 6deb227 from synthesis in a fresh clone: place-24, the tree
+stage cts-27, route-23 and the post-route repair eco-35, with the flow at
+2f6cf19. The RTL synthesizes to 48,790 logic cells (41,873 for 1dc83be),
+so with the die outline fixed by its area goal the starting utilization
+is 56.2% against the floorplan's 52% (a listed miss of
+`flow/check_floorplan.py`). Two faults of the tree stage were found and
+mended on the way: clock gates that stood far from their subtrees' root
+buffers, and a leaf trim that delayed whole subtrees twice (cts-25 to
+cts-27). The ECO's first run stopped with EST-0104 (eco-35t), and the way
+round it that eco-35 used reads stale parasitics on nets that the round
+had changed, which left its functional repair short.
 
-The project's own checks on eco-34 pass the four-state check, the scan
-shift through all 16 chains on the routed database, the lookup paths of
-every bank, the pads but the bond wire, the current density and the signal
-layers. They fail on the `core_clk` tree, skew 1.238 ns at slow (3.053 to
-4.291 ns) and insertion 4.291 ns against 0.5 and 4.0 ns, where 37 of the
-41 latest registers hang on `u_correct0`'s slot 3 field clock; on
-`fe2_clk` skew, 0.455 ns against 0.4 ns; and on the bond wire, 4.71 mm
-against the 4.5 mm assumed for the leadframe. The `core_clk` skew and the
-bond wire have rows in `signoff/pending`; the `core_clk` insertion and the
-`fe2_clk` skew have none and stay open as misses.
+Sign-off of eco-35, signoff-18, gives **SIGNOFF FAIL** with 25 checks
+passed. LVS matches 25 of 25 cells. Equivalence, gate-level simulation, the bench, coverage,
+mutants, crossings, the electrical limits, power and IR drop, routing,
+antennas (also in the stricter reading, strict-15) and every goal pass. It
+fails, as missed, on:
 
-Release run 1.3 (eco-29, signoff-15) had failed on functional setup, slew,
-clock slew, port skew and crossings. Mended since: the output link's reset,
-made by logic outside the synchronizers, now gets a buffer tree; repair at
-global route works on scaled RC, so the routed design read -0.436 ns
-instead of -1.359 ns before the post-route repair; the repair makes more
-clock copies and buffers, keeps its delay cells within the latest port
-register's arrival, and finds the SRAMs' bus pins (4709cf8 to d031438);
-and the scan stitch keeps synchronizer first stages off the lockup
-latches (59d212c). The clock slew on two pins and the port skew remain, as
-above.
+- functional setup at slow, **-0.503 ns** on one endpoint
+  (`u_correct0`'s slot head through the merge's horizon compare into
+  `u_merge/horizon_clear[0]`, where two small cells drive 0.07 to 0.09 pF);
+- hold in both modes, **-0.314 ns** at slow, -0.202 ns at typical and
+  **-0.114 ns** at fast on 3 to 5 endpoints (`u_module2/timeout_count[14]`
+  into the scan input of `u_module1/desc_ts[3]`, and their neighbours);
+- clock slew at typical, **298.6 ps** on 29 of 10,415 clock pins
+  (`u_link_tx/pair_first[0]` the worst; release 1.1 had none over 150 ps);
+- shift-mode port skew, **1.700 ns** at slow and **1.342 ns** at typical
+  against 1.2 ns (`u_outbuf/write_data_fall[5]`, the output buffer's
+  falling-edge registers at the far end of the output clock's tree;
+  release 1.1 read 1.351 ns at slow);
+- DRC, on one rule: the global GatPoly density reads 14.99% against the
+  kit's minimum of 15.00% (GFil.g), since the fill adds 2.2% of the die in
+  GatPoly and the cells of the new RTL leave less room for it.
 
-| figure (new RTL, release run 1.4) | measured | run |
+The two clock items have rows in `signoff/pending`, so the clocks check
+reads OPEN, but they are missed, not met; the slack check fails. The project's own checks on
+eco-35 pass the four-state check, the scan shift through all 16 chains,
+the lookup paths of every bank (setup at slow +0.166 ns and up, hold at
+fast +0.149 ns and up) and the pads but the bond wire (4.71 mm). The clock
+targets miss on `core_clk`, skew **1.434 ns** at slow (3.221 to 4.655 ns)
+and insertion **4.655 ns** against 0.5 and 4.0 ns (eco-34: 1.238 and
+4.291 ns; release 1.1: 0.648 and 3.736 ns), and the routed utilization
+reads 64.3% against 60%. The link clocks now meet their skew bound
+(0.315 to 0.396 ns, where eco-34's `fe2_clk` read 0.455 ns), as do the
+output and ring clocks. The current-density and signal-layer checks of this run had not ended
+when these figures were written down, so they are not counted as passed.
+
+eco-34 (release run 1.4, flow at d031438, RTL 1dc83be) stays the last
+layout that met timing in both modes at every corner (signoff-17, failing
+only in the clocks check). It holds none of the mends of 54ef72b and
+6deb227: its receivers hold 8 words, a window closed on TIMEOUT waits for
+no neighbour, and its epoch counts stop at 15.
+
+| figure (new RTL, release run 1.5) | measured | run |
 |---|---|---|
-| functional setup, slow | **+0.276 ns** (`u_module0/desc_valid` into a slot field clock gate of `u_correct0`); +1.069 ns at typical, +1.437 ns at fast | signoff-17 |
-| functional hold, fast | +0.068 ns; +0.089 ns at slow | signoff-17 |
-| shift setup and hold | setup and recovery +0.064 ns at slow and +0.020 ns at fast (`scan_en` into the scan enable of `u_xbar/write_data_fall[12]`, a half-period path); hold +0.023 ns at fast | signoff-17 |
-| DDR output | every beat meets: output setup +0.037 ns at slow and +0.260 ns at fast, output hold +0.179 ns at slow | signoff-17 |
-| bank lookup paths | every path meets: setup at slow +0.287 ns and up (bank 2 read), hold at fast +0.148 ns and up (bank 6 request) | own checks of signoff-17 |
-| clock trees | `core_clk` skew **1.238 ns** at slow and 0.440 ns at fast, insertion **4.291 ns**; `fe2_clk` skew **0.455 ns**; the other clocks meet their bounds | own checks of signoff-17 |
-| cells and area | 41,873 logic cells at synthesis (44,564 with buffers and ties), 1.166 mm2 of cells routed, 59.7% utilization | signoff-17 and its own checks |
-| power and IR drop | 64.6 mW on the workload at typical; IR drop 0.27% on VSS and 0.21% on VDD | signoff-17 |
+| functional setup, slow | **-0.503 ns**, missed on 1 endpoint (`u_correct0/slot_head[0]` to `u_merge/horizon_clear[0]`) | signoff-18 |
+| hold | **-0.314 ns** at slow, -0.202 ns at typical, **-0.114 ns** at fast in both modes, 3 to 5 endpoints (`u_module2/timeout_count[14]` into the scan input of `u_module1/desc_ts[3]`) | signoff-18 |
+| shift setup | met: +0.043 ns at slow and +0.136 ns at fast on the ECO's final extraction | eco-35 |
+| clock slew and shift port skew | clock slew **298.6 ps** at typical on 29 of 10,415 pins; port skew **1.700 ns** at slow and **1.342 ns** at typical | signoff-18 |
+| clock trees | `core_clk` skew **1.434 ns** at slow (3.221 to 4.655 ns), insertion **4.655 ns**; link clocks' skew 0.315 to 0.396 ns; output and ring clocks within their bounds | own checks of signoff-18 |
+| cells and utilization | 48,790 logic cells at synthesis; starting utilization 56.2% | place-24 |
+| DRC, LVS, antennas | DRC: 1 marker, GatPoly density 14.99% against 15.00%; LVS 25 of 25; the stricter antenna reading flags no gate | signoff-18, strict-15 |
 
 The table below is of release 1.1, whose layout is of RTL 85efc9b:
 signoff-13 on eco-20 (`runs/signoff.csv` holds the figures of
-signoff-17). The bench figures of the table are the same on the new RTL
-(func-4 and the bench of signoff-17).
+signoff-18). The bench figures of the table are the same on the new RTL
+(func-5 and the bench of signoff-18).
 
 For release 1.1, signoff-13 gave **SIGNOFF OPEN** (not signed off): 27 checks passed, and the
 clocks check fails only on an item listed in `signoff/pending`.
@@ -142,33 +159,35 @@ and `runs/cts.rst`:
 
 ## Closed and open
 
-Closed on the RTL of 1dc83be (func-4 and CI): the specification, interface
+Closed on the RTL of 6deb227 (func-5 and CI): the specification, interface
 and design review (`doc/`), with the integration notes for the board
 (`doc/integration.rst`); the reference model (`model/`); the RTL (`rtl/`),
-whose twelve bench runs pass with 27 of 30 and 18 of 20 mutants caught
-and 100% line and 99.75% branch coverage; the four-state reset check with
+whose twelve bench runs pass with 27 of 30 and 19 of 20 mutants caught
+and 100% line and 99.76% branch coverage; the four-state reset check with
 its case of `out_refclk` starting late; constraints for the `func` and
 `shift` modes. The defects at the ports and the faults in their mends are
 mended, each with a bench case that fails on the RTL before its mend
-(design review, rows L17 to L29): no hit is lost and records stay in
-timestamp order at the full link rate within the conditions of use,
-records are ordered and joined by timestamp however long they are held
-within the limit that the design specification gives (section Timebase
-and timestamps), RECORDS_DISCARDED counts exactly the records neither sent
-nor cut, and `out_valid` and `out_data` change only at `out_clk` edges
-except in chip reset, where they are 0 without an `out_refclk` edge. The
-core outline is fixed, so the die keeps its goal.
+(design review, rows L17 to L32): no hit is lost and records stay in
+timestamp order at the full link rate within the conditions of use, also
+with an interaction of nine words on the link that the merge waits for;
+a record of an idle module leaves before a newer record whose window
+closed on TIMEOUT; records are ordered and joined by timestamp however
+long they are held, and words that arrive in the held state are refused
+and counted; RECORDS_DISCARDED counts exactly the records neither sent nor
+cut; and `out_valid` and `out_data` change only at `out_clk` edges except
+in chip reset, where they are 0 without an `out_refclk` edge. The core
+outline is fixed, so the die keeps its goal.
 
-Passed on eco-34, the layout of the new RTL that is not signed off
-(signoff-17 and its own checks, release run 1.4 at d031438): DRC, LVS (25
-of 25), equivalence, the RTL check, gate-level simulation, power and IR
-drop, routing, antennas (also in the stricter reading, strict-14),
-placement, grid, macros, constraints and exceptions, crossings, the
-electrical limits, the bench and every goal including the die area, setup,
-hold, recovery and removal at every corner in both modes, the DDR window,
-the four-state check, the scan shift through all 16 chains on the routed
-database, the lookup paths of every bank, the DC current density and the
-signal layers.
+Passed on eco-35, the layout of the new RTL that is not signed off
+(signoff-18 and its own checks, release run 1.5 at 2f6cf19): LVS (25 of
+25), equivalence, the RTL check, gate-level simulation, power (75.2 mW on
+the workload at typical) and IR drop (0.38% on VSS), routing, antennas
+(also in the stricter reading, strict-15), placement, grid, macros,
+constraints and exceptions, crossings, the electrical limits, the bench,
+coverage, mutants and every goal including the die area, setup at typical
+and fast and in shift mode at every corner, the DDR window, the four-state
+check, the scan shift through all 16 chains on the routed database, the
+lookup paths of every bank and the skew of every clock but `core_clk`.
 
 Closed for release 1.1 only (RTL 85efc9b, signoff-13 and its own checks):
 the layout signed off as far as the pending items allow, with timing in
@@ -177,31 +196,34 @@ the DDR window; the hand-off views (handoff-5).
 
 Open:
 
-- sign-off of the new RTL's layout: signoff-17 on eco-34 fails only in
-  the clocks check, on clock slew at typical (2 pins of the output clock,
-  189.7 ps against 150 ps) and the shift-mode port skew (1.664 ns at slow,
-  1.340 ns at typical, against 1.2 ns), all listed in `signoff/pending`
-  with their causes and attempts. Both come from the output clock's tree,
-  whose leaf drivers stand north of `obuf_lo` while its registers lie south
-  of it, which the post-route repair cannot move without a wire across the
-  macro (`runs/route.rst`, section Release run 1.4);
-- the own checks' misses on eco-34: `core_clk` skew 1.238 ns (release 1.1:
-  0.648 ns) and insertion 4.291 ns, set by `u_correct0`'s slot 3 field
-  clock; `fe2_clk` skew 0.455 ns against 0.4 ns; the bond wire, 4.71 mm;
-- the post-route repair's second round stops with RSZ-0074 even after a
-  fresh global route, so the repair runs one round; and its incremental
-  global route did not renew the guides of a leaf driver moved across a
-  macro (eco-34t); neither cause is found;
-- records whose hits reached the chip more than 20,480 ticks apart can be
-  misordered once both have been held more than 11 epochs (45,056 ticks,
-  0.38 ms at TICK_DIVIDER 0), since the counts saturate at 15 to keep the
-  starting utilization within its target (design specification, section
-  Timebase and timestamps);
-- control-draw mutant 98 (the window count at its opening) survives
-  without a bench case, listed in the design review;
+- sign-off of the new RTL's layout. signoff-18 on eco-35 fails on
+  functional setup at slow (-0.503 ns, one endpoint) and hold in both
+  modes at every corner (-0.314 ns at slow, -0.114 ns at fast), and the
+  clocks check on clock slew at typical (298.6 ps on 29 pins) and the
+  shift-mode port skew (1.700 ns at slow, 1.342 ns at typical), the last
+  two listed in `signoff/pending`, and DRC on the global GatPoly density
+  (14.99% against 15.00%). Each is worse than in release 1.1, and the
+  timing and density misses are new since eco-34;
+- the post-route repair: after it swaps a hold cell it now reads the
+  round's extraction again (2f6cf19), which puts stale parasitics on nets
+  that the round has changed; it should update only the swapped nets. Its
+  second round stops with RSZ-0074, and its incremental global route did
+  not renew the guides of a leaf driver moved across a macro (eco-34t);
+- the starting utilization, 56.2% against 52% plus or minus 1, since the
+  larger receivers of 6deb227 do not fit the frozen outline at the target
+  (a listed miss of the floorplan check);
+- the own checks' misses on eco-35: `core_clk` skew 1.434 ns and
+  insertion 4.655 ns, the routed utilization (64.3% against 60%) and the
+  bond wire (4.71 mm against 4.5 mm);
+- held hits are lost by design once `out_hold` keeps a record in the chip
+  for about 2 ms at TICK_DIVIDER 0 (the held state), and the cap of five
+  pending epoch steps is not exercised by the bench;
 - the documents' layout figures (design specification, integration notes,
   design review, pad list) are those of release 1.1;
-- no reader other than the flow has checked the hand-off views.
+- detailed routing of route-23 took 2 hours and 18 minutes, three times
+  route-21's, most of it on stubborn tiles;
+- no reader other than the flow has checked the hand-off views, and none
+  were written from eco-35.
 
 ## Hand-off views
 
@@ -240,8 +262,9 @@ check, `signoff run signoff/evr_chip.toml --only lock,design,bench,mutants,cover
 (coverage included), the flow through placement, the floorplan and scan
 check (`flow/check_floorplan.py`) and `signoff run --early` on the placed
 database. CI on a clean clone with an empty HOME passed all 6 steps on
-commit 4e943b3 (and before on 3577b56 and 784b037); the commits after it
-change only this README.
+commit b647b60 (and before on 4e943b3 and 3577b56); the commits after it
+change the post-route repair script, which CI does not run, the run
+records, the documents and this README.
 
 ## Building
 
@@ -251,7 +274,10 @@ files. Each stage reruns only when the content of its inputs changes
 (`flow/stamp.py`). Files that the flow itself writes into the results
 folder are named in a stamp but not read.
 
-`make route` repairs design rules and setup at global route on the same
+The tree stage moves each clock gate that stands more than 40 um from its
+subtree's root buffers beside them, and delays register leaves that arrive
+early to a floor below the late end of their clock (`flow/cts_finish.tcl`,
+`flow/clock_trim.tcl`). `make route` repairs design rules and setup at global route on the same
 scaled RC that the ECO uses for its estimates (`flow/layer_rc.tcl`), and
 the tree stage builds a buffer tree for every reset net with eight or more
 reset pins, whether a synchronizer or other logic drives it
