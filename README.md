@@ -78,8 +78,8 @@ fails, as missed, on:
   falling-edge registers at the far end of the output clock's tree;
   release 1.1 read 1.351 ns at slow);
 - DRC, on one rule: the global GatPoly density reads 14.99% against the
-  kit's minimum of 15.00% (GFil.g), since the fill adds 2.2% of the die in
-  GatPoly and the cells of the new RTL leave less room for it.
+  kit's minimum of 15.00% (GFil.g); the fill adds 2.2% of the die in
+  GatPoly, which is not enough on this layout.
 
 The two clock items have rows in `signoff/pending`, so the clocks check
 reads OPEN, but they are missed, not met; the slack check fails. The project's own checks on
