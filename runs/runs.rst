@@ -1678,7 +1678,7 @@ give the cause and the fix of each step.
      - 
    * - signoff-18
      - eco-35, make signoff-record (clone of 2f6cf19 on route-23), release run 1.5
-     - sign-off, whole: FAIL, 25 checks pass, drc and slack fail, clocks OPEN; slack fails (setup -0.503 ns at slow on u_merge/horizon_clear[0]; hold -0.314 ns at slow, -0.202 at typical, -0.114 at fast on 3 to 5 endpoints into u_module1's descriptor registers), clocks OPEN on clock slew at typical (298.6 ps on 29 pins) and shift port skew (1.700 ns slow, 1.342 ns typical); DRC fails on GFil.g (GatPoly density 14.99% against 15.00%); LVS 25 of 25, equivalence, gate-level simulation, bench, power (75.2 mW) and IR drop (0.38% on VSS) pass; own checks: four-state, scan shift (16 chains) and the lookup paths pass (setup +0.166 ns, hold +0.149 ns and up), pads but the bond wire (4.71 mm); core_clk skew 1.434 ns (3.221 to 4.655 ns) and insertion 4.655 ns, routed utilization 64.3% against 60%; link clocks' skew 0.315 to 0.396 ns
+     - sign-off, whole: FAIL, 25 checks pass, drc and slack fail, clocks OPEN; slack fails (setup -0.503 ns at slow on u_merge/horizon_clear[0]; hold -0.314 ns at slow, -0.202 at typical, -0.114 at fast on 3 to 5 endpoints into u_module1's descriptor registers), clocks OPEN on clock slew at typical (298.6 ps on 29 pins) and shift port skew (1.700 ns slow, 1.342 ns typical); DRC fails on GFil.g (GatPoly density 14.99% against 15.00%); LVS 25 of 25, equivalence, gate-level simulation, bench, power (75.2 mW) and IR drop (0.38% on VSS) pass; own checks: four-state, scan shift (16 chains) and the lookup paths pass (setup +0.166 ns, hold +0.149 ns and up), pads but the bond wire (4.71 mm); core_clk skew 1.434 ns (3.221 to 4.655 ns) and insertion 4.655 ns, routed utilization 64.3% against 60%; link clocks' skew 0.315 to 0.396 ns; current density (1,036,322 items) and signal layers pass
      - -0.503 (functional, slow)
      - -0.503
      - -0.114 (functional, fast)
