@@ -48,7 +48,7 @@ FILES_synth = flow/cell_count.tcl
 FILES_place = flow/pad_registers.tcl flow/ties.tcl flow/scan_stitch.tcl flow/report_place.tcl
 FILES_cts = flow/constraints/evr_chip_func.sdc flow/constraints/evr_chip_shift.sdc flow/clock_trunk.tcl flow/clock_taps.tcl flow/clock_trim.tcl flow/signal_trees.tcl flow/mode_repair.tcl
 FILES_route = flow/layer_rc.tcl flow/macro_antennas.tcl flow/clock_layers.tcl flow/clock_balance.tcl
-FILES_eco = flow/eco.tcl flow/layer_rc.tcl flow/fall_clock.tcl flow/eco_extract.tcl flow/clock_detours.py flow/clock_layers.tcl flow/constraints/evr_chip_func.sdc flow/constraints/evr_chip_shift.sdc
+FILES_eco = flow/eco.tcl flow/spef_keep.py flow/layer_rc.tcl flow/fall_clock.tcl flow/eco_extract.tcl flow/clock_detours.py flow/clock_layers.tcl flow/constraints/evr_chip_func.sdc flow/constraints/evr_chip_shift.sdc
 FILES_finish = flow/seal_fill.py
 $(STAMPS)/floorplan.sum: $(STAMPS)/synth.done
 $(STAMPS)/place.sum: $(STAMPS)/floorplan.done

@@ -826,10 +826,48 @@ proc read_extracted_parasitics { database } {
   log_cmd exec $::env(OPENROAD_EXE) -exit -no_init -no_splash -threads $::env(NUM_CORES) \
     $::flow_dir/eco_extract.tcl >@ stdout 2>@ stderr
   read_round_parasitics
+  set ::extracted_nets [net_signatures]
+}
+
+# Each signal net's pins and the places of their cells, to tell which nets
+# an edit has changed since the extraction. A resized cell keeps its place
+# and its pins' names, and its nets keep their extracted wires.
+proc net_signatures { } {
+  set signatures {}
+  foreach net [[ord::get_db_block] getNets] {
+    if { [$net getSigType] in {POWER GROUND} } {
+      continue
+    }
+    set pins [lmap bterm [$net getBTerms] { $bterm getName }]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend pins [list [$inst getName] [[$iterm getMTerm] getName] {*}[$inst getLocation] [$inst getOrient]]
+    }
+    dict set signatures [$net getName] [lsort $pins]
+  }
+  return $signatures
 }
 
 # The round's SPEF files, read into the session
-proc read_round_parasitics { } {
+# With a list of nets, a copy of each file without them is read
+# (flow/spef_keep.py). read_spef drops every parasitic of its corner, so
+# those nets are estimated again one by one afterwards (placement
+# estimates, on the RC in force).
+proc read_round_parasitics { { excluded {} } } {
+  set files {}
+  foreach corner {slow fast} {
+    set spef $::env(ECO_EXTRACT_PREFIX)_$corner.spef
+    if { [llength $excluded] > 0 } {
+      set listing $::env(ECO_EXTRACT_PREFIX)_changed.txt
+      set channel [open $listing w]
+      puts $channel [join $excluded \n]
+      close $channel
+      set copy $::env(ECO_EXTRACT_PREFIX)_${corner}_kept.spef
+      log_cmd exec python3 $::flow_dir/spef_keep.py $spef $copy $listing >@ stdout 2>@ stderr
+      set spef $copy
+    }
+    dict set files $corner $spef
+  }
   set renamed {}
   foreach object [concat [[ord::get_db_block] getInsts] [[ord::get_db_block] getNets]] {
     set name [$object getName]
@@ -839,13 +877,28 @@ proc read_round_parasitics { } {
     }
   }
   sta::set_path_divider |
-  foreach corner {slow fast} {
-    log_cmd read_spef -corner $corner -reduce $::env(ECO_EXTRACT_PREFIX)_$corner.spef
+  dict for {corner spef} $files {
+    log_cmd read_spef -corner $corner -reduce $spef
   }
   sta::set_path_divider /
   foreach entry $renamed {
     lassign $entry object name
     $object rename $name
+  }
+  set estimated 0
+  foreach name $excluded {
+    if { [[ord::get_db_block] findNet $name] eq "NULL" } {
+      continue
+    }
+    set net [sta::find_net $name]
+    if { $net eq "NULL" } {
+      utl::error FLW 998 "Net $name, left out of the extraction read again, is unknown to the timer."
+    }
+    est::estimate_parasitic_net $net
+    incr estimated
+  }
+  if { [llength $excluded] > 0 } {
+    puts "eco: $estimated nets estimated after the extraction was read again without them"
   }
   report_parasitic_annotation
 }
@@ -872,17 +925,31 @@ step "remove fillers" {
 }
 
 # Parasitics after a change made on the database itself
-# The port skew step below moves pins through the database, whose changed
-# nets the estimator then holds in no consistent state: the first
-# repair_design after such edits stopped with EST-0104 in the first trial
-# of closure run 7. As in the route stage's balance
-# (flow/clock_balance.tcl), a placement estimate goes ahead of the
-# global-route estimate; the round's extraction is then read again for
-# every net that it holds.
+# The port skew step and the hold cell swap below change the database
+# itself, whose changed nets the estimator then holds in no consistent
+# state, and the next repair_design or insert_buffer stops with EST-0104.
+# As in the route stage's balance (flow/clock_balance.tcl), a placement
+# estimate goes ahead of the global-route estimate, which clears that
+# state. The round's extraction is then read again for the nets that are
+# as they were when it was made; the nets that the round has changed get
+# estimates, since the extraction holds wires that no longer match their
+# pins.
 proc refresh_parasitics { } {
   log_cmd estimate_parasitics -placement
   log_cmd estimate_parasitics -global_routing
-  read_round_parasitics
+  set now [net_signatures]
+  set changed {}
+  dict for {name signature} $::extracted_nets {
+    if { ![dict exists $now $name] || [dict get $now $name] ne $signature } {
+      lappend changed $name
+    }
+  }
+  puts "eco: [llength $changed] nets changed since the extraction get estimates"
+  if { [llength $changed] == 0 } {
+    read_round_parasitics
+  } else {
+    read_round_parasitics $changed
+  }
 }
 
 # Falling-edge registers against the shift-mode port skew: the sign-off
@@ -995,9 +1062,7 @@ proc relieve_hold_cells { } {
   estimates_for setup
   # replace_cell outside the resizer leaves its nets' parasitics marked
   # invalid, and the next insert_buffer or repair then stops with EST-0104
-  # (eco-35t, two hold cells swapped ahead of the fall delays). The
-  # estimates and the round's extraction are read again, as after the port
-  # skew step.
+  # (eco-35t, two hold cells swapped ahead of the fall delays).
   refresh_parasitics
   dict for {name master} $cells {
     puts "eco: $name ($master) is now sg13g2_buf_1"
@@ -1622,13 +1687,60 @@ for { set round 1 } { $round <= $eco_rounds } { incr round } {
 # Liberty limit gets the long-net repeater, and each clock net with a pin
 # over 0.18 ns at slow (about 150 ps at typical) its driver copies, and
 # each falling-edge register under 0.03 ns of shift setup or recovery
-# slack a larger delay cell (flow/fall_clock.tcl). No other repair runs
-# here. In eco-t17, repair_design with its margins at
-# this point buffered 49 nets on placement estimates and setup fell to
-# -0.952 ns. What changed is routed again with its antenna rounds, twice at
+# slack a larger delay cell (flow/fall_clock.tcl), and the endpoints that
+# miss setup or hold get the timing repair below. repair_design does not
+# run here: in eco-t17, repair_design with its margins at this point
+# buffered 49 nets on placement estimates and setup fell to -0.952 ns.
+# What changed is routed again with its antenna rounds, twice at
 # most. ECO_TOUCH_UP_ROUNDS = 0 leaves the step out.
 set touch_up_clock_slew_bound 0.18
 set touch_up_fall_margin 0.03
+
+# Timing of the touch-up
+# The touch-up's clock driver copies move the arrival of their subtrees
+# after the round's last hold repair, and the round's reroute moves the
+# worst paths. The touch-up therefore counts the endpoints that miss setup
+# or hold in either mode on the routed extraction, and repairs them with
+# margins of its own, which cover its small reroute.
+set touch_up_setup_margin 0.10
+set touch_up_hold_margin 0.05
+proc timing_misses { } {
+  set count 0
+  foreach delay {max min} {
+    incr count [llength [find_timing_paths -path_delay $delay -slack_max 0 \
+      -group_path_count 100000 -endpoint_path_count 1]]
+  }
+  return $count
+}
+proc misses { delay } {
+  return [expr { [llength [find_timing_paths -path_delay $delay -slack_max 0]] > 0 }]
+}
+proc touch_up_timing { } {
+  use_mode func
+  if { [misses max] } {
+    set saved $::setup_margin
+    set ::setup_margin $::touch_up_setup_margin
+    estimates_for setup
+    repair_functional_setup
+    set ::setup_margin $saved
+  }
+  if { [misses min] } {
+    estimates_for hold
+    repair_timing_helper -hold -hold_margin $::touch_up_hold_margin
+  }
+  use_mode shift
+  if { [misses max] } {
+    estimates_for setup
+    set scan_enable_tree [scan_enable_tree]
+    set_do_not_touch $scan_enable_tree 1
+    repair_timing_helper -setup -max_iterations 50
+    set_do_not_touch $scan_enable_tree 0
+  }
+  if { [misses min] } {
+    repair_shift_hold
+  }
+  use_mode func
+}
 proc touch_up_count { } {
   use_mode func
   set bound $::clock_slew_bound
@@ -1636,11 +1748,14 @@ proc touch_up_count { } {
   set count [expr { [llength [limit_violators max_slew]] + [llength [limit_violators max_capacitance]]
     + [fanout_violations] + [dict size [clock_nets_over_slew_bound]] }]
   set ::clock_slew_bound $bound
+  set misses [timing_misses]
   use_mode shift
   incr count [expr { [llength [limit_violators max_slew]] + [llength [limit_violators max_capacitance]]
     + [llength [fall_registers_under $::touch_up_fall_margin]] }]
+  incr misses [timing_misses]
   use_mode func
-  return $count
+  puts "eco: $misses endpoints miss setup or hold in the two modes"
+  return [expr { $count + $misses }]
 }
 set touch_up_rounds [expr { [env_var_exists_and_non_empty ECO_TOUCH_UP_ROUNDS] ?
   $::env(ECO_TOUCH_UP_ROUNDS) : 2 }]
@@ -1679,7 +1794,7 @@ for { set touch 1 } { $touch <= $touch_up_rounds } { incr touch } {
     repair_macro_input_slew
     use_mode shift
     delay_fall_registers $::touch_up_fall_margin
-    use_mode func
+    touch_up_timing
   }
   record "touch-up repaired $touch"
   if { [snapshot] eq $before } {

@@ -84,15 +84,16 @@ PAD_FRONT_END_SPACE = 12.0
 SMALL_CELL_SIZE = 30.0
 DENSE_SHAPES = 20000
 
-# Activ squares of 5 um, and GatPoly stripes of 2.7 um in the gaps between
+# Activ squares of 5 um, and GatPoly stripes of 2.8 um in the gaps between
 # them, on a 10 x 5.8 um grid, cut back to the free area but kept no
 # narrower than 1 um (AFil.a1) and 0.7 um (GFil.b). The kit's LVS deck
 # merges both filler layers into Activ and GatPoly, so an overlap would be
 # extracted as a transistor. They keep the 1.1 um of GFil.d apart, and rows
 # keep the 0.8 um of GFil.c. Grids are (width, height, pitch x, pitch y,
-# offset x) in um.
+# offset x) in um. The stripes take the whole width that GFil.d leaves,
+# since the cells alone stay below the 15% of GFil.g.
 ACTIV_FILL = (5.0, 5.0, 10.0, 5.8, 0.0)
-GATPOLY_FILL = (2.7, 5.0, 10.0, 5.8, 6.15)
+GATPOLY_FILL = (2.8, 5.0, 10.0, 5.8, 6.1)
 ACTIV_WIDTH = 1.0
 GATPOLY_WIDTH = 0.7
 FRONT_END_GAP = 1.1
@@ -483,8 +484,12 @@ gatpoly_tile = new_cell(f"{top.name}_fill_gatpoly_tile")
 tile_cells.append(gatpoly_tile)
 gatpoly_box = pya.Box(0, 0, um(GATPOLY_FILL[0]), um(GATPOLY_FILL[1]))
 gatpoly_tile.shapes(layout.layer(GATPOLY, FILLER)).insert(gatpoly_box)
+# The recommended distance of Pad.d1R holds for Activ only, so GatPoly fill
+# keeps the ordinary distance from the bond pads.
+gatpoly_keepouts = [(region, FRONT_END_SPACE if space == PAD_FRONT_END_SPACE else space)
+                    for region, space in front_end_keepouts]
 gatpoly_added = place_grid(gatpoly_cell, gatpoly_tile.cell_index(), layout.layer(GATPOLY, FILLER),
-                           front_end_keepouts + [(activ_fill, FRONT_END_GAP)],
+                           gatpoly_keepouts + [(activ_fill, FRONT_END_GAP)],
                            GATPOLY_FILL, GATPOLY_FILL, GATPOLY_WIDTH, FRONT_END_ROW_GAP)[1]
 fill_cells += [activ_cell, gatpoly_cell]
 log(f"Activ: {100.0 * activ_added / (die.area() * dbu * dbu):.1f}% of the die added")
