@@ -848,6 +848,23 @@ proc net_signatures { } {
   return $signatures
 }
 
+# The timer's net of a database net: by its name, or, for the few names
+# that hold a plain slash (the tree builder's clones of clock gates), by
+# that name with | as the divider
+proc timer_net { db_net } {
+  set name [$db_net getName]
+  set net [sta::find_net $name]
+  if { $net eq "NULL" || [sta::sta_to_db_net $net] ne $db_net } {
+    sta::set_path_divider |
+    set net [sta::find_net [string map {\\ {}} $name]]
+    sta::set_path_divider /
+  }
+  if { $net ne "NULL" && [sta::sta_to_db_net $net] ne $db_net } {
+    set net NULL
+  }
+  return $net
+}
+
 # The round's SPEF files, read into the session
 # With a list of nets, a copy of each file without them is read
 # (flow/spef_keep.py). read_spef drops every parasitic of its corner, so
@@ -886,19 +903,26 @@ proc read_round_parasitics { { excluded {} } } {
     $object rename $name
   }
   set estimated 0
+  set unknown {}
   foreach name $excluded {
-    if { [[ord::get_db_block] findNet $name] eq "NULL" } {
+    set db_net [[ord::get_db_block] findNet $name]
+    if { $db_net eq "NULL" } {
       continue
     }
-    set net [sta::find_net $name]
+    set net [timer_net $db_net]
     if { $net eq "NULL" } {
-      utl::error FLW 998 "Net $name, left out of the extraction read again, is unknown to the timer."
+      lappend unknown $name
+      continue
     }
     est::estimate_parasitic_net $net
     incr estimated
   }
   if { [llength $excluded] > 0 } {
     puts "eco: $estimated nets estimated after the extraction was read again without them"
+  }
+  if { [llength $unknown] > 0 } {
+    utl::warn FLW 998 "[llength $unknown] nets left out of the extraction were not found by the timer\
+      and have no wire parasitics, first [lindex $unknown 0]."
   }
   report_parasitic_annotation
 }
