@@ -1696,6 +1696,56 @@ give the cause and the fix of each step.
      - 
      - 
      - 
+   * - place-25, cts-28, route-24
+     - RTL 6deb227, cdd4b89, make route at 12 threads (release run 1.6; the build folder of release run 1.5 was gone)
+     - repeat place-24, cts-27 and route-23: 470 trim cells on core_clk, balance at global route 2.963 to 3.456 ns, repair at global route 402 s; detailed route 2 h 22 min, clean after four antenna passes (472, 44, 9, 2)
+     - 
+     - 
+     - 
+     - 0
+     - 0
+     - 
+     - 
+   * - fill-1
+     - cts-28's database with filler cells, streamed; flow/seal_fill.py of 2f6cf19 and of cdd4b89 on the same GDS
+     - the fill adds 2.3% of the die in GatPoly with 2.7 um stripes kept 12 um from the bond pads, 2.9% with 2.8 um stripes kept 1.5 um from them; a short own reading of GFil.b, c, d and e finds no marker on either
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - eco-36
+     - route-24, 2f75725, make eco at 12 threads (76 minutes), then make finish, release run 1.6
+     - post-route repair: the reads after the port skew step and the hold-cell swap left 2,183 changed nets on estimates and the rest extracted; round 1 ended at +0.249 ns on its estimates; the first touch-up extraction read -0.161 ns of setup and -0.268 ns of hold at slow (8 endpoints), which its repair (2 buffers, 3 resized, 5 hold buffers) and a reroute of 30 nets mended; 5 clock nets left over the ECO's slew bound (their drivers' input wires would cross a macro); fill 2.8% of the die in GatPoly
+     - +0.139 (final extraction); shift +0.047 slow, +0.141 fast
+     - 0
+     - +0.069 (functional, fast); shift +0.015 slow
+     - 
+     - 0
+     - 
+     - 
+   * - signoff-19
+     - eco-36, make signoff-record at 2f75725, release run 1.6
+     - sign-off, whole: OPEN, 28 checks pass, clocks open on its pending items only (clock slew 304.5 ps at typical on 29 pins; shift port skew 1.697 ns slow, 1.341 ns typical); slack passes in both modes at every corner (functional setup +0.139 ns at slow, hold +0.070 ns at fast, shift hold +0.015 ns at slow); DRC clean with GFil.g; LVS 25 of 25; power 75.2 mW, IR 0.38% on VSS; own checks: four-state, scan shift (16 chains), lookup paths (setup +0.255 ns, hold +0.150 ns and up) and pads but the bond wire (4.71 mm) pass; core_clk skew 1.428 ns (3.219 to 4.647 ns) and insertion 4.647 ns at slow, 0.561 ns skew at fast, routed utilization 64.3% against 60% miss; link clocks' skew 0.315 to 0.396 ns
+     - +0.139 (functional, slow)
+     - 0
+     - +0.015 (shift, slow)
+     - 
+     - 0; LVS 25 of 25
+     - 48,786 logic cells at synthesis
+     - 
+   * - strict-16
+     - GDS of eco-36, make antenna-strict
+     - stricter antenna reading: no gate flagged
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
 
 Runs cts-1 to cts-3 are timed with propagated clocks, each corner in a
 session of its own, and their cell counts are of standard cells. The

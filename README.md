@@ -9,7 +9,7 @@ streams in timestamp order and sends 64-bit records to the acquisition FPGA on
 a 16-bit DDR link. It is built flat as `evr_chip` in IHP SG13G2 with a 117.5 MHz
 core clock, ten SRAM macros and a 75-pad ring.
 
-![routed evr_chip, eco-35 (RTL 6deb227, not signed off)](runs/evr_chip_routed.png)
+![routed evr_chip, eco-36 (RTL 6deb227, SIGNOFF OPEN, not signed off)](runs/evr_chip_routed.png)
 
 This is `evr_chip` after release 1.1 (tag `v1.1`, RTL 85efc9b). It is **not
 signed off**. The RTL now stands at commit 6deb227. Release runs 1.2 to
@@ -45,75 +45,71 @@ control draw proved equivalent), 100% of lines and 99.76% of branches
 words on the waited-for link loses no hit up to TIMEOUT 100 at D = 0 and
 83 at D = 16, where the bound allows 67 and 51 (sweep-1 and sweep-2).
 
-**The new RTL's layout is finished but not signed off, and it misses
-timing.** Release run 1.5 (`runs/route.rst`, section Release run 1.5)
-laid out RTL 6deb227 from synthesis in a fresh clone: place-24, the tree
-stage cts-27, route-23 and the post-route repair eco-35, with the flow at
-2f6cf19. The RTL synthesizes to 48,790 logic cells (41,873 for 1dc83be),
-so with the die outline fixed by its area goal the starting utilization
-is 56.2% against the floorplan's 52% (a listed miss of
-`flow/check_floorplan.py`). Two faults of the tree stage were found and
-mended on the way: clock gates that stood far from their subtrees' root
-buffers, and a leaf trim that delayed whole subtrees twice (cts-25 to
-cts-27). The ECO's first run stopped with EST-0104 (eco-35t), and the way
-round it that eco-35 used reads stale parasitics on nets that the round
-had changed, which left its functional repair short.
+**The new RTL's layout meets timing, DRC and LVS, and is not signed
+off: the clocks check stays open.** Release run 1.6 (`runs/route.rst`,
+section Release run 1.6) laid out RTL 6deb227 from synthesis with the flow
+at 2f75725: place-25, the tree stage cts-28 and route-24 (which repeat
+place-24, cts-27 and route-23 of release run 1.5), then the post-route
+repair eco-36 and the finish stage. The RTL synthesizes to 48,786 logic
+cells (41,873 for 1dc83be), so with the die outline fixed by its area goal
+the starting utilization is 56.2% against the floorplan's 52% (a listed
+miss of `flow/check_floorplan.py`). The post-route repair reads its
+round's extraction again after its own edits of the database only for the
+nets that those edits left as they were, and estimates the rest; its
+touch-up repairs the setup and hold misses that the last reroute leaves;
+and the fill puts 2.8% of the die in GatPoly, where release run 1.5 put
+2.2%.
 
-Sign-off of eco-35, signoff-18, gives **SIGNOFF FAIL** with 25 checks
-passed. LVS matches 25 of 25 cells. Equivalence, gate-level simulation, the bench, coverage,
-mutants, crossings, the electrical limits, power and IR drop, routing,
-antennas (also in the stricter reading, strict-15) and every goal pass. It
-fails, as missed, on:
+Sign-off of eco-36, signoff-19 (`make signoff-record` at 2f75725), gives
+**SIGNOFF OPEN** with 28 checks passed: every check passes but the clocks
+check, which fails only on items listed in `signoff/pending`. Setup, hold,
+recovery and removal are met in both modes at every corner: functional
+setup **+0.139 ns** at slow (`u_correct0/slots_used[1]` into
+`u_merge/horizon_clear[0]`), functional hold +0.092 ns at slow, +0.108 ns
+at typical and **+0.070 ns** at fast, shift hold **+0.015 ns** at slow
+(`fe3_data[3]` into `u_rx3/shift[3]`). DRC is clean, including the global
+GatPoly density (GFil.g), and LVS matches 25 of 25 cells. Equivalence,
+gate-level simulation, the bench, coverage, mutants, crossings, the
+electrical limits, power (75.2 mW on the workload at typical) and IR drop
+(0.38% on VSS), routing, antennas (also in the stricter reading, strict-16)
+and every goal pass. The clocks check reads, as missed:
 
-- functional setup at slow, **-0.503 ns** on one endpoint
-  (`u_correct0`'s slot head through the merge's horizon compare into
-  `u_merge/horizon_clear[0]`, where two small cells drive 0.07 to 0.09 pF);
-- hold in both modes, **-0.314 ns** at slow, -0.202 ns at typical and
-  **-0.114 ns** at fast on 3 to 5 endpoints (`u_module2/timeout_count[14]`
-  into the scan input of `u_module1/desc_ts[3]`, and their neighbours);
-- clock slew at typical, **298.6 ps** on 29 of 10,415 clock pins
+- clock slew at typical, **304.5 ps** on 29 of 10,415 clock pins
   (`u_link_tx/pair_first[0]` the worst; release 1.1 had none over 150 ps);
-- shift-mode port skew, **1.700 ns** at slow and **1.342 ns** at typical
+- shift-mode port skew, **1.697 ns** at slow and **1.341 ns** at typical
   against 1.2 ns (`u_outbuf/write_data_fall[5]`, the output buffer's
   falling-edge registers at the far end of the output clock's tree;
-  release 1.1 read 1.351 ns at slow);
-- DRC, on one rule: the global GatPoly density reads 14.99% against the
-  kit's minimum of 15.00% (GFil.g); the fill adds 2.2% of the die in
-  GatPoly, which is not enough on this layout.
+  release 1.1 read 1.351 ns at slow).
 
-The two clock items have rows in `signoff/pending`, so the clocks check
-reads OPEN, but they are missed, not met; the slack check fails. The project's own checks on
-eco-35 pass the four-state check, the scan shift through all 16 chains,
-the lookup paths of every bank (setup at slow +0.166 ns and up, hold at
-fast +0.149 ns and up) and the pads but the bond wire (4.71 mm). The clock
-targets miss on `core_clk`, skew **1.434 ns** at slow (3.221 to 4.655 ns)
-and insertion **4.655 ns** against 0.5 and 4.0 ns (eco-34: 1.238 and
-4.291 ns; release 1.1: 0.648 and 3.736 ns), and the routed utilization
-reads 64.3% against 60%. The link clocks now meet their skew bound
-(0.315 to 0.396 ns, where eco-34's `fe2_clk` read 0.455 ns), as do the
-output and ring clocks. The current density (1,036,322 items within
-their limits) and the signal layers (none above Metal5) pass.
+Both have rows in `signoff/pending`, so the clocks check reads OPEN, but
+they are missed, not met. The project's own checks on eco-36 pass the
+four-state check, the scan shift through all 16 chains, the lookup paths
+of every bank (setup at slow +0.255 ns and up, hold at fast +0.150 ns and
+up) and the pads but the bond wire (4.71 mm). The clock targets miss on
+`core_clk`, skew **1.428 ns** at slow (3.219 to 4.647 ns) and 0.561 ns at
+fast, and insertion **4.647 ns** against 0.5 and 4.0 ns (release 1.1:
+0.648 and 3.736 ns), and the routed utilization reads 64.3% against 60%.
+The link clocks meet their skew bound (0.315 to 0.396 ns), as do the
+output and ring clocks.
 
-eco-34 (release run 1.4, flow at d031438, RTL 1dc83be) stays the last
-layout that met timing in both modes at every corner (signoff-17, failing
-only in the clocks check). It holds none of the mends of 54ef72b and
-6deb227: its receivers hold 8 words, a window closed on TIMEOUT waits for
-no neighbour, and its epoch counts stop at 15.
+eco-34 (release run 1.4, RTL 1dc83be) was the last layout before eco-36
+that met timing in both modes at every corner; it holds none of the mends
+of 54ef72b and 6deb227.
 
-| figure (new RTL, release run 1.5) | measured | run |
+| figure (new RTL, release run 1.6) | measured | run |
 |---|---|---|
-| functional setup, slow | **-0.503 ns**, missed on 1 endpoint (`u_correct0/slot_head[0]` to `u_merge/horizon_clear[0]`) | signoff-18 |
-| hold | **-0.314 ns** at slow, -0.202 ns at typical, **-0.114 ns** at fast in both modes, 3 to 5 endpoints (`u_module2/timeout_count[14]` into the scan input of `u_module1/desc_ts[3]`) | signoff-18 |
-| shift setup | met: +0.043 ns at slow and +0.136 ns at fast on the ECO's final extraction | eco-35 |
-| clock slew and shift port skew | clock slew **298.6 ps** at typical on 29 of 10,415 pins; port skew **1.700 ns** at slow and **1.342 ns** at typical | signoff-18 |
-| clock trees | `core_clk` skew **1.434 ns** at slow (3.221 to 4.655 ns), insertion **4.655 ns**; link clocks' skew 0.315 to 0.396 ns; output and ring clocks within their bounds | own checks of signoff-18 |
-| cells and utilization | 48,790 logic cells at synthesis; starting utilization 56.2% | place-24 |
-| DRC, LVS, antennas | DRC: 1 marker, GatPoly density 14.99% against 15.00%; LVS 25 of 25; the stricter antenna reading flags no gate | signoff-18, strict-15 |
+| functional setup | met: **+0.139 ns** at slow (`u_correct0/slots_used[1]` to `u_merge/horizon_clear[0]`), +1.201 ns at typical, +1.649 ns at fast | signoff-19 |
+| hold | met in both modes at every corner: functional +0.092 ns at slow, +0.108 ns at typical, **+0.070 ns** at fast; shift **+0.015 ns** at slow, +0.091 ns at typical, +0.067 ns at fast | signoff-19 |
+| shift setup, recovery and removal | met: setup +1.233 ns at slow and +0.349 ns at fast, recovery +0.047 ns at slow, removal +0.063 ns at slow | signoff-19 |
+| clock slew and shift port skew | clock slew **304.5 ps** at typical on 29 of 10,415 pins; port skew **1.697 ns** at slow and **1.341 ns** at typical | signoff-19 |
+| clock trees | `core_clk` skew **1.428 ns** at slow (3.219 to 4.647 ns), insertion **4.647 ns**; link clocks' skew 0.315 to 0.396 ns; output and ring clocks within their bounds | own checks of signoff-19 |
+| cells and utilization | 48,786 logic cells at synthesis; starting utilization 56.2%; routed 64.3% | place-25, signoff-19 |
+| DRC, LVS, antennas | DRC clean (GatPoly fill 2.8% of the die); LVS 25 of 25; the stricter antenna reading flags no gate | signoff-19, strict-16 |
 
 The table below is of release 1.1, whose layout is of RTL 85efc9b:
 signoff-13 on eco-20 (`runs/signoff.csv` holds the figures of
-signoff-18). The bench figures of the table are the same on the new RTL
-(func-5 and the bench of signoff-18).
+signoff-19). The bench figures of the table are the same on the new RTL
+(func-5 and the bench of signoff-19).
 
 For release 1.1, signoff-13 gave **SIGNOFF OPEN** (not signed off): 27 checks passed, and the
 clocks check fails only on an item listed in `signoff/pending`.
@@ -178,17 +174,17 @@ cut; and `out_valid` and `out_data` change only at `out_clk` edges except
 in chip reset, where they are 0 without an `out_refclk` edge. The core
 outline is fixed, so the die keeps its goal.
 
-Passed on eco-35, the layout of the new RTL that is not signed off
-(signoff-18 and its own checks, release run 1.5 at 2f6cf19): LVS (25 of
-25), equivalence, the RTL check, gate-level simulation, power (75.2 mW on
-the workload at typical) and IR drop (0.38% on VSS), routing, antennas
-(also in the stricter reading, strict-15), placement, grid, macros,
-constraints and exceptions, crossings, the electrical limits, the bench,
-coverage, mutants and every goal including the die area, setup at typical
-and fast and in shift mode at every corner, the DDR window, the four-state
-check, the scan shift through all 16 chains on the routed database, the
-lookup paths of every bank, the DC current density, the signal layers and
-the skew of every clock but `core_clk`.
+Passed on eco-36, the layout of the new RTL that is not signed off
+(signoff-19 and its own checks, release run 1.6 at 2f75725): DRC, LVS (25
+of 25), equivalence, the RTL check, gate-level simulation, power (75.2 mW
+on the workload at typical) and IR drop (0.38% on VSS), routing, antennas
+(also in the stricter reading, strict-16), placement, grid, macros,
+constraints and exceptions, crossings, the electrical limits, timing
+(setup, hold, recovery and removal in both modes at every corner), the
+DDR window, the bench, coverage, mutants and every goal including the die
+area, the four-state check, the scan shift through all 16 chains on the
+routed database, the lookup paths of every bank, the DC current density,
+the signal layers and the skew of every clock but `core_clk`.
 
 Closed for release 1.1 only (RTL 85efc9b, signoff-13 and its own checks):
 the layout signed off as far as the pending items allow, with timing in
@@ -197,34 +193,30 @@ the DDR window; the hand-off views (handoff-5).
 
 Open:
 
-- sign-off of the new RTL's layout. signoff-18 on eco-35 fails on
-  functional setup at slow (-0.503 ns, one endpoint) and hold in both
-  modes at every corner (-0.314 ns at slow, -0.114 ns at fast), and the
-  clocks check on clock slew at typical (298.6 ps on 29 pins) and the
-  shift-mode port skew (1.700 ns at slow, 1.342 ns at typical), the last
-  two listed in `signoff/pending`, and DRC on the global GatPoly density
-  (14.99% against 15.00%). Each is worse than in release 1.1, and the
-  timing and density misses are new since eco-34;
-- the post-route repair: after it swaps a hold cell it now reads the
-  round's extraction again (2f6cf19), which puts stale parasitics on nets
-  that the round has changed; it should update only the swapped nets. Its
-  second round stops with RSZ-0074, and its incremental global route did
-  not renew the guides of a leaf driver moved across a macro (eco-34t);
+- sign-off of the new RTL's layout. signoff-19 on eco-36 reads OPEN:
+  the clocks check misses clock slew at typical (304.5 ps on 29 pins) and
+  the shift-mode port skew (1.697 ns at slow, 1.341 ns at typical), both
+  listed in `signoff/pending` and both worse than in release 1.1;
+- the post-route repair's second round stops with RSZ-0074, and its
+  incremental global route did not renew the guides of a leaf driver
+  moved across a macro (eco-34t);
 - the starting utilization, 56.2% against 52% plus or minus 1, since the
   larger receivers of 6deb227 do not fit the frozen outline at the target
   (a listed miss of the floorplan check);
-- the own checks' misses on eco-35: `core_clk` skew 1.434 ns and
-  insertion 4.655 ns, the routed utilization (64.3% against 60%) and the
-  bond wire (4.71 mm against 4.5 mm);
+- the own checks' misses on eco-36: `core_clk` skew 1.428 ns and
+  insertion 4.647 ns at slow (skew 0.561 ns at fast), the routed
+  utilization (64.3% against 60%) and the bond wire (4.71 mm against
+  4.5 mm);
 - held hits are lost by design once `out_hold` keeps a record in the chip
   for about 2 ms at TICK_DIVIDER 0 (the held state), and the cap of five
   pending epoch steps is not exercised by the bench;
 - the documents' layout figures (design specification, integration notes,
   design review, pad list) are those of release 1.1;
-- detailed routing of route-23 took 2 hours and 18 minutes, three times
-  route-21's, most of it on stubborn tiles;
+- detailed routing of route-24 took 2 hours and 22 minutes (route-23:
+  2 hours and 18 minutes), three times route-21's, most of it on stubborn
+  tiles;
 - no reader other than the flow has checked the hand-off views, and none
-  were written from eco-35.
+  were written from eco-36.
 
 ## Hand-off views
 
@@ -263,9 +255,10 @@ check, `signoff run signoff/evr_chip.toml --only lock,design,bench,mutants,cover
 (coverage included), the flow through placement, the floorplan and scan
 check (`flow/check_floorplan.py`) and `signoff run --early` on the placed
 database. CI on a clean clone with an empty HOME passed all 6 steps on
-commit b647b60 (and before on 4e943b3 and 3577b56); the commits after it
-change the post-route repair script, which CI does not run, the run
-records, the documents and this README.
+commit b647b60 (and before on 4e943b3 and 3577b56), and the project's CI
+passed on 58229fe; the commits after it change the post-route repair and
+fill scripts, which CI does not run, the run records, the documents and
+this README.
 
 ## Building
 
@@ -298,9 +291,13 @@ becomes a buffer where hold keeps its margin, and each falling-edge
 register that `scan_en` or `rst_n` reaches too late from the tester's
 20 ns window gets a delay cell behind its clock inverter, where its
 functional slack allows and its clock stays within the port skew bound or
-the latest port register's arrival (`flow/fall_clock.tcl`). A touch-up
-after the round extracts again and mends what is left over a limit. `make
-finish` ends with the GDS, seal ring and fill (`flow/seal_fill.py`).
+the latest port register's arrival (`flow/fall_clock.tcl`). After such
+edits of the database itself, the round reads its extraction again for the
+nets that they left as they were (`flow/spef_keep.py`) and estimates the
+others. A touch-up after the round extracts again, mends what is left over
+a limit and repairs the endpoints that miss setup or hold in either mode,
+at most twice. `make finish` ends with the GDS, seal ring and fill
+(`flow/seal_fill.py`).
 `make eco-extra` runs one more round on the stage's routed result with a
 functional setup margin of 0.30 ns (`ECO_SETUP_MARGIN`). It rewrites
 `5_route.odb` in place and is not part of the build, so `make finish` does
