@@ -1734,7 +1734,7 @@ give the cause and the fix of each step.
      - +0.015 (shift, slow)
      - 
      - 0; LVS 25 of 25
-     - 48,786 logic cells at synthesis
+     - 48,786 logic cells (sign-off's count)
      - 
    * - strict-16
      - GDS of eco-36, make antenna-strict

@@ -50,7 +50,7 @@ off: the clocks check stays open.** Release run 1.6 (`runs/route.rst`,
 section Release run 1.6) laid out RTL 6deb227 from synthesis with the flow
 at 2f75725: place-25, the tree stage cts-28 and route-24 (which repeat
 place-24, cts-27 and route-23 of release run 1.5), then the post-route
-repair eco-36 and the finish stage. The RTL synthesizes to 48,786 logic
+repair eco-36 and the finish stage. The RTL synthesizes to 48,790 logic
 cells (41,873 for 1dc83be), so with the die outline fixed by its area goal
 the starting utilization is 56.2% against the floorplan's 52% (a listed
 miss of `flow/check_floorplan.py`). The post-route repair reads its
@@ -103,7 +103,7 @@ of 54ef72b and 6deb227.
 | shift setup, recovery and removal | met: setup +1.233 ns at slow and +0.349 ns at fast, recovery +0.047 ns at slow, removal +0.063 ns at slow | signoff-19 |
 | clock slew and shift port skew | clock slew **304.5 ps** at typical on 29 of 10,415 pins; port skew **1.697 ns** at slow and **1.341 ns** at typical | signoff-19 |
 | clock trees | `core_clk` skew **1.428 ns** at slow (3.219 to 4.647 ns), insertion **4.647 ns**; link clocks' skew 0.315 to 0.396 ns; output and ring clocks within their bounds | own checks of signoff-19 |
-| cells and utilization | 48,786 logic cells at synthesis; starting utilization 56.2%; routed 64.3% | place-25, signoff-19 |
+| cells and utilization | 48,790 logic cells at synthesis (48,786 in sign-off's count); starting utilization 56.2%; routed 64.3% | place-25, signoff-19 |
 | DRC, LVS, antennas | DRC clean (GatPoly fill 2.8% of the die); LVS 25 of 25; the stricter antenna reading flags no gate | signoff-19, strict-16 |
 
 The table below is of release 1.1, whose layout is of RTL 85efc9b:
