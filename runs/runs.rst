@@ -1728,7 +1728,7 @@ give the cause and the fix of each step.
      - 
    * - signoff-19
      - eco-36, make signoff-record at 2f75725, release run 1.6
-     - sign-off, whole: OPEN, 28 checks pass, clocks open on its pending items only (clock slew 304.5 ps at typical on 29 pins; shift port skew 1.697 ns slow, 1.341 ns typical); slack passes in both modes at every corner (functional setup +0.139 ns at slow, hold +0.070 ns at fast, shift hold +0.015 ns at slow); DRC clean with GFil.g; LVS 25 of 25; power 75.2 mW, IR 0.38% on VSS; own checks: four-state, scan shift (16 chains), lookup paths (setup +0.255 ns, hold +0.150 ns and up) and pads but the bond wire (4.71 mm) pass; core_clk skew 1.428 ns (3.219 to 4.647 ns) and insertion 4.647 ns at slow, 0.561 ns skew at fast, routed utilization 64.3% against 60% miss; link clocks' skew 0.315 to 0.396 ns
+     - sign-off, whole: OPEN, 28 checks pass, clocks open on its pending items only (clock slew 304.5 ps at typical on 29 pins; shift port skew 1.697 ns slow, 1.341 ns typical); slack passes in both modes at every corner (functional setup +0.139 ns at slow, hold +0.070 ns at fast, shift hold +0.015 ns at slow); DRC clean with GFil.g; LVS 25 of 25; power 75.2 mW, IR 0.38% on VSS; own checks: four-state, scan shift (16 chains), lookup paths (setup +0.255 ns, hold +0.150 ns and up) and pads but the bond wire (4.71 mm) pass; core_clk skew 1.428 ns (3.219 to 4.647 ns) and insertion 4.647 ns at slow, 0.561 ns skew at fast, routed utilization 64.3% against 60% miss; link clocks' skew 0.315 to 0.396 ns; current density (1,035,533 items) and signal layers pass
      - +0.139 (functional, slow)
      - 0
      - +0.015 (shift, slow)
