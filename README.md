@@ -255,10 +255,8 @@ check, `signoff run signoff/evr_chip.toml --only lock,design,bench,mutants,cover
 (coverage included), the flow through placement, the floorplan and scan
 check (`flow/check_floorplan.py`) and `signoff run --early` on the placed
 database. CI on a clean clone with an empty HOME passed all 6 steps on
-commit b647b60 (and before on 4e943b3 and 3577b56), and the project's CI
-passed on 58229fe; the commits after it change the post-route repair and
-fill scripts, which CI does not run, the run records, the documents and
-this README.
+commit 612dbf6 (and before on b647b60, 4e943b3 and 3577b56); the commits
+after it change the run records only.
 
 ## Building
 
