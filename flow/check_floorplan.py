@@ -86,8 +86,9 @@ def check_utilization(block):
         listed += 1
         print(f"MISS starting utilization: {detail}, a listed miss up to {UTILIZATION_LISTED_PCT}% "
               "with the outline frozen by the die-area goal")
-        return
-    report(abs(utilization - UTILIZATION_PCT) <= UTILIZATION_TOLERANCE, "starting utilization", detail)
+    else:
+        report(abs(utilization - UTILIZATION_PCT) <= UTILIZATION_TOLERANCE, "starting utilization", detail)
+    # The aspect is judged whatever the utilization gives
     width = microns(block, core.xMax() - core.xMin())
     height = microns(block, core.yMax() - core.yMin())
     report(abs(height / width - 1.8) < 0.01, "core aspect",

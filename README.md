@@ -53,7 +53,8 @@ place-24, cts-27 and route-23 of release run 1.5), then the post-route
 repair eco-36 and the finish stage. The RTL synthesizes to 48,790 logic
 cells (41,873 for 1dc83be), so with the die outline fixed by its area goal
 the starting utilization is 56.2% against the floorplan's 52% (a listed
-miss of `flow/check_floorplan.py`). The post-route repair reads its
+miss of `flow/check_floorplan.py`, which still judges the core's 1.8
+aspect). The post-route repair reads its
 round's extraction again after its own edits of the database only for the
 nets that those edits left as they were, and estimates the rest; its
 touch-up repairs the setup and hold misses that the last reroute leaves;
