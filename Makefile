@@ -8,7 +8,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   RESULTS_DIR=$(CURDIR)/$(BUILD) LOG_DIR=$(CURDIR)/$(BUILD)/logs \
   REPORTS_DIR=$(CURDIR)/$(BUILD)/reports OBJECTS_DIR=$(CURDIR)/$(BUILD)/objects
 
-.PHONY: all synth floorplan place cts route eco finish check-floorplan clean FORCE
+.PHONY: all synth floorplan place cts route eco eco2 finish check-floorplan clean FORCE
 all: place
 
 synth: $(STAMPS)/synth.done
@@ -17,6 +17,7 @@ place: $(STAMPS)/place.done
 cts: $(STAMPS)/cts.done
 route: $(STAMPS)/route.done
 eco: $(STAMPS)/eco.done
+eco2: $(STAMPS)/eco2.done
 finish: $(STAMPS)/finish.done
 
 # Stage stamps
@@ -43,19 +44,22 @@ PREVIOUS_place = floorplan
 PREVIOUS_cts = place
 PREVIOUS_route = cts
 PREVIOUS_eco = route
-PREVIOUS_finish = eco
+PREVIOUS_eco2 = eco
+PREVIOUS_finish = eco2
 FILES_synth = flow/cell_count.tcl
 FILES_place = flow/pad_registers.tcl flow/ties.tcl flow/scan_stitch.tcl flow/report_place.tcl
 FILES_cts = flow/constraints/evr_chip_func.sdc flow/constraints/evr_chip_shift.sdc flow/clock_trunk.tcl flow/clock_taps.tcl flow/clock_trim.tcl flow/signal_trees.tcl flow/mode_repair.tcl
 FILES_route = flow/layer_rc.tcl flow/macro_antennas.tcl flow/clock_layers.tcl flow/clock_balance.tcl
-FILES_eco = flow/eco.tcl flow/spef_keep.py flow/layer_rc.tcl flow/fall_clock.tcl flow/eco_extract.tcl flow/clock_detours.py flow/clock_layers.tcl flow/constraints/evr_chip_func.sdc flow/constraints/evr_chip_shift.sdc
+FILES_eco = flow/eco.tcl flow/clock_mends.tcl flow/spef_keep.py flow/layer_rc.tcl flow/fall_clock.tcl flow/eco_extract.tcl flow/clock_detours.py flow/clock_layers.tcl flow/constraints/evr_chip_func.sdc flow/constraints/evr_chip_shift.sdc
+FILES_eco2 = $(FILES_eco)
 FILES_finish = flow/seal_fill.py
 $(STAMPS)/floorplan.sum: $(STAMPS)/synth.done
 $(STAMPS)/place.sum: $(STAMPS)/floorplan.done
 $(STAMPS)/cts.sum: $(STAMPS)/place.done
 $(STAMPS)/route.sum: $(STAMPS)/cts.done
 $(STAMPS)/eco.sum: $(STAMPS)/route.done
-$(STAMPS)/finish.sum: $(STAMPS)/eco.done
+$(STAMPS)/eco2.sum: $(STAMPS)/eco.done
+$(STAMPS)/finish.sum: $(STAMPS)/eco2.done
 
 # Synthesis, with the cell count of each unit
 $(STAMPS)/synth.done: $(STAMPS)/synth.sum
@@ -92,9 +96,22 @@ $(STAMPS)/route.done: $(STAMPS)/route.sum
 
 # Repair on the extracted routed design, then incremental routing
 # (flow/eco.tcl). It reads the route stage's 5_3_fillcell.odb and writes
-# 5_route.odb, which the finish stage reads.
+# 5_route.odb, kept as 5_4_eco_result.odb for the second pass.
 $(STAMPS)/eco.done: $(STAMPS)/eco.sum
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
+	  FUNCTIONAL_SDC=$(CURDIR)/flow/constraints/evr_chip_func.sdc \
+	  SHIFT_SDC=$(CURDIR)/flow/constraints/evr_chip_shift.sdc
+	cp $(BUILD)/5_route.odb $(BUILD)/5_4_eco_result.odb
+	cp $< $@
+
+# A second pass of the same ECO on the first pass's routed result: one
+# round, its antenna rounds and touch-ups, with the extraction of that
+# result. The clock mends (flow/clock_mends.tcl) then act on the driver
+# copies and buffers that the first pass added. Writes 5_route.odb, which
+# the finish stage reads.
+$(STAMPS)/eco2.done: $(STAMPS)/eco2.sum
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_5_eco2 \
+	  ECO_INPUT=$(CURDIR)/$(BUILD)/5_4_eco_result.odb ECO_ROUNDS=1 \
 	  FUNCTIONAL_SDC=$(CURDIR)/flow/constraints/evr_chip_func.sdc \
 	  SHIFT_SDC=$(CURDIR)/flow/constraints/evr_chip_shift.sdc
 	cp $< $@

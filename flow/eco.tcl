@@ -401,6 +401,15 @@ proc copy_clock_driver { net sinks } {
     $input disconnect
     $input connect $parent
     incr ::clock_copies
+    # The parent's driver now drives the copy's long input wire as well.
+    # A trim cell there (flow/clock_mends.tcl) becomes a strong buffer: on
+    # eco-36 four copies hung on clock_trim_193, an sg13g2_buf_1, took
+    # u_module1's processing clock 1.0 ns late.
+    set parent_driver [[$parent getFirstOutput] getInst]
+    if { [regexp {^sg13g2_(buf_[1248]|dlygate.*)$} [[$parent_driver getMaster] getName]] } {
+      replace_cell [$parent_driver getName] $::strong_clock_buffer
+      puts "eco: [$parent_driver getName] drives a driver copy and becomes $::strong_clock_buffer"
+    }
   }
   return $left
 }
@@ -980,6 +989,7 @@ proc refresh_parasitics { } {
 # bound is 3% of the 40 ns shift period, and the margin covers the change
 # between the round's extraction and the routed result.
 source $flow_dir/fall_clock.tcl
+source $flow_dir/clock_mends.tcl
 set port_skew_limit 1.2
 set port_skew_margin 0.15
 set fall_delay_margin 0.10
@@ -1170,6 +1180,8 @@ proc repair_modes { round } {
   step "repair design $round" {
     estimates_for setup
     log_cmd repair_design {*}$::design_args
+    mend_weak_clock_drivers
+    mend_channel_clock_nets
     repair_clock_nets
     repair_long_nets
     repair_macro_input_slew
@@ -1812,6 +1824,8 @@ for { set touch 1 } { $touch <= $touch_up_rounds } { incr touch } {
     estimates_for setup
     set bound $::clock_slew_bound
     set ::clock_slew_bound $::touch_up_clock_slew_bound
+    mend_weak_clock_drivers
+    mend_channel_clock_nets
     repair_clock_nets
     set ::clock_slew_bound $bound
     repair_long_nets

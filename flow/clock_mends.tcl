@@ -1,0 +1,192 @@
+# Clock mends on the routed design
+# Sourced by flow/eco.tcl, which runs them ahead of each round's and each
+# touch-up's clock net repair, on that step's parasitics. They take up two
+# causes of late and slow clock edges that the driver copies and buffers of
+# repair_clock_nets leave, and they act wherever a clock net shows them.
+
+# Weak clock drivers
+# The tree stage's trim cells (sg13g2_buf_1 and delay cells) and the clock
+# gates (sg13g2_slgcp_1) drive one short net each. Where a later step hangs
+# more load or a long wire on one, its edge slows and its whole subtree
+# comes late: on eco-36 the ECO's four driver copies for u_module1's
+# processing clock hung on clock_trim_193, an sg13g2_buf_1 that then drove
+# 0.224 pF with 1.40 ns of slew at slow and took 1.0 ns, and those
+# registers made core_clk's late end (4.647 ns against a tree of 3.73 ns);
+# u_correct1's slot 2 field clock gate drove 380 um of wire to its root
+# buffer with 1.22 ns of slew and took 1.0 ns from CLK to GCLK. A clock
+# net whose slowest load reads over weak_clock_slew at the session's slow
+# corner gets an sg13g2_buf_16 in place of its driver where that is a
+# buffer or a delay cell, and an sg13g2_buf_16 beside it at its output
+# where it is a clock gate.
+set weak_clock_slew 0.35
+set strong_clock_buffer sg13g2_buf_16
+
+proc clock_net_loads { db_net } {
+  set loads {}
+  foreach iterm [$db_net getITerms] {
+    if { ![$iterm isInputSignal] } {
+      continue
+    }
+    set pin [timer_pin $iterm]
+    if { $pin ne "" } {
+      lappend loads $pin
+    }
+  }
+  return $loads
+}
+
+# The timer's pin of a database pin, or nothing
+proc timer_pin { iterm } {
+  set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  set pin [get_pins -quiet $name]
+  if { [llength $pin] != 1 } {
+    set pin [pin_named $name]
+  }
+  return $pin
+}
+
+proc worst_load_slew { loads } {
+  set worst 0.0
+  foreach pin $loads {
+    set slew [get_property $pin slew_max]
+    if { [string is double -strict $slew] && $slew > $worst } {
+      set worst $slew
+    }
+  }
+  return $worst
+}
+
+proc mend_weak_clock_drivers { } {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set resized 0
+  set gate_buffers 0
+  set found {}
+  foreach db_net [$block getNets] {
+    if { [$db_net isSpecial] } {
+      continue
+    }
+    set driver [$db_net getFirstOutput]
+    if { $driver eq "NULL" } {
+      continue
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if { ![regexp {^sg13g2_(buf_[1248]|dlygate.*|slgcp_.*|lgcp_.*)$} $master] } {
+      continue
+    }
+    set output [timer_pin $driver]
+    if { $output eq "" || ![sta::is_clock $output] } {
+      continue
+    }
+    set loads [clock_net_loads $db_net]
+    if { [llength $loads] == 0 } {
+      continue
+    }
+    set slew [worst_load_slew $loads]
+    if { $slew <= $::weak_clock_slew } {
+      continue
+    }
+    lappend found [list $inst $master $loads $slew]
+  }
+  foreach entry $found {
+    lassign $entry inst master loads slew
+    if { [string match *lgcp_* $master] } {
+      lassign [[$inst findITerm GCLK] getAvgXY] - x y
+      insert_buffer -buffer_cell $::strong_clock_buffer -load_pins $loads \
+        -location [list [expr { $x / double($dbu) }] [expr { $y / double($dbu) }]] \
+        -buffer_name eco_gate_drive
+      [[sta::sta_to_db_pin [lindex $loads 0]] getNet] setSigType CLOCK
+      incr gate_buffers
+      puts "eco: clock gate [$inst getName] ([format %.3f $slew] ns at its loads) gets a buffer at its output"
+    } else {
+      replace_cell [$inst getName] $::strong_clock_buffer
+      incr resized
+      puts "eco: clock driver [$inst getName] ($master, [format %.3f $slew] ns at its loads) becomes $::strong_clock_buffer"
+    }
+  }
+  puts "eco: weak clock drivers: $resized resized, $gate_buffers clock gates with a buffer at the output"
+}
+
+# Clock leaves across an output buffer SRAM
+# The tree builder put four leaf drivers of the output clock, u_correct3's
+# descriptor clock driver and the tap of u_module3's descriptor gate north
+# of obuf_lo, and registers of theirs stand in the channel between obuf_lo
+# and obuf_hi. Their wires run 1,040 to 1,355 um round the macro, and on
+# eco-36 the clock pins there read up to 304.5 ps of slew at typical
+# (signoff-19). repair_clock_nets moves no driver across the macro, since a
+# wire whose box covers an output buffer SRAM can be routed over it on
+# Metal5 into its straps (eco-7b, eco-15). Each such group of registers
+# therefore gets two repeaters round the macro's nearer side: one beside
+# the macro's corner on the driver's side, and one in the channel's mouth
+# on that side, so that no wire's box covers the macro. The DDR flops of
+# the output link are left on their nets, as in repair_clock_nets.
+set channel_margin_um 12.0
+set channel_depth_um 120.0
+
+proc mend_channel_clock_nets { } {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set margin [expr { $::channel_margin_um * $dbu }]
+  set depth [expr { $::channel_depth_um * $dbu }]
+  set boxes [macro_boxes RM_IHPSG13_2P_*]
+  set repeaters 0
+  dict for {name net} [clock_nets_over_slew_bound] {
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if { [llength $driver] != 1 } {
+      continue
+    }
+    lassign [[sta::sta_to_db_pin $driver] getAvgXY] - dx dy
+    foreach box $boxes {
+      lassign $box x0 y0 x1 y1
+      if { $dx < $x0 || $dx > $x1 } {
+        continue
+      }
+      # The driver's side of the macro, and the channel on the other side
+      if { $dy > $y1 } {
+        set near_y [expr { $y1 + $margin }]
+        set channel_low [expr { $y0 - $depth }]
+        set channel_high $y0
+      } elseif { $dy < $y0 } {
+        set near_y [expr { $y0 - $margin }]
+        set channel_low $y1
+        set channel_high [expr { $y1 + $depth }]
+      } else {
+        continue
+      }
+      set group {}
+      foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+        lassign [[sta::sta_to_db_pin $pin] getAvgXY] - x y
+        if { $x < $x0 || $x > $x1 || $y <= $channel_low || $y >= $channel_high } {
+          continue
+        }
+        if { [string match u_core/u_link_tx/*_flop/* [get_full_name $pin]] } {
+          continue
+        }
+        lappend group [list $x $y $pin]
+      }
+      if { [llength $group] == 0 } {
+        continue
+      }
+      lassign [sink_centre $group] cx cy
+      set east [expr { 2 * $x1 - $dx - $cx }]
+      set west [expr { $dx + $cx - 2 * $x0 }]
+      set side_x [expr { $east <= $west ? $x1 + $margin : $x0 - $margin }]
+      set um [expr { 1.0 / $dbu }]
+      insert_buffer -buffer_cell $::strong_clock_buffer -load_pins [lmap sink $group { lindex $sink 2 }] \
+        -location [list [expr { $side_x * $um }] [expr { $cy * $um }]] -buffer_name eco_channel_clock
+      set far_net [[sta::sta_to_db_pin [lindex $group 0 2]] getNet]
+      $far_net setSigType CLOCK
+      set far [[$far_net getFirstOutput] getInst]
+      set far_input [timer_pin [$far findITerm A]]
+      insert_buffer -buffer_cell $::strong_clock_buffer -load_pins [list $far_input] \
+        -location [list [expr { $side_x * $um }] [expr { $near_y * $um }]] -buffer_name eco_channel_clock
+      [[$far findITerm A] getNet] setSigType CLOCK
+      incr repeaters 2
+      puts "eco: $name: [llength $group] registers across [expr { $east <= $west ? "east" : "west" }]\
+        of the macro at ([format %.0f [expr { $x0 * $um }]], [format %.0f [expr { $y0 * $um }]]) on two repeaters"
+      break
+    }
+  }
+  puts "eco: clock leaves across an output buffer SRAM: $repeaters repeaters"
+}
