@@ -104,14 +104,17 @@ $(STAMPS)/eco.done: $(STAMPS)/eco.sum
 	cp $(BUILD)/5_route.odb $(BUILD)/5_4_eco_result.odb
 	cp $< $@
 
-# A second pass of the same ECO on the first pass's routed result: one
-# round, its antenna rounds and touch-ups, with the extraction of that
-# result. The clock mends (flow/clock_mends.tcl) then act on the driver
-# copies and buffers that the first pass added. Writes 5_route.odb, which
-# the finish stage reads.
+# A second pass of the same ECO on the first pass's routed result: its
+# touch-ups alone (ECO_ROUNDS=0), each on the extraction of the database as
+# it stands. The clock mends (flow/clock_mends.tcl) then act on the driver
+# copies and buffers that the first pass added. A full round there stops
+# with RSZ-0074 (a global route that misses an antenna diode of the first
+# pass: u_xbar/bank4/net10577, 7 of 8 pins), while the touch-ups estimate
+# the nets they change on placement. Writes 5_route.odb, which the finish
+# stage reads.
 $(STAMPS)/eco2.done: $(STAMPS)/eco2.sum
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_5_eco2 \
-	  ECO_INPUT=$(CURDIR)/$(BUILD)/5_4_eco_result.odb ECO_ROUNDS=1 \
+	  ECO_INPUT=$(CURDIR)/$(BUILD)/5_4_eco_result.odb ECO_ROUNDS=0 \
 	  FUNCTIONAL_SDC=$(CURDIR)/flow/constraints/evr_chip_func.sdc \
 	  SHIFT_SDC=$(CURDIR)/flow/constraints/evr_chip_shift.sdc
 	cp $< $@
