@@ -99,6 +99,7 @@ proc mend_weak_clock_drivers { } {
       [[sta::sta_to_db_pin [lindex $loads 0]] getNet] setSigType CLOCK
       incr gate_buffers
       puts "eco: clock gate [$inst getName] ([format %.3f $slew] ns at its loads) gets a buffer at its output"
+      centre_gated_subtree $inst
     } else {
       replace_cell [$inst getName] $::strong_clock_buffer
       incr resized
@@ -106,6 +107,121 @@ proc mend_weak_clock_drivers { } {
     }
   }
   puts "eco: weak clock drivers: $resized resized, $gate_buffers clock gates with a buffer at the output"
+}
+
+# Delay ahead of a buffered clock gate
+# The buffer takes the slow edge off the whole subtree at once: on eco-38,
+# u_correct1's slot 2 field clock came 0.855 ns earlier and its registers
+# made core_clk's early end (2.786 ns against 3.219 ns before). The tree
+# stage had balanced that subtree with the slow gate in it, but its own
+# spread (0.44 to 0.51 ns) stayed. Delay cells therefore go ahead of the
+# gate's clock input until the middle of its registers' arrivals is within
+# gate_centre_tolerance of the mean arrival of the registers of its clock.
+set gate_centre_tolerance 0.10
+set gate_delay_cells {
+  {0.60 sg13g2_dlygate4sd3_1}
+  {0.40 sg13g2_dlygate4sd2_1}
+  {0.22 sg13g2_dlygate4sd1_1}
+}
+
+# Register clock pins below a clock pin, through buffers, inverters and gates
+proc clock_registers_below { iterm } {
+  set registers {}
+  set nets [list [$iterm getNet]]
+  set seen {}
+  while { [llength $nets] > 0 } {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    if { $net eq "NULL" || [dict exists $seen [$net getName]] } {
+      continue
+    }
+    dict set seen [$net getName] 1
+    foreach load [$net getITerms] {
+      if { ![$load isInputSignal] } {
+        continue
+      }
+      set master [[$load getInst] getMaster]
+      if { [$master isSequential] || [$master isBlock] } {
+        set pin [timer_pin $load]
+        if { $pin ne "" } {
+          lappend registers $pin
+        }
+        continue
+      }
+      foreach output [[$load getInst] getITerms] {
+        if { [$output isOutputSignal] } {
+          lappend nets [$output getNet]
+        }
+      }
+    }
+  }
+  return $registers
+}
+
+proc late_rise { pin } {
+  set arrival [get_property $pin arrival_max_rise]
+  if { ![string is double -strict $arrival] || abs($arrival) > 1e6 } {
+    return ""
+  }
+  return $arrival
+}
+
+proc mean_register_arrival { clock } {
+  set arrivals {}
+  foreach pin [all_registers -rise_clock $clock -clock_pins] {
+    set arrival [late_rise $pin]
+    if { $arrival ne "" } {
+      lappend arrivals $arrival
+    }
+  }
+  return [expr { [tcl::mathop::+ {*}$arrivals] / [llength $arrivals] }]
+}
+
+proc subtree_middle { gate } {
+  set arrivals {}
+  foreach pin [clock_registers_below [$gate findITerm GCLK]] {
+    set arrival [late_rise $pin]
+    if { $arrival ne "" } {
+      lappend arrivals $arrival
+    }
+  }
+  if { [llength $arrivals] == 0 } {
+    return ""
+  }
+  return [expr { ([tcl::mathfunc::min {*}$arrivals] + [tcl::mathfunc::max {*}$arrivals]) / 2 }]
+}
+
+proc centre_gated_subtree { gate } {
+  set clocks [get_property [timer_pin [$gate findITerm CLK]] clocks]
+  if { [llength $clocks] == 0 } {
+    return
+  }
+  set target [mean_register_arrival [get_name [lindex $clocks 0]]]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  lassign [[$gate findITerm CLK] getAvgXY] - x y
+  set location [list [expr { $x / double($dbu) }] [expr { $y / double($dbu) }]]
+  for { set added 0 } { $added < 4 } { incr added } {
+    set middle [subtree_middle $gate]
+    if { $middle eq "" } {
+      return
+    }
+    set short [expr { $target - $middle }]
+    puts "eco:   [$gate getName]: registers' middle [format %.3f $middle] ns, clock mean [format %.3f $target] ns"
+    if { $short <= $::gate_centre_tolerance } {
+      return
+    }
+    set cell [lindex $::gate_delay_cells end 1]
+    foreach entry $::gate_delay_cells {
+      if { $short >= [lindex $entry 0] } {
+        set cell [lindex $entry 1]
+        break
+      }
+    }
+    insert_buffer -buffer_cell $cell -load_pins [list [timer_pin [$gate findITerm CLK]]] \
+      -location $location -buffer_name eco_gate_delay
+    [[$gate findITerm CLK] getNet] setSigType CLOCK
+    puts "eco:   [$gate getName]: $cell ahead of its clock input"
+  }
 }
 
 # Clock leaves across an output buffer SRAM
@@ -121,6 +237,12 @@ proc mend_weak_clock_drivers { } {
 # the macro's corner on the driver's side, and one in the channel's mouth
 # on that side, so that no wire's box covers the macro. The DDR flops of
 # the output link are left on their nets, as in repair_clock_nets.
+# Two repeaters below the leaf driver made the output clock's channel
+# registers 0.2 ns later on eco-38, and its skew read 0.450 ns at slow
+# against 0.4 ns. Where the group is every load of a buffer leaf driver
+# whose parent net has room, the corner repeater takes the driver's place
+# on the parent net, as a driver copy does in repair_clock_nets, and the
+# driver goes.
 set channel_margin_um 12.0
 set channel_depth_um 120.0
 
@@ -183,10 +305,42 @@ proc mend_channel_clock_nets { } {
         -location [list [expr { $side_x * $um }] [expr { $near_y * $um }]] -buffer_name eco_channel_clock
       [[$far findITerm A] getNet] setSigType CLOCK
       incr repeaters 2
+      take_leaf_driver_place [[[$far findITerm A] getNet] getFirstOutput] [sta::sta_to_db_pin $driver]
       puts "eco: $name: [llength $group] registers across [expr { $east <= $west ? "east" : "west" }]\
         of the macro at ([format %.0f [expr { $x0 * $um }]], [format %.0f [expr { $y0 * $um }]]) on two repeaters"
       break
     }
   }
   puts "eco: clock leaves across an output buffer SRAM: $repeaters repeaters"
+}
+
+# The corner repeater on the leaf driver's parent net, in the driver's place
+proc take_leaf_driver_place { repeater_output driver_output } {
+  set driver [$driver_output getInst]
+  set repeater [$repeater_output getInst]
+  if { ![string match sg13g2_buf_* [[$driver getMaster] getName]] } {
+    return
+  }
+  set leaf [$driver_output getNet]
+  set loads {}
+  foreach iterm [$leaf getITerms] {
+    if { [$iterm isInputSignal] } {
+      lappend loads $iterm
+    }
+  }
+  if { [llength $loads] != 1 || [[lindex $loads 0] getInst] ne $repeater } {
+    return
+  }
+  set parent [[$driver findITerm A] getNet]
+  if { $parent eq "NULL" || [llength [$parent getITerms]] > 8 } {
+    return
+  }
+  set input [$repeater findITerm A]
+  $input disconnect
+  $input connect $parent
+  [$driver findITerm A] disconnect
+  [$driver findITerm X] disconnect
+  odb::dbInst_destroy $driver
+  odb::dbNet_destroy $leaf
+  puts "eco:   [$repeater getName] takes the place of the leaf driver on [$parent getName]"
 }
