@@ -203,6 +203,8 @@ handoff: $(STAMPS)/finish.done
 SIGNOFF_FULL = $(SIGNOFF_OUT)/full
 SLOW_SPEF = $(SIGNOFF_FULL)/parasitics/slow_1p08V_125C.spef
 FAST_SPEF = $(SIGNOFF_FULL)/parasitics/fast_1p32V_m40C.spef
+# The sign-off command's copy of the layout, whose net names its SPEF uses
+SIGNOFF_LAYOUT = $(SIGNOFF_FULL)/layout/final.odb
 OWN_CHECKS = fourstate scan-shift-final pads lookup-slack clock-targets current-density signal-layers
 # make signoff-record runs the same and writes the run's figures to
 # runs/signoff.csv (signoff run --record), as a recorded closure or release
@@ -253,11 +255,13 @@ lookup-slack:
 	@status=0; \
 	for corner in slow fast; do \
 	  spef=$(SLOW_SPEF); if [ $$corner = fast ]; then spef=$(FAST_SPEF); fi; \
-	  CORNER=$$corner DATABASE=$(BUILD)/6_final.odb SDC=flow/constraints/evr_chip_func.sdc SPEF=$$spef \
+	  CORNER=$$corner DATABASE=$(SIGNOFF_LAYOUT) SDC=flow/constraints/evr_chip_func.sdc SPEF=$$spef \
 	    REPORT=$(BUILD)/reports/6_lookup_slack_$$corner.rpt \
 	    openroad -exit -no_splash -threads $(NUM_CORES) flow/report_groups.tcl \
 	    > $(BUILD)/logs/6_lookup_slack_$$corner.log 2>&1 || status=1; \
 	  cat $(BUILD)/reports/6_lookup_slack_$$corner.rpt || status=1; \
+	  if grep -q "STA-1648\|STA-1650" $(BUILD)/logs/6_lookup_slack_$$corner.log; then \
+	    echo "FAIL lookup slack $$corner: SPEF lines not matched to the design"; status=1; fi; \
 	done; \
 	exit $$status
 
@@ -270,12 +274,14 @@ clock-targets:
 	@status=0; \
 	for corner in slow fast; do \
 	  spef=$(SLOW_SPEF); [ $$corner = fast ] && spef=$(FAST_SPEF); \
-	  $(CLOCK_TARGETS) DATABASE=$(BUILD)/6_final.odb SPEF=$$spef CORNER=$$corner \
+	  $(CLOCK_TARGETS) DATABASE=$(SIGNOFF_LAYOUT) SPEF=$$spef CORNER=$$corner \
 	    REPORT=$(BUILD)/reports/6_clock_targets_$$corner.rpt \
 	    openroad -exit -no_splash -threads $(NUM_CORES) tests/physical/clock_targets.tcl \
 	    > $(BUILD)/logs/6_clock_targets_$$corner.log 2>&1 || status=1; \
 	  cat $(BUILD)/reports/6_clock_targets_$$corner.rpt; \
 	  grep ERROR $(BUILD)/logs/6_clock_targets_$$corner.log; \
+	  if grep -q "STA-1648\|STA-1650" $(BUILD)/logs/6_clock_targets_$$corner.log; then \
+	    echo "FAIL clock targets $$corner: SPEF lines not matched to the design"; status=1; fi; \
 	done; \
 	exit $$status
 

@@ -31,7 +31,8 @@ if { [info exists ::env(SPEF)] && $::env(SPEF) ne "" } {
   set parasitics $::env(SPEF)
 }
 if { [file exists $parasitics] } {
-  read_spef $parasitics
+  source [file dirname [info script]]/spef_read.tcl
+  read_spef_with_divider $parasitics
 } else {
   estimate_parasitics -placement
 }

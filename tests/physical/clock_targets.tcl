@@ -35,7 +35,8 @@ set ::clock_tree_built 1
 read_sdc [file dirname [info script]]/../../flow/constraints/evr_chip_func.sdc
 source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
 if { [info exists ::env(SPEF)] && $::env(SPEF) ne "" } {
-  read_spef $::env(SPEF)
+  source [file dirname [info script]]/../../flow/spef_read.tcl
+  read_spef_with_divider $::env(SPEF)
   set parasitics [file tail $::env(SPEF)]
 } else {
   estimate_parasitics -placement
