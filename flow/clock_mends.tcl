@@ -341,6 +341,7 @@ proc take_leaf_driver_place { repeater_output driver_output } {
   [$driver findITerm A] disconnect
   [$driver findITerm X] disconnect
   odb::dbInst_destroy $driver
+  lappend ::removed_clock_nets [$leaf getName]
   odb::dbNet_destroy $leaf
   puts "eco:   [$repeater getName] takes the place of the leaf driver on [$parent getName]"
 }

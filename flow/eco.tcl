@@ -1304,6 +1304,9 @@ proc snapshot { } {
 # perimeter of their pins. The tree of route-7 had 92 clock nets over 300 um
 # longer than that, up to 3.7 mm, around the gap between the output buffers
 # and bank 7.
+# Leaf nets that the clock mends (flow/clock_mends.tcl) removed are left
+# out of the listing, which is read from the database before them.
+set removed_clock_nets {}
 proc detoured_clock_nets { database } {
   set listing $::env(OBJECTS_DIR)/eco_clock_detours.txt
   file delete $listing
@@ -1314,7 +1317,7 @@ proc detoured_clock_nets { database } {
   close $channel
   set nets {}
   foreach name $names {
-    if { $name eq "" } {
+    if { $name eq "" || $name in $::removed_clock_nets } {
       continue
     }
     set net [[ord::get_db_block] findNet $name]
