@@ -9,7 +9,7 @@ streams in timestamp order and sends 64-bit records to the acquisition FPGA on
 a 16-bit DDR link. It is built flat as `evr_chip` in IHP SG13G2 with a 117.5 MHz
 core clock, ten SRAM macros and a 75-pad ring.
 
-![routed evr_chip, eco-36 (RTL 6deb227, SIGNOFF OPEN, not signed off)](runs/evr_chip_routed.png)
+![routed evr_chip, eco-40 (RTL 6deb227, SIGNOFF OPEN, not signed off)](runs/evr_chip_routed.png)
 
 This is `evr_chip` after release 1.1 (tag `v1.1`, RTL 85efc9b). It is **not
 signed off**. The RTL now stands at commit 6deb227. Release runs 1.2 to
@@ -45,72 +45,79 @@ control draw proved equivalent), 100% of lines and 99.76% of branches
 words on the waited-for link loses no hit up to TIMEOUT 100 at D = 0 and
 83 at D = 16, where the bound allows 67 and 51 (sweep-1 and sweep-2).
 
-**The new RTL's layout meets timing, DRC and LVS, and is not signed
-off: the clocks check stays open.** Release run 1.6 (`runs/route.rst`,
-section Release run 1.6) laid out RTL 6deb227 from synthesis with the flow
-at 2f75725: place-25, the tree stage cts-28 and route-24 (which repeat
-place-24, cts-27 and route-23 of release run 1.5), then the post-route
-repair eco-36 and the finish stage. The RTL synthesizes to 48,790 logic
-cells (41,873 for 1dc83be), so with the die outline fixed by its area goal
-the starting utilization is 56.2% against the floorplan's 52% (a listed
-miss of `flow/check_floorplan.py`, which still judges the core's 1.8
-aspect). The post-route repair reads its
-round's extraction again after its own edits of the database only for the
-nets that those edits left as they were, and estimates the rest; its
-touch-up repairs the setup and hold misses that the last reroute leaves;
-and the fill puts 2.8% of the die in GatPoly, where release run 1.5 put
-2.2%.
+**The new RTL's layout meets timing, DRC, LVS and the clock slew bound,
+and is not signed off: the clocks check stays open on the shift-mode port
+skew.** Release run 1.7 (`runs/route.rst`, sections Release run 1.6 and
+1.7) laid out RTL 6deb227 from synthesis with the flow at 2f75725
+(place-25, the tree stage cts-28, route-24 and the post-route repair
+eco-36), then ran a second pass of the post-route repair with the clock
+mends of `flow/clock_mends.tcl` on eco-36's routed result (eco-40, the
+Makefile's stage `eco2`, flow at 3d8eabd) and the finish stage. The RTL
+synthesizes to 48,790 logic cells (41,873 for 1dc83be), so with the die
+outline fixed by its area goal the starting utilization is 56.2% against
+the floorplan's 52% (a listed miss of `flow/check_floorplan.py`, which
+still judges the core's 1.8 aspect). The mends give a strong buffer to a
+clock gate or trim cell whose loads see more than 0.35 ns of slew, centre
+a buffered gate's subtree on its clock's mean arrival with delay cells
+ahead of the gate, and take the registers in the channel between the two
+output buffer SRAMs off their leaf drivers north of `obuf_lo` onto two
+repeaters round the macro.
 
-Sign-off of eco-36, signoff-19 (`make signoff-record` at 2f75725), gives
-**SIGNOFF OPEN** with 28 checks passed: every check passes but the clocks
-check, which fails only on items listed in `signoff/pending`. Setup, hold,
-recovery and removal are met in both modes at every corner: functional
-setup **+0.139 ns** at slow (`u_correct0/slots_used[1]` into
-`u_merge/horizon_clear[0]`), functional hold +0.092 ns at slow, +0.108 ns
-at typical and **+0.070 ns** at fast, shift hold **+0.015 ns** at slow
-(`fe3_data[3]` into `u_rx3/shift[3]`). DRC is clean, including the global
-GatPoly density (GFil.g), and LVS matches 25 of 25 cells. Equivalence,
+Sign-off of eco-40, signoff-21 (`signoff run --record` at a127459, then
+`make own-checks`), gives **SIGNOFF OPEN** with 28 checks passed: every
+check passes but the clocks check, which fails only on items listed in
+`signoff/pending`. Setup, hold, recovery and removal are met in both modes
+at every corner: functional setup **+0.146 ns** at slow
+(`u_correct0/slots_used[1]` into `u_merge/horizon_clear[0]`), functional
+hold +0.175 ns at slow, +0.090 ns at typical and **+0.042 ns** at fast,
+shift hold **+0.015 ns** at slow (`fe3_data[3]` into `u_rx3/shift[3]`),
+shift recovery +0.046 ns at slow. No clock pin is over 150 ps of slew at
+typical in either mode (121.7 ps worst). DRC is clean, including the
+global GatPoly density, and LVS matches 25 of 25 cells. Equivalence,
 gate-level simulation, the bench, coverage, mutants, crossings, the
 electrical limits, power (75.2 mW on the workload at typical) and IR drop
-(0.38% on VSS), routing, antennas (also in the stricter reading, strict-16)
-and every goal pass. The clocks check reads, as missed:
+(0.38% on VSS), routing, antennas (also in the stricter reading,
+strict-17) and every goal pass. The clocks check reads, as missed:
 
-- clock slew at typical, **304.5 ps** on 29 of 10,415 clock pins
-  (`u_link_tx/pair_first[0]` the worst; release 1.1 had none over 150 ps);
-- shift-mode port skew, **1.697 ns** at slow and **1.341 ns** at typical
-  against 1.2 ns (`u_outbuf/write_data_fall[5]`, the output buffer's
-  falling-edge registers at the far end of the output clock's tree;
-  release 1.1 read 1.351 ns at slow).
+- shift-mode port skew, **1.670 ns** at slow and **1.326 ns** at typical
+  against 1.2 ns (`u_outbuf/write_data_fall[6]`, a falling-edge register of
+  the output buffer whose clock carries a delay cell for shift recovery
+  from `rst_n`). It is met at fast (1.085 ns). Release 1.1 read 1.351 ns
+  at slow and met it at typical.
 
-Both have rows in `signoff/pending`, so the clocks check reads OPEN, but
-they are missed, not met. The project's own checks on eco-36 pass the
+That item has rows in `signoff/pending`, so the clocks check reads OPEN,
+but it is missed, not met. The project's own checks on eco-40 pass the
 four-state check, the scan shift through all 16 chains, the lookup paths
-of every bank (setup at slow +0.255 ns and up, hold at fast +0.150 ns and
-up) and the pads but the bond wire (4.71 mm). The clock targets miss on
-`core_clk`, skew **1.428 ns** at slow (3.219 to 4.647 ns) and 0.561 ns at
-fast, and insertion **4.647 ns** against 0.5 and 4.0 ns (release 1.1:
-0.648 and 3.736 ns), and the routed utilization reads 64.3% against 60%.
-The link clocks meet their skew bound (0.315 to 0.396 ns), as do the
-output and ring clocks.
+of every bank (setup at slow +0.255 ns and up, hold at fast +0.153 ns and
+up), the DC current density, the signal layers and the pads but the bond
+wire (4.71 mm). The clock targets meet the `core_clk` insertion
+(**3.909 ns** against 4.0 ns) and its skew at fast (0.451 ns against
+0.5 ns), and miss its skew at slow, **0.690 ns** (3.219 to 3.909 ns)
+against 0.5 ns, which is 0.042 ns over release 1.1's 0.648 ns. The routed
+utilization reads 64.3% against 60%. The link clocks meet their skew bound
+(0.315 to 0.396 ns), as do the output clock (0.301 ns) and the ring clock.
 
-eco-34 (release run 1.4, RTL 1dc83be) was the last layout before eco-36
-that met timing in both modes at every corner; it holds none of the mends
-of 54ef72b and 6deb227.
-
-| figure (new RTL, release run 1.6) | measured | run |
+| figure (new RTL, release run 1.7) | measured | run |
 |---|---|---|
-| functional setup | met: **+0.139 ns** at slow (`u_correct0/slots_used[1]` to `u_merge/horizon_clear[0]`), +1.201 ns at typical, +1.649 ns at fast | signoff-19 |
-| hold | met in both modes at every corner: functional +0.092 ns at slow, +0.108 ns at typical, **+0.070 ns** at fast; shift **+0.015 ns** at slow, +0.091 ns at typical, +0.067 ns at fast | signoff-19 |
-| shift setup, recovery and removal | met: setup +1.233 ns at slow and +0.349 ns at fast, recovery +0.047 ns at slow, removal +0.063 ns at slow | signoff-19 |
-| clock slew and shift port skew | clock slew **304.5 ps** at typical on 29 of 10,415 pins; port skew **1.697 ns** at slow and **1.341 ns** at typical | signoff-19 |
-| clock trees | `core_clk` skew **1.428 ns** at slow (3.219 to 4.647 ns), insertion **4.647 ns**; link clocks' skew 0.315 to 0.396 ns; output and ring clocks within their bounds | own checks of signoff-19 |
-| cells and utilization | 48,790 logic cells at synthesis (48,786 in sign-off's count); starting utilization 56.2%; routed 64.3% | place-25, signoff-19 |
-| DRC, LVS, antennas | DRC clean (GatPoly fill 2.8% of the die); LVS 25 of 25; the stricter antenna reading flags no gate | signoff-19, strict-16 |
+| functional setup | met: **+0.146 ns** at slow (`u_correct0/slots_used[1]` to `u_merge/horizon_clear[0]`), +1.201 ns at typical, +1.649 ns at fast | signoff-21 |
+| hold | met in both modes at every corner: functional +0.175 ns at slow, +0.090 ns at typical, **+0.042 ns** at fast; shift **+0.015 ns** at slow, +0.090 ns at typical, +0.042 ns at fast | signoff-21 |
+| shift setup, recovery and removal | met: setup +1.233 ns at slow and +0.367 ns at fast, recovery +0.046 ns at slow, removal +0.063 ns at slow | signoff-21 |
+| clock slew | met: 121.7 ps worst at typical, no pin over 150 ps in either mode | signoff-21 |
+| shift port skew | **1.670 ns** at slow and **1.326 ns** at typical against 1.2 ns, 1.085 ns at fast | signoff-21 |
+| clock trees | `core_clk` skew **0.690 ns** at slow (3.219 to 3.909 ns) and 0.451 ns at fast, insertion **3.909 ns**; link clocks' skew 0.315 to 0.396 ns; output clock 0.301 ns; ring clock 0.030 ns | own checks of signoff-21 |
+| cells and utilization | 48,790 logic cells at synthesis (48,786 in sign-off's count); starting utilization 56.2%; routed 64.3% | place-25, signoff-21 |
+| DRC, LVS, antennas | DRC clean; LVS 25 of 25; the stricter antenna reading flags no gate | signoff-21, strict-17 |
+| power and drop | 75.2 mW on the workload at typical; 0.38% on VSS and 0.24% on VDD | signoff-21 |
+
+eco-36 (release run 1.6, flow at 2f75725) is the layout that eco-40 starts
+from. Its figures, which eco-40 improves on the clock slew (304.5 ps on 29
+pins), the `core_clk` skew (1.428 ns at slow) and insertion (4.647 ns), and
+the port skew (1.697 ns at slow), are in `runs/route.rst`.
 
 The table below is of release 1.1, whose layout is of RTL 85efc9b:
 signoff-13 on eco-20 (`runs/signoff.csv` holds the figures of
-signoff-19). The bench figures of the table are the same on the new RTL
-(func-5 and the bench of signoff-19).
+signoff-21). The bench figures of the table are the same on the new RTL
+(func-5 and the bench of signoff-21).
 
 For release 1.1, signoff-13 gave **SIGNOFF OPEN** (not signed off): 27 checks passed, and the
 clocks check fails only on an item listed in `signoff/pending`.
@@ -175,17 +182,21 @@ cut; and `out_valid` and `out_data` change only at `out_clk` edges except
 in chip reset, where they are 0 without an `out_refclk` edge. The core
 outline is fixed, so the die keeps its goal.
 
-Passed on eco-36, the layout of the new RTL that is not signed off
-(signoff-19 and its own checks, release run 1.6 at 2f75725): DRC, LVS (25
-of 25), equivalence, the RTL check, gate-level simulation, power (75.2 mW
-on the workload at typical) and IR drop (0.38% on VSS), routing, antennas
-(also in the stricter reading, strict-16), placement, grid, macros,
-constraints and exceptions, crossings, the electrical limits, timing
-(setup, hold, recovery and removal in both modes at every corner), the
-DDR window, the bench, coverage, mutants and every goal including the die
-area, the four-state check, the scan shift through all 16 chains on the
-routed database, the lookup paths of every bank, the DC current density,
-the signal layers and the skew of every clock but `core_clk`.
+Passed on eco-40, the layout of the new RTL that is not signed off
+(signoff-21 and its own checks, release run 1.7, second ECO pass at
+3d8eabd): DRC, LVS (25 of 25), equivalence, the RTL check, gate-level
+simulation, power (75.2 mW on the workload at typical) and IR drop (0.38%
+on VSS), routing, antennas (also in the stricter reading, strict-17),
+placement, grid, macros, constraints and exceptions, crossings, the
+electrical limits, timing (setup, hold, recovery and removal in both modes
+at every corner), the clock slew bound in both modes, the DDR window, the
+bench, coverage, mutants and every goal including the die area, the
+four-state check, the scan shift through all 16 chains on the routed
+database, the lookup paths of every bank, the DC current density, the
+signal layers, the `core_clk` insertion and its skew at fast, and the skew
+of every other clock. The floorplan check judges the core's aspect in
+every case, and the own clock and lookup checks fail on a SPEF line that
+they cannot match to the design.
 
 Closed for release 1.1 only (RTL 85efc9b, signoff-13 and its own checks):
 the layout signed off as far as the pending items allow, with timing in
@@ -194,37 +205,37 @@ the DDR window; the hand-off views (handoff-5).
 
 Open:
 
-- sign-off of the new RTL's layout. signoff-19 on eco-36 reads OPEN:
-  the clocks check misses clock slew at typical (304.5 ps on 29 pins) and
-  the shift-mode port skew (1.697 ns at slow, 1.341 ns at typical), both
-  listed in `signoff/pending` and both worse than in release 1.1;
-- the post-route repair's second round stops with RSZ-0074, and its
-  incremental global route did not renew the guides of a leaf driver
-  moved across a macro (eco-34t);
+- sign-off of the new RTL's layout. signoff-21 on eco-40 reads OPEN:
+  the clocks check misses the shift-mode port skew (1.670 ns at slow and
+  1.326 ns at typical against 1.2 ns), listed in `signoff/pending`. At
+  typical it was met in release 1.1, and at slow it is worse than release
+  1.1's 1.351 ns;
+- a full round of the post-route repair on a routed result stops with
+  RSZ-0074 (eco-32, eco-37), so its second pass runs the touch-ups alone,
+  and its incremental global route did not renew the guides of a leaf
+  driver moved across a macro (eco-34t);
 - the starting utilization, 56.2% against 52% plus or minus 1, since the
   larger receivers of 6deb227 do not fit the frozen outline at the target
   (a listed miss of the floorplan check);
-- the own checks' misses on eco-36: `core_clk` skew 1.428 ns and
-  insertion 4.647 ns at slow (skew 0.561 ns at fast), the routed
-  utilization (64.3% against 60%) and the bond wire (4.71 mm against
-  4.5 mm);
+- the own checks' misses on eco-40: `core_clk` skew 0.690 ns at slow
+  against 0.5 ns (release 1.1: 0.648 ns), the routed utilization (64.3%
+  against 60%) and the bond wire (4.71 mm against 4.5 mm);
 - held hits are lost by design once `out_hold` keeps a record in the chip
   for about 2 ms at TICK_DIVIDER 0 (the held state), and the cap of five
   pending epoch steps is not exercised by the bench;
-- the documents' layout figures (design specification, integration notes,
-  design review, pad list) are those of release 1.1;
 - detailed routing of route-24 took 2 hours and 22 minutes (route-23:
   2 hours and 18 minutes), three times route-21's, most of it on stubborn
   tiles;
-- no reader other than the flow has checked the hand-off views, and none
-  were written from eco-36.
+- no reader other than the flow has checked the hand-off views.
 
 ## Hand-off views
 
 `make handoff` writes these views from the release database into
 `build/evr_chip/handoff`, one OpenROAD session per corner. On the new
-RTL they were written from eco-34 (handoff-8), which is not signed off,
-and only the presence of every view was checked. The integration
+RTL they were written from eco-40 (handoff-9, the recipe's commands run by
+hand, since the stage stamps then named the first ECO pass of an earlier
+flow), which is not signed off, and only the presence of every view was
+checked. The integration
 notes (`doc/integration.rst`, section Hand-off views) give the corners'
 libraries and what the Liberty model leaves out.
 
@@ -262,8 +273,8 @@ after it change the run records only.
 ## Building
 
 `make synth`, `make floorplan`, `make place`, `make cts`, `make route`,
-`make eco` and `make finish` build `build/evr_chip/` from the committed
-files. Each stage reruns only when the content of its inputs changes
+`make eco`, `make eco2` and `make finish` build `build/evr_chip/` from the
+committed files. Each stage reruns only when the content of its inputs changes
 (`flow/stamp.py`). Files that the flow itself writes into the results
 folder are named in a stamp but not read.
 
@@ -295,8 +306,24 @@ edits of the database itself, the round reads its extraction again for the
 nets that they left as they were (`flow/spef_keep.py`) and estimates the
 others. A touch-up after the round extracts again, mends what is left over
 a limit and repairs the endpoints that miss setup or hold in either mode,
-at most twice. `make finish` ends with the GDS, seal ring and fill
-(`flow/seal_fill.py`).
+at most twice. Ahead of each clock net repair, the clock mends
+(`flow/clock_mends.tcl`) give a strong buffer to a clock net whose loads
+see more than 0.35 ns of slew at slow, centre a buffered clock gate's
+subtree on its clock's mean arrival with delay cells ahead of the gate,
+and put registers that stand across an output buffer SRAM from their leaf
+driver on two repeaters round the macro. `make eco2` runs the same
+script's touch-ups alone on the first pass's routed result
+(`5_4_eco_result.odb`), so that the mends act on what the first pass
+added; a full round there stops with RSZ-0074. `make finish` ends with the
+GDS, seal ring and fill (`flow/seal_fill.py`).
+
+The release layout eco-40 was not built by `make` in one go. Its first
+pass is eco-36, made by `make eco` at 2f75725; the clock mends then came
+into `flow/eco.tcl`, which changes that stage's stamp, so the second pass
+(at 3d8eabd), the finish stage, sign-off (signoff-21) and the hand-off
+views (handoff-9) were run with the recipes' own commands on eco-36's
+result. A `make finish` from a clean build runs both passes at the
+current commit, which gives a layout of its own.
 `make eco-extra` runs one more round on the stage's routed result with a
 functional setup margin of 0.30 ns (`ECO_SETUP_MARGIN`). It rewrites
 `5_route.odb` in place and is not part of the build, so `make finish` does
