@@ -13,8 +13,8 @@ the review of their fixes, which changed the merge, the timestamps and the
 output link. Rows L25 to L27 are defects found the same way in those fixes,
 rows L28 and L29 come from the review of their mends, and rows L30 to L32
 are defects found at the ports in those mends. Bench runs are named
-by their ``+test`` argument. Sign-off figures come from signoff-13, the
-whole sign-off run of the release (layout eco-20), unless another run is
+by their ``+test`` argument. Sign-off figures come from signoff-21, the
+whole sign-off run of release 1.7 (layout eco-40), unless another run is
 named.
 
 .. list-table::
@@ -62,8 +62,8 @@ named.
        through.
      - scan shift simulation through every chain, with a 1 in every
        soft-reset flop: all 16 chains shift on place-6 and on the routed
-       database of every closure run, eco-20 included (own checks of
-       signoff-13). A run with the bypass removed, which must fail, has not
+       database of every closure run, eco-40 included (own checks of
+       signoff-21). A run with the bypass removed, which must fail, has not
        been made
    * - R5
      - Link 2 is reset after two of five lookups were granted. The returns
@@ -82,7 +82,7 @@ named.
        listed in the sign-off configuration with the reason that the board
        load lies within the pad's tables.
      - sign-off electrical check at every corner: the output pad pins are
-       held to their tables, and signoff-13 has no electrical miss
+       held to their tables, and signoff-21 has no electrical miss
    * - R7
      - The pads spend 0.63 ns of the 1.2 ns DDR window at the slow corner,
        and a forwarded clock on a tree of its own leaves about 0.16 ns for
@@ -96,8 +96,8 @@ named.
        ``out_clk`` holds its high phase one mux delay longer (specification,
        section DDR output).
      - sign-off timing of ``out_data`` and ``out_valid`` against
-       ``out_clk``, both edges, at every corner: output setup +0.046 ns at
-       slow and output hold +0.178 ns at slow in signoff-13
+       ``out_clk``, both edges, at every corner: output setup +0.035 ns at
+       slow and output hold +0.147 ns at slow in signoff-21
    * - R8
      - The banks' supply pins are about 200 Metal4 bars across the whole
        width, so Metal5 power at one end leaves nearly all of them unfed, and
@@ -106,8 +106,8 @@ named.
      - Metal5 straps across every bank with vias to every bar,
        ``VDDARRAY!`` on VDD, and an over-bank track budget that counts them.
      - sign-off grid and IR drop: every macro supply pin reaches the grid
-       and the drop is 0.22% (signoff-13, an estimate from the workload's
-       activity), and the over-bank Metal5 budget of the design
+       and the drop is 0.38% on VSS (signoff-21, an estimate from the
+       workload's activity), and the over-bank Metal5 budget of the design
        specification
    * - R9
      - With both buffer macros rotated into the east band, about 440 vertical
@@ -119,8 +119,8 @@ named.
      - global route of the placed design: the estimate on place-6
        overflowed (723) at bank channel mouths, not beside the buffers, and
        the route stage's global route ended with no overflow from route-8 on
-       (route-17 of the release the latest); the east band budget of the
-       design specification
+       (route-24, on which eco-40 is built, the latest); the east band
+       budget of the design specification
    * - R10
      - The unit estimates add up to 33,700 cells before ties, clock tree and
        repair buffers, so depth 12 lands near 36,000 placed cells.
@@ -138,21 +138,21 @@ named.
        alone move the count by half. The target is held by the placed-cell
        count and the choice of ``WINDOW_DEPTH``.
      - placed-cell count of the placement run against 32,000: missed,
-       45,655 standard cells in place-10, and the target stands as missed
+       56,570 standard cells in place-25, and the target stands as missed
    * - R12
      - The latency stages summed to 31 cycles at depth 12, not the total
        given, and clustering had no stage.
      - minor
      - Stage table with clustering beside the depth bin. As built, the
        depth bin is computed while the window fills.
-     - ``+test=latency``, 27 cycles at depth 8 (signoff-13 bench)
+     - ``+test=latency``, 27 cycles at depth 8 (signoff-21 bench)
    * - R13
      - The links have no flow control, so hits per microsecond only restates
        the send rate, and a module taking one hit per 8 cycles would pass.
      - minor
      - A run with one link clocked faster than its module can take, measuring
        core cycles per accepted hit (at most 4.05).
-     - ``+test=intake``, 4.000 core cycles per hit (signoff-13 bench)
+     - ``+test=intake``, 4.000 core cycles per hit (signoff-21 bench)
    * - R14
      - Lost-hit and framing-error counts kept in a link domain are read in
        the core as multi-bit values, so 7 to 8 can read as 15 or 0.
@@ -173,10 +173,10 @@ named.
      - minor
      - Write data, mask and register-file address launched from a
        falling-edge register.
-     - sign-off hold at every corner: met in both modes in signoff-13. The
+     - sign-off hold at every corner: met in both modes in signoff-21. The
        address and enable pins, launched on the rising edge, meet hold at
-       the fast corner by +0.135 ns at least (``make lookup-slack`` on the
-       parasitics of signoff-13)
+       the fast corner by +0.154 ns at least (``make lookup-slack`` on the
+       parasitics of signoff-21)
    * - L1
      - Link 3 sends one hit below threshold and then stays quiet. The
        candidate is never claimed or aged, module 3 never goes idle, and its
@@ -265,10 +265,11 @@ named.
        route-10, eco-4), and revised at the tree stage in cts-t7 and cts-t8.
      - clock detours of the global route and ``make clock-targets`` on the
        routed design: route-10 detoured 53 clock nets by 21.8 mm (route-9:
-       78 by 40.1 mm). On eco-20 with the parasitics of signoff-13,
-       ``core_clk`` insertion is 3.736 ns against 4.0 ns, and skew misses at
-       0.648 ns at slow and meets at 0.443 ns at fast, against 0.5 ns (an
-       open item, see L12)
+       78 by 40.1 mm). On eco-40 with the parasitics of signoff-21,
+       ``core_clk`` insertion is 3.909 ns against 4.0 ns, and skew misses at
+       0.690 ns at slow and meets at 0.451 ns at fast, against 0.5 ns
+       (release 1.1: 0.648 and 0.443 ns). The slow-corner skew is an open
+       item (L12)
    * - L10
      - In shift mode the link receivers run on ``core_clk``, which reached
        them up to 4.3 ns after its pad edge at the slow corner in closure
@@ -287,8 +288,9 @@ named.
        trees).
      - sign-off setup and hold on the ``fe<n>`` inputs at every corner in
        both modes, and ``make clock-targets`` for the ``fe<n>_clk``
-       insertion against 4.0 ns: both met in signoff-13 and its own checks
-       (eco-4: -0.371 ns on ``fe0_data[2]``)
+       insertion against 4.0 ns: both met in signoff-21 and its own checks,
+       the insertion at 3.882 ns at most (eco-4: -0.371 ns on
+       ``fe0_data[2]``)
    * - L11
      - A net routed across the bank column carries more wire than the
        Steiner estimate that ``repair_design`` sizes its repeaters on. In
@@ -304,7 +306,7 @@ named.
        hold with a margin of 0.12 ns, which covers the 0.11 to 0.13 ns that
        eco-4's reroutes took at the slow corner (``flow/eco.tcl``).
      - sign-off electrical check (capacitance and slew at every corner) and
-       functional hold: both met at every corner in signoff-13. The one
+       functional hold: both met at every corner in signoff-21. The one
        capacitance pin of signoff-10 (``u_module1/place8259/X``, 318.9 fF)
        gets the same repeater in the ECO's touch-up after its last reroute
    * - L12
@@ -326,8 +328,8 @@ named.
        design. As a stage it took the groups' spread at global route from
        1.206 to 0.426 ns at the slow corner (closure run 6). Routed, the
        spread inside the gated subtrees, which the balance moves as a whole,
-       remains: ``core_clk`` skew is 0.648 ns at slow against 0.5 ns on
-       eco-20 (own checks of signoff-13), an open item
+       remains: ``core_clk`` skew is 0.690 ns at slow against 0.5 ns on
+       eco-40 (own checks of signoff-21), an open item
    * - L13
      - In shift mode every register on a port path must lie within 1.2 ns
        of the registers' mean clock arrival. ``core_clk``'s input pad passes
@@ -351,8 +353,13 @@ named.
        ten read-side inverters had been hung on nets across ``obuf_lo``
        and the ECO's router left shorts with the supply straps there
        (routing and LVS failed). The step now takes no net across a
-       macro, which leaves the read side as it was: signoff-13 reads
-       1.351 ns, with routing and LVS clean, an open item
+       macro, which leaves the read side as it was. signoff-21 reads
+       1.670 ns at slow and 1.326 ns at typical, and 1.085 ns at fast
+       within the bound, with routing and LVS clean, an open item. The
+       latest register is now on the write side (``write_data_fall[6]``),
+       whose falling-edge registers carry delay cells in their clocks for
+       shift recovery and scan-enable setup (release 1.1: 1.351 ns at
+       slow)
    * - L14
      - The tree builder leaves leaf nets whose sinks lie hundreds of microns
        apart. In signoff-8, 46 clock pins on 21 leaf nets were over 150 ps
@@ -373,8 +380,11 @@ named.
        Metal5 straps it would short (80 shorts in the first ECO of release
        run 1.1).
      - sign-off clock slew: no clock pin over 150 ps at typical in
-       signoff-13 (signoff-11: 2 of 8,494, worst 156.7 ps, on a driver copy
-       left above bank 7 with its two flops below the bank)
+       signoff-21, 121.7 ps at worst, after the clock mends of the second
+       ECO pass gave the registers between ``obuf_lo`` and ``obuf_hi`` two
+       repeaters round the macro (design specification, section Tree
+       design). signoff-11 read 2 of 8,494 over, worst 156.7 ps, on a
+       driver copy left above bank 7 with its two flops below the bank
    * - L15
      - Moving a falling-edge register's clock inverter up the tree advances
        its capture edge, while in shift mode ``rst_n`` and ``scan_en`` may
@@ -385,9 +395,9 @@ named.
      - serious
      - The port skew step moves an inverter only where the register's input
        slack covers the advance plus 0.10 ns (``flow/fall_clock.tcl``).
-     - sign-off timing in shift mode at every corner: recovery +0.173 ns at
-       slow and setup +0.022 ns at fast (signoff-13). The port skew stays over its
-       bound (L13)
+     - sign-off timing in shift mode at every corner: recovery +0.046 ns at
+       slow and setup +0.367 ns at fast (signoff-21). The port skew stays
+       over its bound (L13)
    * - L16
      - 64-bit returns across the bank strips on Metal5, as the statement of
        work foresees (section Known risks), need 64 wires a lane over the
@@ -396,9 +406,10 @@ named.
      - Each bank selects the 32-bit half right after its read register, so
        32-bit returns cross, for one mux level more in the C2 to C3 stage
        (design specification, section Crossbar and gain banks).
-     - ``make lookup-slack`` on eco-20 with the parasitics of signoff-13:
-       return setup +0.917 ns and up at slow, return hold +0.184 ns and up
-       at fast; ``lookup_cycles`` 5 against 6 in the bench (signoff-13)
+     - ``make lookup-slack`` on eco-40 with the parasitics of signoff-21:
+       return setup +0.826 ns and up at slow, return hold +0.153 ns and up
+       at fast (the least on bank 6's scan connection into a return
+       register); ``lookup_cycles`` 5 against 6 in the bench (signoff-21)
    * - L17
      - Link A sends a cathode and anode pair every 16 ``fe<n>_clk`` cycles
        and link B one lone anode every 2,500 core cycles. B's window stays

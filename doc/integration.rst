@@ -17,7 +17,7 @@ Package and pads
 ================
 
 The die measures 2,286 x 3,546 um with its seal ring and fill, which is the
-die area of 8.106 mm2 that signoff-13 records for eco-20. It has 75 pads, 55
+die area of 8.106 mm2 that signoff-21 records for eco-40. It has 75 pads, 55
 for signals and 20 for supplies, for an 80-lead QFN. The pad list in Pads and
 bonding gives every pad's cell, net and bond-pad centre with a suggested
 lead, and its bond diagram shows the wires. The suggested leads keep the
@@ -161,11 +161,12 @@ The slow corner is taken at 125 C, the typical one at 25 C and the fast one
 at -40 C.
 
 In the sustained workload of the testbench (``+test=workload``) the chip
-draws 60.9 mW at the typical corner (signoff-13). Take this as an estimate.
-It rests on the activity of one testbench run at one corner, and the split
-between VDD and IOVDD is not reported. With the supply pads as the only
-sources, static IR drop stays within the specification's 3% per rail
-(signoff-13).
+draws 75.2 mW at the typical corner (signoff-21), 12.2 mW of it in the pad
+cells. Take this as an estimate. It rests on the activity of one testbench
+run at one corner, and the split between VDD and IOVDD is not reported.
+With the supply pads as the only sources, static IR drop stays within the
+specification's 3% per rail, at 0.38% on VSS and 0.24% on VDD
+(signoff-21).
 
 The project sets no order in which VDD and IOVDD come up, and none has been
 analysed. The board holds ``rst_n`` low from power-up until both supplies are
@@ -251,11 +252,13 @@ change. Inside the chip ``fe<n>_clk`` may then reach its registers up to
 timing model of the chip includes that latency in the setup and hold of the
 link inputs.
 
-On eco-20 the functional mode meets setup at every corner, by +0.105 ns at
-the slow corner, and hold at every corner (signoff-13), so the link inputs
-meet the window above. Every clock other than ``core_clk`` meets its
-insertion and skew targets there (``make clock-targets`` on the parasitics of
-signoff-13).
+On eco-40 the functional mode meets setup at every corner, by +0.146 ns at
+the slow corner, and hold at every corner, by +0.042 ns at the fast one
+(signoff-21), so the link inputs meet the window above. Every clock meets
+its insertion target there, ``core_clk`` at 3.909 ns and ``fe3_clk`` at
+3.882 ns against 4.0 ns, and every clock other than ``core_clk`` meets its
+skew target, the link clocks at 0.315 to 0.396 ns against 0.4 ns (``make
+clock-targets`` on the parasitics of signoff-21).
 
 ``rst_n``, ``tsync`` and ``out_hold`` are asynchronous and each enters
 through a synchronizer, so they need no timing relation to any clock.
@@ -439,30 +442,36 @@ goes out as four 16-bit beats, bits [63:48] on a rising ``out_clk`` edge and
 the rest on the following falling, rising and falling edges. ``out_valid`` is
 high for the four beats, ``out_data`` is 0 while ``out_valid`` is low, and
 records may follow back to back, one every 40 ns. The link carried 25
-records per us when saturated (bench ``+test=saturate``, signoff-13).
+records per us when saturated (bench ``+test=saturate``, signoff-21).
 
 Every transition of ``out_data`` and ``out_valid`` must fall within 1.2 ns of
 the ``out_clk`` edge it belongs to, at the pads and into the board load. The
 functional constraints check each beat against the same ``out_clk`` edge as
-its own select produces. Every beat meets both checks on eco-20, with these
+its own select produces. Every beat meets both checks on eco-40, with these
 margins:
 
 .. list-table::
    :header-rows: 1
    :widths: 40 30 30
 
-   * - corner (signoff-13)
+   * - corner (signoff-21)
      - setup slack, late transitions
      - hold slack, early transitions
    * - slow
-     - +0.046 ns
-     - +0.178 ns
+     - +0.035 ns
+     - +0.147 ns
    * - typical
-     - +0.155 ns
-     - +0.395 ns
+     - +0.152 ns
+     - +0.372 ns
    * - fast
-     - +0.260 ns
-     - +0.516 ns
+     - +0.257 ns
+     - +0.379 ns or more
+
+At the fast corner the least output hold in sign-off is that of
+``ring_dout``, +0.379 ns, so sign-off gives no figure for the beats alone
+there. ``make lookup-slack``, in a session of its own on the same
+parasitics, reads the least hold of any output at the fast corner as
++0.501 ns, on ``out_data[11]``.
 
 At the pads a beat is therefore stable from 1.2 ns after its edge to 1.2 ns
 before the next, 7.6 ns of every 10 ns half period. The FPGA should capture in
@@ -538,9 +547,9 @@ flops, with a lockup latch at every change of clock domain, 36 latches in all.
 A chain's shift latency is slightly below its length, because a falling-edge
 flop behind a rising-edge one takes the same bit in the same cycle. The
 flop counts and latencies below were printed by ``make scan-shift-final`` on
-eco-20, the release layout, where all 16 chains shift as traced (own checks
-of signoff-13). The longest latency sets the shift, 528 cycles or 21.1 us to
-fill every chain.
+eco-40, the layout of release 1.7, where all 16 chains shift as traced (own
+checks of signoff-21). The longest latency sets the shift, 649 cycles or
+26.0 us to fill every chain.
 
 .. list-table::
    :header-rows: 1
@@ -554,23 +563,23 @@ fill every chain.
    * - 0 to 3
      - ``fe0_data[0]`` to ``[3]``
      - ``out_data[0]`` to ``[3]``
-     - 528 or 529
-     - 526 to 527
+     - 648 or 649
+     - 638 to 648
    * - 4 to 7
      - ``fe1_data[0]`` to ``[3]``
      - ``out_data[4]`` to ``[7]``
-     - 528 or 529
-     - 516 to 528
+     - 648 or 649
+     - 634 to 649
    * - 8 to 11
      - ``fe2_data[0]`` to ``[3]``
      - ``out_data[8]`` to ``[11]``
-     - 528 or 529
-     - 520 to 527
+     - 648 or 649
+     - 645 to 649
    * - 12 to 15
      - ``fe3_data[0]`` to ``[3]``
      - ``out_data[12]`` to ``[15]``
-     - 528 or 529
-     - 512 to 526
+     - 648 or 649
+     - 623 to 645
 
 The tester works to these constraints of the shift mode:
 
@@ -587,12 +596,15 @@ The tester works to these constraints of the shift mode:
      - valid from 20 ns after the edge until the next edge
 
 The shift simulation runs without cell delays. Timing in the shift mode
-comes from sign-off, and on eco-20 it meets setup, hold, recovery and
-removal at every corner (signoff-13). The tightest is setup at the fast
-corner, +0.022 ns from ``scan_en`` into a falling-edge register of the
-output buffer, and the shift-mode port skew is over its bound (see Open
-items). The project has no pattern generation, so capture
-has not been exercised beyond that simulation.
+comes from sign-off, and on eco-40 it meets setup, hold, recovery and
+removal at every corner (signoff-21). The tightest is hold at the slow
+corner, +0.015 ns from ``fe3_data[3]`` into the first shift register of
+receiver 3. Recovery is +0.046 ns at the slow corner, from ``rst_n`` into a
+falling-edge register on the output buffer's write side, and the setup of
+``scan_en`` is +0.367 ns at the fast corner, into a falling-edge register on
+its read side. The shift-mode port skew is over its bound at the slow and
+typical corners (see Open items). The project has no pattern generation, so
+capture has not been exercised beyond that simulation.
 
 
 Hand-off views
@@ -600,7 +612,9 @@ Hand-off views
 
 ``make handoff`` writes the views from the finished database into
 ``build/evr_chip/handoff``, one OpenROAD session per corner, and fails if any
-view is missing or empty.
+view is missing or empty. The views of release 1.7 were written from
+eco-40 (handoff-9), which is not signed off, and only the presence of every
+view was checked.
 
 .. list-table::
    :header-rows: 1
@@ -643,14 +657,14 @@ view is missing or empty.
        chip's netlist
 
 A cell that carries the name of a net is renamed with a ``_cell`` suffix
-before any view is written, because Verilog does not allow it. The release
-database has none (handoff-5), so the views and the database agree on every
-name. Each session reads its own SPEF back, and the timer reports 947 drivers
-unannotated and 9 partly annotated at every corner on the release database.
-On eco-1 the unannotated ones were traced to pins that drive no net or a net
-without loads (the tree builder's dummy loads, clock buffers left without
-loads, tie outputs, unused SRAM outputs) and to the output pads' board-side
-pins, whose load the SPEF leaves to the board. The partly annotated ones
+before any view is written, because Verilog does not allow it. Each session
+reads its own SPEF back. On eco-40 (handoff-9) no cell needed the suffix,
+so the views and the database agree on every name, and the timer reported
+1,081 drivers unannotated and 12 partly annotated at every corner (947 and
+9 on release 1.1's eco-20, handoff-5). On eco-1 the unannotated ones were traced to pins
+that drive no net or a net without loads (the tree builder's dummy loads,
+clock buffers left without loads, tie outputs, unused SRAM outputs) and to
+the output pads' board-side pins, whose load the SPEF leaves to the board. The partly annotated ones
 have not been traced. The functional constraints propagate every clock only when the
 Tcl variable ``clock_tree_built`` is 1 before they are read, as sign-off and
 the hand-off script set it.
@@ -708,34 +722,50 @@ should know it:
 Beside these views the hand-off includes the pad list and bond diagram of
 Pads and bonding, and the floorplan with the slack of each bank's lookup
 paths in the design specification, section Routed layout and lookup slack.
-On eco-20, the release layout, every bank's request, read and return path
-meets setup at the slow corner and hold at the fast one (``make
-lookup-slack`` on the parasitics of signoff-13). The testbench counts 5 core
-cycles for the farthest-bank lookup and 27 from window close to the record's
-write into the output buffer, against the specification's 6 and 40, on the
-RTL and on the synthesized and final netlists (signoff-13).
+On eco-40, the layout of release 1.7, every bank's request, read and return
+path meets setup at the slow corner, by +0.255 ns at least, and hold at the
+fast one, by +0.153 ns at least (``make lookup-slack`` on the parasitics of
+signoff-21). The testbench counts 5 core cycles for the farthest-bank lookup
+and 27 from window close to the record's write into the output buffer,
+against the specification's 6 and 40, on the RTL and on the synthesized and
+final netlists (signoff-21).
 
 
 Open items
 ==========
 
-Release 1.1 is not signed off. Its release run rebuilt every stage from a
-clean checkout, and signoff-13 gave SIGNOFF OPEN with 27 checks passed, DRC
-clean, LVS 25 of 25, every timing check met in both modes at every corner
-and no clock pin over 150 ps of slew. The README's table of targets gives
-each measured figure with its run, and ``signoff/pending`` lists every
-miss. For integration the following are open:
+Release 1.7 is not signed off. Its layout, eco-40, comes from a second pass
+of the post-route repair on eco-36, the layout of release run 1.6, which
+took RTL 6deb227 from synthesis through route-24. signoff-21 gave SIGNOFF
+OPEN with 28 checks passed, DRC clean, LVS 25 of 25, every timing check met
+in both modes at every corner and no clock pin over 150 ps of slew
+(121.7 ps at worst). Only the clocks check is open, on the shift-mode port
+skew. The README's table of targets gives each measured figure with its
+run, and ``signoff/pending`` lists every miss. For integration the
+following are open:
 
-* The ``core_clk`` tree's skew is 0.648 ns at the slow corner (3.088 to
-  3.736 ns) and 0.443 ns at the fast one, against 0.5 ns (``make
-  clock-targets`` with the parasitics of signoff-13). Its insertion delay
-  meets its bound, and timing includes the skew.
-* The shift-mode port skew is 1.351 ns at the slow corner against 1.2 ns,
-  with 28 of 8,458 port registers over (signoff-13). The worst are the
-  output buffer's read-side falling-edge registers at the far end of the
-  output clock's tree (``read_address_fall[8]`` at 4.630 ns against a mean
-  of 3.279 ns). Shift timing at the tester's pins is met.
+* The ``core_clk`` tree's skew is 0.690 ns at the slow corner (3.219 to
+  3.909 ns) against 0.5 ns, where release 1.1 read 0.648 ns. At the fast
+  corner it is 0.451 ns and meets the bound (``make clock-targets`` with
+  the parasitics of signoff-21). Its insertion delay meets 4.0 ns, and
+  timing includes the skew.
+* The shift-mode port skew is 1.670 ns at the slow corner and 1.326 ns at
+  the typical one against 1.2 ns, with 102 and 30 of 10,379 port registers
+  over, and meets the bound at the fast corner with 1.085 ns (signoff-21).
+  The latest are the output buffer's write-side falling-edge registers
+  (``write_data_fall[6]`` at 5.135 ns against a mean of 3.465 ns at the
+  slow corner), whose clocks carry delay cells for the shift-mode recovery
+  of ``rst_n`` and setup of ``scan_en``. The read side's registers
+  (``read_address_fall``) sit at the far end of the output clock's tree and
+  are the latest at the fast corner. Release 1.1 read 1.351 ns at the slow
+  corner, with 28 of 8,458 registers over, and met the bound at the typical
+  corner. Shift timing at the tester's pins is met.
+* The routed utilization is 64.3% against the specification's 60% (own
+  checks of signoff-21), and the placement started at 56.2% against 52%
+  (place-25), because the current RTL does not fit the fixed outline at the
+  target.
 * The longest bond wire is 4.71 mm against the 4.5 mm assumed for the
-  leadframe (``make pads`` in the own checks of signoff-13), with the die
+  leadframe (``make pads`` in the own checks of signoff-21), with the die
   centred in the cavity.
-* No reader other than the flow has checked the hand-off views.
+* No reader other than the flow has checked the hand-off views (see
+  Hand-off views).

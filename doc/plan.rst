@@ -608,7 +608,7 @@ anode hits and a cathode. Its figure ``window_to_buffer_cycles`` is 27, from a
 window of seven single-hit clusters, whose records leave the merge one every
 two cycles. The same run measures ``lookup_cycles`` 5 with all four lanes on
 bank 7, against the bound of 6. Both figures are the same on the RTL and on
-the synthesized and final netlists (signoff-13). For a window of one cluster the bound of 40
+the synthesized and final netlists (signoff-21). For a window of one cluster the bound of 40
 holds up to 14 anode hits, so a depth above 14 would need the lanes to issue
 faster than one request every two cycles.
 
@@ -917,10 +917,15 @@ Metal5 runs horizontally. The tree is therefore built in two parts
   registers' spread at global route from 1.206 to 0.426 ns at the slow
   corner, the latest arrival from 3.824 to 3.546 ns. Routed, the spread
   inside the gated subtrees remains, since the balance moves each tap
-  group as a whole. On eco-20, the release layout, ``core_clk`` skew is
-  0.648 ns at the slow corner (3.088 to 3.736 ns) and 0.443 ns at the fast
-  one, against 0.5 ns (``make clock-targets`` on the parasitics of
-  signoff-13). The slow-corner figure is an open item.
+  group as a whole. On eco-40, the layout of release 1.7, ``core_clk``
+  arrives at 3.219 to 3.909 ns at the slow corner, so its insertion delay
+  meets 4.0 ns and its skew of 0.690 ns misses 0.5 ns. At the fast corner
+  the skew is 0.451 ns and meets the target (``make clock-targets`` on the
+  parasitics of signoff-21). Release 1.1 read 0.648 ns at the slow corner.
+  The late end is module unit 0's processing clock, whose root buffer
+  stands 460 um north of its gate while its registers lie south of it, and
+  the early end is correction unit 3's energy clocks. The slow-corner skew
+  is an open item.
 - **Falling-edge registers.** ``core_clk``'s input pad passes a falling
   edge about 1.05 ns later than a rising one at the slow corner, so the
   registers on the falling edge start that far behind the rest, which the
@@ -931,14 +936,24 @@ Metal5 runs horizontally. The tree is therefore built in two parts
   move is made only where the register's input slack covers the advance
   plus 0.10 ns, and never to a net whose driver is across a macro from it.
   The output link's DDR flops keep their place against the forwarded
-  clock. The output buffer's read-side registers sit in the channel
-  between its two SRAMs, at the far end of the output clock's tree, and
-  stay over the bound: the port skew is 1.351 ns at the slow corner on
-  eco-20 (signoff-13), an open item. Their clock has a window on both sides in shift
-  mode: late enough after the falling edge for ``rst_n`` and ``scan_en``,
-  which the tester may change up to 20 ns after the rising edge, to reach
-  their reset and scan-enable pins (recovery and setup on the half
-  period), and early enough for the port skew bound. A copy of the output
+  clock. The output buffer's falling-edge registers have a window on both
+  sides in shift mode. Their clock must come late enough after the
+  falling edge for ``rst_n`` and ``scan_en``, which the tester may change
+  up to 20 ns after the rising edge, to reach their reset and scan-enable
+  pins (recovery and setup on the half period), and early enough for the
+  port skew bound. A falling-edge register whose shift setup or recovery
+  slack is under the margin therefore gets a delay cell between its clock
+  inverter and its clock pin, and no cell may take a register later than
+  the latest port register already arrives. The write side's registers
+  carry such cells, and the read-side registers sit in the channel between
+  the two SRAMs, at the far end of the output clock's tree. On eco-40 the port
+  skew is 1.670 ns at the slow corner and 1.326 ns at the typical one, over
+  the bound, with the write side's ``write_data_fall[6]`` the latest
+  register (5.135 ns against a mean of 3.465 ns at the slow corner). At the
+  fast corner it is 1.085 ns, within the bound, with the read side's
+  ``read_address_fall[7]`` the latest (signoff-21). Release 1.1 read
+  1.351 ns at the slow corner and met the bound at the typical one. The
+  port skew is an open item. A copy of the output
   clock mux in their channel, fed at tap level (cts-12), took them 0.9 ns
   earlier and met the port skew bound with room, but the first round of
   the post-route repair then read recovery -1.01 ns and scan-enable setup
@@ -965,9 +980,26 @@ Metal5 runs horizontally. The tree is therefore built in two parts
   where that point lies on a macro, the driver goes beside the macro on
   the sinks' side, unless the wire from the parent's driver would then
   run upright across a macro, where only Metal5 is free and the macro's
-  straps cross it. On eco-20 no clock pin is over 150 ps at typical
-  (signoff-13; on eco-18, 2 pins at 156.7 ps, whose driver stood above
-  bank 7 and its flops below).
+  straps cross it. On eco-40 no clock pin is over 150 ps at typical, the
+  worst at 121.7 ps (signoff-21; on eco-18, 2 pins at 156.7 ps, whose
+  driver stood above bank 7 and its flops below).
+- **Clock mends.** A second pass of the post-route repair, its touch-ups
+  alone on the first pass's routed result, mends two causes of late and
+  slow clock edges that the driver copies leave (``flow/clock_mends.tcl``).
+  A clock net driven by a small buffer, a delay cell or a clock gate, whose
+  slowest load sees more than 0.35 ns of slew at the slow corner, gets an
+  ``sg13g2_buf_16``, in place of a buffer or delay cell and at the output
+  of a gate. Delay cells then go ahead of a buffered gate until the middle
+  of its registers' arrivals is within 0.10 ns of the mean arrival of its
+  clock's registers. Registers in the channel between ``obuf_lo`` and
+  ``obuf_hi`` whose leaf driver stands across the macro get two repeaters
+  round the macro's nearer side, one beside its corner and one in the
+  channel's mouth, so that no wire's box covers the macro. Where they are
+  all of the leaf's loads, the corner repeater takes the leaf driver's
+  place. On eco-40 the mends made four trim cells into ``sg13g2_buf_16``,
+  buffered the slot 2 field clock gate of correction unit 1 with two delay
+  cells ahead of it, and gave the channel registers of the output clock
+  and of correction unit 3's descriptor clock their repeaters.
 - **Buffers and layers.** The trunk, the taps and the builder's buffers are
   ``sg13g2_buf_16``; the balancing chains are ``sg13g2_buf_4``. Clock nets
   are routed on Metal4 and Metal5, which have a quarter of the resistance
@@ -1031,9 +1063,12 @@ rows of 3.78 um), and the die with its 355 um pad ring margin came to
 2,286 x 3,546 um (place-10). That outline is now fixed in the flow settings,
 because a core sized from each synthesis grows with the RTL and takes the die
 past its goal. The floorplan reports the starting utilization, and the
-floorplan check holds it to 52 +- 1%. The netlist of 40,597 logic cells fills
-52.4% of the fixed core, so about 1,000 more cells of average size still fit
-under 53%. The derivations below keep the planned figures. The core as built is 84 um wider and 150 um taller. The macro script
+floorplan check holds it to 52 +- 1%. The netlist of the current RTL, 48,790
+logic cells, fills 56.2% of the fixed core (place-25) and misses that range,
+which the check lists as a miss rather than failing on it. Routed, eco-40
+fills 64.3% of the core against the 60% of section Clock trees (``make
+clock-targets`` on the parasitics of signoff-21), also a miss. The
+derivations below keep the planned figures. The core as built is 84 um wider and 150 um taller. The macro script
 puts the bank column 380.2 um from the core's west edge, which leaves
 410.7 um for the east band.
 
@@ -1158,8 +1193,9 @@ bar and TopVia1 up to TopMetal1, and ties ``VDDARRAY!`` to VDD. The planned six
 pairs of 2.2 um per bank became, in ``flow/pdn.tcl``, straps of 2.0 um with a
 VDD and VSS pair every 24 um, about eight pairs per bank. At that pitch at
 least one VDD strap lies over the 38.8 um ``VDD!`` band in either
-orientation. The static drop on the whole grid is 0.22% (2.7 mV) in
-signoff-13, an estimate from the workload's activity at the typical corner.
+orientation. The static drop is 0.38% (4.52 mV) on VSS and 0.24% (2.89 mV)
+on VDD in signoff-21, an estimate from the workload's activity at the
+typical corner.
 
 .. list-table::
    :header-rows: 1
@@ -1249,7 +1285,7 @@ and on the north and south sides VSS leaves on TopMetal1 under the VDD ring.
 On the east and west sides VSS rises to TopMetal2 inside its pad and drops to
 its TopMetal1 ring. Every strap keeps 5 um on TopMetal2 and 3 um on TopMetal1
 from every other shape, stripes of its own net included, which gives 29
-straps and 993 TopVia2 cuts on the twelve pads (place-10). DC current
+straps and 993 TopVia2 cuts on the twelve pads (place-25). DC current
 density on every supply segment is checked against the technology's limits
 from the sign-off drop analysis (``make current-density``).
 
@@ -1258,24 +1294,27 @@ Routed layout and lookup slack
 ------------------------------
 
 .. image:: ../runs/evr_chip_routed.png
-   :alt: routed evr_chip, eco-20 of the release run
+   :alt: routed evr_chip, eco-40 of release 1.7
 
-The routed core of eco-20, the layout of the release run, from the picture
-script of ``make picture``: the bank column in the middle, the output buffers
-in the south-east corner, the module units and receivers in the west band,
-the correction units and the merge in the east band.
+The routed layout of eco-40, the layout of release 1.7, from the picture
+script of ``make picture``: the pad ring round the core, the bank column in
+the middle, the output buffers in the south-east corner, the module units
+and receivers in the west band, the correction units and the merge in the
+east band.
 
-The table gives each bank's lookup slack in ns on eco-20, from ``make
-lookup-slack`` on the extracted parasitics of signoff-13, the release run's
-sign-off: setup at the slow corner and hold at the fast corner, each corner
-in a session of its own, with the functional constraints that sign-off
-reads. Request is C0 to C1 (lane registers to the macro's address and
-enables), read is C1 to C2 (macro to its read register) and return is C2 to
-C3 (read register to the correction units' return registers). Every path
-meets. The request paths of banks 5 and 7 have the least setup slack
-(+0.10 and +0.15 ns, at ``A_ADDR``), and bank 2's read path the least of the
-read paths (+0.21 ns). Hold is closest on the request paths, +0.14 ns at
-least.
+The table gives each bank's lookup slack in ns on eco-40, from ``make
+lookup-slack`` on the extracted parasitics of signoff-21, the sign-off of
+release 1.7: setup at the slow corner and hold at the fast corner, each
+corner in a session of its own, with the functional constraints that
+sign-off reads. Request is C0 to C1 (lane registers to the macro's address
+and enables), read is C1 to C2 (macro to its read register) and return is
+C2 to C3 (read register to the correction units' return registers). Every
+path meets. The request paths of banks 2 and 7 have the least setup slack
+(+0.255 and +0.337 ns, at ``A_ADDR``), and bank 6's read path the least of
+the read paths (+0.613 ns). Hold is closest on bank 6's return group,
++0.153 ns, where the path is the scan connection from the bank's read
+register into the scan-data pin of correction unit 3's
+``return_amplitude[3]``, and on bank 7's request path, +0.154 ns.
 
 .. list-table::
    :header-rows: 1
@@ -1288,61 +1327,61 @@ least.
      - read hold
      - return hold
    * - 0
-     - +1.33
-     - +0.80
-     - +0.97
-     - +0.18
-     - +2.08
-     - +0.50
+     - +1.272
+     - +0.795
+     - +0.826
+     - +0.181
+     - +2.124
+     - +0.440
    * - 1
-     - +1.42
-     - +0.78
-     - +1.44
-     - +0.20
-     - +2.08
-     - +0.41
+     - +1.095
+     - +0.737
+     - +1.112
+     - +0.168
+     - +2.100
+     - +0.452
    * - 2
-     - +0.88
-     - +0.21
-     - +2.36
-     - +0.24
-     - +2.08
-     - +0.33
+     - +0.255
+     - +0.634
+     - +0.850
+     - +0.360
+     - +2.026
+     - +0.424
    * - 3
-     - +0.74
-     - +0.83
-     - +1.60
-     - +0.22
-     - +2.07
-     - +0.40
+     - +1.028
+     - +0.738
+     - +1.685
+     - +0.173
+     - +2.028
+     - +0.499
    * - 4
-     - +0.97
-     - +0.69
-     - +0.92
-     - +0.47
-     - +2.08
-     - +0.42
+     - +0.577
+     - +0.699
+     - +1.843
+     - +0.258
+     - +2.092
+     - +0.286
    * - 5
-     - +0.10
-     - +0.70
-     - +1.05
-     - +0.15
-     - +2.15
-     - +0.44
+     - +0.875
+     - +0.716
+     - +1.990
+     - +0.280
+     - +2.080
+     - +0.311
    * - 6
-     - +0.70
-     - +0.76
-     - +1.33
-     - +0.14
-     - +2.17
-     - +0.18
+     - +0.642
+     - +0.613
+     - +1.377
+     - +0.484
+     - +2.245
+     - +0.153
    * - 7
-     - +0.14
-     - +0.76
-     - +1.51
-     - +0.52
-     - +2.18
-     - +0.48
+     - +0.337
+     - +0.661
+     - +1.247
+     - +0.154
+     - +2.248
+     - +0.470
 
 Timing budgets
 ==============
@@ -1408,9 +1447,9 @@ and lookup slack.
 C1 to C2 is the tight stage. Its 1.25 ns must also cover the clock skew
 between the macro's ``A_CLK`` and its read registers, so both hang from the
 same clock branch in the channel and the registers sit directly under the
-pins. Routed, the read paths keep +0.21 ns of setup slack or more, and the
-request paths of banks 5 and 7 come closer (+0.10 and +0.15 ns,
-signoff-13).
+pins. Routed, the read paths keep +0.613 ns of setup slack or more, and the
+request paths of banks 2 and 7 come closer (+0.255 and +0.337 ns on eco-40,
+own checks of signoff-21).
 
 DDR output
 ----------
@@ -1459,7 +1498,7 @@ on the falling ``out_clk`` edge move: setup there gains the delay, and
 hold there, which had the most margin, loses it. After the clock tree of
 run cts-3 the outputs hold setup by 0.015 ns and hold by 0.204 ns at the
 slow corner, and by 0.191 and 0.513 ns at the fast one. The routed margins
-of signoff-13 are in the integration notes, section Output link. The pad
+of signoff-21 are in the integration notes, section Output link. The pad
 pins' own limits (2.6 pF, 2.5 ns) lie below the board's 10 pF although the
 pads' tables reach it, so the sign-off configuration lists each output pad pin
 with that reason.
@@ -1592,17 +1631,21 @@ target.
 
 The area work that followed brought the units to 39,419 cells at depth 8,
 the last column of the table, on the RTL before the DDR pad drivers of
-85efc9b. The synthesis of the RTL of 85efc9b (synth-2), on which every later
-run builds, counts 39,430 logic cells and 2,129 buffers. A lane now takes a
-new hit only into an empty request register, which removed the descriptor
-queue, the multiply uses one 6 x 16 multiplier twice, the depth-bin division
-runs while the window fills, the counters keep three low bits each and share
-incrementers for the rest, the ring no longer keeps its own copy of the
-command, and the receiver FIFO holds seven gated slots and its head
-register. The result is still about 7,400 cells (23%) over the 32,000 target
-before buffers, ties, clock tree and repair are added, so the target is
-missed. As built, the chip has 39,430 logic cells at synthesis (synth-2) and
-45,655 standard cells placed (place-10). Against the estimate scaled to
-depth 8, the module units are still about 1,070 cells each over, the
-correction units, whose product stays exact, about 930 each, and the
-crossbar about 1,100.
+85efc9b. A lane takes a new hit only into an empty request register, which
+removed the descriptor queue, the multiply uses one 6 x 16 multiplier twice,
+the depth-bin division runs while the window fills, the counters keep three
+low bits each and share incrementers for the rest, and the ring no longer
+keeps its own copy of the command. The receiver FIFO then held seven gated
+slots and its head register. The RTL of 85efc9b (synth-2), on which
+release 1.1 was built, counted 39,430 logic cells and 2,129 buffers.
+
+The current RTL (6deb227) synthesizes to 48,790 logic cells and 2,796
+buffers. Against the last column of the table the receivers grew most, to
+about 2,230 cells each, since the hit FIFO now holds fifteen gated slots and
+its head register (see Receivers). That is about 16,800 cells (52%) over
+the 32,000 target before buffers, ties, clock tree and repair are added, so
+the target is missed. As built, the chip has 48,790 logic cells at synthesis (48,786 in
+sign-off's count) and 56,570 standard cells placed (place-25). Against the
+estimate scaled to depth 8, the module units are about 1,480 cells each
+over, the correction units, whose product stays exact, about 1,220 each,
+and the crossbar about 1,070.
