@@ -108,10 +108,9 @@ $(STAMPS)/eco.done: $(STAMPS)/eco.sum
 # touch-ups alone (ECO_ROUNDS=0), each on the extraction of the database as
 # it stands. The clock mends (flow/clock_mends.tcl) then act on the driver
 # copies and buffers that the first pass added. A full round there stops
-# with RSZ-0074 (a global route that misses an antenna diode of the first
-# pass: u_xbar/bank4/net10577, 7 of 8 pins), while the touch-ups estimate
-# the nets they change on placement. Writes 5_route.odb, which the finish
-# stage reads.
+# with RSZ-0074, since the global routes miss the first pass's antenna
+# diodes, while the touch-ups estimate the nets they change on placement.
+# Writes 5_route.odb, which the finish stage reads.
 $(STAMPS)/eco2.done: $(STAMPS)/eco2.sum
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_5_eco2 \
 	  ECO_INPUT=$(CURDIR)/$(BUILD)/5_4_eco_result.odb ECO_ROUNDS=0 \

@@ -1,23 +1,12 @@
 # Clock mends on the routed design
-# Sourced by flow/eco.tcl, which runs them ahead of each round's and each
-# touch-up's clock net repair, on that step's parasitics. They take up two
-# causes of late and slow clock edges that the driver copies and buffers of
-# repair_clock_nets leave, and they act wherever a clock net shows them.
+# Sourced by flow/eco.tcl ahead of each clock net repair.
 
 # Weak clock drivers
-# The tree stage's trim cells (sg13g2_buf_1 and delay cells) and the clock
-# gates (sg13g2_slgcp_1) drive one short net each. Where a later step hangs
-# more load or a long wire on one, its edge slows and its whole subtree
-# comes late: on eco-36 the ECO's four driver copies for u_module1's
-# processing clock hung on clock_trim_193, an sg13g2_buf_1 that then drove
-# 0.224 pF with 1.40 ns of slew at slow and took 1.0 ns, and those
-# registers made core_clk's late end (4.647 ns against a tree of 3.73 ns);
-# u_correct1's slot 2 field clock gate drove 380 um of wire to its root
-# buffer with 1.22 ns of slew and took 1.0 ns from CLK to GCLK. A clock
-# net whose slowest load reads over weak_clock_slew at the session's slow
-# corner gets an sg13g2_buf_16 in place of its driver where that is a
-# buffer or a delay cell, and an sg13g2_buf_16 beside it at its output
-# where it is a clock gate.
+# A trim cell or clock gate that a later step loads with a long wire or
+# more loads slows the edge of its whole subtree, which then makes the late
+# end of its clock. Such a driver, whose slowest load reads over
+# weak_clock_slew at the slow corner, becomes an sg13g2_buf_16, or gets one
+# at its output where it is a clock gate.
 set weak_clock_slew 0.35
 set strong_clock_buffer sg13g2_buf_16
 
@@ -110,13 +99,11 @@ proc mend_weak_clock_drivers { } {
 }
 
 # Delay ahead of a buffered clock gate
-# The buffer takes the slow edge off the whole subtree at once: on eco-38,
-# u_correct1's slot 2 field clock came 0.855 ns earlier and its registers
-# made core_clk's early end (2.786 ns against 3.219 ns before). The tree
-# stage had balanced that subtree with the slow gate in it, but its own
-# spread (0.44 to 0.51 ns) stayed. Delay cells therefore go ahead of the
-# gate's clock input until the middle of its registers' arrivals is within
-# gate_centre_tolerance of the mean arrival of the registers of its clock.
+# The buffer takes the slow edge off the gate's whole subtree at once, and
+# the subtree then comes early by as much as the gate was slow, since the
+# tree stage balanced it with the slow gate in it. Delay cells go ahead of
+# the gate until the middle of its registers' arrivals is within
+# gate_centre_tolerance of its clock's mean register arrival.
 set gate_centre_tolerance 0.10
 set gate_delay_cells {
   {0.60 sg13g2_dlygate4sd3_1}
@@ -225,24 +212,16 @@ proc centre_gated_subtree { gate } {
 }
 
 # Clock leaves across an output buffer SRAM
-# The tree builder put four leaf drivers of the output clock, u_correct3's
-# descriptor clock driver and the tap of u_module3's descriptor gate north
-# of obuf_lo, and registers of theirs stand in the channel between obuf_lo
-# and obuf_hi. Their wires run 1,040 to 1,355 um round the macro, and on
-# eco-36 the clock pins there read up to 304.5 ps of slew at typical
-# (signoff-19). repair_clock_nets moves no driver across the macro, since a
-# wire whose box covers an output buffer SRAM can be routed over it on
-# Metal5 into its straps (eco-7b, eco-15). Each such group of registers
-# therefore gets two repeaters round the macro's nearer side: one beside
-# the macro's corner on the driver's side, and one in the channel's mouth
-# on that side, so that no wire's box covers the macro. The DDR flops of
-# the output link are left on their nets, as in repair_clock_nets.
-# Two repeaters below the leaf driver made the output clock's channel
-# registers 0.2 ns later on eco-38, and its skew read 0.450 ns at slow
-# against 0.4 ns. Where the group is every load of a buffer leaf driver
-# whose parent net has room, the corner repeater takes the driver's place
-# on the parent net, as a driver copy does in repair_clock_nets, and the
-# driver goes.
+# Registers in the channel between obuf_lo and obuf_hi whose leaf driver
+# stands across the macro sit on a wire of over 1,000 um round it.
+# repair_clock_nets moves no driver across an output buffer SRAM, since a
+# wire whose box covers the macro can be routed over it on Metal5 into its
+# straps. Such a group gets two repeaters round the macro's nearer side,
+# one beside the corner on the driver's side and one in the channel's
+# mouth, so that no wire's box covers the macro. Where the group is every
+# load of a buffer leaf driver, the corner repeater takes the driver's
+# place on its parent net, so that the group keeps its number of stages.
+# The output link's DDR flops stay on their nets, as in repair_clock_nets.
 set channel_margin_um 12.0
 set channel_depth_um 120.0
 

@@ -401,10 +401,8 @@ proc copy_clock_driver { net sinks } {
     $input disconnect
     $input connect $parent
     incr ::clock_copies
-    # The parent's driver now drives the copy's long input wire as well.
-    # A trim cell there (flow/clock_mends.tcl) becomes a strong buffer: on
-    # eco-36 four copies hung on clock_trim_193, an sg13g2_buf_1, took
-    # u_module1's processing clock 1.0 ns late.
+    # The parent's driver now drives the copy's long input wire as well, so
+    # a trim cell there becomes a strong buffer.
     set parent_driver [[$parent getFirstOutput] getInst]
     if { [regexp {^sg13g2_(buf_[1248]|dlygate.*)$} [[$parent_driver getMaster] getName]] } {
       replace_cell [$parent_driver getName] $::strong_clock_buffer
@@ -1304,8 +1302,8 @@ proc snapshot { } {
 # perimeter of their pins. The tree of route-7 had 92 clock nets over 300 um
 # longer than that, up to 3.7 mm, around the gap between the output buffers
 # and bank 7.
-# Leaf nets that the clock mends (flow/clock_mends.tcl) removed are left
-# out of the listing, which is read from the database before them.
+# The listing is read from the database before the round's edits, so the
+# leaf nets that the clock mends removed are left out of it.
 set removed_clock_nets {}
 proc detoured_clock_nets { database } {
   set listing $::env(OBJECTS_DIR)/eco_clock_detours.txt
