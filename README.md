@@ -267,8 +267,9 @@ check, `signoff run signoff/evr_chip.toml --only lock,design,bench,mutants,cover
 (coverage included), the flow through placement, the floorplan and scan
 check (`flow/check_floorplan.py`) and `signoff run --early` on the placed
 database. CI on a clean clone with an empty HOME passed all 6 steps on
-commit 612dbf6 (and before on b647b60, 4e943b3 and 3577b56); the commits
-after it change the run records only.
+commit b86a7fb (and before on 612dbf6, b647b60, 4e943b3 and 3577b56); the
+commits after it change the documents, the run records and comments of the
+post-route repair, which CI does not run.
 
 ## Building
 
